@@ -1,0 +1,22 @@
+module ppb_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic             isolate,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic pass;
+
+  assign pass = ~isolate | scan_en;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_and (
+      .A (data_in[i]),
+      .B (pass),
+      .Y (data_out[i])
+    );
+  end
+
+endmodule
