@@ -1,0 +1,163 @@
+===========================
+Champagne-PPB design review
+===========================
+
+The plan of the block was reviewed before design work by reviewers who had
+only the requirements and the plan. Each fault below was shown with a failing
+case and fixed in the plan. Rows 12 to 15 come from the second review of the
+plan, after the fixes of the first.
+
+The testbench runs are those of the specification (section Verification and
+sign-off). The pipeline and search models are the Murphi models of the
+specification (section Model checking). At this revision neither the models
+nor the testbench have been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A response for a flow's next head sets its done bit in the cycle in
+       which the head advance reads that bit as 0, before the advance has set
+       the waiting bit. Nothing wakes the flow again. A response that
+       overtakes a slow enqueue into an empty flow is lost the same way.
+     - high
+     - The response sets done and tests waiting in one cycle. The advance
+       writes waiting in its select cycle and compares the next tag with
+       same-cycle responses. An enqueue into an empty flow tests done and
+       same-cycle responses.
+     - Pipeline model, with its counterexample as a testbench case. Run
+       wakeup.
+   * - 2
+     - Every header becomes a head once, so at full rate the head table's
+       single write port is busy every cycle, and an advance and an enqueue
+       into an empty flow need two writes in one cycle. A queued write loses
+       to the next read, and a freed slot is dispatched twice.
+     - high
+     - Heads of empty flows go to 128 pending-head registers, and the head
+       table takes only advance writes. Flow counts in flops decide emptiness,
+       so a stale context word is never followed.
+     - Pipeline model. Run drain_refill.
+   * - 3
+     - Responses for three slots of one slice in consecutive cycles while
+       dispatches read that slice's action store overflow a two-entry action
+       skid, and a done bit set at fixed latency releases a header with the
+       previous action of its slot.
+     - high
+     - The top forwards a response to a slice only in a cycle without a
+       dispatch to it. Action writes land at a fixed latency, the done bit
+       follows in a known cycle, and credits push back on the engine.
+     - Run collide, which checks every action and that no response is lost.
+   * - 4
+     - Only one slice has free slots, all freed by dispatches from one bank.
+       Three dispatches in a row from that bank give three writes to a bank
+       that is read every cycle, and its skid overflows.
+     - high
+     - A slot is advertised only while its bank's skid has room. Allocation
+       rotates over the banks, and a dispatch read sees pending writes.
+     - Run collide, with tags exhausted and dispatches on one bank, and an
+       assertion on skid occupancy.
+   * - 5
+     - An output FIFO sized for the slice pipeline alone caps the block at
+       500 to 625 headers per 1,000 cycles, because a reservation lasts about
+       eight cycles from the pop to the header leaving.
+     - high
+     - The output FIFO has one entry for every cycle of the pop-to-release
+       loop, counted in the top. With the pipeline as designed the loop is 12
+       cycles, so the FIFO has 12 entries.
+     - Run workload (``headers_per_kcycle`` at least 1,000, a locked goal).
+       Run random, with ``tmd_ready`` backpressure.
+   * - 6
+     - With isolation reset to "isolated", a ring reset at full traffic
+       clamps slices 2 and 3 while headers are in flight, and dispatch stops.
+       With isolation reset to "on", a ring reset in the half-port profile
+       opens the clamps of an unpowered domain.
+     - high
+     - The power controls are cleared only by a power-on reset. A ring reset
+       alone keeps them, and their ``clk`` copies reset to isolated.
+     - Run ring_reset, with all slices on and with slices 2 and 3 off. The
+       final-netlist simulation with slice 2 and 3 outputs unknown.
+   * - 7
+     - A core reset with 900 lookups outstanding: the engine keeps its
+       credits and the block grants them again, so the response queue
+       overflows later, and a response issued before the reset marks the new
+       header of its slot done with a wrong action.
+     - high
+     - The engine's credit count is cleared by ``rst_n``. An epoch bit in the
+       tag, inverted at every core reset, drops stale responses, and their
+       credits are returned.
+     - Run core_reset, with stale responses after the release and a transfer
+       on every port in the first cycle allowed. Search model.
+   * - 8
+     - With a short round trip, the pop of a flow reads its head word before
+       the write that made a new header its head has retired, and dispatches
+       an old, freed slot.
+     - medium
+     - With fix 2 the head table has one writer, and every table read sees
+       queued and same-cycle writes, as the port schedule states.
+     - Pipeline model. Run drain_refill.
+   * - 9
+     - At ``CONTEXTS`` = 192 the tolerated round trip is 675 cycles with 768
+       tags, which leaves 93 cycles of own latency. An allowance of 100
+       cycles gives 991 headers per 1,000 cycles.
+     - medium
+     - The own latency is budgeted at 93 cycles, and the workload runs at
+       the tolerated round trip of the chosen ``CONTEXTS``.
+     - The latency table of the specification. Run workload at the chosen
+       ``CONTEXTS``.
+   * - 10
+     - With each rail's bumps 100 um apart along a row, point sources make
+       the top's grid miss its share of the static IR limit.
+     - high
+     - The limit at workload power (2.4%) is shared as 0.3% in a slice and
+       2.1% in the top. The sources are the bump pads on the M9 straps, with
+       an M9 strap in every bump column and an M8 strap in every bump row,
+       and the grid is checked with estimated power before placement.
+     - Sign-off ``ir`` at both levels on every rail. The grid's IR estimate
+       before placement.
+   * - 11
+     - The top's named storage is about 10,000 flops, so it comes to 22,000
+       to 30,000 cells rather than 15,000.
+     - medium
+     - The planned sizes are corrected from the first synthesis, and nothing
+       is cut or padded. The locked ceiling is twice the estimate.
+     - Sign-off ``size``. The first synthesis recorded in ``runs/``.
+   * - 12
+     - Disabling a slice dropped the responses that it needs to drain, so its
+       parked headers never left and its parked count never reached 0.
+     - high
+     - A slice enable controls only steering. A response is dropped for its
+       slice only when the slice is isolated or in reset.
+     - Run disable_busy.
+   * - 13
+     - A one-bit epoch accepts a response issued two core resets earlier, or
+       before a power-on reset, as current.
+     - high
+     - After every reset the block waits 1,024 cycles before its first
+       request, granting credits and dropping every response meanwhile. The
+       engine's longest lookup (1,000 cycles while it holds a credit) is
+       stated in its contract.
+     - Run core_reset. Search model.
+   * - 14
+     - The initial credits are lost if the engine leaves reset after the
+       block, because it does not count pulses sent before.
+     - high
+     - The engine counts credits by the 16th edge after ``rst_n`` rises, and
+       the block sends its first credit after that, in cycle 18.
+     - Run late_engine. Search model.
+   * - 15
+     - In an at-speed capture the synchronizers of the enables, isolation
+       enables and resets of slices 2 and 3 have unloaded first stages, so
+       those controls are unknown and the slices cannot be tested.
+     - medium
+     - The first stages of those ``clk``-side synchronizers are on ``clk``
+       scan chains.
+     - The scan shift simulation of the final netlist (``make signoff``), and
+       the chain check of the CI floorplan and scan script, which runs once
+       scan insertion has stitched the chains after global placement.
+       Neither has run yet.

@@ -1,0 +1,799 @@
+===========================
+Champagne-PPB specification
+===========================
+
+Champagne-PPB is the header parking buffer of one forwarding pipe of the
+router. A header from the parser is stored in one of four slices while the
+external search engine resolves its key. The returned 64-bit action is stored
+beside the header, and the header leaves for the traffic manager in per-flow
+order, rewritten with that action. The die has eight pipes, each with one of
+these blocks.
+
+The block is built in ASAP7 for 1.1 GHz and hardened at two levels. The slice
+partition ``ppb_slice`` is placed four times and holds the headers, the
+actions and the rewrite engine. The top level ``ppb_top`` holds the steering,
+the search interfaces, the ordering logic, the dispatch output, the register
+ring and the isolation clamps. Slices 0 and 1 and the top are on ``VDD``.
+Slices 2 and 3 are on ``VDD_SW``, which the board switches off in the line
+card's half-port profile.
+
+What is seen at the ports and registers is specified in the Champagne-PPB
+interface document, and this specification does not repeat it.
+
+Levels and sizes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 18 38
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - slice
+     - ``ppb_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 24,000 each
+     - 4 x ``fakeram7_64x256`` (header banks), 1 x ``fakeram_256x64``
+       (action store)
+   * - top
+     - ``ppb_top``
+     - one
+     - 15,000 of its own
+     - 4 x ``fakeram7_256x32`` (context table), 2 x ``fakeregfile_128x64``
+       (head and tail tables)
+
+The block has about 111,000 cells and 26 macros as placed. The storage of the
+top in flops (done and waiting bits, pending heads, flow counts, ready-flow
+FIFO, skids and output FIFO) comes to about 10,000 flops, so the top is
+expected at 22,000 to 30,000 cells rather than 15,000. The planned sizes are
+corrected from the first synthesis, and no function is cut or added to meet
+them. The locked cell ceilings are twice the estimates.
+
+``CONTEXTS`` is the number of header contexts per slice, a parameter of both
+levels that is set once in ``ppb_pkg``. It is planned at 256 and may be set
+from 192 to 256 after the first synthesis. Every macro is present at every
+value. A tag is ``{slice[1:0], slot[7:0]}`` with the slot below ``CONTEXTS``,
+so the block has 4 x ``CONTEXTS`` tags, 1,024 at 256.
+
+Clocks
+======
+
+=============  ==================================  =================================
+Clock          Period                              Contents
+=============  ==================================  =================================
+``clk``        909 ps in ``func`` and              every datapath and ordering
+               ``func_half``, 10 ns in ``shift``   register, every macro, all slices
+``ring_clk``   10 ns in every mode                 the ring station and its control
+                                                   registers
+=============  ==================================  =================================
+
+The two clocks are asynchronous. Every crossing between them uses one of the
+schemes below, and no other path crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - slice enables, isolation enables, slice resets
+     - ring to ``clk``
+     - Two-flop synchronizer per bit (``ppb_sync``). Software changes one
+       control per write, so the bits need no common sampling.
+   * - header counters and the ``clk`` copies of the controls
+     - ``clk`` to ring
+     - Toggle request and acknowledge, each through a two-flop synchronizer.
+       The holding register is written by ``clk`` before the acknowledge
+       toggles and read by the ring after it arrives, so it is stable while
+       it is sampled.
+   * - ``rst_n``
+     - to ring
+     - Reset synchronizer into ``ring_clk``, for the power-on reset and
+       ``SLICE_STATUS`` bit 8.
+   * - ``ring_rst_n``
+     - to ``clk``
+     - Reset synchronizer into ``clk``, for the power-on clear of the epoch.
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous inputs
+     - Reset synchronizer (``ppb_reset_sync``) in their own domain.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-stage reset synchronizer,
+and every register behind the synchronizers uses a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. Datapath registers qualified by a
+valid bit have no reset.
+
+The power controls in ``SLICE_CTRL`` are cleared only by a power-on reset,
+which is the two resets asserted together, to slices 2 and 3 disabled,
+isolated and in reset. The ``clk`` copies of the isolation enables reset to
+isolated, so neither reset alone opens a clamp, and a ring reset alone never
+enables or de-isolates a slice that is off. The ``rst_n`` of a slice is low
+while the core reset is asserted, and for slices 2 and 3 also while the
+``clk`` copy of their slice reset is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Internal effect
+   * - core reset alone
+     - Every ``clk`` register with control state is reset, every slice with
+       it. Table contents in the macros are not cleared. The valid state that
+       qualifies them (flow counts, done and waiting bits, free lists) is. The
+       epoch flop is inverted at the release, and the credit grant and the
+       quiet period restart.
+   * - ring reset alone
+     - The station pipeline, ``SLICE_STATUS`` and the counter copies are
+       reset. ``SLICE_CTRL`` keeps its value.
+   * - power-on reset
+     - Both of the above, and ``SLICE_CTRL`` and the epoch are cleared.
+   * - slice reset (2, 3)
+     - The slice is reset, and the done and waiting bits of its tags and its
+       parked count are cleared while it is asserted.
+
+The port-level timing of each reset is given in the interface document
+(section Reset behaviour).
+
+Modes
+=====
+
+==============  ================================================================
+Mode            Setting
+==============  ================================================================
+``func``        All slices on, ``scan_en`` = 0 by case analysis.
+``func_half``   As ``func``, with the clamp enables of slices 2 and 3 at
+                isolate by case analysis, so that no path from those slices is
+                timed.
+``shift``       ``scan_en`` = 1, ``clk`` and ``ring_clk`` at 10 ns.
+==============  ================================================================
+
+At-speed test captures in ``func`` timing, so no further mode is needed (see
+Test).
+
+Top units and data flow
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``ppb_ingress``
+     - Two-entry input skid with registered ``prs_ready``. Steering gives a
+       header to the next enabled slice in round-robin order that shows a
+       free slot, never to the slice that took a header in the previous
+       cycle, and holds a header whose flow was accepted in the previous
+       three cycles. It sends the header and offset to the slice, the tag and
+       key to the request queue, and the flow, tag and length to the
+       enqueue pipeline. It counts ``HDR_IN``.
+   * - ``ppb_search_req``
+     - Request queue to ``srq_*``, the quiet-period gate and the epoch flop.
+       The queue depth covers the round trip of the registered ``srq_ready``.
+   * - ``ppb_search_rsp``
+     - Response register, response queue of ``CREDITS`` = 8 entries, credit
+       grant and return, the drop rules, and the scheduling of every slice's
+       action store.
+   * - ``ppb_order``
+     - Enqueue pipeline, context, head and tail tables, pending heads, flow
+       counts, done and waiting bits, ready-flow FIFO, head advance and
+       dispatcher.
+   * - ``ppb_dispatch_out``
+     - 4:1 multiplexer of the slice outputs (through the clamps for slices 2
+       and 3), a delay line of ``SLICE_LATENCY`` cycles for the flow and
+       length, the output FIFO with reservations, ``tmd_*``, and the
+       ``HDR_OUT`` counters.
+   * - ``ppb_ring_station``
+     - Frame handling, ``SLICE_CTRL``, the counter snapshot handshake and
+       ``SLICE_STATUS``.
+
+A header accepted on ``prs_*`` waits in the skid until steering places it.
+Its slot comes from the slice's advertised free slot, so placing it needs no
+request to the slice. The lookup waits in the request queue, and leaves once
+the quiet period is over and ``srq_ready`` allows. The enqueue pipeline links
+the header to the tail of its flow.
+
+A response enters the response register and then the response queue. The
+queue forwards a response to slice *s* only in a cycle in which the
+dispatcher sends no dispatch to *s*, taking the oldest queued response whose
+slice is free. The action write therefore lands at a fixed latency, the slice
+needs no action skid, and the done bit of the tag is set in a known cycle, no
+earlier than the cycle of the write to the slice. A response is dropped, and
+its credit returned, when it arrives in the quiet period, carries a stale
+epoch, or names a slice that is isolated or in reset. A credit is returned whenever an entry leaves the
+queue. The credit grant and the drop rules are stated in the interface
+document (section Reset behaviour).
+
+The dispatcher pops a ready flow, sends its head's slot to the slice, and
+advances the flow (see Ordering). The slice returns the rewritten header
+exactly ``SLICE_LATENCY`` cycles later. The dispatcher pops a flow only when
+the output FIFO can reserve an entry for it. A reservation lasts from the pop
+until the header leaves on ``tmd_*``. That loop is three cycles from the pop
+to the dispatch, ``SLICE_LATENCY`` cycles in the slice, one cycle through the
+clamps and the multiplexer into the FIFO and one in the output register, 12
+cycles as designed. To sustain one header a cycle, the output FIFO holds one
+entry of 281 bits for every cycle of the loop, 12 entries with the output
+register, and more if the loop grows.
+
+Ordering
+========
+
+The block keeps a linked list of tags for every flow, in the context table
+(one ``fakeram7_256x32`` per slice), the head and tail tables (one
+``fakeregfile_128x64`` each) and about 7,600 flops of pending heads, flow
+counts, done and waiting bits and the ready-flow FIFO.
+
+The context entry of a tag holds its successor's tag and length, so an
+enqueue writes at most one context word (into the old tail's entry), and a
+head always has its length at hand. Every header becomes a head exactly once,
+so a head table written by enqueues into empty flows as well as by advances
+would need two writes in some cycles. Heads of empty flows therefore go to
+pending-head registers, and the head table takes only advance writes, at most
+one a cycle. The flow counts decide whether a flow is empty and whether a
+dispatched head has a successor, so a stale context word of a reused tag is
+never followed. The single-port context macros serve one access a cycle. Link
+writes wait in a short queue, dispatch reads have priority, and every table
+read sees queued and same-cycle writes.
+
+A response sets the done bit of its tag and tests its waiting bit in the same
+cycle, and pushes the flow if the tag was waiting. The head advance writes the
+waiting bit of the next tag in the cycle in which it selects that tag's done
+bit, and compares the next tag with the tag of any response in that cycle. On
+a match it pushes the flow itself. An enqueue into an empty flow makes the same
+test against the done bit and any response in the same cycle. Without these
+rules, a response that lands between the done test and the waiting write is
+lost and its flow stalls for good.
+
+The head advance takes four cycles (head read, context read, the 1,024-to-1
+select of the next done bit with the wake-up compare, and the push), so a
+resolved next head is eligible at most four cycles after the previous dispatch
+of its flow. The select cycle is the critical path of the top and uses SLVT
+cells. The stages, the per-cycle port schedule of every table and the races on
+one flow are given in the next section.
+
+.. include:: ordering.rst
+
+Slice
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - free list
+     - ``CONTEXTS`` slots, one advertised ahead on ``free_valid`` and
+       ``free_slot``. Allocation rotates over the four banks.
+   * - header banks
+     - 4 x ``fakeram7_64x256``, bank = ``slot[1:0]``, row = ``slot[7:2]``.
+   * - write skids
+     - One per bank, two entries. An entry retires in a cycle in which its
+       bank is not read. A dispatch read sees a pending write. A slot is
+       advertised only while its bank's skid has room.
+   * - offset store
+     - ``CONTEXTS`` x 5 flops for the L3 offset.
+   * - action store
+     - ``fakeram_256x64``, written by responses, read at dispatch.
+   * - rewrite engine
+     - Three stages: extract TTL, checksum and DSCP at the offset, then
+       compute the new TTL and the incremental checksum, then insert the
+       action fields at their offsets.
+
+The slice ports are all on its north edge and all on ``clk``.
+
+==================  ====  =====  ==========================================
+Port                Dir   Bits   Function
+==================  ====  =====  ==========================================
+``clk``             in    1      core clock
+``rst_n``           in    1      synchronous reset, active low
+``in_valid``        in    1      header write into the advertised slot
+``in_hdr``          in    256    header
+``in_l3_off``       in    5      L3 offset
+``free_valid``      out   1      a free slot is advertised
+``free_slot``       out   8      the advertised slot
+``rsp_valid``       in    1      action write
+``rsp_slot``        in    8      slot of the action
+``rsp_action``      in    64     action word
+``dsp_valid``       in    1      dispatch
+``dsp_slot``        in    8      slot to dispatch
+``out_valid``       out   1      rewritten header valid
+``out_hdr``         out   256    rewritten header
+``out_port``        out   4      ``action[45:42]``
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    8      scan chain inputs
+``scan_out``        out   8      scan chain outputs
+==================  ====  =====  ==========================================
+
+Every slice output comes from a flop and every input is registered at the
+boundary. The top relies on these rules.
+
+* ``in_valid`` in cycle *t* writes ``in_hdr`` and ``in_l3_off`` into the slot
+  shown on ``free_slot`` in cycle *t*. An advertised slot and ``free_valid``
+  hold until an ``in_valid`` takes the slot, and may change from the next
+  cycle. The top never sends ``in_valid`` to one slice in two consecutive
+  cycles. ``free_valid`` is 0 in reset, and after reset all ``CONTEXTS``
+  slots are free.
+* ``rsp_valid`` and ``dsp_valid`` are never 1 together. A dispatch in any
+  cycle after ``rsp_valid`` or ``in_valid`` for its slot reads the new action
+  or header.
+* ``dsp_valid`` in cycle *t* gives ``out_valid`` in cycle *t* + 7 exactly,
+  with no backpressure. At most one dispatch is sent per cycle, in any order
+  of slots, and only for a slot whose response has arrived. The slot returns
+  to the free list after its reads.
+
+The dispatch pipeline has these stages (``SLICE_LATENCY`` = 7).
+
+=======  ====================================================================
+Edge     Register loaded
+=======  ====================================================================
+*t* + 1  boundary register of ``dsp_valid``, ``dsp_slot``
+*t* + 2  header bank, action store and offset read (macro read)
+*t* + 3  read register, with the write skid bypass
+*t* + 4  rewrite stage 1, extract TTL, checksum, DSCP
+*t* + 5  rewrite stage 2, new TTL and checksum
+*t* + 6  rewrite stage 3, insert action fields
+*t* + 7  output register, ``out_valid`` in cycle *t* + 7
+=======  ====================================================================
+
+A header write takes the same first stage and writes its bank at the next
+edge, unless the bank is read then, in which case it goes to the bank's skid.
+An action write lands at a fixed edge, which is always free of a dispatch read
+because the top never sends both to one slice in one cycle.
+
+Header rewrite
+==============
+
+The rewrite rules, byte positions and limits are specified in the interface
+document (section Header rewrite). The engine works on whole bytes selected by
+the 5-bit offset. Stage 1 selects bytes *o*, *o* + 1, *o* + 8, *o* + 9,
+*o* + 10 and *o* + 11 and decides whether the header is IPv4 with its checksum
+in range. Stage 2 forms the new TTL and the sum of five 16-bit terms with
+end-around carry. Stage 3 writes the MAC, VLAN ID, DSCP, TTL and checksum
+bytes, each through a per-byte select on the offset, and masks positions that
+fall outside the 32 bytes.
+
+Budgets
+=======
+
+Tags and latency
+----------------
+
+At one header a cycle, every header holds its tag for the lookup round trip
+plus the block's own latency (ingress to request, response to done bit, head
+advance, dispatch to the slot's release). With *R* the round trip and *L* the
+own latency, the tags suffice while *R* + *L* <= 4 x ``CONTEXTS``. The
+tolerated round trip is *R* = 900 x ``CONTEXTS`` / 256, which leaves
+*L* <= 0.484 x ``CONTEXTS``.
+
+==============  =====  ===================  =================
+``CONTEXTS``    Tags   Tolerated *R*        Slack for *L*
+==============  =====  ===================  =================
+192             768    675 cycles           93 cycles
+256             1,024  900 cycles           124 cycles
+==============  =====  ===================  =================
+
+The own latency is budgeted at 93 cycles, the slack at the smallest
+``CONTEXTS``, which leaves 31 cycles spare at 256. The pipeline allowances
+are 8 cycles from acceptance to request, 6 from response to done bit, 8 from
+done bit to dispatch and 4 from dispatch to the slot's release. The remaining
+67 cycles cover queueing. In the half-port profile, half the tags carry one
+header every two cycles at the same round trip, so the same budget holds. The
+budget is met when the workload run, at the tolerated round trip of the chosen
+``CONTEXTS``, sustains one header a cycle.
+
+Eight credits sustain one response a cycle when a credit takes at most eight
+cycles from the edge at which the block samples a response, through its
+return on ``srs_credit``, to the edge at which the block samples the response
+that uses it. The block holds a credit for three cycles when the slice is free
+(response register, queue, credit register), so the engine has five.
+
+Timing
+------
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at SS and FF for
+hold, with 5% OCV, 27 ps of setup and 8 ps of hold uncertainty. The period is
+909 ps. The SRAM views are typical only and carry a 10% derate, so SRAM
+timing figures are estimates. An SRAM read of 218 ps becomes 240 ps, and a
+path from an SRAM to the first register has 909 - 27 - 240 - 25 (setup) - 18
+(scan) = 599 ps, about 560 ps of logic and wire once the 5% OCV of data and
+clock paths is taken off. Scan adds about 18 ps to a path.
+
+The external delays are given in the interface document. Every interface is
+registered at its edge, which leaves the following for the path between the
+pin and its register.
+
+======================  ========  ========================
+Interface               External  Inside the block
+======================  ========  ========================
+parser                  320 ps    562 ps
+search request          500 ps    382 ps
+search response         480 ps    402 ps
+traffic manager         360 ps    522 ps
+ring, scan              4 ns      5.97 ns (10 ns period)
+======================  ========  ========================
+
+The budgets between the slice and the top come from the top's floorplan and
+are the project's own.
+
+SRAM inputs need 50 ps of hold. Rather than adding buffers on about a thousand
+write-data pins per slice, the clock tree clocks each SRAM early with respect
+to the registers that feed it, by as much as the 50 ps and the 8 ps of hold
+uncertainty exceed those registers' shortest clock-to-output at the fast
+corner. The registers after the SRAM gain that time.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must be within 5% of the period (45 ps) before routing starts.
+SLVT cells are at most 28% of the cells and are used on the done select and
+where placed timing needs them.
+
+Power
+-----
+
+The workload is full rate with all slices on and every header rewritten. The
+SRAM power at that workload is the following.
+
+========================  =====  ===========  ===========
+Macro                     Count  mW each      mW total
+========================  =====  ===========  ===========
+``fakeram7_64x256``       16     3.5          56.0
+``fakeram_256x64``        4      2.0          8.0
+``fakeram7_256x32``       4      1.2          4.8
+``fakeregfile_128x64``    2      1.4          2.8
+total                     26                  71.6
+========================  =====  ===========  ===========
+
+A slice takes 16.0 mW of SRAM power and the top 7.6 mW. The logic power is
+taken from the sign-off power check on the workload run's activity.
+
+Static IR drop is at most 3% per rail (``VDD``, ``VDD_SW``, ``VSS``) at 1.25
+times the workload's power. Drop scales with current, so the limit at the
+workload's power is 3% / 1.25 = 2.4%. The drops of the two levels add, so the
+limit is shared: 0.3% inside a slice and 2.1% in the top. The top takes the
+larger share because its M8 and M9 straps carry the current of every slice
+from the bumps of one rail, which stand 100 um apart along a row, while
+inside a slice the current runs only from the strap vias above it to the
+cells. The IR sources are the bump pads' footprints on the M9 straps. The grid
+is checked with the estimated power before placement.
+
+Latency
+=======
+
+The table gives the designed latencies. Those marked as a rule are fixed by
+the RTL, and the rule is what the testbench checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - From, to
+     - Cycles
+     - Status
+   * - ``rst_n`` rising to ``prs_ready`` = 1
+     - cycle 3
+     - designed
+   * - ``rst_n`` rising to the first ``srs_credit``
+     - cycle 18
+     - designed
+   * - core reset release to the first request
+     - 1,024 (cycle 1026)
+     - designed
+   * - ``dsp_valid`` to slice ``out_valid``
+     - 7
+     - designed (``SLICE_LATENCY``)
+   * - dispatch of a flow to the dispatch of its resolved next head
+     - at most 4
+     - goal, single_flow run
+   * - ready-flow pop to the header leaving on ``tmd_*``
+     - 12
+     - designed, and the output FIFO has one entry per cycle of it
+   * - acceptance on ``prs_*`` to ``srq_valid``
+     - at most 8 with ``srq_ready`` high, after the quiet period
+     - rule: allowance of the latency budget
+   * - response sampled to its credit returned, slice free
+     - 3
+     - designed
+   * - own latency, all parts together
+     - at most 93
+     - budget, workload run
+   * - ring station, frame in to frame out
+     - 1 ``ring_clk``
+     - designed
+   * - ``SLICE_CTRL`` write to its ``clk`` copy
+     - at most 3 ``clk`` edges
+     - designed
+   * - counter to ring read
+     - at most 8 ``ring_clk``
+     - designed
+
+Floorplan
+=========
+
+The die is 300 x 375 um. The four slices stand in a 2 x 2 array along the
+south, slices 0 and 1 in the north row and slices 2 and 3 in the south row,
+so that ``VDD_SW`` covers the south half. A band along the north holds the
+top logic and its six macros. The sizes are designed from the planned cell
+counts, and the cell areas in them are estimates.
+
+::
+
+   +------------------------------------------+----+
+   | search pins (north)                      | KO |
+   | ingress | steering, request queue,       +----+
+   |  pins   | ordering tables, ready FIFO,   TM pins
+   | (west)  | dispatch mux, output FIFO, ring     |
+   +--------------------+--+---------------------+
+   | slice 0   (VDD)    |ch| slice 1   (VDD)     |
+   +--------------------+--+---------------------+
+   | slice 2   (VDD_SW) |ch| slice 3   (VDD_SW)  |
+   +--------------------+--+---------------------+
+                  ring pins (south)
+
+A slice holds 6,926 um2 of macros (four banks of 33.25 x 46.80 um and an
+action store of 16.72 x 42.00 um) and about 4,100 um2 of cells, from 24,000
+cells at about 0.17 um2 each with scan flops (estimate). At 53% utilization,
+counting macros and cells, this needs 20,800 um2, a square of about 144 um.
+
+=======================  ==========================  =====================
+Region                   x (um)                      y (um)
+=======================  ==========================  =====================
+slice 2, slice 3         1 to 145, 155 to 299        12 to 156
+row channel              0 to 300                    156 to 166
+slice 0, slice 1         1 to 145, 155 to 299        166 to 310
+column channel           145 to 155                  12 to 310
+north band               0 to 300                    310 to 375
+keep-out                 265 to 300                  340 to 375
+=======================  ==========================  =====================
+
+The width is two slices, one 10 um channel and 1 um at each edge. The height
+is the 65 um band, two slices, the 10 um row channel and a 12 um strip along
+the south edge that holds no cells and carries the ring pins to the column
+channel. All four slices are placed in the same orientation with their pin
+edge to the north. The north slices abut the band, and the pins of the south
+slices face the row channel.
+
+The band has 18,275 um2 outside the keep-out. The top's macros take 1,966
+um2, and 22,000 to 30,000 cells take about 5,400 um2 (estimate), which puts
+the band near 40% and leaves room for the buses that cross it. Top cells stay
+in the ``VDD`` region: the band, the column channel beside slices 0 and 1 and
+the row channel. The column channel between slices 2 and 3 carries the ring's
+routing only. The clamps of slices 2 and 3 and the repeaters of their buses
+stand in the row channel.
+
+The keep-out of 35 x 35 um at the band's northeast corner is reserved for the
+pipe's voltage and process monitor. It holds no cells and no routing on M1 to
+M7, and M8 and M9 may cross it.
+
+The ingress pins enter the band's west end and the dispatch pins leave its
+east end below the keep-out, so neither bus crosses a slice. The buses of the
+south slices, 633 signals each, run from the band over the north slices on M7,
+which the slices do not use, and drop to their pins in the row channel. At
+every second M7 track (0.128 um) a bus needs 81 um of a slice's 144 um width.
+
+==========  ======================================================  ======
+Edge        Ports                                                   Pins
+==========  ======================================================  ======
+west        ``prs_*`` (444), ``scan_en``, ``scan_in``,              543
+            ``scan_out`` (99), on the band's 65 um
+north       ``srq_*`` (180), ``srs_*`` (84), ``clk`` at the         266
+            band's midpoint, ``rst_n``, west of the keep-out
+east        ``tmd_*`` (283), on the 30 um below the keep-out        283
+south       ``ring_*`` (98), ``ring_clk``, ``ring_rst_n``, about    100
+            20 um centred on the column channel
+==========  ======================================================  ======
+
+Pins on the west and east edges use M4 (0.048 um pitch) and M6 (0.064 um)
+alternately, at every third track. The band's west edge then offers 789 pin
+positions for 543 pins, and the 30 um on the east edge offers 364 for 283, the
+tightest pin edge of the block. North and south pins use M5 and M7.
+
+A slice has 633 pins on its north edge, on M5 at every fourth track
+(0.192 um), which take 122 um of its 144 um edge. Inside a slice the four
+header banks stand in two columns at the south, the west column mirrored, so
+that all bank pins face a central logic spine. The action store and the
+rewrite engine stand north of them, below the pin edge. Macro orientation and
+halos leave room for the hold buffers on the banks' pin edges.
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+The bumps stand at 50 um pitch and alternate ``VSS`` and supply. Over slices 2
+and 3 the supply bumps are ``VDD_SW``. An M9 strap runs through every bump
+column and an M8 strap through every bump row, and the straps are split at the
+row channel, ``VDD`` to the north and ``VDD_SW`` to the south.
+
+Clock plan
+==========
+
+``clk`` enters on the north edge at the band's midpoint. The top's tree feeds
+its own registers, its six macros and the four slice clock pins. The clock of
+the south slices runs over the north slices on M7 to their pins in the row
+channel. The insertion delay inside a slice is measured from the slice's own
+run, and the top's registers are clocked about that much later than the slice
+pins, so that the registers of both levels see the clock at about the same
+time. Flat timing across both levels is the judge. Every macro is clocked
+early with respect to the registers that feed it, as derived under Timing.
+
+Clock gates use the wrapper ``ppb_clock_gate`` (the ASAP7 ICG) with its test
+enable on ``scan_en``.
+
+``ring_clk`` enters on the south edge below the column channel and
+drives only the ring station, which stands in the band above the column
+channel, so the ring's clock and data take the channel straight up.
+
+Power intent
+============
+
+The UPF describes two domains. ``PD_AON`` on ``VDD`` holds the top and slices
+0 and 1. ``PD_SW`` on ``VDD_SW`` holds slices 2 and 3. Both run at the same
+voltage, so there are no level shifters, and slice state is not retained.
+The supply is switched by the board, not on the die.
+
+Every output of slices 2 and 3, the scan outputs included, passes a clamp to
+0 in the top. The clamps are AND gates behind the wrapper ``ppb_clamp``, kept
+through optimization and placed in the row channel. They are enabled by the
+``clk`` copy of the slice's isolation enable and held transparent while
+``scan_en`` is 1, so scan test is run with ``VDD_SW`` on. The inputs of slices
+2 and 3 are driven from the top and need no clamp.
+
+Turning slices 2 and 3 off and on follows the sequences in the interface
+document (section Slice power sequences). A slice is drained before it is
+isolated, so no flow holds one of its tags, and the done and waiting bits of
+its tags are cleared by its slice reset before it is enabled again.
+
+Test
+====
+
+The block is tested at speed by launch-off-capture. The chains are loaded at
+100 MHz with ``scan_en`` at 1. ``scan_en`` then falls and settles over a slow
+cycle, and the chip's PLL gives the launch and capture pulses at speed, as
+described in "Launch-off-shift at-speed test" (section Using the PLL as a
+precise clock, on broadside patterns) and in "PLL analog module test:
+built-in lock-time and jitter measurement, bypass mode and the scan-domain
+interface" (section 3, bypass mode). ``scan_en`` is therefore never timed at
+speed, and capture is timed by ``func``. Patterns capture on one clock at a
+time, because the two clocks are asynchronous.
+
+==============  ============  =============  ===================
+Chains          Clock         Ports          Flops per chain
+==============  ============  =============  ===================
+8 per slice     ``clk``       bits 0 to 31   at most about 800
+16 in the top   ``clk``       bits 32 to 47  at most about 800
+1 in the top    ``ring_clk``  bit 48         the ring station
+==============  ============  =============  ===================
+
+A slice has about 6,000 flops and the top about 12,000 (estimate), so eight
+and sixteen chains keep each near 800 flops, 8 us of shift per load. The block
+has 49 scan inputs, 49 scan outputs and ``scan_en``. The chains of slices 2
+and 3 reach ``scan_out`` through their clamps.
+
+The first stages of the ``clk``-side synchronizers of the slice enables, the
+isolation enables and the slice resets are on ``clk`` chains. A pattern then
+loads both stages, so that the enables, clamps and resets of slices 2 and 3
+are known in the launch and capture cycles. Every other flop is on a chain
+too, except the following.
+
+* The first stages of the other synchronizers between ``clk`` and
+  ``ring_clk``.
+* The reset synchronizers, whose flops have an asynchronous set that no ASAP7
+  scan flop offers. ``rst_n`` and ``ring_rst_n`` are held high during test.
+
+Scan insertion is the project's own odb script, because the flow's scan
+commands do not serve ASAP7. It swaps ``DFFHQN`` for ``SDFH`` after the
+floorplan and stitches the chains by location after global placement.
+
+Model checking
+==============
+
+The search message protocol and the ordering pipeline are model-checked in
+Murphi before their RTL is written, with the Rumur checker run by
+``make model``. Both models are built at the smallest size at which requests
+collide.
+
+The search model holds the block's credit grant, quiet period, epoch and drop
+rules, and an engine that keeps the rules of the integration notes, with core
+resets, power-on resets and a late engine reset at any point. A message that a
+state does not expect is an error. It checks that the response queue never
+overflows, that no stale response is applied, that credits are never lost or
+created, and that the protocol cannot deadlock.
+
+The pipeline model follows the ordering pipeline cycle by cycle with all its
+tables, and only the stalls and bypasses stated above. It checks that a tag is
+on at most one flow's list, that every header is dispatched with its own
+action, that each flow keeps its order, and that every resolved head is
+eventually dispatched. It leaves out the slice datapath, the rewrite and the
+ring.
+
+Every counterexample that a model finds becomes a testbench case. The
+decisions that the models force, and what each model leaves out when it has
+to be cut below five minutes, are added to this section as the models are
+run. At this revision they have not been run.
+
+Verification and sign-off
+=========================
+
+The reference model (``model/ppb_model.py``) holds the ordering rule, the
+rewrite, and the credit, epoch and quiet-period rules of the search port. It
+generates the rewrite vectors in ``tests/cases/`` and checks each against a
+full IPv4 checksum. The self-checking testbench ``ppb_tb`` is written from
+the interface document and tests the slices where they stand. It runs once
+for each of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - workload
+     - Full rate, all slices on, every header rewritten, round trip
+       900 x ``CONTEXTS`` / 256. Prints ``FIGURE headers_per_kcycle``
+       (dispatched headers per 1,000 cycles in steady state, at least 1,000)
+       and gives the activity for power.
+   * - single_flow
+     - One flow, all headers resolved. Prints ``FIGURE head_advance_cycles``
+       (largest spacing of its dispatches, at most 4).
+   * - random
+     - Random flows, lengths, offsets and round trips, random ``srq_ready``
+       and ``tmd_ready``, round trips beyond the tolerated one, and a parser
+       that breaks the four-cycle rule.
+   * - half
+     - Slices 2 and 3 turned off by the power sequence in mid-traffic, traffic
+       on slices 0 and 1, then turned on again.
+   * - core_reset
+     - Core reset alone in mid-traffic with lookups outstanding, stale
+       responses inside and after the quiet period, two core resets within a
+       round trip, a transfer on every port in the first cycle allowed, and a
+       power-on reset in mid-traffic.
+   * - ring_reset
+     - Ring reset alone in mid-traffic with all slices on and with slices 2
+       and 3 off, and a ring access in the first cycle after it.
+   * - headers
+     - The rewrite vectors through every slice, offsets 0 to 31, TTL 0, 1 and
+       255, non-IPv4 headers and checksum carries.
+   * - wakeup
+     - Constant round trip aligned with the done select, a response two
+       cycles after its request, and responses in the cycle of an enqueue
+       into an empty flow.
+   * - collide
+     - Responses and dispatches aimed at one slice back to back, tags
+       exhausted with dispatches on one bank, and an enqueue, a response and
+       a dispatch of one flow in one cycle.
+   * - drain_refill
+     - Full rate with short round trips and few headers per flow, so that
+       flows empty and refill continuously.
+   * - disable_busy
+     - A slice disabled with headers parked and lookups outstanding, drained
+       to ``PARKED`` = 0, then isolated.
+   * - late_engine
+     - An engine that starts counting credits at the 16th edge after
+       ``rst_n`` rises.
+
+Sign-off is the installed ``signoff`` command, configured for each level in
+``signoff/``: ``ppb_slice`` in modes ``func`` and ``shift``, ``ppb_top`` in
+``func``, ``func_half`` and ``shift``. The project's own scripts cover the
+rest.
+
+* A scan shift simulation through every chain of the final netlists.
+* A four-state simulation (Icarus) in which no control output is unknown
+  after reset.
+* A final-netlist simulation with the outputs of slices 2 and 3 unknown, in
+  which slices 0 and 1 match the reference model, nothing unknown passes a
+  clamp, and slices 2 and 3 resume after power-up and reset.
+* Flat timing across both levels, from each level's final netlist and
+  parasitics.
+* A CI check of the placed design against the floorplan and scan targets:
+  utilization, channel widths, keep-out, pin edges, macro orientation,
+  chains and routing layers.
+* SLVT share, clock skew and insertion delay, and the grid's IR estimate
+  before placement.
+
+No testbench, model-checking, flow or sign-off run is recorded at this
+revision, so every figure above is designed or estimated. Measured figures
+are recorded in ``runs/``.
