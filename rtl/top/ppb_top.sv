@@ -255,6 +255,8 @@ module ppb_top
   ppb_clamp #(
     .WIDTH (CLAMP_W)
   ) u_clamp2 (
+    .clk      (clk),
+    .rst      (core_rst),
     .isolate  (iso_clk[0]),
     .scan_en  (scan_en),
     .data_in  ({slice_free_valid[2], slice_free_slot[2], slice_out_valid[2],
@@ -266,6 +268,8 @@ module ppb_top
   ppb_clamp #(
     .WIDTH (CLAMP_W)
   ) u_clamp3 (
+    .clk      (clk),
+    .rst      (core_rst),
     .isolate  (iso_clk[1]),
     .scan_en  (scan_en),
     .data_in  ({slice_free_valid[3], slice_free_slot[3], slice_out_valid[3],

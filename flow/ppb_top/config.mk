@@ -1,0 +1,77 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/ppb_top
+
+export DESIGN_NAME = ppb_top
+export DESIGN_NICKNAME = ppb_top
+export PLATFORM = asap7
+
+# sources
+TOP_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ppb_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv) $(TOP_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ppb_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# slice abstract and top SRAMs
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice_flow/views
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppb_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppb_slice_fast.lib
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_VIEWS)/ppb_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_SLOW_LIB)
+export GDS_ALLOW_EMPTY = fake.* ppb_slice
+
+# synthesis at the slow corner
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# analysis corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_FAST_LIB)
+
+# floorplan
+export DIE_AREA = 0 0 300.024 375.03
+export CORE_AREA = 0 0 300.024 375.03
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
+
+# scan
+# The clk-side copies of slice_en, iso_en and slice_rst are scanned like other flops, so that
+# launch-off-capture can load them; the other synchronizers' first stages stay off the chains.
+export SCAN_INSERT_TCL = $(PROJECT_ROOT)/flow/common/scan_insert.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/post_global_place.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = {clk 16 32} {ring_clk 1 48}
+export SCAN_MAX_LENGTH = 800
+SCAN_EXCLUDE ?= *u_request_sync.meta* *u_acknowledge_sync.meta* *u_status_sync.meta* *reset*sync.stage*
+export SCAN_EXCLUDE
+export SCAN_AVOID_END = *u_ctrl_sync.meta*
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# supplies
+# u_slice2 and u_slice3 sit on VDD_SW, which the board switches; everything else is on VDD.
+foreach name {VDD VDD_SW VSS} {
+    if {[$block findNet $name] eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $net setSpecial
+        $net setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
+    }
+}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {u_slice[23]} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# The switched domain is the south row up to the channel between the rows.
+set slice2 [$block findInst u_slice2]
+set switched_top [expr {double([[$slice2 getBBox] yMax]) / $dbu}]
+create_voltage_domain PD_SW -area [list 0 0 $die_width $switched_top]
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
+
+# bump pattern
+# Bumps stand at a 50 um pitch, columns alternating VSS and supply, so each rail's bumps are 100 um apart
+# along a row. An M9 strap runs through every bump column and a pair of M8 straps through every bump row.
+set bump_pitch 50.0
+set m9_width 3.2
+set m8_width 1.6
+set m8_spacing 2.0
+set vss_column_offset [expr {$bump_pitch / 2 - $m9_width / 2}]
+set supply_column_offset [expr {$vss_column_offset + $bump_pitch}]
+set bump_row_offset [expr {$bump_pitch / 2 - $m8_width - $m8_spacing / 2}]
+
+# always-on grid
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# Rails join M7 directly: M5 and M6 straps cut by the slices leave channels that pdngen cannot repair.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $bump_pitch -offset $bump_row_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $vss_column_offset -nets {VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $supply_column_offset -nets {VDD}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# switched grid over slices 2 and 3
+define_pdn_grid -name switched -voltage_domains PD_SW -pins {M9}
+add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid switched -layer M8 -width $m8_width -spacing $m8_spacing -pitch $bump_pitch -offset $bump_row_offset
+add_pdn_stripe -grid switched -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $vss_column_offset -nets {VSS}
+add_pdn_stripe -grid switched -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $supply_column_offset -nets {VDD_SW}
+add_pdn_connect -grid switched -layers {M7 M8}
+add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# The slices' own grids end at M6; the top's M7 straps land on their M6 pins.
+define_pdn_grid -name slices_on -macro -instances {u_slice0 u_slice1} -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid slices_on -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name slices_switched -macro -instances {u_slice2 u_slice3} -voltage_domains PD_SW -grid_over_pg_pins
+add_pdn_connect -grid slices_switched -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+set sram_masters {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fake* $master] && $master ni $sram_masters} { lappend sram_masters $master }
+}
+define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

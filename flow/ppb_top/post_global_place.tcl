@@ -1,0 +1,18 @@
+source $::env(SCAN_INSERT_TCL)
+
+# Every pin is placed in the floorplan, so the flow skips this placement.
+# Chains are stitched by location, so place once without timing first.
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced} {
+    log_cmd global_placement -skip_io -density [place_density_with_lb_addon] -init_density_penalty 1e-5 \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+scan_stitch_chains $::env(SCAN_CHAINS) $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT) \
+    $::env(SCAN_MAX_LENGTH) [env_var_or_empty SCAN_AVOID_END]

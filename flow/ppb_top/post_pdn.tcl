@@ -1,0 +1,6 @@
+# The switched domain's region only shapes the grid; left in place, it is an empty placement region
+# that makes the global placer diverge.
+set region [[ord::get_db_block] findRegion PD_SW]
+if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+}
