@@ -1,0 +1,41 @@
+include = "signoff/ppb_slice.limits.toml"
+design = "designs/ppb_slice.json"
+
+[files]
+synth = "build/ppb_slice/results/asap7/ppb_slice/base/1_2_yosys.v"
+odb = "build/ppb_slice/results/asap7/ppb_slice/base/6_final.odb"
+gds = "build/ppb_slice/results/asap7/ppb_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppb_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppb_slice.sdc"]
+
+# slice port budgets, derived from the top floorplan
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.25]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "free_*"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.02, 4.5]
+output_ns = [0.0, 4.5]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
