@@ -1,0 +1,263 @@
+Ordering pipeline
+=================
+
+The ordering unit ``ppb_order`` keeps one linked list of parked headers per flow and releases each flow's headers to the slices in the order in which they were enqueued. A header is named by its 10-bit tag ``{slice, slot}``. The unit holds the tables below and three pipelines that share them: the enqueue pipeline links a new header behind its flow's tail, the response path marks a tag done, and the head advance pops a ready flow, dispatches its head and finds the next head.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Structure
+     - Storage
+     - Contents
+   * - context table
+     - 4 x fakeram7_256x32, one per slice, single port, addressed by slot
+     - per tag: next tag [9:0], next header's length [23:10], flow [30:24], bit 31 zero
+   * - tail table
+     - fakeregfile_128x64, 1R1W, addressed by flow
+     - tail tag [9:0]
+   * - head table
+     - fakeregfile_128x64, 1R1W, addressed by flow
+     - head tag [9:0] and its length [23:10], written only by head advances
+   * - pending heads
+     - 128 x 25 flops
+     - per flow: valid, tag and length of a header that entered an empty flow
+   * - flow counts
+     - 128 x 11 flops
+     - headers of the flow between their enqueue decision (E2) and their advance decision (A3)
+   * - done bits
+     - 4 x ``CONTEXTS`` flops
+     - the response of the tag's header has arrived and the header is not yet dispatched
+   * - waiting bits
+     - 4 x ``CONTEXTS`` flops
+     - the tag is its flow's head, is not done, and its flow is nowhere in the ready path
+   * - ready-flow FIFO
+     - 128 x 7 flops, read and write pointers, three write ports
+     - flows whose head is done, each flow at most once
+   * - push registers
+     - 2 x (valid, flow)
+     - flows woken by a response (R0) or by an enqueue into an empty flow (E2), pushed one cycle later
+   * - link queues
+     - 4 x 6 entries of 39 bits, one per context macro
+     - context writes waiting for their macro: slot and the 31-bit context word
+
+Unused bits of the table words are written with the write mask cleared. The tables hold no reset state. Every table entry is qualified by the flow counts, the pending valid bits or the done and waiting bits, which are cleared by reset.
+
+A flow is in exactly one of these conditions: empty (count 0, no pending head), parked behind an unresolved head (the head's waiting bit is set, or its response is due), or in the ready path (one push register, the ready-flow FIFO, or one of the advance stages A1 to A3). A flow enters the ready path at most once at a time, so the FIFO never holds more than 128 entries.
+
+Head advance
+------------
+
+A flow in the ready-flow FIFO is popped, its head is dispatched, and its next head is examined, in four stages. The head is taken from the pending register if the flow's pending valid bit is set, and from the head table otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - A0 pop
+     - The FIFO entry at the read pointer is popped when the FIFO is not empty, ``out_room`` is 1 and no link queue holds 5 or more entries. The head table read of the flow is launched. The pending head and its valid bit are captured, and the valid bit is cleared.
+   * - A1 head
+     - The head record H is the captured pending head or the head table read data. The context read of H is launched on the macro of H's slice, which writes no queued link in this cycle.
+   * - A2 context
+     - The context word of H is taken, in priority order, from a link produced by an enqueue in this cycle (E2) for H, from the youngest queued link for H, or from the macro's read data, and is registered. ``dsp_next`` is the one-hot slice of H.
+   * - A3 select
+     - ``dsp_valid``, ``dsp_slot`` and the dispatch meta leave from registers. The done bit of H is cleared and the flow count is decremented. If the count was 2 or more before the decrement, H has a successor M: the head table is written with M and its length, and the done bit of M or a response for M in this cycle pushes the flow on FIFO port 3. Otherwise the waiting bit of M is set. A count of 1 ends the advance with the flow empty.
+
+The dispatch outputs are registered from the A2 stage, so ``dsp_next`` is decoded from the A2 registers in one gate level. The pop decision uses only flops: the FIFO pointers, the link queue occupancies and ``out_room``.
+
+.. list-table:: Head advance latencies
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - pop (A0)
+     - ``dsp_valid`` and meta (A3)
+     - 3
+   * - ``dsp_valid`` of one head
+     - ``dsp_valid`` of its resolved successor
+     - 4
+   * - successor pushed (end of A3)
+     - successor's pop (next A0)
+     - 1 (FIFO empty)
+
+Pops are sustained at one per cycle across flows, since no stage waits for another. A single flow can be popped at most once every four cycles, because it is in A1 to A3 for three cycles after its pop.
+
+Enqueue pipeline
+----------------
+
+``enq_ready`` is a register that is 0 in reset and 1 otherwise. The unit never holds an enqueue back: link queue room is kept by the pop rule, and a flow count cannot exceed the number of tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - E0 accept
+     - ``enq_valid`` is registered with the tag N, flow F and length L.
+   * - E1 tail
+     - The tail table read of F is launched.
+   * - E2 link
+     - The flow is empty if its count is 0, or if it is 1 and an advance of F is in A3 in this cycle. An empty flow takes N as its pending head, and N is tested against its done bit and a response for N in this cycle: if either is set F goes to the enqueue push register, otherwise the waiting bit of N is set. A flow that is not empty gets a link word {N, L, F} in the link queue of the tail's slice, addressed by the tail's slot. The tail table is written with N and the count is incremented.
+   * - E3 push
+     - A flow in the enqueue push register is pushed on FIFO port 2.
+
+Enqueues of one flow are at least four cycles apart, so the E1 tail read of a flow never meets the E2 tail write of the same flow, and no bypass is built. The unit asserts the spacing.
+
+Response path
+-------------
+
+A response (``done_valid``) for tag X of flow F in cycle R0 sets the done bit of X. If the waiting bit of X is set it is cleared and F goes to the wake push register, which pushes F on FIFO port 1 at the end of R1. The first dispatch of X is possible in A3 three cycles after its pop, so at least four cycles after R0.
+
+.. list-table:: Enqueue and response latencies
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - enqueue accepted (E0), flow empty and tag done
+     - flow poppable
+     - 4
+   * - response (R0), tag waiting
+     - flow poppable
+     - 2
+   * - response in the A3 cycle of the predecessor's advance
+     - flow poppable
+     - 1
+   * - enqueue accepted (E0)
+     - first possible ``dsp_valid``
+     - 7
+
+Port schedule
+-------------
+
+Every table is accessed at fixed stages. The tables below give, for each port, the stage that drives it, and what a read returns when a write to the same entry is queued or happens in the same cycle.
+
+.. list-table:: Macro ports
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - Port
+     - Stage
+     - Access
+     - Same-entry writes
+   * - context macro of slice s
+     - A1
+     - read of H's slot when H is in slice s
+     - A queued link is bypassed in A2 (youngest first), as is a link made in E2 during A2
+   * - context macro of slice s
+     - any other cycle
+     - write of the oldest link of queue s, if any
+     - links drain in order, so a stale link of a reused tag is overwritten by the newer one
+   * - tail table read
+     - E1
+     - address F
+     - none possible (flow spacing)
+   * - tail table write
+     - E2
+     - F gets N
+     - none possible
+   * - head table read
+     - A0
+     - address F, every pop
+     - the last write of F is in the previous A3 of F, at least one cycle earlier
+   * - head table write
+     - A3
+     - F gets {M, length of M} when H has a successor
+     - none possible (F is in the advance once)
+
+.. list-table:: Flop tables
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - Structure
+     - Reads
+     - Writes and same-cycle rules
+   * - pending heads
+     - A0 (captured and cleared)
+     - set in E2 for an empty flow. An empty flow is not in the ready path, so E2 and A0 never meet on one flow.
+   * - flow counts
+     - E2 and A3
+     - +1 in E2, -1 in A3. When both meet on one flow the A3 decision uses the count before both updates and the E2 decision uses the count after the decrement (the advance goes first).
+   * - done bits
+     - A3 (M), E2 (N), A3 assertion on H, R0 assertion on X
+     - set in R0, cleared in A3 for H, cleared while ``slice_clear`` of the slice is 1. Reads in A3 and E2 also compare with the response of the same cycle.
+   * - waiting bits
+     - R0 (X)
+     - set in A3 (M) or E2 (N) only when neither the done bit nor a same-cycle response matches, so a set and a response never meet on one tag. Cleared in R0 and by ``slice_clear``.
+   * - ready-flow FIFO
+     - A0
+     - three write ports per cycle in the order wake push, enqueue push, advance push. The three flows are always distinct.
+   * - link queue s
+     - A2 (bypass compare)
+     - one push per cycle from E2, one drain per cycle when the macro is not read
+
+Races on one flow
+-----------------
+
+The advance goes first whenever an advance and an enqueue of one flow meet. The cases below list every way in which an enqueue (at E2), a response and a dispatch (A0 to A3) can meet on one flow, with the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Enqueue of N at E2 in A0, A1 or A2 of the advance of the flow's only header H
+     - The link {N} for H is bypassed in A2, so A3 finds the count at 2 and takes N as the successor.
+   * - Enqueue of N at E2 in A3 of the advance of the only header H
+     - The advance sees count 1 and ends with the flow empty. The enqueue sees count 0 after the decrement and makes N the pending head with its own done test. No link is written.
+   * - Enqueue at E2 in A3 when H has a successor
+     - The link goes into the tail's entry, which is not H. The count ends unchanged.
+   * - Response for the successor M before A3
+     - The done bit of M is set, and A3 pushes the flow.
+   * - Response for M in A3
+     - A3 compares M with the response tag and pushes the flow. The response finds the waiting bit of M clear.
+   * - Response for M after A3
+     - A3 has set the waiting bit of M, and the response pushes the flow through the wake register.
+   * - Response for N in the E2 of an enqueue into an empty flow
+     - E2 compares N with the response tag and pushes the flow one cycle later. Before E2 the done bit is found; after E2 the waiting bit is.
+   * - Response for the slot that is in A3
+     - Not possible. A dispatched tag is done, so a second response for it is an error and is asserted.
+   * - Response for another slot of the dispatched slice in the ``dsp_valid`` cycle
+     - The done and waiting bits do not care. The action store write is kept apart by the response scheduler, which reads ``dsp_next``.
+   * - ``slice_clear`` of a slice with parked tags
+     - The done and waiting bits are lost and the flows holding them stall. The power sequence drains the slice first, so this does not arise.
+
+Link queue depth
+----------------
+
+A context macro drains its queue in every cycle in which the head advance does not read it, and a queue gains at most one link a cycle. Reads come from pops one cycle earlier. A pop is refused while any queue holds 5 or more links, so a queue that reaches 5 is not read in the next cycle and cannot pass 6 entries. The depth of 6 makes a refused pop rare: with random tails and random dispatch slices a queue gains a link with probability 1/4 and drains with probability 3/4 in a cycle, so it holds 5 links with a probability near 1/9 to the fifth power, about 2e-5 per cycle.
+
+Assertions
+----------
+
+The RTL reports with ``$error``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Meaning
+   * - a push when the FIFO holds 128 flows
+     - ready-flow FIFO overflow
+   * - two pushes of one flow in one cycle, or a push of a flow already in the FIFO
+     - a flow is in the ready path twice
+   * - a pop while ``out_room`` is 0
+     - output reservation lost
+   * - ``dsp_valid`` for a tag whose done bit is clear
+     - dispatch before the response
+   * - ``done_valid`` for a tag whose done bit is set
+     - second response for one header
+   * - two enqueues of one flow less than four cycles apart
+     - ingress spacing broken
+   * - a link queue push when the queue is full
+     - link queue overflow
+   * - A3 finds a successor whose context word names another flow
+     - linked list broken
