@@ -13,7 +13,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/ppb_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # slice abstract and top SRAMs
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice_flow/views
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ppb_slice/views
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppb_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppb_slice_fast.lib
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -1,0 +1,97 @@
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+RTL_FILES := rtl/ppb_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SIM_MODELS := $(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv))
+TB_FILES := $(sort $(wildcard tb/*.sv))
+BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wakeup collide drain_refill disable_busy late_engine
+
+.PHONY: all test check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
+        slice-synth slice-place slice-views top-synth top-place clean
+
+all: slice-place top-place
+
+# reference model and test vectors
+vectors: tests/cases/rewrite_vectors.hex
+
+tests/cases/rewrite_vectors.hex: model/ppb_model.py
+	$(PYTHON) model/ppb_model.py vectors $@
+
+# murphi models, outside CI
+MURPHI_MODELS := $(basename $(notdir $(wildcard model/murphi/*.m)))
+
+model: $(addprefix $(BUILD)/model/,$(addsuffix .log,$(MURPHI_MODELS)))
+
+$(BUILD)/model/%.log: model/murphi/%.m
+	@mkdir -p $(BUILD)/model
+	rumur --threads 1 $< -o $(BUILD)/model/$*.c
+	cc -O2 -mcx16 -o $(BUILD)/model/$* $(BUILD)/model/$*.c -lpthread
+	timeout 300 $(BUILD)/model/$* | tee $@.tmp
+	@mv $@.tmp $@
+
+# own quick simulation of every bench run
+$(BUILD)/sim/Vppb_tb: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
+	@mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module ppb_tb \
+	  -Mdir $(BUILD)/sim $(RTL_FILES) $(SIM_MODELS) $(TB_FILES) -o Vppb_tb >$(BUILD)/sim/build.log 2>&1
+
+sim: $(BUILD)/sim/Vppb_tb
+	@for run in $(BENCH_RUNS); do \
+	  printf '%-14s ' $$run; \
+	  $(BUILD)/sim/Vppb_tb +test=$$run +period_ns=0.909 >$(BUILD)/sim/$$run.log 2>&1; \
+	  tail -n 1 $(BUILD)/sim/$$run.log; \
+	done
+
+# sign-off of the sources
+check-rtl:
+	$(SIGNOFF) run signoff/ppb_top.toml --only lock,design,bench --out $(BUILD)/signoff/ppb_top.rtl
+	$(SIGNOFF) run signoff/ppb_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ppb_slice.rtl
+
+mutants:
+	$(SIGNOFF) run signoff/ppb_top.toml --only mutants --out $(BUILD)/signoff/ppb_top.mutants
+
+# physical flow (ORFS), one work folder per level
+FLOW_HOME ?= /opt/orfs/flow
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) FLOW_VARIANT=base DONT_USE_CELLS="$(DONT_USE)"
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_slice/config.mk WORK_HOME=$(ROOT)/$(BUILD)/ppb_slice
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_top/config.mk WORK_HOME=$(ROOT)/$(BUILD)/ppb_top SLICE_VIEWS=$(ROOT)/$(BUILD)/ppb_slice/views
+SLICE_RESULTS := $(BUILD)/ppb_slice/results/asap7/ppb_slice/base
+TOP_RESULTS := $(BUILD)/ppb_top/results/asap7/ppb_top/base
+
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-place:
+	$(SLICE_FLOW) place
+
+# views written one corner a session, so the fast view keeps its own clock to output
+slice-views: slice-place
+	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+
+top-synth: slice-views
+	$(TOP_FLOW) synth
+
+top-place: top-synth
+	$(TOP_FLOW) place
+
+floorplan-check-slice:
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb
+
+floorplan-check-top:
+	python3 scripts/check_top_floorplan.py $(TOP_RESULTS)/3_place.odb
+
+early:
+	$(SIGNOFF) run signoff/ppb_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(BUILD)/signoff/ppb_slice.early
+	$(SIGNOFF) run signoff/ppb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/ppb_top.early
+
+test:
+	scripts/run_tests.sh
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/model
