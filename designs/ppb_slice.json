@@ -2,12 +2,9 @@
   "top": "ppb_slice",
   "files": [
     "rtl/ppb_pkg.sv",
-    "rtl/lib/ppb_clamp.sv",
     "rtl/lib/ppb_clock_gate.sv",
-    "rtl/lib/ppb_reset_sync.sv",
     "rtl/lib/ppb_sram_256x64.sv",
     "rtl/lib/ppb_sram_64x256.sv",
-    "rtl/lib/ppb_sync.sv",
     "rtl/slice/ppb_slice.sv",
     "rtl/slice/ppb_slice_action_store.sv",
     "rtl/slice/ppb_slice_free_list.sv",
@@ -31,15 +28,21 @@
   "bench": {
     "top": "ppb_tb",
     "files": [
-      "rtl/ppb_pkg.sv",
       "rtl/lib/ppb_clamp.sv",
-      "rtl/lib/ppb_clock_gate.sv",
+      "rtl/lib/ppb_regfile_128x64.sv",
       "rtl/lib/ppb_reset_sync.sv",
-      "rtl/lib/ppb_sram_256x64.sv",
-      "rtl/lib/ppb_sram_64x256.sv",
+      "rtl/lib/ppb_sram_256x32.sv",
       "rtl/lib/ppb_sync.sv",
       "rtl/top/ppb_dispatch_out.sv",
       "rtl/top/ppb_ingress.sv",
+      "rtl/top/ppb_order.sv",
+      "rtl/top/ppb_order_advance.sv",
+      "rtl/top/ppb_order_context.sv",
+      "rtl/top/ppb_order_enqueue.sv",
+      "rtl/top/ppb_order_flows.sv",
+      "rtl/top/ppb_order_link_queue.sv",
+      "rtl/top/ppb_order_ready_fifo.sv",
+      "rtl/top/ppb_order_tags.sv",
       "rtl/top/ppb_ring_counters.sv",
       "rtl/top/ppb_ring_station.sv",
       "rtl/top/ppb_search_req.sv",

@@ -4,7 +4,9 @@
     "rtl/ppb_pkg.sv",
     "rtl/lib/ppb_clamp.sv",
     "rtl/lib/ppb_clock_gate.sv",
+    "rtl/lib/ppb_regfile_128x64.sv",
     "rtl/lib/ppb_reset_sync.sv",
+    "rtl/lib/ppb_sram_256x32.sv",
     "rtl/lib/ppb_sram_256x64.sv",
     "rtl/lib/ppb_sram_64x256.sv",
     "rtl/lib/ppb_sync.sv",
@@ -16,6 +18,14 @@
     "rtl/slice/ppb_slice_rewrite.sv",
     "rtl/top/ppb_dispatch_out.sv",
     "rtl/top/ppb_ingress.sv",
+    "rtl/top/ppb_order.sv",
+    "rtl/top/ppb_order_advance.sv",
+    "rtl/top/ppb_order_context.sv",
+    "rtl/top/ppb_order_enqueue.sv",
+    "rtl/top/ppb_order_flows.sv",
+    "rtl/top/ppb_order_link_queue.sv",
+    "rtl/top/ppb_order_ready_fifo.sv",
+    "rtl/top/ppb_order_tags.sv",
     "rtl/top/ppb_ring_counters.sv",
     "rtl/top/ppb_ring_station.sv",
     "rtl/top/ppb_search_req.sv",
@@ -75,6 +85,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ppb_model.py",
   "macros": [
+    "ppb_slice",
     "fakeram7_64x256",
     "fakeram_256x64",
     "fakeram7_256x32",

@@ -39,3 +39,12 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
+
+# memories of the rest of the top, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
