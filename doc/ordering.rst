@@ -46,7 +46,7 @@ Storage
 
 Unused bits of the table words are written with the write mask cleared. The tables hold no reset state. Every table entry is qualified by the flow counts, the pending valid bits or the done and waiting bits, which are cleared by reset.
 
-A flow is in exactly one of these conditions: empty (count 0, no pending head), parked behind an unresolved head (the head's waiting bit is set, or its response is due), or in the ready path (one push register, the ready-flow FIFO, or one of the advance stages A1 to A3). A flow enters the ready path at most once at a time, so the FIFO never holds more than 128 entries.
+A flow is in exactly one of these conditions: empty (count 0 and no pending head, while its next header may be in E1 or E2), parked behind an unresolved head whose waiting bit is set, or in the ready path (one push register, the ready-flow FIFO, or one of the advance stages A1 to A3). A flow enters the ready path at most once at a time, so the FIFO never holds more than 128 entries.
 
 Head advance
 ------------
@@ -113,7 +113,7 @@ Enqueues of one flow are at least four cycles apart, so the E1 tail read of a fl
 Response path
 -------------
 
-A response (``done_valid``) for tag X of flow F in cycle R0 sets the done bit of X. If the waiting bit of X is set it is cleared and F goes to the wake push register, which pushes F on FIFO port 1 at the end of R1. The first dispatch of X is possible in A3 three cycles after its pop, so at least four cycles after R0.
+The response inputs are expected from registers, because R0 selects a waiting bit out of 1,024 with them. A response (``done_valid``) for tag X of flow F in cycle R0 sets the done bit of X. If the waiting bit of X is set it is cleared and F goes to the wake push register, which pushes F on FIFO port 1 at the end of R1. The first dispatch of X is possible in A3 three cycles after its pop, so at least four cycles after R0.
 
 .. list-table:: Enqueue and response latencies
    :header-rows: 1
@@ -261,3 +261,123 @@ The RTL reports with ``$error``:
      - link queue overflow
    * - A3 finds a successor whose context word names another flow
      - linked list broken
+   * - A3 of a flow whose count is 0, or E2 into an empty flow that holds a pending head
+     - flow count out of step with the lists
+   * - ``done_valid`` for the tag in A3
+     - response and dispatch of one slot in one cycle
+
+Pipeline model
+--------------
+
+The schedule above was checked with a Murphi model of the unit (model/murphi/ppb_pipeline.m), one rule per clock cycle. In every cycle the environment may enqueue a header (any flow outside its four-cycle spacing, any free tag), return the response of any parked tag that has none yet, and set ``out_room`` to 0 or 1. The model holds every table of the unit: the context words and their single-port macros, the tail and head tables with their one-cycle read, the pending heads, the flow counts, the done and waiting bits, the ready-flow FIFO with its three ports, both push registers, the link queues with the pop rule, and the stage registers E1, E2 and A1 to A3. It has the stalls and bypasses of this schedule and no others.
+
+.. list-table:: Model size
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - slices
+     - 2 (slice 0 with two slots, slice 1 with one)
+   * - tags
+     - 3
+   * - flows
+     - 2, a scalarset
+   * - ready-flow FIFO
+     - 2 entries
+   * - link queues
+     - 2 entries each, pops refused at 1
+   * - flow spacing
+     - 4 cycles
+
+A length stands for its header through a generation bit of the tag, which toggles at every enqueue of the tag, so a length from an earlier use of a tag is told apart. A tag is freed in its ``dsp_valid`` cycle and may be enqueued again in the next cycle, and a response may come in the cycle after the enqueue. Both are earlier than the block allows. To keep the state space small, the model clears a context word once A1 has read it, the head word once A0 has read it and the tail word of an empty flow, because the unit never reads them again before a new write, and it resets the generation bit of a free tag that no stale word names. A stale link that drains after its tag was reused still lands in the model's context table.
+
+The model checks these properties:
+
+- ownership: a dispatched tag is parked and done, a flow is at most once in the ready path or waiting, a waiting tag is the unresolved head of its flow, a done tag is parked and resolved, the ready-flow FIFO and the link queues never overflow and no flow is pushed twice;
+- data: the dispatched length is the header's own, the dispatched flow is its owner, and a successor's context word names the same flow;
+- order: every dispatch is the oldest parked header of its flow;
+- deadlock: every parked flow outside A3 is exactly once waiting or in the ready path, and a flow in the ready path has a resolved head, at three tags. At two tags (one slot per slice) the liveness property that from every state a state without parked headers can be reached is proved as well.
+
+.. list-table:: Model runs (rumur, 4 threads)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - three tags, safety
+     - 6,354,823
+     - 57,230,264
+     - 181 s
+     - no error
+   * - two tags, safety and liveness
+     - 9,676
+     - 68,068
+     - 1 s
+     - no error
+
+The model runs with ``rumur --deadlock-detection stuck --threads 4``, and its C output is compiled with ``cc -O2 -mcx16 -lpthread``. The two-tag run sets ``TAGS`` to 2, ``SLOTS`` to 1 and ``CHECK_LIVENESS`` to true. Idle cycles repeat a state, so only a state without any enabled rule counts as a deadlock.
+
+The model was cut to stay within five minutes. With four tags (two slots per slice) it passed 33 million states in ten minutes without finishing, so it holds three. The liveness pass of rumur proves a few thousand states a second, which took hours at three tags, so liveness is proved at two tags and deadlock at three tags rests on the invariants above. A link queue cannot overflow at three or four tags even without the pop rule, because a slice holds too few tags for a long run of reads, so the pop rule and the queue depth are covered by the argument in "Link queue depth", by an RTL assertion and by the one-slice case below.
+
+Model findings
+~~~~~~~~~~~~~~
+
+Each rule of the schedule can be switched off in the model by a constant. With the rule off the model fails as follows, at two tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Rule switched off
+     - Failure
+     - Trace
+   * - advance goes first (``ADVANCE_FIRST``)
+     - a header is never dispatched, 11 cycles
+     - Flow F holds one resolved header A. A is popped, and B of flow F is accepted in A's A1 cycle, so B's E2 meets A's A3. E2 sees a count of 1 and links B behind A, A3 sees a count of 1 and ends the flow. B is counted but is in no list the advance will read.
+   * - select compare (``SELECT_COMPARE``)
+     - lost wake-up, 12 cycles
+     - Flow F holds A (resolved) and B. B's response comes in A's A3 cycle. A3 reads B's done bit as clear and sets its waiting bit, while the response sets the done bit and finds the waiting bit clear. Flow F is never pushed again.
+   * - enqueue compare (``ENQUEUE_COMPARE``)
+     - lost wake-up, 3 cycles
+     - N enters an empty flow, and its response comes in N's E2 cycle. E2 sets N's waiting bit, the response finds it clear, and the flow is never pushed.
+   * - link bypass (``LINK_BYPASS``)
+     - follows a context word never written, 9 cycles
+     - Flow F holds A, and B of flow F reaches E2 in A's A1 cycle. B's link enters the queue at the end of A1, after the macro read of A, so A3 takes the macro's old word as A's successor.
+
+With the invariants removed, the lost wake-up of the select compare also fails the liveness property, so each of the deadlock checks has been seen to fail.
+
+Decisions
+~~~~~~~~~
+
+These choices were made with the model and are part of the schedule:
+
+- The advance goes first when it meets an enqueue on one flow, so a flow that empties in A3 takes the new header as a pending head rather than as a link behind a dispatched tag.
+- Flow counts cover a header from its E2 to its A3. Both decisions that depend on them (empty in E2, successor in A3) then read the same count.
+- Dispatch leaves from registers loaded in A2, so ``dsp_next`` is one gate from the A2 registers, and pop to ``dsp_valid`` is three cycles.
+- Wake and enqueue pushes wait a cycle in a register, and only the advance push enters the FIFO in its own cycle, so the select cycle ends at the FIFO write enables of one port.
+- Link queue room is kept by refusing pops, so ``enq_ready`` stays 1 and no enqueue waits.
+- The link bypass takes the youngest queued link, because an older link of the same slot can belong to an earlier use of the tag.
+
+Cases for the testbench
+-----------------------
+
+Each counterexample above is a directed case. The stage names are those of this unit. The testbench cannot see the stages, so each case sweeps one offset over a range that contains the failing alignment, with a new flow for each offset. Every case expects each header to leave exactly once, in flow order, with its own length and flow, and no header to remain parked at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Stimulus
+   * - enqueue meets the advance
+     - Header A of an empty flow is answered at once. Header B of the same flow arrives k cycles after A, for every k from 4 to 14, and is answered a few cycles later. One value of k puts B's E2 in A's A3 (advance goes first), and smaller values put it in A0 to A2 (link bypass from the queue and in the same cycle).
+   * - response in the select cycle
+     - Headers A and B of one flow arrive four cycles apart. A is answered at once, and B is answered d cycles after its request, for every d from 1 to 24, so that B's response meets A's A3 for one d and lands before and after it for the others.
+   * - response in the enqueue cycle
+     - A header enters an empty flow and is answered d cycles after its request, for every d from the smallest round trip the block allows up to 8. Where the block's own latency keeps the response after E2, only the later alignments are reached at the top, and this unit's own test covers E1 and E2.
+   * - one slice under link pressure
+     - Only one slice is enabled, 16 flows, headers at the highest rate the steering allows, round trips of 1 to 30 cycles and ``tmd_ready`` high. Bursts of dispatches from that slice fill its link queue, and pops are refused now and then. Nothing is lost and the order holds.
+   * - head advance
+     - One flow, 60 headers four cycles apart, all answered before the first. Dispatches of the flow are four cycles apart, which is the figure ``head_advance_cycles``.
