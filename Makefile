@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 4
@@ -11,7 +12,8 @@ TB_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wakeup collide drain_refill disable_busy late_engine
 
 .PHONY: all test check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
-        slice-synth slice-place slice-views top-synth top-place clean
+        slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture \
+        top-synth top-place clean
 
 all: slice-place top-place
 
@@ -22,13 +24,15 @@ tests/cases/rewrite_vectors.hex: model/ppb_model.py
 	$(PYTHON) model/ppb_model.py vectors $@
 
 # murphi models, outside CI
+# the pipeline idles in place, so only a state with no successor is a deadlock
+RUMUR_FLAGS_ppb_pipeline := --deadlock-detection stuck
 MURPHI_MODELS := $(basename $(notdir $(wildcard model/murphi/*.m)))
 
 model: $(addprefix $(BUILD)/model/,$(addsuffix .log,$(MURPHI_MODELS)))
 
 $(BUILD)/model/%.log: model/murphi/%.m
 	@mkdir -p $(BUILD)/model
-	rumur --threads 1 $< -o $(BUILD)/model/$*.c
+	rumur --threads 4 $(RUMUR_FLAGS_$*) $< -o $(BUILD)/model/$*.c
 	cc -O2 -mcx16 -o $(BUILD)/model/$* $(BUILD)/model/$*.c -lpthread
 	timeout 300 $(BUILD)/model/$* | tee $@.tmp
 	@mv $@.tmp $@
@@ -69,10 +73,29 @@ slice-synth:
 slice-place:
 	$(SLICE_FLOW) place
 
+slice-cts:
+	$(SLICE_FLOW) cts
+
+slice-grt:
+	$(SLICE_FLOW) grt
+
+slice-route:
+	$(SLICE_FLOW) route
+
+slice-final:
+	$(SLICE_FLOW) finish
+
 # views written one corner a session, so the fast view keeps its own clock to output
 slice-views: slice-place
 	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+
+slice-views-final: slice-final
+	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final
+	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final
+
+slice-picture: slice-final
+	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/picture.tcl RUN_LOG_NAME_STEM=picture_final SLICE_VIEW_SOURCE=6_final
 
 top-synth: slice-views
 	$(TOP_FLOW) synth
