@@ -35,7 +35,7 @@ Storage
      - 4 x ``CONTEXTS`` flops
      - the tag is its flow's head, is not done, and its flow is nowhere in the ready path
    * - ready-flow FIFO
-     - 128 x 7 flops, read and write pointers, three write ports
+     - 129 x 7 flops, read and write pointers, three write ports
      - flows whose head is done, each flow at most once
    * - push registers
      - 2 x (valid, flow)
@@ -46,7 +46,7 @@ Storage
 
 Unused bits of the table words are written with the write mask cleared. The tables hold no reset state. Every table entry is qualified by the flow counts, the pending valid bits or the done and waiting bits, which are cleared by reset.
 
-A flow is in exactly one of these conditions: empty (count 0 and no pending head, while its next header may be in E1 or E2), parked behind an unresolved head whose waiting bit is set, or in the ready path (one push register, the ready-flow FIFO, or one of the advance stages A1 to A3). A flow enters the ready path at most once at a time, so the FIFO never holds more than 128 entries.
+A flow is in exactly one of these conditions: empty (count 0 and no pending head, while its next header may be in E1 or E2), parked behind an unresolved head whose waiting bit is set, or in the ready path (one push register, the ready-flow FIFO, or one of the advance stages A1 to A3). A flow enters the ready path at most once at a time, so the FIFO never holds more than 128 entries. It has one entry more than that, which makes its depth a multiple of three. The pushes of one cycle then fall on entries of three different phases (entry number modulo 3), and each entry is written from its phase's word without a select of its own.
 
 Head advance
 ------------

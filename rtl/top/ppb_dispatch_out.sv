@@ -135,6 +135,24 @@ module ppb_dispatch_out
   end
 
   // tmd output
+  logic [DEPTH-1:0]  read_hot;
+  logic [WORD_W-1:0] tmd_word;
+  logic              tmd_load;
+  logic              tmd_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_read
+    assign read_hot[e] = pop & (read_ptr == e);
+  end
+
+  always_comb begin
+    tmd_word = pop ? '0 : arrive_word;
+    for (int e = 0; e < DEPTH; e++) begin
+      tmd_word = tmd_word | (read_hot[e] ? entry[e] : '0);
+    end
+  end
+
+  assign tmd_load = pop | (bypass & arrive);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tmd_valid <= 1'b0;
@@ -143,12 +161,15 @@ module ppb_dispatch_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= entry[read_ptr];
-    end else if (bypass & arrive) begin
-      {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= arrive_word;
-    end
+  ppb_clock_gate u_tmd_gate (
+    .clk       (clk),
+    .enable    (tmd_load),
+    .scan_en   (scan_en),
+    .gated_clk (tmd_clk)
+  );
+
+  always_ff @(posedge tmd_clk) begin
+    {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= tmd_word;
   end
 
   // reservations

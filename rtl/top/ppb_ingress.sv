@@ -38,50 +38,60 @@ module ppb_ingress
   localparam int ENTRY_W = HDR_W + KEY_W + FLOW_W + LEN_W + OFF_W;
 
   // input skid
+  // The head entry feeds the header bus without a read select. The second
+  // entry holds a header that arrives while the head is still waiting.
   logic [1:0]         skid_count;
-  logic               write_index;
-  logic               read_index;
-  logic [1:0]         skid_clk;
-  logic [ENTRY_W-1:0] skid_entry [2];
-  logic [ENTRY_W-1:0] prs_word;
+  logic               head_clk;
+  logic               spare_clk;
   logic [ENTRY_W-1:0] head_word;
+  logic [ENTRY_W-1:0] spare_word;
+  logic [ENTRY_W-1:0] prs_word;
   logic               push;
   logic               pop;
+  logic               head_from_prs;
+  logic               head_from_spare;
+  logic               spare_from_prs;
   logic [1:0]         count_next;
 
   assign prs_word = {prs_hdr, prs_key, prs_flow, prs_len, prs_l3_off};
   assign push = prs_valid & prs_ready;
 
-  for (genvar e = 0; e < 2; e++) begin : g_skid
-    ppb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push & (write_index == e)),
-      .scan_en   (scan_en),
-      .gated_clk (skid_clk[e])
-    );
+  // no push arrives while two entries are held, because prs_ready is low
+  assign head_from_prs   = push & ((skid_count == 2'd0) | pop);
+  assign head_from_spare = pop & (skid_count == 2'd2);
+  assign spare_from_prs  = push & ~pop & (skid_count == 2'd1);
 
-    logic [ENTRY_W-1:0] word;
+  ppb_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_from_prs | head_from_spare),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    always_ff @(posedge skid_clk[e]) begin
-      word <= prs_word;
-    end
+  always_ff @(posedge head_clk) begin
+    head_word <= (head_from_prs ? prs_word : '0) | (head_from_spare ? spare_word : '0);
+  end
 
-    assign skid_entry[e] = word;
+  ppb_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_from_prs),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_word <= prs_word;
   end
 
   assign count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_count  <= '0;
-      write_index <= 1'b0;
-      read_index  <= 1'b0;
-      prs_ready   <= 1'b0;
+      skid_count <= '0;
+      prs_ready  <= 1'b0;
     end else begin
-      skid_count  <= count_next;
-      write_index <= write_index ^ push;
-      read_index  <= read_index ^ pop;
-      prs_ready   <= count_next <= 2'd1;
+      skid_count <= count_next;
+      prs_ready  <= count_next <= 2'd1;
     end
   end
 
@@ -94,7 +104,6 @@ module ppb_ingress
   logic [OFF_W-1:0]   head_l3_off;
 
   assign head_valid = skid_count != 2'd0;
-  assign head_word = skid_entry[read_index];
   assign {head_hdr, head_key, head_flow, head_len, head_l3_off} = head_word;
 
   // same-flow spacing

@@ -5,6 +5,7 @@ module ppb_order
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              enq_valid,
   output logic              enq_ready,
@@ -89,6 +90,7 @@ module ppb_order
   ppb_order_flows u_flows (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .e2_valid        (e2_valid),
     .e2_flow         (e2_flow),
     .e2_tag          (e2_tag),
@@ -143,6 +145,7 @@ module ppb_order
   ppb_order_ready_fifo u_ready (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .wake_valid    (wake_valid),
     .wake_flow     (wake_flow),
     .enq_valid     (enq_push_valid),

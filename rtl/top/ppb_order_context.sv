@@ -79,12 +79,11 @@ module ppb_order_context
   assign same_cycle_hit = link_valid && link_tail == a2_head;
 
   always_comb begin
-    if (same_cycle_hit) begin
-      a2_word = link_word;
-    end else if (lookup_hit[a2_slice]) begin
-      a2_word = lookup_word[a2_slice];
-    end else begin
-      a2_word = rdata[a2_slice][WORD_W-1:0];
+    a2_word = same_cycle_hit ? link_word : '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (!same_cycle_hit && a2_slice == 2'(s)) begin
+        a2_word = a2_word | (lookup_hit[s] ? lookup_word[s] : rdata[s][WORD_W-1:0]);
+      end
     end
   end
 

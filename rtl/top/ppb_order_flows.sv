@@ -3,6 +3,7 @@ module ppb_order_flows
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              e2_valid,
   input  logic [FLOW_W-1:0] e2_flow,
@@ -22,51 +23,77 @@ module ppb_order_flows
 );
 
   localparam int COUNT_W = 11;
+  localparam int HEAD_W = TAG_W + LEN_W;
 
   logic [COUNT_W-1:0] count [FLOWS];
   logic [FLOWS-1:0]   pending_valid;
-  logic [TAG_W-1:0]   pending_tag [FLOWS];
-  logic [LEN_W-1:0]   pending_len [FLOWS];
+  logic [HEAD_W-1:0]  pending_head [FLOWS];
+
+  logic [FLOWS-1:0]   e2_hot;
+  logic [FLOWS-1:0]   a3_hot;
+  logic [FLOWS-1:0]   pop_hot;
+  logic [FLOWS-1:0]   e2_write;
+  logic [FLOWS-1:0]   a3_write;
+  logic [FLOWS-1:0]   head_write;
+  logic [FLOWS-1:0]   count_clk;
+  logic [FLOWS-1:0]   head_clk;
 
   logic [COUNT_W-1:0] e2_count;
   logic [COUNT_W-1:0] a3_count;
   logic               same_flow;
   logic [COUNT_W-1:0] e2_count_next;
   logic [COUNT_W-1:0] a3_count_next;
-  logic [FLOWS-1:0]   e2_hot;
-  logic [FLOWS-1:0]   a3_hot;
-  logic [FLOWS-1:0]   pop_hot;
+  logic [HEAD_W-1:0]  pop_head;
 
   // flow decoders
-  assign e2_hot  = FLOWS'(1) << e2_flow;
-  assign a3_hot  = FLOWS'(1) << a3_flow;
-  assign pop_hot = FLOWS'(1) << pop_flow;
+  for (genvar f = 0; f < FLOWS; f++) begin : g_hot
+    assign e2_hot[f]     = e2_flow == FLOW_W'(f);
+    assign a3_hot[f]     = a3_flow == FLOW_W'(f);
+    assign pop_hot[f]    = pop_flow == FLOW_W'(f);
+    assign e2_write[f]   = e2_valid && e2_hot[f];
+    assign a3_write[f]   = a3_valid && a3_hot[f];
+    assign head_write[f] = e2_write[f] && e2_empty;
+  end
 
-  // count reads
-  assign e2_count  = count[e2_flow];
-  assign a3_count  = count[a3_flow];
+  // count and pending reads
+  always_comb begin
+    e2_count = '0;
+    a3_count = '0;
+    pop_head = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      e2_count = e2_count | (e2_hot[f] ? count[f] : '0);
+      a3_count = a3_count | (a3_hot[f] ? count[f] : '0);
+      pop_head = pop_head | (pop_hot[f] ? pending_head[f] : '0);
+    end
+  end
+
   assign same_flow = a3_valid && a3_flow == e2_flow;
 
   // when both meet on one flow the advance goes first
   assign e2_empty      = e2_count == '0 || (e2_count == COUNT_W'(1) && same_flow);
   assign a3_successor  = a3_count > COUNT_W'(1);
-  assign e2_count_next = same_flow ? e2_count : e2_count + COUNT_W'(1);
-  assign a3_count_next = a3_count - COUNT_W'(1);
+  assign e2_count_next = rst ? '0 : same_flow ? e2_count : e2_count + COUNT_W'(1);
+  assign a3_count_next = rst ? '0 : a3_count - COUNT_W'(1);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int f = 0; f < FLOWS; f++) begin
-        count[f] <= '0;
-      end
-    end else begin
-      for (int f = 0; f < FLOWS; f++) begin
-        if (e2_valid && e2_hot[f]) begin
-          count[f] <= e2_count_next;
-        end else if (a3_valid && a3_hot[f]) begin
-          count[f] <= a3_count_next;
-        end
-      end
+  // count rows
+  // Every row is clocked in reset and then loads zero from both ports. The
+  // advance write is masked when the enqueue takes the row.
+  for (genvar f = 0; f < FLOWS; f++) begin : g_count
+    logic [COUNT_W-1:0] word;
+
+    ppb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst || e2_write[f] || a3_write[f]),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk[f])
+    );
+
+    always_ff @(posedge count_clk[f]) begin
+      word <= (e2_write[f] ? e2_count_next : '0)
+            | (a3_write[f] && !e2_write[f] ? a3_count_next : '0);
     end
+
+    assign count[f] = word;
   end
 
   // pending heads
@@ -74,28 +101,29 @@ module ppb_order_flows
     if (rst) begin
       pending_valid <= '0;
     end else begin
-      for (int f = 0; f < FLOWS; f++) begin
-        if (e2_valid && e2_empty && e2_hot[f]) begin
-          pending_valid[f] <= 1'b1;
-        end else if (pop && pop_hot[f]) begin
-          pending_valid[f] <= 1'b0;
-        end
-      end
+      pending_valid <= (pending_valid & ~(pop ? pop_hot : '0)) | head_write;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < FLOWS; f++) begin
-      if (e2_valid && e2_empty && e2_hot[f]) begin
-        pending_tag[f] <= e2_tag;
-        pending_len[f] <= e2_len;
-      end
+  for (genvar f = 0; f < FLOWS; f++) begin : g_head
+    logic [HEAD_W-1:0] word;
+
+    ppb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (head_write[f]),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk[f])
+    );
+
+    always_ff @(posedge head_clk[f]) begin
+      word <= {e2_len, e2_tag};
     end
+
+    assign pending_head[f] = word;
   end
 
-  assign pop_pending     = pending_valid[pop_flow];
-  assign pop_pending_tag = pending_tag[pop_flow];
-  assign pop_pending_len = pending_len[pop_flow];
+  assign pop_pending = |(pending_valid & pop_hot);
+  assign {pop_pending_len, pop_pending_tag} = pop_head;
 
   always_ff @(posedge clk) begin
     if (!rst) begin

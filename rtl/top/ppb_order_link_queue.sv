@@ -57,14 +57,30 @@ module ppb_order_link_queue
   end
 
   // youngest matching link wins, since an older one may belong to an earlier use of the slot
+  logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] pick;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_match
+    assign match[i] = LEVEL_W'(i) < level && slot[i] == lookup_slot;
+  end
+
   always_comb begin
-    lookup_hit  = 1'b0;
-    lookup_word = word[0];
+    pick = match;
     for (int i = 0; i < DEPTH; i++) begin
-      if (LEVEL_W'(i) < level && slot[i] == lookup_slot) begin
-        lookup_hit  = 1'b1;
-        lookup_word = word[i];
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (match[j]) begin
+          pick[i] = 1'b0;
+        end
       end
+    end
+  end
+
+  assign lookup_hit = |match;
+
+  always_comb begin
+    lookup_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      lookup_word = lookup_word | (pick[i] ? word[i] : '0);
     end
   end
 

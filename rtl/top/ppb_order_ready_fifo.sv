@@ -3,6 +3,7 @@ module ppb_order_ready_fifo
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              wake_valid,
   input  logic [FLOW_W-1:0] wake_flow,
@@ -16,61 +17,96 @@ module ppb_order_ready_fifo
   output logic [FLOW_W-1:0] head_flow
 );
 
-  localparam int PTR_W = $clog2(FLOWS);
+  // One entry more than flows makes the depth a multiple of three. The pushes
+  // of one cycle fill consecutive entries of three different phases, and every
+  // entry loads the word of its own phase without a select.
+  localparam int DEPTH = FLOWS + 1;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int LEVEL_W = $clog2(FLOWS + 1);
 
-  logic [FLOW_W-1:0] entry [FLOWS];
-  logic [PTR_W-1:0]  read_ptr;
-  logic [PTR_W-1:0]  write_ptr;
-  logic [PTR_W:0]    level;
+  logic [FLOW_W-1:0]  entry [DEPTH];
+  logic [PTR_W-1:0]   read_ptr;
+  logic [PTR_W-1:0]   write_ptr;
+  logic [1:0]         write_phase;
+  logic [LEVEL_W-1:0] level;
 
-  logic [PTR_W-1:0]  enq_ptr;
-  logic [PTR_W-1:0]  advance_ptr;
-  logic [1:0]        pushes;
-  logic [FLOWS-1:0]  wake_hot;
-  logic [FLOWS-1:0]  enq_hot;
-  logic [FLOWS-1:0]  advance_hot;
+  logic [1:0]         pushes;
+  logic [PTR_W:0]     write_sum;
+  logic [1:0]         enq_phase;
+  logic [FLOW_W-1:0]  phase_word [3];
+  logic [DEPTH-1:0]   write_hot;
+  logic [DEPTH-1:0]   read_hot;
+  logic [DEPTH-1:0]   entry_clk;
 
   // ports fill consecutive entries in the order wake, enqueue, advance
-  assign enq_ptr     = write_ptr + PTR_W'(wake_valid);
-  assign advance_ptr = enq_ptr + PTR_W'(enq_valid);
-  assign pushes      = 2'(wake_valid) + 2'(enq_valid) + 2'(advance_valid);
-  assign wake_hot    = FLOWS'(1) << write_ptr;
-  assign enq_hot     = FLOWS'(1) << enq_ptr;
-  assign advance_hot = FLOWS'(1) << advance_ptr;
+  assign pushes    = 2'(wake_valid) + 2'(enq_valid) + 2'(advance_valid);
+  assign enq_phase = (write_phase == 2'd2 && wake_valid) ? 2'd0 : write_phase + 2'(wake_valid);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FLOWS; i++) begin
-      if (wake_valid && wake_hot[i]) begin
-        entry[i] <= wake_flow;
-      end else if (enq_valid && enq_hot[i]) begin
-        entry[i] <= enq_flow;
-      end else if (advance_valid && advance_hot[i]) begin
-        entry[i] <= advance_flow;
-      end
-    end
+  for (genvar j = 0; j < 3; j++) begin : g_phase
+    assign phase_word[j] = (wake_valid && write_phase == 2'(j)) ? wake_flow
+                         : (enq_valid && enq_phase == 2'(j)) ? enq_flow
+                         : advance_flow;
   end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic              write;
+    logic [FLOW_W-1:0] word;
+
+    assign write_hot[i] = write_ptr == PTR_W'(i);
+    assign read_hot[i]  = read_ptr == PTR_W'(i);
+
+    assign write = (write_hot[i] && pushes != 2'd0)
+                || (write_hot[(i + DEPTH - 1) % DEPTH] && pushes >= 2'd2)
+                || (write_hot[(i + DEPTH - 2) % DEPTH] && pushes == 2'd3);
+
+    ppb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= phase_word[i % 3];
+    end
+
+    assign entry[i] = word;
+  end
+
+  // pointers
+  assign write_sum = (PTR_W + 1)'(write_ptr) + (PTR_W + 1)'(pushes);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_ptr  <= '0;
-      write_ptr <= '0;
-      level     <= '0;
+      read_ptr    <= '0;
+      write_ptr   <= '0;
+      write_phase <= '0;
+      level       <= '0;
     end else begin
-      read_ptr  <= read_ptr + PTR_W'(pop);
-      write_ptr <= write_ptr + PTR_W'(pushes);
-      level     <= level + (PTR_W + 1)'(pushes) - (PTR_W + 1)'(pop);
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      write_ptr   <= (write_sum >= (PTR_W + 1)'(DEPTH)) ? PTR_W'(write_sum - (PTR_W + 1)'(DEPTH)) : PTR_W'(write_sum);
+      write_phase <= 2'((3'(write_phase) + 3'(pushes)) % 3'd3);
+      level       <= level + LEVEL_W'(pushes) - LEVEL_W'(pop);
     end
   end
 
   assign head_valid = level != '0;
-  assign head_flow  = entry[read_ptr];
+
+  always_comb begin
+    head_flow = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_flow = head_flow | (read_hot[i] ? entry[i] : '0);
+    end
+  end
 
   // a flow is in the FIFO at most once, so the FIFO cannot overflow
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(pop && !head_valid))
         else $error("ppb_order: pop of an empty ready-flow FIFO");
-      assert ((PTR_W + 2)'(level) + (PTR_W + 2)'(pushes) - (PTR_W + 2)'(pop) <= (PTR_W + 2)'(FLOWS))
+      assert ((LEVEL_W + 1)'(level) + (LEVEL_W + 1)'(pushes) - (LEVEL_W + 1)'(pop) <= (LEVEL_W + 1)'(FLOWS))
         else $error("ppb_order: ready-flow FIFO overflow");
       assert (!(wake_valid && enq_valid && wake_flow == enq_flow))
         else $error("ppb_order: flow %0d pushed twice in one cycle", wake_flow);
@@ -78,8 +114,8 @@ module ppb_order_ready_fifo
         else $error("ppb_order: flow %0d pushed twice in one cycle", wake_flow);
       assert (!(enq_valid && advance_valid && enq_flow == advance_flow))
         else $error("ppb_order: flow %0d pushed twice in one cycle", enq_flow);
-      for (int i = 0; i < FLOWS; i++) begin
-        if (PTR_W'(i - int'(read_ptr)) < level[PTR_W-1:0] || level[PTR_W]) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if ((i - int'(read_ptr) + DEPTH) % DEPTH < int'(level)) begin
           assert (!(wake_valid && entry[i] == wake_flow))
             else $error("ppb_order: flow %0d pushed while in the ready-flow FIFO", wake_flow);
           assert (!(enq_valid && entry[i] == enq_flow))

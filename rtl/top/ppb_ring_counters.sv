@@ -12,7 +12,8 @@ module ppb_ring_counters
   input  logic                     ring_rst,
   output logic [SLICES-1:0][31:0]  hdr_in_copy,
   output logic [SLICES-1:0][31:0]  hdr_out_copy,
-  output logic [SLICES-1:0][8:0]   parked_copy
+  output logic [SLICES-1:0][8:0]   parked_copy,
+  output logic                     copy_valid
 );
 
   localparam int SNAP_W = SLICES * (32 + 32 + 9);
@@ -104,21 +105,25 @@ module ppb_ring_counters
     end
   end
 
+  // The copies hold no reset. copy_valid stays low from a ring reset until the
+  // next copy is taken, and the register read returns zero while it is low.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      copy_valid <= 1'b0;
+    end else if (take) begin
+      copy_valid <= 1'b1;
+    end
+  end
+
   ppb_clock_gate u_copy_gate (
     .clk       (ring_clk),
-    .enable    (take | ring_rst),
+    .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (ring_rst) begin
-      hdr_in_copy  <= '0;
-      hdr_out_copy <= '0;
-      parked_copy  <= '0;
-    end else begin
-      {hdr_in_copy, hdr_out_copy, parked_copy} <= snapshot;
-    end
+    {hdr_in_copy, hdr_out_copy, parked_copy} <= snapshot;
   end
 
 endmodule

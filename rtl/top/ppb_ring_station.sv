@@ -100,6 +100,7 @@ module ppb_ring_station
   logic [SLICES-1:0][31:0] hdr_in_copy;
   logic [SLICES-1:0][31:0] hdr_out_copy;
   logic [SLICES-1:0][8:0]  parked_copy;
+  logic                    copy_valid;
 
   ppb_ring_counters u_counters (
     .clk          (clk),
@@ -112,7 +113,8 @@ module ppb_ring_station
     .ring_rst     (ring_rst),
     .hdr_in_copy  (hdr_in_copy),
     .hdr_out_copy (hdr_out_copy),
-    .parked_copy  (parked_copy)
+    .parked_copy  (parked_copy),
+    .copy_valid   (copy_valid)
   );
 
   // register read
@@ -124,9 +126,9 @@ module ppb_ring_station
   always_comb begin
     read_data = '0;
     case (frame_addr & 8'hFC)
-      ADDR_HDR_IN:  read_data = hdr_in_copy[read_slice];
-      ADDR_HDR_OUT: read_data = hdr_out_copy[read_slice];
-      ADDR_PARKED:  read_data = 32'(parked_copy[read_slice]);
+      ADDR_HDR_IN:  read_data = copy_valid ? hdr_in_copy[read_slice] : '0;
+      ADDR_HDR_OUT: read_data = copy_valid ? hdr_out_copy[read_slice] : '0;
+      ADDR_PARKED:  read_data = copy_valid ? 32'(parked_copy[read_slice]) : '0;
       default: begin
         case (frame_addr)
           ADDR_RING_ID:      read_data = RING_ID;

@@ -74,8 +74,10 @@ module ppb_search_req
   logic [PTR_W-1:0]   read_ptr;
   logic [DEPTH-1:0]   entry_clk;
   logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [DEPTH-1:0]   read_hot;
   logic [ENTRY_W-1:0] head;
   logic               load;
+  logic               output_clk;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
@@ -94,7 +96,16 @@ module ppb_search_req
     assign entry[e] = word;
   end
 
-  assign head = entry[read_ptr];
+  for (genvar e = 0; e < DEPTH; e++) begin : g_read
+    assign read_hot[e] = load & (read_ptr == e);
+  end
+
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | (read_hot[e] ? entry[e] : '0);
+    end
+  end
   assign req_room = count != FULL;
 
   // srq_ready goes straight to the output load so that a request leaves every cycle
@@ -127,11 +138,16 @@ module ppb_search_req
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
-      srq_key <= head[KEY_W-1:0];
-    end
+  ppb_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
+    srq_key <= head[KEY_W-1:0];
   end
 
   // queue checks

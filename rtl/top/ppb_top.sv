@@ -396,6 +396,7 @@ module ppb_top
   ) u_order (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .enq_valid   (enq_valid),
     .enq_ready   (enq_ready),
     .enq_slice   (enq_slice),
