@@ -2,25 +2,30 @@
 Champagne-PPB design review
 ===========================
 
-The plan of the block was reviewed before design work by reviewers who had
-only the requirements and the plan. Each fault below was shown with a failing
-case and fixed in the plan. Rows 12 to 15 come from the second review of the
-plan, after the fixes of the first.
+The plan of the block went through two reviews before design work, both
+against the requirements and the plan alone. Each fault in rows 1 to 15 was
+shown with a failing case and fixed in the plan. Rows 1 to 11 are the findings
+of the first review, and rows 12 to 15 the cases of the second, after the
+fixes of the first. Rows 16 and 17 were found while the design was built.
 
 The testbench runs are those of the specification (section Verification and
 sign-off). The pipeline and search models are the Murphi models of the
-specification (section Model checking). At this revision neither the models
-nor the testbench have been run.
+specification (section Model checking). The last column states whether the
+named tests have been run and with what result. Every testbench run named
+here passes on the RTL, and both models give no error with the fixes in
+place. A run targets its case, and no coverage has been collected to show
+that it reaches it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 32 26
+   :widths: 4 24 7 25 20 20
 
    * - Row
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - Status
    * - 1
      - A response for a flow's next head sets its done bit in the cycle in
        which the head advance reads that bit as 0, before the advance has set
@@ -31,8 +36,10 @@ nor the testbench have been run.
        writes waiting in its select cycle and compares the next tag with
        same-cycle responses. An enqueue into an empty flow tests done and
        same-cycle responses.
-     - Pipeline model, with its counterexample as a testbench case. Run
-       wakeup.
+     - Pipeline model, with the select and enqueue compares each switched
+       off. Run wakeup.
+     - Run. The model fails with either compare off (lost wake-up after 12
+       and 3 cycles) and gives no error with both on. Run wakeup passes.
    * - 2
      - Every header becomes a head once, so at full rate the head table's
        single write port is busy every cycle, and an advance and an enqueue
@@ -42,7 +49,10 @@ nor the testbench have been run.
      - Heads of empty flows go to 128 pending-head registers, and the head
        table takes only advance writes. Flow counts in flops decide emptiness,
        so a stale context word is never followed.
-     - Pipeline model. Run drain_refill.
+     - Pipeline model, with the advance-first rule switched off. Run
+       drain_refill.
+     - Run. With the rule off a header is never dispatched (11 cycles), and
+       with it on the model gives no error. Run drain_refill passes.
    * - 3
      - Responses for three slots of one slice in consecutive cycles while
        dispatches read that slice's action store overflow a two-entry action
@@ -53,6 +63,9 @@ nor the testbench have been run.
        dispatch to it. Action writes land at a fixed latency, the done bit
        follows in a known cycle, and credits push back on the engine.
      - Run collide, which checks every action and that no response is lost.
+       RTL assertions on an action write and a dispatch to one slice in one
+       cycle.
+     - Run, passes.
    * - 4
      - Only one slice has free slots, all freed by dispatches from one bank.
        Three dispatches in a row from that bank give three writes to a bank
@@ -60,18 +73,21 @@ nor the testbench have been run.
      - high
      - A slot is advertised only while its bank's skid has room. Allocation
        rotates over the banks, and a dispatch read sees pending writes.
-     - Run collide, with tags exhausted and dispatches on one bank, and an
-       assertion on skid occupancy.
+     - Run collide, with tags exhausted and dispatches on one bank, and the
+       RTL assertion on header bank skid overflow.
+     - Run, passes.
    * - 5
      - An output FIFO sized for the slice pipeline alone caps the block at
        500 to 625 headers per 1,000 cycles, because a reservation lasts about
        eight cycles from the pop to the header leaving.
      - high
-     - The output FIFO has one entry for every cycle of the pop-to-release
-       loop, counted in the top. With the pipeline as designed the loop is 12
-       cycles, so the FIFO has 12 entries.
+     - The block has one output place for every cycle of the pop-to-release
+       loop, counted in the top. The loop is 12 cycles, so the output FIFO
+       has 11 entries and the ``tmd_*`` register is the twelfth place.
      - Run workload (``headers_per_kcycle`` at least 1,000, a locked goal).
        Run random, with ``tmd_ready`` backpressure.
+     - Run. The testbench's workload run gives ``headers_per_kcycle`` 1000.
+       Run random passes.
    * - 6
      - With isolation reset to "isolated", a ring reset at full traffic
        clamps slices 2 and 3 while headers are in flight, and dispatch stops.
@@ -82,6 +98,8 @@ nor the testbench have been run.
        alone keeps them, and their ``clk`` copies reset to isolated.
      - Run ring_reset, with all slices on and with slices 2 and 3 off. The
        final-netlist simulation with slice 2 and 3 outputs unknown.
+     - Run ring_reset passes. The final-netlist simulation has not been
+       run.
    * - 7
      - A core reset with 900 lookups outstanding: the engine keeps its
        credits and the block grants them again, so the response queue
@@ -93,6 +111,8 @@ nor the testbench have been run.
        credits are returned.
      - Run core_reset, with stale responses after the release and a transfer
        on every port in the first cycle allowed. Search model.
+     - Run. Run core_reset passes. The search model gives no error
+       (12,256 states).
    * - 8
      - With a short round trip, the pop of a flow reads its head word before
        the write that made a new header its head has retired, and dispatches
@@ -100,7 +120,10 @@ nor the testbench have been run.
      - medium
      - With fix 2 the head table has one writer, and every table read sees
        queued and same-cycle writes, as the port schedule states.
-     - Pipeline model. Run drain_refill.
+     - Pipeline model, with the link bypass switched off. Run drain_refill.
+     - Run. With the bypass off the advance follows an unwritten context
+       word (9 cycles), and with it on the model gives no error. Run
+       drain_refill passes.
    * - 9
      - At ``CONTEXTS`` = 192 the tolerated round trip is 675 cycles with 768
        tags, which leaves 93 cycles of own latency. An allowance of 100
@@ -110,6 +133,9 @@ nor the testbench have been run.
        the tolerated round trip of the chosen ``CONTEXTS``.
      - The latency table of the specification. Run workload at the chosen
        ``CONTEXTS``.
+     - Run at ``CONTEXTS`` = 256, the value kept after the first synthesis,
+       with ``headers_per_kcycle`` 1000. ``CONTEXTS`` = 192 is not built
+       and not run.
    * - 10
      - With each rail's bumps 100 um apart along a row, point sources make
        the top's grid miss its share of the static IR limit.
@@ -120,13 +146,19 @@ nor the testbench have been run.
        and the grid is checked with estimated power before placement.
      - Sign-off ``ir`` at both levels on every rail. The grid's IR estimate
        before placement.
+     - Not run.
    * - 11
      - The top's named storage is about 10,000 flops, so it comes to 22,000
        to 30,000 cells rather than 15,000.
      - medium
      - The planned sizes are corrected from the first synthesis, and nothing
        is cut or padded. The locked ceiling is twice the estimate.
-     - Sign-off ``size``. The first synthesis recorded in ``runs/``.
+     - Sign-off ``size``. The first synthesis of each level.
+     - First synthesis run. The slice has 23,441 cells (run slice-place-1).
+       The top's own logic has 86,561 cells in the flow's synthesis and
+       41,240 in a plain map after the area rework, above both the planned
+       15,000 and the locked ceiling of 30,000. Nothing was cut or padded.
+       Sign-off ``size`` not run.
    * - 12
      - Disabling a slice dropped the responses that it needs to drain, so its
        parked headers never left and its parked count never reached 0.
@@ -134,6 +166,7 @@ nor the testbench have been run.
      - A slice enable controls only steering. A response is dropped for its
        slice only when the slice is isolated or in reset.
      - Run disable_busy.
+     - Run, passes.
    * - 13
      - A one-bit epoch accepts a response issued two core resets earlier, or
        before a power-on reset, as current.
@@ -142,14 +175,19 @@ nor the testbench have been run.
        request, granting credits and dropping every response meanwhile. The
        engine's longest lookup (1,000 cycles while it holds a credit) is
        stated in its contract.
-     - Run core_reset. Search model.
+     - Run core_reset. Search model, with the quiet period switched off.
+     - Run. With the quiet period off the model applies a stale response
+       (1,721 states), and with it on gives no error. Run core_reset
+       passes.
    * - 14
      - The initial credits are lost if the engine leaves reset after the
        block, because it does not count pulses sent before.
      - high
      - The engine counts credits by the 16th edge after ``rst_n`` rises, and
        the block sends its first credit after that, in cycle 18.
-     - Run late_engine. Search model.
+     - Run late_engine. Search model, with the late grant switched off.
+     - Run. With the late grant off a credit is lost (32 states), and with
+       it on the model gives no error. Run late_engine passes.
    * - 15
      - In an at-speed capture the synchronizers of the enables, isolation
        enables and resets of slices 2 and 3 have unloaded first stages, so
@@ -160,4 +198,27 @@ nor the testbench have been run.
      - The scan shift simulation of the final netlist (``make signoff``), and
        the chain check of the CI floorplan and scan script, which runs once
        scan insertion has stitched the chains after global placement.
-       Neither has run yet.
+     - Not run.
+   * - 16
+     - Found at placement (run top-trial-0). One synchronizer output drove
+       the 278 clamp gates of a slice, spread along the 300 um row channel,
+       and the path through the clamps into the output FIFO missed timing by
+       698 ps.
+     - high
+     - The clamp registers its isolation enable once for every 32 gates,
+       placed with the gates. Isolation takes one more ``clk`` cycle, which
+       the power sequences allow.
+     - The first placement of the real top. Runs half and ring_reset for the
+       function of the clamps with the added cycle.
+     - Runs half and ring_reset pass. The placement of the real top has not
+       been run.
+   * - 17
+     - Found while the steering was built. A slice still shows the slot it
+       was given in the cycle after ``in_valid``, so with two slices enabled
+       steering places two headers in three cycles.
+     - none
+     - Not a fault against the requirements, because the half-port profile
+       needs one header every two cycles. With four slices steering places
+       one header a cycle.
+     - Run half, which carries traffic on slices 0 and 1 alone.
+     - Run, passes. The run prints no rate figure.

@@ -37,11 +37,14 @@ An engine that breaks one of these rules can overflow the response queue, or
 have a stale response applied to a new header after two core resets. Neither
 is detected by the block.
 
-The block sustains one response a cycle when the engine uses a returned
-credit at most five cycles after the edge that samples the ``srs_credit``
-pulse, because the block holds each credit for three of the eight cycles that
-eight credits cover. The block sustains one header a cycle while the lookup
-round trip is at most 900 x ``CONTEXTS`` / 256 cycles. Longer round trips
+The block sustains one response a cycle when the response that uses a
+returned credit is sampled by the block at most four cycles after the edge at
+which the engine counts the ``srs_credit`` pulse, because the block holds
+each credit for three of the eight cycles that eight credits cover. An engine
+that answers in the cycle after it counts a credit closes the loop in five
+cycles. The block sustains one header a cycle, with all four
+slices enabled, while the lookup round trip is at most
+900 x ``CONTEXTS`` / 256 cycles. Longer round trips
 exhaust the tags, and the block then lowers ``prs_ready`` without losing
 anything. ``srq_ready`` may be held low for any time.
 
@@ -100,14 +103,17 @@ reset of both slices, and software must know when ``VDD_SW`` is stable again
 before it clears a slice reset. After a power-on reset, slices 2 and 3 are
 disabled, isolated and in reset, so the block comes up in the half-port
 profile whether ``VDD_SW`` is on or not, and software runs the power-up
-sequence to reach the full profile.
+sequence to reach the full profile. In the half-port profile the block takes
+at most two headers in three cycles, above the profile's one header every
+two cycles.
 
 Scan and at-speed test
 ======================
 
 ``scan_en`` and the 49 scan inputs and outputs connect to the chip's scan
 network. Chains 0 to 31 belong to the slices, 32 to 47 to the top on ``clk``
-and 48 to the top on ``ring_clk``, and each holds at most about 800 flops.
+and 48 to the top on ``ring_clk``. A slice chain holds about 690 flops and a
+top ``clk`` chain about 1,000, from the flop counts of the first synthesis.
 During test, ``rst_n`` and ``ring_rst_n`` are held high and ``VDD_SW`` is on.
 
 Both clocks shift at 100 MHz. For at-speed patterns the chip's clock

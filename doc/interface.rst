@@ -12,7 +12,10 @@ reference for the testbench.
 
 Every port is on ``clk`` except the ring ports, which are on ``ring_clk``.
 Every output is driven from a flop, and every input is captured in a flop
-before it is used.
+before it is used. ``prs_ready``, ``srq_valid``, ``srs_credit``,
+``tmd_valid`` and ``ring_out_valid`` pass one AND gate after their flop,
+which forces them to 0 while the synchronized reset of their domain is
+asserted.
 
 Ports
 =====
@@ -239,7 +242,10 @@ The block holds a header on ``tmd_*`` for as long as ``tmd_ready`` is low, and
 With ``srq_ready`` and ``tmd_ready`` held at 1, the parser presenting a header
 every cycle over the 128 flows, and every lookup answered after the tolerated
 round trip of 900 x ``CONTEXTS`` / 256 cycles, the block accepts one header
-and dispatches one header in every cycle of the steady state. When every
+and dispatches one header in every cycle of the steady state when all four
+slices are enabled. With only slices 0 and 1 enabled, as in the half-port
+profile, it accepts at most two headers in three cycles, which is above the
+one header every two cycles that the profile needs. When every
 header of a flow is resolved, the next header of the flow leaves at most four
 cycles after the previous one while ``tmd_ready`` is 1.
 
@@ -345,8 +351,9 @@ a core reset.
    * - Cycle
      - Behaviour
    * - while ``rst_n`` is low
-     - ``prs_ready``, ``srq_valid``, ``srs_credit`` and ``tmd_valid`` are 0,
-       so no transfer takes place at an edge at which ``rst_n`` is low.
+     - ``prs_ready``, ``srq_valid``, ``srs_credit`` and ``tmd_valid`` fall
+       as soon as ``rst_n`` falls, not at the next edge, and stay 0, so no
+       transfer takes place at an edge at which ``rst_n`` is low.
    * - cycle 1
      - The synchronized reset is still asserted. The four outputs stay 0, and
        a response sampled now or while ``rst_n`` is low has no effect and
@@ -412,9 +419,10 @@ Each reset alone does the following.
        from cycle 4, so a core reset alone never opens a clamp.
    * - ring reset alone
      - Clears the station's pipeline, ``SLICE_STATUS`` and the ring copies
-       of the counters. ``ring_out_valid`` is 0 at every ``ring_clk`` edge
-       at which the ring reset is asserted, and frames arriving then are
-       dropped. ``SLICE_CTRL`` keeps its value, so the slices keep their
+       of the counters. ``ring_out_valid`` falls as soon as ``ring_rst_n``
+       falls and is 0 at every ``ring_clk`` edge at which the ring reset is
+       asserted, and frames arriving then are dropped. ``SLICE_CTRL``
+       keeps its value, so the slices keep their
        power state and traffic goes on undisturbed.
    * - power-on reset
      - Both resets asserted together. It does everything that each reset
@@ -517,10 +525,13 @@ on ``ring_clk``, and while the core is in reset the other copies keep their
 last snapshot.
 
 A write to ``SLICE_CTRL`` reaches its ``clk`` copies at most three ``clk``
-edges after the ``ring_clk`` edge at which it is performed. Each bit has its
-own synchronizer, so bits changed by one write can reach ``clk`` in
-different cycles. Software therefore changes one control per write, as the
-sequences below do.
+edges after the ``ring_clk`` edge at which it is performed. The clamps follow
+the ``clk`` copy of an isolation enable one ``clk`` cycle later, and the reset
+of a slice follows the copy of its slice reset one cycle later. Steering, the
+drop rule and the clearing of done and waiting bits and of ``PARKED`` act on
+the copies themselves. Each bit has its own synchronizer, so bits changed by
+one write can reach ``clk`` in different cycles. Software therefore changes
+one control per write, as the sequences below do.
 
 Slice power sequences
 =====================
@@ -625,9 +636,10 @@ order.
      - The change reaches ``clk`` within three ``clk`` edges. A disable
        affects only headers steered after that, so headers steered in the first
        three ``clk`` cycles after the ``ring_clk`` edge of the write can still
-       go to the slice. Responses for the slice are still
-       applied. Isolation and slice reset act at once on the ``clk`` side,
-       and are safe only as part of the power sequences.
+       go to the slice. Responses for the slice are still applied.
+       Isolation and slice reset act once they reach the ``clk`` copies (the
+       clamps one cycle later, the slice's own reset one cycle later), and
+       are safe only as part of the power sequences.
    * - A counter read during traffic
      - The value comes from a snapshot at most 8 ``ring_clk`` cycles old. The
        counters of one snapshot were taken in one ``clk`` cycle.

@@ -284,12 +284,15 @@ Commands and results
    cc -O2 -mcx16 -o build/model/ppb_search build/model/ppb_search.c -lpthread
    build/model/ppb_search
 
-``--threads 1`` keeps the verifier on one thread, because by default it
-takes every core of the machine. A switch is turned off by a copy of the
-model with the constant changed, for example
+``make model`` runs the committed model in the same way on four threads,
+together with the pipeline model of the specification, and fails when a
+model fails or takes more than 300 s. ``--threads 1`` keeps the verifier on
+one thread, because by default it takes every core of the machine. A switch
+is turned off by a copy of the model with the constant changed, for example
 ``sed 's/^  QUIET_PERIOD: true;/  QUIET_PERIOD: false;/'``. Times below are
-for the verifier alone, with Rumur v2025.02.02. Generating and compiling add
-about 2 s.
+for the verifier alone, with Rumur v2025.02.02, from the single-thread
+commands above except where ``make model`` is named. Generating and
+compiling add about 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +305,7 @@ about 2 s.
    * - committed model
      - no error
      - 12,256 (47,854)
-     - 0.4 s
+     - 0.4 s, and 1 s in ``make model``
    * - ``QUIET_PERIOD`` false
      - ownership
      - 1,721 (3,996)
@@ -407,8 +410,9 @@ is a single step, so responses on the wire during reset and the cycles
 between ``rst_n`` rising and the release are not modelled. The timing
 arguments behind the two abstractions (1,024 cycles against 1,000 plus 16,
 and the engine counting by the 16th edge against the first pulse in cycle
-18) are arithmetic in the interface document and are not model-checked. No
-model here covers the ordering pipeline.
+18) are arithmetic in the interface document and are not model-checked. The
+ordering pipeline has its own Murphi model, described in the specification
+(section Ordering pipeline).
 
 ``SearchModel`` needs the ``clk``-side slice state from its caller, because
 the drop rule for an isolated slice depends on the synchronized copies. The

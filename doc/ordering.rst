@@ -298,7 +298,7 @@ The model checks these properties:
 - order: every dispatch is the oldest parked header of its flow;
 - deadlock: every parked flow outside A3 is exactly once waiting or in the ready path, and a flow in the ready path has a resolved head, at three tags. At two tags (one slot per slice) the liveness property that from every state a state without parked headers can be reached is proved as well.
 
-.. list-table:: Model runs (rumur, 4 threads)
+.. list-table:: Model runs (rumur, 4 threads, ``make model`` for three tags)
    :header-rows: 1
 
    * - Run
@@ -309,7 +309,7 @@ The model checks these properties:
    * - three tags, safety
      - 6,354,823
      - 57,230,264
-     - 181 s
+     - 210 s
      - no error
    * - two tags, safety and liveness
      - 9,676
@@ -363,7 +363,7 @@ These choices were made with the model and are part of the schedule:
 Cases for the testbench
 -----------------------
 
-Each counterexample above is a directed case. The stage names are those of this unit. The testbench cannot see the stages, so each case sweeps one offset over a range that contains the failing alignment, with a new flow for each offset. Every case expects each header to leave exactly once, in flow order, with its own length and flow, and no header to remain parked at the end.
+Each counterexample above is a directed case. The stage names are those of this unit. The testbench cannot see the stages, so each case sweeps one offset over a range that contains the failing alignment, with a new flow for each offset. Every case expects each header to leave exactly once, in flow order, with its own length and flow, and no header to remain parked at the end. The table gives the stimulus that each case needs and the testbench run aimed at it. The runs use their own counts and ranges, and no coverage has been collected to show that they reach each failing alignment.
 
 .. list-table::
    :header-rows: 1
@@ -371,13 +371,13 @@ Each counterexample above is a directed case. The stage names are those of this 
 
    * - Case
      - Stimulus
-   * - enqueue meets the advance
+   * - enqueue meets the advance (wakeup run)
      - Header A of an empty flow is answered at once. Header B of the same flow arrives k cycles after A, for every k from 4 to 14, and is answered a few cycles later. One value of k puts B's E2 in A's A3 (advance goes first), and smaller values put it in A0 to A2 (link bypass from the queue and in the same cycle).
-   * - response in the select cycle
+   * - response in the select cycle (wakeup run)
      - Headers A and B of one flow arrive four cycles apart. A is answered at once, and B is answered d cycles after its request, for every d from 1 to 24, so that B's response meets A's A3 for one d and lands before and after it for the others.
-   * - response in the enqueue cycle
+   * - response in the enqueue cycle (wakeup run)
      - A header enters an empty flow and is answered d cycles after its request, for every d from the smallest round trip the block allows up to 8. Where the block's own latency keeps the response after E2, only the later alignments are reached at the top, and this unit's own test covers E1 and E2.
-   * - one slice under link pressure
+   * - one slice under link pressure (collide run)
      - Only one slice is enabled, 16 flows, headers at the highest rate the steering allows, round trips of 1 to 30 cycles and ``tmd_ready`` high. Bursts of dispatches from that slice fill its link queue, and pops are refused now and then. Nothing is lost and the order holds.
-   * - head advance
-     - One flow, 60 headers four cycles apart, all answered before the first. Dispatches of the flow are four cycles apart, which is the figure ``head_advance_cycles``.
+   * - head advance (single_flow run)
+     - One flow, headers four cycles apart, all answered before the first, in three rounds of 48 headers with different round trips. Dispatches of the flow are four cycles apart, which is the figure ``head_advance_cycles``.

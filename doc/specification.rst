@@ -25,38 +25,57 @@ Levels and sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 20 18 38
+   :widths: 9 12 16 13 20 30
 
    * - Level
      - Module
      - Instances
      - Planned cells
+     - First synthesis
      - Macros
    * - slice
      - ``ppb_slice``
      - ``u_slice0`` to ``u_slice3``
      - 24,000 each
+     - 23,441 each
      - 4 x ``fakeram7_64x256`` (header banks), 1 x ``fakeram_256x64``
        (action store)
    * - top
      - ``ppb_top``
      - one
      - 15,000 of its own
+     - 86,561 of its own, 41,240 after the area rework (plain map)
      - 4 x ``fakeram7_256x32`` (context table), 2 x ``fakeregfile_128x64``
        (head and tail tables)
 
-The block has about 111,000 cells and 26 macros as placed. The storage of the
-top in flops (done and waiting bits, pending heads, flow counts, ready-flow
-FIFO, skids and output FIFO) comes to about 10,000 flops, so the top is
-expected at 22,000 to 30,000 cells rather than 15,000. The planned sizes are
-corrected from the first synthesis, and no function is cut or added to meet
-them. The locked cell ceilings are twice the estimates.
+The slice count comes from the flow's synthesis in run slice-place-1
+(``CONTEXTS`` = 256, 5,485 flops, 271 clock gates), which is within the plan,
+so ``CONTEXTS`` stays at 256.
+
+The top is off its plan. Its own logic came to 86,561 cells in the flow's
+synthesis (16,301 flops and about 9,600 buffers) and to 61,321 cells in a
+plain Yosys map to ASAP7 RVT cells. The area rework (gated rows for the flow
+counts, pending heads, ready-flow FIFO and output registers, shared row and
+column decoders for the done and waiting bits, and one-hot reads) brought the
+plain map to 41,240 cells, with 16,319 flops and 414 clock gates. It changed
+no function and no port timing. The plan already expected more than 15,000
+cells, because the named storage of the top (done and waiting bits, pending
+heads, flow counts, ready-flow FIFO, skids and output FIFO) was estimated at
+about 10,000 flops, which would give 22,000 to 30,000 cells. The top as built
+holds 16,319 flops, and the logic around that storage makes up the rest.
+The specification's cell setting for the top is 30,000, twice the planned
+15,000, and the sign-off size check allows 1.5 times that setting (45,000
+logic cells, buffers and ties aside). The first synthesis was above that bound
+and the plain map after the rework is below it. Nothing was cut from the
+design or padded to meet the plan. The flow's count after the rework is
+measured in the first placement of the top, which is not yet recorded. The
+block has 26 macros.
 
 ``CONTEXTS`` is the number of header contexts per slice, a parameter of both
-levels that is set once in ``ppb_pkg``. It is planned at 256 and may be set
-from 192 to 256 after the first synthesis. Every macro is present at every
-value. A tag is ``{slice[1:0], slot[7:0]}`` with the slot below ``CONTEXTS``,
-so the block has 4 x ``CONTEXTS`` tags, 1,024 at 256.
+levels that is set once in ``ppb_pkg``. It is 256. The design allows 192 to
+256, and every macro is present at every value. A tag is
+``{slice[1:0], slot[7:0]}`` with the slot below ``CONTEXTS``, so the block
+has 4 x ``CONTEXTS`` tags, 1,024 at 256.
 
 Clocks
 ======
@@ -83,7 +102,8 @@ schemes below, and no other path crosses.
    * - slice enables, isolation enables, slice resets
      - ring to ``clk``
      - Two-flop synchronizer per bit (``ppb_sync``). Software changes one
-       control per write, so the bits need no common sampling.
+       control per write, so the bits need no common sampling. The clamps
+       register the isolation enables once more (see Power intent).
    * - header counters and the ``clk`` copies of the controls
      - ``clk`` to ring
      - Toggle request and acknowledge, each through a two-flop synchronizer.
@@ -114,9 +134,11 @@ The power controls in ``SLICE_CTRL`` are cleared only by a power-on reset,
 which is the two resets asserted together, to slices 2 and 3 disabled,
 isolated and in reset. The ``clk`` copies of the isolation enables reset to
 isolated, so neither reset alone opens a clamp, and a ring reset alone never
-enables or de-isolates a slice that is off. The ``rst_n`` of a slice is low
-while the core reset is asserted, and for slices 2 and 3 also while the
-``clk`` copy of their slice reset is set.
+enables or de-isolates a slice that is off. The ``rst_n`` of every slice
+comes from its own flop in the top, which is loaded with the inverted core
+reset, and for slices 2 and 3 with the inverted OR of the core reset and the
+``clk`` copy of their slice reset. A slice therefore enters and leaves reset
+one cycle after the core reset or its slice reset does.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +161,12 @@ while the core reset is asserted, and for slices 2 and 3 also while the
      - The slice is reset, and the done and waiting bits of its tags and its
        parked count are cleared while it is asserted.
 
-The port-level timing of each reset is given in the interface document
+The outputs ``prs_ready``, ``srq_valid``, ``srs_credit`` and ``tmd_valid``
+are each a flop ANDed with the inverted synchronized core reset, and
+``ring_out_valid`` is a flop ANDed with the inverted synchronized ring reset.
+The synchronizers assert at once, so these outputs fall as soon as their
+reset is asserted rather than at the next edge, through one gate after the
+flop. The port-level timing of each reset is given in the interface document
 (section Reset behaviour).
 
 Modes
@@ -170,11 +197,12 @@ Top units and data flow
    * - ``ppb_ingress``
      - Two-entry input skid with registered ``prs_ready``. Steering gives a
        header to the next enabled slice in round-robin order that shows a
-       free slot, never to the slice that took a header in the previous
-       cycle, and holds a header whose flow was accepted in the previous
-       three cycles. It sends the header and offset to the slice, the tag and
-       key to the request queue, and the flow, tag and length to the
-       enqueue pipeline. It counts ``HDR_IN``.
+       free slot. It never chooses the slice that took a header in the
+       previous cycle, nor a slice that still shows the slot it was given two
+       cycles earlier, and it holds a header whose flow was accepted in the
+       previous three cycles. It sends the header and offset to the slice,
+       the tag and key to the request queue, and the flow, tag and length to
+       the enqueue pipeline. It counts ``HDR_IN``.
    * - ``ppb_search_req``
      - Request queue to ``srq_*``, the quiet-period gate and the epoch flop.
        The queue depth covers the round trip of the registered ``srq_ready``.
@@ -189,28 +217,34 @@ Top units and data flow
    * - ``ppb_dispatch_out``
      - 4:1 multiplexer of the slice outputs (through the clamps for slices 2
        and 3), a delay line of ``SLICE_LATENCY`` cycles for the flow and
-       length, the output FIFO with reservations, ``tmd_*``, and the
-       ``HDR_OUT`` counters.
+       length, the output FIFO of 11 entries with reservations, the ``tmd_*``
+       register, and the ``HDR_OUT`` counts.
    * - ``ppb_ring_station``
      - Frame handling, ``SLICE_CTRL``, the counter snapshot handshake and
        ``SLICE_STATUS``.
 
-A header accepted on ``prs_*`` waits in the skid until steering places it.
-Its slot comes from the slice's advertised free slot, so placing it needs no
-request to the slice. The lookup waits in the request queue, and leaves once
-the quiet period is over and ``srq_ready`` allows. The enqueue pipeline links
-the header to the tail of its flow.
+A header accepted on ``prs_*`` waits in the skid until steering places it. Its
+slot comes from the slice's advertised free slot, so placing it needs no
+request to the slice. A slice still shows the slot it was given in the cycle
+after ``in_valid``, so steering does not choose that slice again until it
+shows a new slot. A slice can therefore take a header every third cycle at
+most. With all four slices enabled steering places one header a cycle, and
+with two slices (the half-port profile) it places two headers in three cycles,
+above the one header every two cycles that the profile needs. The lookup waits
+in the request queue, and leaves once the quiet period is over and
+``srq_ready`` allows. The enqueue pipeline links the header to the tail of its
+flow.
 
-A response enters the response register and then the response queue. The
-queue forwards a response to slice *s* only in a cycle in which the
-dispatcher sends no dispatch to *s*, taking the oldest queued response whose
-slice is free. The action write therefore lands at a fixed latency, the slice
-needs no action skid, and the done bit of the tag is set in a known cycle, no
-earlier than the cycle of the write to the slice. A response is dropped, and
-its credit returned, when it arrives in the quiet period, carries a stale
-epoch, or names a slice that is isolated or in reset. A credit is returned whenever an entry leaves the
-queue. The credit grant and the drop rules are stated in the interface
-document (section Reset behaviour).
+A response enters the response register and then the response queue. The queue
+forwards a response to slice *s* only in a cycle in which the dispatcher sends
+no dispatch to *s*, taking the oldest queued response whose slice is free. The
+action write therefore lands at a fixed latency, the slice needs no action
+skid, and the done bit of the tag is set in a known cycle, no earlier than the
+cycle of the write to the slice. A response is dropped, and its credit
+returned, when it arrives in the quiet period, carries a stale epoch, or names
+a slice that is isolated or in reset. A credit is returned whenever an entry
+leaves the queue. The credit grant and the drop rules are stated in the
+interface document (section Reset behaviour).
 
 The dispatcher pops a ready flow, sends its head's slot to the slice, and
 advances the flow (see Ordering). The slice returns the rewritten header
@@ -219,9 +253,11 @@ the output FIFO can reserve an entry for it. A reservation lasts from the pop
 until the header leaves on ``tmd_*``. That loop is three cycles from the pop
 to the dispatch, ``SLICE_LATENCY`` cycles in the slice, one cycle through the
 clamps and the multiplexer into the FIFO and one in the output register, 12
-cycles as designed. To sustain one header a cycle, the output FIFO holds one
-entry of 281 bits for every cycle of the loop, 12 entries with the output
-register, and more if the loop grows.
+cycles in all. To sustain one header a cycle, the block has one place of 281
+bits for every cycle of the loop: 11 FIFO entries and the ``tmd_*`` register.
+A header that arrives while the FIFO is empty and the register can load
+bypasses the FIFO and is on ``tmd_*`` in the next cycle. The FIFO depth is
+derived from the loop in the RTL and grows with it.
 
 Ordering
 ========
@@ -284,9 +320,9 @@ Slice
    * - action store
      - ``fakeram_256x64``, written by responses, read at dispatch.
    * - rewrite engine
-     - Three stages: extract TTL, checksum and DSCP at the offset, then
-       compute the new TTL and the incremental checksum, then insert the
-       action fields at their offsets.
+     - Three stages: extract the bytes at the offset, then compute the new
+       TTL and TOS and the checksum terms and insert the MAC and VLAN ID,
+       then finish the checksum and insert the L3 fields.
 
 The slice ports are all on its north edge and all on ``clk``.
 
@@ -318,48 +354,58 @@ boundary. The top relies on these rules.
 
 * ``in_valid`` in cycle *t* writes ``in_hdr`` and ``in_l3_off`` into the slot
   shown on ``free_slot`` in cycle *t*. An advertised slot and ``free_valid``
-  hold until an ``in_valid`` takes the slot, and may change from the next
-  cycle. The top never sends ``in_valid`` to one slice in two consecutive
-  cycles. ``free_valid`` is 0 in reset, and after reset all ``CONTEXTS``
-  slots are free.
+  hold until an ``in_valid`` takes the slot and through the cycle after it,
+  and may change from cycle *t* + 2. The top never sends ``in_valid`` to one
+  slice in two consecutive cycles, nor in cycle *t* + 2 while the slice
+  still shows the slot taken in cycle *t*. ``free_valid`` is 0 in reset,
+  and after reset all ``CONTEXTS`` slots are free.
 * ``rsp_valid`` and ``dsp_valid`` are never 1 together. A dispatch in any
   cycle after ``rsp_valid`` or ``in_valid`` for its slot reads the new action
   or header.
 * ``dsp_valid`` in cycle *t* gives ``out_valid`` in cycle *t* + 7 exactly,
   with no backpressure. At most one dispatch is sent per cycle, in any order
   of slots, and only for a slot whose response has arrived. The slot returns
-  to the free list after its reads.
+  to the free list at the end of cycle *t* + 2 and can be advertised again
+  from cycle *t* + 4. ``out_hdr`` and ``out_port`` hold their value while
+  ``out_valid`` is 0.
 
-The dispatch pipeline has these stages (``SLICE_LATENCY`` = 7).
+The dispatch pipeline has these stages (``SLICE_LATENCY`` = 7), for a
+dispatch on the port in cycle *t*.
 
-=======  ====================================================================
-Edge     Register loaded
-=======  ====================================================================
-*t* + 1  boundary register of ``dsp_valid``, ``dsp_slot``
-*t* + 2  header bank, action store and offset read (macro read)
-*t* + 3  read register, with the write skid bypass
-*t* + 4  rewrite stage 1, extract TTL, checksum, DSCP
-*t* + 5  rewrite stage 2, new TTL and checksum
-*t* + 6  rewrite stage 3, insert action fields
-*t* + 7  output register, ``out_valid`` in cycle *t* + 7
-=======  ====================================================================
+=========  ============  =====================================================
+Cycle      Stage         Work
+=========  ============  =====================================================
+*t* + 1    lookup        input register, skid compare, offset store row read
+*t* + 2    read          macros take the address from flops, the slot returns
+                         to the free list at the end of the cycle
+*t* + 3    fetch         macro output, skid or macro select, bank select
+*t* + 4    extract       bytes at the offset, IPv4 test
+*t* + 5    compute       new TTL and TOS, checksum terms, MAC and VLAN ID
+                         insert
+*t* + 6    insert        end-around carry, complement, L3 field insert
+*t* + 7    output        ``out_valid``, ``out_hdr`` and ``out_port``
+=========  ============  =====================================================
 
 A header write takes the same first stage and writes its bank at the next
 edge, unless the bank is read then, in which case it goes to the bank's skid.
-An action write lands at a fixed edge, which is always free of a dispatch read
-because the top never sends both to one slice in one cycle.
+``rsp_valid`` in cycle *r* is registered twice, and the action store is
+written at the end of cycle *r* + 2, the same offset as the dispatch read.
+The write therefore never meets a read, because the top never sends both to
+one slice in one cycle.
 
 Header rewrite
 ==============
 
 The rewrite rules, byte positions and limits are specified in the interface
 document (section Header rewrite). The engine works on whole bytes selected by
-the 5-bit offset. Stage 1 selects bytes *o*, *o* + 1, *o* + 8, *o* + 9,
-*o* + 10 and *o* + 11 and decides whether the header is IPv4 with its checksum
-in range. Stage 2 forms the new TTL and the sum of five 16-bit terms with
-end-around carry. Stage 3 writes the MAC, VLAN ID, DSCP, TTL and checksum
-bytes, each through a per-byte select on the offset, and masks positions that
-fall outside the 32 bytes.
+the 5-bit offset. The extract stage selects bytes *o*, *o* + 1, *o* + 8,
+*o* + 9, *o* + 10 and *o* + 11 and decides whether the header is IPv4 with its
+checksum in range. The compute stage forms the new TTL and TOS, reduces the
+five 16-bit checksum terms with carry-save adders whose carries wrap from bit
+15 to bit 0, and writes the MAC and VLAN ID bytes. The insert stage adds the
+remaining pair with end-around carry, complements the sum and writes the
+DSCP, TTL and checksum bytes. Every byte is written through a per-byte select
+on the offset, and positions that fall outside the 32 bytes are masked.
 
 Budgets
 =======
@@ -385,16 +431,23 @@ The own latency is budgeted at 93 cycles, the slack at the smallest
 ``CONTEXTS``, which leaves 31 cycles spare at 256. The pipeline allowances
 are 8 cycles from acceptance to request, 6 from response to done bit, 8 from
 done bit to dispatch and 4 from dispatch to the slot's release. The remaining
-67 cycles cover queueing. In the half-port profile, half the tags carry one
-header every two cycles at the same round trip, so the same budget holds. The
-budget is met when the workload run, at the tolerated round trip of the chosen
-``CONTEXTS``, sustains one header a cycle.
+67 cycles cover queueing. As built, these parts take 2 cycles from acceptance
+to request (skid and request queue empty), 2 from response to done bit, 5
+from done bit to dispatch (2 to the flow being poppable and 3 from the pop),
+and 3 from dispatch to the slot's release. In the half-port profile, half the
+tags carry one header every two cycles at the same round trip, so the same
+budget holds. The budget is met when the workload run, at the tolerated round
+trip of the chosen ``CONTEXTS``, sustains one header a cycle. The testbench's
+workload run, at ``CONTEXTS`` = 256 and a round trip of 900 cycles, gives
+``headers_per_kcycle`` 1000.
 
 Eight credits sustain one response a cycle when a credit takes at most eight
 cycles from the edge at which the block samples a response, through its
 return on ``srs_credit``, to the edge at which the block samples the response
 that uses it. The block holds a credit for three cycles when the slice is free
-(response register, queue, credit register), so the engine has five.
+(response register, queue, credit register), so the engine has five. With an
+engine that answers in the cycle after it counts a credit, the loop is five
+cycles.
 
 Timing
 ------
@@ -467,52 +520,80 @@ is checked with the estimated power before placement.
 Latency
 =======
 
-The table gives the designed latencies. Those marked as a rule are fixed by
-the RTL, and the rule is what the testbench checks.
+The table gives the latencies of the RTL. An edge *e* is the edge at which
+the first event is sampled. Cycle numbers after a reset are those of the
+interface document (section Reset behaviour). Where a run is named as the
+source, the testbench checks the figure or a window around it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 44 28 28
 
    * - From, to
      - Cycles
-     - Status
+     - Source
+   * - ``rst_n`` falling to ``prs_ready``, ``srq_valid``, ``srs_credit`` and
+       ``tmd_valid`` at 0
+     - at once, one gate after the flop
+     - RTL
+   * - ``ring_rst_n`` falling to ``ring_out_valid`` at 0
+     - at once, one gate after the flop
+     - RTL
    * - ``rst_n`` rising to ``prs_ready`` = 1
-     - cycle 3
-     - designed
-   * - ``rst_n`` rising to the first ``srs_credit``
-     - cycle 18
-     - designed
+     - cycle 3 (third edge after ``rst_n`` rises)
+     - RTL, core_reset run
+   * - core reset release to the first ``srs_credit``
+     - 16 (cycle 18), then eight pulses
+     - RTL, core_reset and late_engine runs
    * - core reset release to the first request
      - 1,024 (cycle 1026)
-     - designed
-   * - ``dsp_valid`` to slice ``out_valid``
-     - 7
-     - designed (``SLICE_LATENCY``)
-   * - dispatch of a flow to the dispatch of its resolved next head
-     - at most 4
-     - goal, single_flow run
-   * - ready-flow pop to the header leaving on ``tmd_*``
-     - 12
-     - designed, and the output FIFO has one entry per cycle of it
-   * - acceptance on ``prs_*`` to ``srq_valid``
-     - at most 8 with ``srq_ready`` high, after the quiet period
-     - rule: allowance of the latency budget
-   * - response sampled to its credit returned, slice free
+     - RTL, core_reset run
+   * - acceptance on ``prs_*`` at edge *e* to ``srq_valid``
+     - *e* + 2, with the skid and request queue empty, after the quiet
+       period
+     - RTL
+   * - ``srs_valid`` sampled at edge *e* to ``rsp_valid`` at the slice and
+       ``done_valid`` in the ordering unit
+     - *e* + 2, slice free
+     - RTL
+   * - response sampled to its credit on ``srs_credit``
+     - 3, slice free
+     - RTL
+   * - credit loop, with an engine that answers in the cycle after it counts
+       the credit
+     - 5 (eight credits)
+     - RTL
+   * - ready-flow pop to ``dsp_valid``
      - 3
-     - designed
+     - RTL
+   * - ``dsp_valid`` to slice ``out_valid``
+     - 7 (``SLICE_LATENCY``)
+     - RTL
+   * - slice ``out_valid`` to ``tmd_valid``
+     - 1, bypass when the output FIFO is empty
+     - RTL
+   * - ready-flow pop to the header leaving on ``tmd_*``
+     - 12 (3 + 7 + 1 + 1), with 12 output places (11 FIFO entries and the
+       ``tmd_*`` register)
+     - RTL
+   * - dispatch of a flow to the dispatch of its resolved next head
+     - 4
+     - single_flow run (``head_advance_cycles``)
    * - own latency, all parts together
-     - at most 93
-     - budget, workload run
+     - within the budget of 93
+     - workload run (``headers_per_kcycle`` 1000)
    * - ring station, frame in to frame out
      - 1 ``ring_clk``
-     - designed
+     - RTL
    * - ``SLICE_CTRL`` write to its ``clk`` copy
      - at most 3 ``clk`` edges
-     - designed
-   * - counter to ring read
-     - at most 8 ``ring_clk``
-     - designed
+     - RTL
+   * - ``clk`` copy of an isolation enable to the clamps
+     - 1 ``clk`` cycle
+     - RTL
+   * - age of the counter snapshot at a ring read
+     - about 6 ``ring_clk`` at most, 8 in the contract
+     - RTL
 
 Floorplan
 =========
@@ -561,8 +642,10 @@ edge to the north. The north slices abut the band, and the pins of the south
 slices face the row channel.
 
 The band has 18,275 um2 outside the keep-out. The top's macros take 1,966
-um2, and 22,000 to 30,000 cells take about 5,400 um2 (estimate), which puts
-the band near 40% and leaves room for the buses that cross it. Top cells stay
+um2. The band was sized for 22,000 to 30,000 cells of about 5,400 um2
+(estimate), which put it near 40% and left room for the buses that cross it.
+The top as built maps to 41,240 cells in a plain map, so the band's fill is
+higher than planned and is judged in the first placement of the top. Top cells stay
 in the ``VDD`` region: the band, the column channel beside slices 0 and 1 and
 the row channel. The column channel between slices 2 and 3 carries the ring's
 routing only. The clamps of slices 2 and 3 and the repeaters of their buses
@@ -636,10 +719,20 @@ voltage, so there are no level shifters, and slice state is not retained.
 The supply is switched by the board, not on the die.
 
 Every output of slices 2 and 3, the scan outputs included, passes a clamp to
-0 in the top. The clamps are AND gates behind the wrapper ``ppb_clamp``, kept
-through optimization and placed in the row channel. They are enabled by the
-``clk`` copy of the slice's isolation enable and held transparent while
-``scan_en`` is 1, so scan test is run with ``VDD_SW`` on. The inputs of slices
+0 in the top, 278 AND gates per slice. The clamps are behind the wrapper
+``ppb_clamp``, kept through optimization and placed in the row channel. The
+wrapper registers the ``clk`` copy of the slice's isolation enable once for
+every group of 32 gates (9 registers per slice), placed with their gates, and
+these registers reset to isolated with the core reset. The gates are held
+transparent while ``scan_en`` is 1, so scan test is run with ``VDD_SW`` on.
+
+The registers are there because one synchronizer output driving all 278
+gates along the 300 um row channel missed timing by 698 ps at placement (run
+top-trial-0). They make isolation take effect one ``clk`` cycle after the
+``clk`` copy of the enable changes, three ``clk`` cycles after the ring
+register in all. The power sequences allow the extra cycle, because a slice is
+drained before it is isolated. The drop rule for responses reads the ``clk``
+copy itself, so it acts one cycle before the clamps. The inputs of slices
 2 and 3 are driven from the top and need no clamp.
 
 Turning slices 2 and 3 off and on follows the sequences in the interface
@@ -663,13 +756,16 @@ time, because the two clocks are asynchronous.
 ==============  ============  =============  ===================
 Chains          Clock         Ports          Flops per chain
 ==============  ============  =============  ===================
-8 per slice     ``clk``       bits 0 to 31   at most about 800
-16 in the top   ``clk``       bits 32 to 47  at most about 800
+8 per slice     ``clk``       bits 0 to 31   about 690
+16 in the top   ``clk``       bits 32 to 47  about 1,000
 1 in the top    ``ring_clk``  bit 48         the ring station
 ==============  ============  =============  ===================
 
-A slice has about 6,000 flops and the top about 12,000 (estimate), so eight
-and sixteen chains keep each near 800 flops, 8 us of shift per load. The block
+The chains were planned at about 800 flops each, from estimates of 6,000
+flops per slice and 12,000 in the top. At first synthesis a slice has 5,485
+flops (run slice-place-1) and the top 16,319 (plain map after the area
+rework), so the top's ``clk`` chains hold about 1,000 flops each, 10 us of
+shift per load at 100 MHz. The number of chains is fixed by the scan ports. The block
 has 49 scan inputs, 49 scan outputs and ``scan_en``. The chains of slices 2
 and 3 reach ``scan_out`` through their clamps.
 
@@ -692,9 +788,9 @@ Model checking
 ==============
 
 The search message protocol and the ordering pipeline are model-checked in
-Murphi before their RTL is written, with the Rumur checker run by
-``make model``. Both models are built at the smallest size at which requests
-collide.
+Murphi with the Rumur checker, run by ``make model`` on four threads with a
+limit of 300 s per model. Both models are built at the smallest size at which
+requests collide.
 
 The search model holds the block's credit grant, quiet period, epoch and drop
 rules, and an engine that keeps the rules of the integration notes, with core
@@ -707,13 +803,54 @@ The pipeline model follows the ordering pipeline cycle by cycle with all its
 tables, and only the stalls and bypasses stated above. It checks that a tag is
 on at most one flow's list, that every header is dispatched with its own
 action, that each flow keeps its order, and that every resolved head is
-eventually dispatched. It leaves out the slice datapath, the rewrite and the
-ring.
+eventually dispatched.
 
-Every counterexample that a model finds becomes a testbench case. The
-decisions that the models force, and what each model leaves out when it has
-to be cut below five minutes, are added to this section as the models are
-run. At this revision they have not been run.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - Model and configuration
+     - States
+     - Time
+     - Result
+   * - pipeline, 2 slices, 3 tags, 2 flows, 2-entry FIFO, 2-entry link
+       queues, 4-cycle flow spacing
+     - 6,354,823 (57,230,264 rules fired)
+     - 210 s
+     - no error (``make model``)
+   * - pipeline, 2 tags, with liveness
+     - 9,676
+     - 1 s
+     - no error
+   * - search, quiet period and late grant on
+     - 12,256 (47,854 rules fired)
+     - 1 s
+     - no error (``make model``)
+   * - search, quiet period off
+     - 1,721
+     - under 0.1 s
+     - stale response applied
+   * - search, late grant off
+     - 32
+     - under 0.1 s
+     - credit lost
+
+Each rule of the ordering schedule switched off in the pipeline model gives a
+counterexample: with the advance not going first a header is never
+dispatched (11 cycles), without the select compare or the enqueue compare a
+wake-up is lost (12 and 3 cycles), and without the link bypass the advance
+follows a context word that was never written (9 cycles). The traces, the
+decisions they forced and the cases they give the testbench are in the
+section Ordering pipeline. The search model's traces and cases are in the
+Champagne-PPB models document (section Search model).
+
+Each model leaves parts out. The pipeline model leaves out the slice
+datapath, the rewrite, the search port and the ring, and it is cut to three
+tags and two flows to stay within five minutes, so liveness is proved at two
+tags only. The search model has one slice and no flows, so slice isolation,
+slice reset, ordering and the action store schedule are not in it, and it
+stands for the 1,024-cycle quiet period and the credit start by abstract
+rules whose timing is arithmetic, not model-checked.
 
 Verification and sign-off
 =========================
@@ -734,11 +871,11 @@ for each of the following.
    * - workload
      - Full rate, all slices on, every header rewritten, round trip
        900 x ``CONTEXTS`` / 256. Prints ``FIGURE headers_per_kcycle``
-       (dispatched headers per 1,000 cycles in steady state, at least 1,000)
-       and gives the activity for power.
+       (dispatched headers per 1,000 cycles over 2,000 cycles of steady
+       state, goal at least 1,000) and gives the activity for power.
    * - single_flow
      - One flow, all headers resolved. Prints ``FIGURE head_advance_cycles``
-       (largest spacing of its dispatches, at most 4).
+       (largest spacing of its dispatches, goal at most 4).
    * - random
      - Random flows, lengths, offsets and round trips, random ``srq_ready``
        and ``tmd_ready``, round trips beyond the tolerated one, and a parser
@@ -770,15 +907,17 @@ for each of the following.
        flows empty and refill continuously.
    * - disable_busy
      - A slice disabled with headers parked and lookups outstanding, drained
-       to ``PARKED`` = 0, then isolated.
+       to ``PARKED`` = 0 while the other slices take the traffic, then
+       enabled again.
    * - late_engine
      - An engine that starts counting credits at the 16th edge after
        ``rst_n`` rises.
 
 Sign-off is the installed ``signoff`` command, configured for each level in
 ``signoff/``: ``ppb_slice`` in modes ``func`` and ``shift``, ``ppb_top`` in
-``func``, ``func_half`` and ``shift``. The project's own scripts cover the
-rest.
+``func``, ``func_half`` and ``shift``. The figures ``headers_per_kcycle``
+(at least 1,000) and ``head_advance_cycles`` (at most 4) are goals of the
+top's sign-off. The project's own scripts cover the rest.
 
 * A scan shift simulation through every chain of the final netlists.
 * A four-state simulation (Icarus) in which no control output is unknown
@@ -794,6 +933,39 @@ rest.
 * SLVT share, clock skew and insertion delay, and the grid's IR estimate
   before placement.
 
-No testbench, model-checking, flow or sign-off run is recorded at this
-revision, so every figure above is designed or estimated. Measured figures
-are recorded in ``runs/``.
+Results
+-------
+
+The following has been run on the RTL as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - testbench, all twelve runs
+     - Every run passes. The workload run gives ``headers_per_kcycle``
+       1000 and the single_flow run ``head_advance_cycles`` 4.
+   * - ``signoff --only lock,design,bench`` (``make check-rtl``)
+     - Passes at both levels.
+   * - sign-off mutants (``make mutants``), on the RTL before the area
+       rework of the top
+     - 27 of 30 mutants caught over all modules, the other 3 proved
+       equivalent, and 14 of 20 in the control logic. The check passes.
+   * - Murphi models (``make model``)
+     - No error, as listed under Model checking.
+   * - reference model self test (``python3 model/ppb_model.py selftest``)
+     - Passes, with the output given in the Champagne-PPB models document.
+   * - slice placement (run slice-place-1)
+     - +187.0 ps WNS at detailed placement at the slow corner, with ideal
+       clocks. Hold, clock tree, routing, IR and the shift mode not checked.
+   * - top floorplan trial (run top-trial-0)
+     - -697.9 ps WNS on a stand-in netlist with the top's ports. It led to
+       the registered clamp enables and is not a result for the design.
+
+The following has not been run yet: the final-netlist (gate-level)
+simulation, coverage collection, the scan shift simulation, the four-state
+reset simulation, flat timing across both levels, the IR checks of either
+level, the placement of the real top and every stage of either level after
+placement. Measured figures are recorded in ``runs/`` as they are made.
