@@ -237,7 +237,9 @@ Port            Value
 ==============  ==================================================
 
 The block holds a header on ``tmd_*`` for as long as ``tmd_ready`` is low, and
-``tmd_ready`` can fall in any cycle without loss.
+``tmd_ready`` can fall in any cycle without loss. Outside a core reset,
+``tmd_hdr``, ``tmd_flow``, ``tmd_len`` and ``tmd_port`` hold their value while
+``tmd_valid`` is 0.
 
 With ``srq_ready`` and ``tmd_ready`` held at 1, the parser presenting a header
 every cycle over the 128 flows, and every lookup answered after the tolerated

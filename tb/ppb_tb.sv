@@ -12,6 +12,7 @@ module ppb_tb;
   localparam int CREDIT_COUNT_EDGE = 16;
   localparam int MAX_CYCLES = 40000;
   localparam int STALL_CYCLES = 4000;
+  localparam int HEAD_CYCLES = 2000;
 
   localparam logic [31:0] RING_ID_VALUE = 32'h5050_4201;
   localparam logic [31:0] SLICE_CTRL_RESET = 32'h0000_00f3;
@@ -127,8 +128,10 @@ module ppb_tb;
   bit rec_requested [RECORDS];
   bit rec_responded [RECORDS];
   bit rec_out [RECORDS];
+  longint rec_answered [RECORDS];
   int next_id;
   int flow_queue [FLOWS][$];
+  longint head_since [FLOWS];
   int slot_owner [SLICES][256];
   int live_count;
   int accepted_total;
@@ -136,6 +139,7 @@ module ppb_tb;
   int out_total;
   int lost_total;
   int steered [SLICES];
+  int dispatched [SLICES];
   bit slice_off [SLICES];
 
   // reference vectors: header, offset, action, expected output
@@ -180,6 +184,7 @@ module ppb_tb;
   int srq_ready_rate;
   bit [3:0] hold_slices;
   int release_bank;
+  int release_slice;
   int hold_id;
   bit hold_all;
   int responses_sent;
@@ -204,6 +209,11 @@ module ppb_tb;
   logic [13:0] tmd_len_held;
   logic [3:0] tmd_port_held;
   int first_tmd_edge;
+  bit tmd_hold_known;
+  logic [255:0] tmd_hdr_last;
+  logic [6:0] tmd_flow_last;
+  logic [13:0] tmd_len_last;
+  logic [3:0] tmd_port_last;
   int measure_flow;
   longint measure_last;
   int measure_gap;
@@ -412,8 +422,18 @@ module ppb_tb;
     if (hold_all || entry.id == hold_id) begin
       return 1'b1;
     end
-    if (hold_slices[slice] && !(release_bank >= 0 && int'(bank) == release_bank)) begin
+    if (hold_slices[slice] && !(release_bank >= 0 && int'(bank) == release_bank &&
+                                (release_slice < 0 || int'(slice) == release_slice))) begin
       return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit engine_busy();
+    foreach (lookups[i]) begin
+      if (!lookups[i].stale && !lookup_held(lookups[i])) begin
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
@@ -445,6 +465,7 @@ module ppb_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       steered[s] = 0;
+      dispatched[s] = 0;
       for (int slot = 0; slot < 256; slot++) begin
         slot_owner[s][slot] = -1;
       end
@@ -526,6 +547,9 @@ module ppb_tb;
         id = presented_id;
         rec_accepted[id] = 1'b1;
         rec_era[id] = era;
+        if (flow_queue[rec_flow[id]].size() == 0) begin
+          head_since[rec_flow[id]] = cycle;
+        end
         flow_queue[rec_flow[id]].push_back(id);
         last_transfer[rec_flow[id]] = cycle;
         live_count++;
@@ -692,6 +716,7 @@ module ppb_tb;
           end
         end else begin
           rec_responded[entry.id] = 1'b1;
+          rec_answered[entry.id] = cycle;
           responses_sent++;
         end
         last_progress = cycle;
@@ -743,7 +768,9 @@ module ppb_tb;
             fail($sformatf("header %0d: tmd_port %0d, expected %0d", id, tmd_port, rec_action[id][45:42]));
           end
           void'(flow_queue[flow].pop_front());
+          head_since[flow] = cycle;
           rec_out[id] = 1'b1;
+          dispatched[rec_tag[id][9:8]]++;
           live_count--;
           out_total++;
           last_progress = cycle;
@@ -762,6 +789,20 @@ module ppb_tb;
         tmd_port_held = tmd_port;
       end
       tmd_ready <= chance(tmd_ready_rate);
+
+      // idle outputs hold
+      if (reset_now || reset_prev) begin
+        tmd_hold_known = 1'b0;
+      end else if (tmd_hold_known && !tmd_valid && (tmd_hdr !== tmd_hdr_last || tmd_flow !== tmd_flow_last ||
+                                                    tmd_len !== tmd_len_last || tmd_port !== tmd_port_last)) begin
+        fail("dispatch output changed while tmd_valid was 0");
+      end else if (tmd_valid) begin
+        tmd_hold_known = 1'b1;
+      end
+      tmd_hdr_last = tmd_hdr;
+      tmd_flow_last = tmd_flow;
+      tmd_len_last = tmd_len;
+      tmd_port_last = tmd_port;
       scan_in <= SCAN_W'({rnd(), rnd()});
 
       // watchdogs
@@ -770,6 +811,15 @@ module ppb_tb;
       end
       if (cycle - last_progress > STALL_CYCLES && (live_count > 0 || presented)) begin
         fail($sformatf("watchdog: no transfer for %0d cycles with %0d headers parked", STALL_CYCLES, live_count));
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        if (flow_queue[f].size() > 0) begin
+          id = flow_queue[f][0];
+          if (rec_responded[id] && cycle - rec_answered[id] > HEAD_CYCLES && cycle - head_since[f] > HEAD_CYCLES) begin
+            fail($sformatf("watchdog: flow %0d: header %0d answered and at the head for %0d cycles, never left",
+                           f, id, HEAD_CYCLES));
+          end
+        end
       end
     end
   end
@@ -1060,6 +1110,26 @@ module ppb_tb;
     lookups = remaining;
   endtask
 
+  // counters against the bench, with the parked count stable
+  task automatic check_counters();
+    logic [31:0] value;
+    repeat (12) @(posedge ring_clk);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(ADDR_HDR_IN + 8'(s), value);
+      if (value !== 32'(steered[s])) begin
+        fail($sformatf("HDR_IN[%0d] %0d, %0d headers steered", s, value, steered[s]));
+      end
+      ring_read(ADDR_HDR_OUT + 8'(s), value);
+      if (value !== 32'(dispatched[s])) begin
+        fail($sformatf("HDR_OUT[%0d] %0d, %0d headers dispatched", s, value, dispatched[s]));
+      end
+      ring_read(ADDR_PARKED + 8'(s), value);
+      if (value !== 32'(steered[s] - dispatched[s])) begin
+        fail($sformatf("PARKED[%0d] %0d, %0d headers parked", s, value, steered[s] - dispatched[s]));
+      end
+    end
+  endtask
+
   task automatic end_checks();
     logic [31:0] value;
     drain();
@@ -1072,21 +1142,7 @@ module ppb_tb;
     if (engine_credits != CREDITS) begin
       fail($sformatf("engine holds %0d credits after the run, %0d granted", engine_credits, CREDITS));
     end
-    repeat (12) @(posedge ring_clk);
-    for (int s = 0; s < SLICES; s++) begin
-      ring_read(ADDR_HDR_IN + 8'(s), value);
-      if (value !== 32'(steered[s])) begin
-        fail($sformatf("HDR_IN[%0d] %0d, %0d headers steered", s, value, steered[s]));
-      end
-      ring_read(ADDR_HDR_OUT + 8'(s), value);
-      if (value !== 32'(steered[s])) begin
-        fail($sformatf("HDR_OUT[%0d] %0d, %0d headers dispatched", s, value, steered[s]));
-      end
-      ring_read(ADDR_PARKED + 8'(s), value);
-      if (value[8:0] !== 9'd0) begin
-        fail($sformatf("PARKED[%0d] %0d after the run", s, value[8:0]));
-      end
-    end
+    check_counters();
     ring_read(ADDR_SLICE_CTRL, value);
     check_status();
     ring_sanity();
@@ -1184,6 +1240,7 @@ module ppb_tb;
     vector_next = 0;
     for (int s = 0; s < SLICES; s++) begin
       steered[s] = 0;
+      dispatched[s] = 0;
       slice_off[s] = 1'b0;
       for (int slot = 0; slot < 256; slot++) begin
         slot_owner[s][slot] = -1;
@@ -1216,6 +1273,7 @@ module ppb_tb;
     srq_ready_rate = 100;
     hold_slices = 4'b0000;
     release_bank = -1;
+    release_slice = -1;
     hold_id = -1;
     hold_all = 1'b0;
     responses_sent = 0;
@@ -1232,6 +1290,7 @@ module ppb_tb;
     tmd_ready_rate = 100;
     tmd_stalled = 1'b0;
     first_tmd_edge = -1;
+    tmd_hold_known = 1'b0;
     measure_flow = -1;
     measure_last = -1;
     measure_gap = 0;
@@ -1348,6 +1407,21 @@ module ppb_tb;
     traffic(500, 100);
     wait_issued();
     prs_ignore_spacing = 1'b0;
+    drain();
+
+    // traffic manager mostly stalled, so every flow is ready at once for a long time
+    flow_mode = FLOWS_ROUND_ROBIN;
+    flow_base = 0;
+    flow_count = FLOWS;
+    hdr_profile = PROFILE_REWRITE;
+    trip_min = 1;
+    trip_max = 24;
+    srq_ready_rate = 100;
+    tmd_ready_rate = 10;
+    traffic(2000000, 100);
+    repeat (5000) @(posedge clk);
+    prs_target = prs_issued;
+    tmd_ready_rate = 100;
     end_checks();
   endtask
 
@@ -1650,11 +1724,81 @@ module ppb_tb;
     end_checks();
   endtask
 
+  // parser stopped, every placed header requested and no dispatch pending
+  task automatic settle();
+    longint still_since;
+    int prior;
+    prs_target = prs_issued;
+    still_since = cycle;
+    while ((presented || requested_total < accepted_total || engine_busy()) && !failed) begin
+      @(posedge clk);
+      if (cycle - still_since > 2000) begin
+        fail($sformatf("header not placed, %0d headers in the block for %0d contexts", live_count, SLICES * CONTEXTS));
+      end
+    end
+    still_since = cycle;
+    prior = out_total;
+    while (cycle - still_since < 100 && !failed) begin
+      @(posedge clk);
+      if (out_total != prior) begin
+        still_since = cycle;
+        prior = out_total;
+      end
+    end
+  endtask
+
   task automatic run_drain_refill();
+    int fill [9] = '{1, 3, 7, 15, 31, 63, 127, 255, 256};
+    bit [8:0] parked_bits [SLICES];
+    int bank_order [4] = '{0, 1, 3, 2};
+    int refilled = 0;
     power_up(4'b1100);
     flow_mode = FLOWS_RANDOM;
     trip_min = 1;
     trip_max = 24;
+    traffic(300, 100);
+    wait_quiet_end();
+    drain();
+
+    // every slice filled step by step with the responses held
+    hold_all = 1'b1;
+    for (int step = 0; step < 9 && !failed; step++) begin
+      traffic(SLICES * (fill[step] - (step == 0 ? 0 : fill[step - 1])), 100);
+      wait_issued();
+      settle();
+      check_counters();
+      for (int s = 0; s < SLICES; s++) begin
+        parked_bits[s] |= 9'(steered[s] - dispatched[s]);
+      end
+    end
+    $display("INFO parked bits seen %h %h %h %h", parked_bits[0], parked_bits[1], parked_bits[2], parked_bits[3]);
+
+    // one bank of one slice answered at a time, and its freed slots refilled
+    // The bank order starts each refill at a different distance from the bank the slice used last.
+    hold_all = 1'b0;
+    hold_slices = 4'b1111;
+    for (int s = 0; s < SLICES && !failed; s++) begin
+      foreach (bank_order[b]) begin
+        release_slice = s;
+        release_bank = bank_order[b];
+        settle();
+        refilled += SLICES * CONTEXTS - live_count;
+        traffic(SLICES * CONTEXTS - live_count, 100);
+        wait_issued();
+        settle();
+      end
+    end
+    release_slice = -1;
+    release_bank = -1;
+    $display("INFO %0d slots refilled one bank at a time", refilled);
+    check_counters();
+
+    // slices 0 and 2 answered, their headers leave until a held head blocks each flow
+    hold_slices = 4'b1010;
+    settle();
+    check_counters();
+    hold_slices = 4'b0000;
+    drain();
     for (int phase = 0; phase < 4 && !failed; phase++) begin
       flow_base = 16 * phase;
       flow_count = phase == 0 ? 6 : phase == 1 ? 12 : phase == 2 ? 24 : 48;
