@@ -12,20 +12,24 @@ module ppb_clamp #(
 
   localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
-  // One isolation copy per group of gates, so that no single net spans the whole bus. The copies add a cycle
-  // to isolation, which the power sequence allows, and are kept apart so synthesis does not merge them.
-  (* keep *) logic [GROUPS-1:0] isolate_copy;
+  logic             isolate_next;
+  logic [GROUPS-1:0] pass_copy;
   logic [GROUPS-1:0] pass;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      isolate_copy <= '1;
-    end else begin
-      isolate_copy <= {GROUPS{isolate}};
-    end
+  assign isolate_next = isolate | rst;
+
+  // One isolation register per group of gates, so that no single net spans the whole bus. They are kit cells
+  // kept by name, because synthesis merges equal inferred registers. Isolation takes one more cycle, which the
+  // power sequence allows, and a reset closes every clamp.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *) DFFHQNx1_ASAP7_75t_R u_isolate (
+      .CLK (clk),
+      .D   (isolate_next),
+      .QN  (pass_copy[g])
+    );
   end
 
-  assign pass = ~isolate_copy | {GROUPS{scan_en}};
+  assign pass = pass_copy | {GROUPS{scan_en}};
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
     AND2x2_ASAP7_75t_R u_and (

@@ -140,12 +140,13 @@ module ppb_dispatch_out
   logic              tmd_load;
   logic              tmd_clk;
 
+  // the word is chosen by the FIFO count alone, so tmd_ready reaches only the output gate and the pointers
   for (genvar e = 0; e < DEPTH; e++) begin : g_read
-    assign read_hot[e] = pop & (read_ptr == e);
+    assign read_hot[e] = (count != '0) & (read_ptr == e);
   end
 
   always_comb begin
-    tmd_word = pop ? '0 : arrive_word;
+    tmd_word = (count != '0) ? '0 : arrive_word;
     for (int e = 0; e < DEPTH; e++) begin
       tmd_word = tmd_word | (read_hot[e] ? entry[e] : '0);
     end

@@ -134,29 +134,44 @@ module ppb_ingress
   logic                any_eligible;
   logic [1:0]          choice;
 
-  // A slice may still show the slot it was given in the cycle after its
-  // in_valid, so that slot is not taken a second time.
+  // The slices' free slots are registered on arrival, because the far slices are about 300 um away. A slice shows
+  // the slot it was given for two cycles after its in_valid, and this view one cycle later still, so a slice is
+  // skipped while the view shows a slot sent to it in those cycles.
+  logic [SLICES-1:0]              view_valid;
+  logic [SLICES-1:0][SLOT_W-1:0]  view_slot;
   logic [SLICES-1:0]              written;
+  logic [SLICES-1:0]              written_late;
   logic [SLICES-1:0][SLOT_W-1:0]  written_slot;
   logic [SLICES-1:0]              stale;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      written <= '0;
+      view_valid <= '0;
     end else begin
-      written <= in_valid;
+      view_valid <= free_valid;
+    end
+    view_slot <= free_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written      <= '0;
+      written_late <= '0;
+    end else begin
+      written      <= in_valid;
+      written_late <= written;
     end
     for (int s = 0; s < SLICES; s++) begin
       if (pop && choice == s[1:0]) begin
-        written_slot[s] <= free_slot[s];
+        written_slot[s] <= view_slot[s];
       end
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      stale[s] = written[s] & (free_slot[s] == written_slot[s]);
-      eligible[s] = slice_en[s] & free_valid[s] & ~stale[s] & ~(last_valid & (last_slice == s[1:0]));
+      stale[s] = (written[s] | written_late[s]) & (view_slot[s] == written_slot[s]);
+      eligible[s] = slice_en[s] & view_valid[s] & ~stale[s] & ~(last_valid & (last_slice == s[1:0]));
     end
   end
 
@@ -209,7 +224,7 @@ module ppb_ingress
   assign req_push  = pop;
   assign req_flow  = head_flow;
   assign req_slice = choice;
-  assign req_slot  = free_slot[choice];
+  assign req_slot  = view_slot[choice];
   assign req_key   = head_key;
 
   // enqueue
@@ -226,7 +241,7 @@ module ppb_ingress
   always_ff @(posedge clk) begin
     if (pop) begin
       enq_slice <= choice;
-      enq_slot  <= free_slot[choice];
+      enq_slot  <= view_slot[choice];
       enq_flow  <= head_flow;
       enq_len   <= head_len;
     end

@@ -35,6 +35,7 @@ module ppb_order
   localparam int WORD_W = TAG_W + LEN_W + FLOW_W;
 
   logic              e2_valid;
+  logic [TAG_W-1:0]  e1_tag;
   logic [TAG_W-1:0]  e2_tag;
   logic [FLOW_W-1:0] e2_flow;
   logic [LEN_W-1:0]  e2_len;
@@ -79,6 +80,7 @@ module ppb_order
     .enq_slot  (enq_slot),
     .enq_flow  (enq_flow),
     .enq_len   (enq_len),
+    .e1_tag    (e1_tag),
     .e2_valid  (e2_valid),
     .e2_tag    (e2_tag),
     .e2_flow   (e2_flow),
@@ -121,6 +123,7 @@ module ppb_order
     .a3_successor  (a3_successor),
     .a3_next       (a3_next),
     .a3_next_done  (a3_next_done),
+    .e1_head       (e1_tag),
     .e2_head_valid (e2_valid && e2_empty),
     .e2_head       (e2_tag),
     .e2_head_done  (e2_head_done)

@@ -17,6 +17,7 @@ module ppb_order_tags
   input  logic [TAG_W-1:0]  a3_next,
   output logic              a3_next_done,
 
+  input  logic [TAG_W-1:0]  e1_head,
   input  logic              e2_head_valid,
   input  logic [TAG_W-1:0]  e2_head,
   output logic              e2_head_done
@@ -39,14 +40,18 @@ module ppb_order_tags
   logic [COLUMNS-1:0]  head_column;
   logic [COLUMNS-1:0]  next_column;
   logic [COLUMNS-1:0]  enq_column;
+  logic [COLUMNS-1:0]  look_column;
   logic [ROWS-1:0]     rsp_row [SLICES];
   logic [ROWS-1:0]     head_row [SLICES];
   logic [ROWS-1:0]     next_row [SLICES];
   logic [ROWS-1:0]     enq_row [SLICES];
+  logic [ROWS-1:0]     look_row [SLICES];
 
   logic [COLUMNS-1:0]  next_line;
   logic [COLUMNS-1:0]  enq_line;
   logic [COLUMNS-1:0]  rsp_line;
+  logic                e1_head_done;
+  logic                e2_done_early;
 
   // flat view for the checks
   for (genvar s = 0; s < SLICES; s++) begin : g_view
@@ -64,6 +69,7 @@ module ppb_order_tags
     assign head_column[c] = a3_head[3:0] == 4'(c);
     assign next_column[c] = a3_next[3:0] == 4'(c);
     assign enq_column[c]  = e2_head[3:0] == 4'(c);
+    assign look_column[c] = e1_head[3:0] == 4'(c);
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_decode
@@ -72,6 +78,7 @@ module ppb_order_tags
       assign head_row[s][r] = a3_head[9:4] == 6'(s * 16 + r);
       assign next_row[s][r] = a3_next[9:4] == 6'(s * 16 + r);
       assign enq_row[s][r]  = e2_head[9:4] == 6'(s * 16 + r);
+      assign look_row[s][r] = e1_head[9:4] == 6'(s * 16 + r);
     end
   end
 
@@ -83,14 +90,22 @@ module ppb_order_tags
     for (int s = 0; s < SLICES; s++) begin
       for (int r = 0; r < ROWS; r++) begin
         next_line = next_line | (next_row[s][r] ? done[s][r] : '0);
-        enq_line  = enq_line | (enq_row[s][r] ? done[s][r] : '0);
+        enq_line  = enq_line | (look_row[s][r] ? done[s][r] : '0);
         rsp_line  = rsp_line | (rsp_row[s][r] ? waiting[s][r] : '0);
       end
     end
   end
 
   assign a3_next_done = |(next_line & next_column) || (rsp_valid && rsp_tag == a3_next);
-  assign e2_head_done = |(enq_line & enq_column) || (rsp_valid && rsp_tag == e2_head);
+  // The done bit of an enqueued tag is read in E1 and registered, so that E2 only adds the response of its own
+  // cycle. A done bit set in E1 is the registered compare, and nothing clears the bit of a tag being enqueued.
+  assign e1_head_done = |(enq_line & look_column) || (rsp_valid && rsp_tag == e1_head);
+
+  always_ff @(posedge clk) begin
+    e2_done_early <= e1_head_done;
+  end
+
+  assign e2_head_done = e2_done_early || (rsp_valid && rsp_tag == e2_head);
   assign rsp_wake     = rsp_valid && |(rsp_line & rsp_column);
 
   assign clear_head = a3_valid;

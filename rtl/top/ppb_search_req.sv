@@ -97,7 +97,7 @@ module ppb_search_req
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_read
-    assign read_hot[e] = load & (read_ptr == e);
+    assign read_hot[e] = read_ptr == e;
   end
 
   always_comb begin
@@ -108,7 +108,7 @@ module ppb_search_req
   end
   assign req_room = count != FULL;
 
-  // srq_ready goes straight to the output load so that a request leaves every cycle
+  // srq_ready reaches only the output gate and the pointers, so that a request leaves every cycle
   assign load = send_open & (count != '0) & (~srq_valid | srq_ready);
 
   always_ff @(posedge clk) begin
