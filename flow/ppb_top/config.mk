@@ -54,15 +54,22 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = {clk 16 32} {ring_clk 1 48}
-export SCAN_MAX_LENGTH = 800
+# The ports fix 16 clk chains for the top's own flops, so each chain holds a sixteenth of them
+# (about 1,000).
+export SCAN_MAX_LENGTH = 1050
 SCAN_EXCLUDE ?= *u_request_sync.meta* *u_acknowledge_sync.meta* *u_status_sync.meta* *reset*sync.stage*
 export SCAN_EXCLUDE
 export SCAN_AVOID_END = *u_ctrl_sync.meta*
 
 # placement
-export PLACE_DENSITY = 0.62
+# Top cells fill most of the 20,160 um2 of VDD rows (band, column and row channel), so the target
+# sits above their share.
+export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The slices cover three quarters of the die and block M1 to M6, so the placer's congestion estimate
+# reads nearly every tile over them as overflowed and keeps inflating cells in the band (to a target
+# density of 0.89). Congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -73,25 +73,29 @@ foreach pair $pairs {
 # rows
 # Top cells stay on VDD: the band outside the keep-out, the channel between the rows and the channel
 # between slices 0 and 1. Rows elsewhere are removed, so that nothing can be placed there.
+# Rows keep the macro row halo clear of the slices' north and south edges. Tapcell would otherwise cut
+# them around the slices into stubs beside the die edge, whose rails reach no M7 strap (PDN-0179).
 proc allowed_spans {y plan} {
     dict with plan {}
     set top [expr {$y + $row_height}]
-    if {$y >= $band_y - 1e-6} {
+    set column [list [expr {$west_x + $slice_width}] $east_x]
+    if {$y >= $band_y + $clearance - 1e-6} {
         if {$top > $keepout_y + 1e-6} {
             return [list [list 0 $keepout_x]]
         }
         return [list [list 0 $die_width]]
     }
-    if {$y >= $south_y + $slice_height - 1e-6 && $top <= $north_y + 1e-6} {
+    if {$y >= $south_y + $slice_height + $clearance - 1e-6 && $top <= $north_y - $clearance + 1e-6} {
         return [list [list 0 $die_width]]
     }
-    if {$y >= $north_y - 1e-6} {
-        return [list [list [expr {$west_x + $slice_width}] $east_x]]
+    if {$y >= $north_y - $clearance - 1e-6} {
+        return [list $column]
     }
     return {}
 }
 
-set plan [dict create row_height $row_height die_width $die_width south_y $south_y north_y $north_y \
+set clearance [expr {ceil($::env(MACRO_ROWS_HALO_Y) / $row_height - 1e-6) * $row_height}]
+set plan [dict create clearance $clearance row_height $row_height die_width $die_width south_y $south_y north_y $north_y \
     slice_height $slice_height slice_width $slice_width west_x $west_x east_x $east_x band_y $band_y \
     keepout_x $keepout_x keepout_y $keepout_y]
 set site [[lindex [$block getRows] 0] getSite]
