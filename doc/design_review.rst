@@ -214,8 +214,9 @@ that it reaches it.
        been run.
    * - 17
      - Found while the steering was built. A slice still shows the slot it
-       was given in the cycle after ``in_valid``, so with two slices enabled
-       steering places two headers in three cycles.
+       was given in the cycle after ``in_valid``, and the free slots are
+       registered on arrival for timing, so with two slices enabled steering
+       places one header every two cycles.
      - none
      - Not a fault against the requirements, because the half-port profile
        needs one header every two cycles. With four slices steering places

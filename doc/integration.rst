@@ -104,8 +104,7 @@ before it clears a slice reset. After a power-on reset, slices 2 and 3 are
 disabled, isolated and in reset, so the block comes up in the half-port
 profile whether ``VDD_SW`` is on or not, and software runs the power-up
 sequence to reach the full profile. In the half-port profile the block takes
-at most two headers in three cycles, above the profile's one header every
-two cycles.
+one header every two cycles, which is the profile's rate.
 
 Scan and at-speed test
 ======================

@@ -246,8 +246,8 @@ every cycle over the 128 flows, and every lookup answered after the tolerated
 round trip of 900 x ``CONTEXTS`` / 256 cycles, the block accepts one header
 and dispatches one header in every cycle of the steady state when all four
 slices are enabled. With only slices 0 and 1 enabled, as in the half-port
-profile, it accepts at most two headers in three cycles, which is above the
-one header every two cycles that the profile needs. When every
+profile, it accepts one header every two cycles, which is what the profile
+needs. When every
 header of a flow is resolved, the next header of the flow leaves at most four
 cycles after the previous one while ``tmd_ready`` is 1.
 

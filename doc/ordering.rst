@@ -104,7 +104,7 @@ Enqueue pipeline
    * - E1 tail
      - The tail table read of F is launched.
    * - E2 link
-     - The flow is empty if its count is 0, or if it is 1 and an advance of F is in A3 in this cycle. An empty flow takes N as its pending head, and N is tested against its done bit and a response for N in this cycle: if either is set F goes to the enqueue push register, otherwise the waiting bit of N is set. A flow that is not empty gets a link word {N, L, F} in the link queue of the tail's slice, addressed by the tail's slot. The tail table is written with N and the count is incremented.
+     - The flow is empty if its count is 0, or if it is 1 and an advance of F is in A3 in this cycle. An empty flow takes N as its pending head, and N is tested against its done bit and a response for N in this cycle: if either is set F goes to the enqueue push register, otherwise the waiting bit of N is set. The done bit of N is read in E1 and registered together with a response for N in E1, so E2 only adds the compare with its own cycle's response. Nothing clears the done bit of a tag that is being enqueued, so the registered value is the bit as E2 would read it. A flow that is not empty gets a link word {N, L, F} in the link queue of the tail's slice, addressed by the tail's slot. The tail table is written with N and the count is incremented.
    * - E3 push
      - A flow in the enqueue push register is pushed on FIFO port 2.
 

@@ -197,9 +197,9 @@ Top units and data flow
    * - ``ppb_ingress``
      - Two-entry input skid with registered ``prs_ready``. Steering gives a
        header to the next enabled slice in round-robin order that shows a
-       free slot. It never chooses the slice that took a header in the
-       previous cycle, nor a slice that still shows the slot it was given two
-       cycles earlier, and it holds a header whose flow was accepted in the
+       free slot. The free slots are registered on arrival. It never chooses
+       the slice that took a header in the previous cycle, nor a slice whose
+       registered slot is still the one it was given, and it holds a header whose flow was accepted in the
        previous three cycles. It sends the header and offset to the slice,
        the tag and key to the request queue, and the flow, tag and length to
        the enqueue pipeline. It counts ``HDR_IN``.
@@ -225,12 +225,14 @@ Top units and data flow
 
 A header accepted on ``prs_*`` waits in the skid until steering places it. Its
 slot comes from the slice's advertised free slot, so placing it needs no
-request to the slice. A slice still shows the slot it was given in the cycle
-after ``in_valid``, so steering does not choose that slice again until it
-shows a new slot. A slice can therefore take a header every third cycle at
+request to the slice. The free slots are registered on arrival, because the
+far slices are about 300 um from the steering logic. A slice still shows the
+slot it was given in the cycle after ``in_valid``, and the registered copy one
+cycle later, so steering does not choose that slice again until the copy
+shows a new slot. A slice can therefore take a header every fourth cycle at
 most. With all four slices enabled steering places one header a cycle, and
-with two slices (the half-port profile) it places two headers in three cycles,
-above the one header every two cycles that the profile needs. The lookup waits
+with two slices (the half-port profile) it places one header every two
+cycles, which is what the profile needs. The lookup waits
 in the request queue, and leaves once the quiet period is over and
 ``srq_ready`` allows. The enqueue pipeline links the header to the tail of its
 flow.
