@@ -247,6 +247,33 @@ def check_scan(block, chains, scan_in, scan_out, max_length):
     return lengths
 
 
+def check_legal_and_supplies(block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    overlaps = []
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                overlaps.append(f"{first.getName()} and {second.getName()}")
+    check(not overlaps, "no macros overlap" + (": " + ", ".join(overlaps) if overlaps else ""))
+
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    check(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
+
+    # every supply pin of every instance on a supply net of its own kind
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not loose, f"every supply pin on a supply net ({len(loose)} not)" +
+          (": " + ", ".join(loose[:5]) if loose else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("design", help="placed .odb, or .def read with the kit's LEFs")
@@ -270,6 +297,7 @@ def main():
 
     check_area(block, target, args.utilization_tolerance, args.max_side)
     check_macros(block)
+    check_legal_and_supplies(block)
     top_layer = check_layers(block, settings, limits)
     check_pins(block, top_layer)
     check_scan(block, chains, settings["SCAN_IN_PORT"], settings["SCAN_OUT_PORT"], max_length)

@@ -7,3 +7,6 @@ utl::info FLW 12 "Placement violations [check_placement -verbose]."
 log_cmd estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# buffers added by the resizer get their supplies here, ahead of the early sign-off and the floorplan check
+global_connect
