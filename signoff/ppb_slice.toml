@@ -6,6 +6,13 @@ synth = "build/ppb_slice/results/asap7/ppb_slice/base/1_2_yosys.v"
 odb = "build/ppb_slice/results/asap7/ppb_slice/base/6_final.odb"
 gds = "build/ppb_slice/results/asap7/ppb_slice/base/6_final.gds"
 
+# scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location after global placement; functional mode holds scan_en low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppb_slice.sdc"]

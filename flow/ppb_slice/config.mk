@@ -59,6 +59,14 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_repair.tcl
 
+# clock tree
+export SLICE_SDC = $(PROJECT_ROOT)/constraints/ppb_slice.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
 # abstract for the top
 export SLICE_VIEW_SOURCE = 3_place
 export SLICE_VIEWS_DIR = $(WORK_HOME)/views

@@ -1,4 +1,5 @@
-# layout picture of the placed slice: cells, SRAMs, pins and the M6 straps
+# layout picture of the placed or routed slice: cells, SRAMs, pins, wires
+# and the M6 straps
 read_db $::env(RESULTS_DIR)/$::env(SLICE_VIEW_SOURCE).odb
 
 proc slice_picture {} {
@@ -16,7 +17,8 @@ proc slice_picture {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 0.1 $::env(WORK_HOME)/ppb_slice_placed.png
+  set picture [expr {$::env(SLICE_VIEW_SOURCE) eq "6_final" ? "routed" : "placed"}]
+  save_image -resolution 0.1 $::env(WORK_HOME)/ppb_slice_$picture.png
 }
 
 gui::show slice_picture false

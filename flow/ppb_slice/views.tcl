@@ -1,7 +1,8 @@
-# Abstract of the placed slice for the top, one corner a session: with both
+# Abstract of the slice for the top, one corner a session: with both
 # corners loaded the fast view would get the slow clock to output. The SDC is
 # read without port drivers, since write_timing_model would count the clock
-# port's driver into every arc.
+# port's driver into every arc. SLICE_VIEW_SOURCE names the database: the
+# placed one (3_place) for an early top, or the routed one (6_final).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
@@ -10,15 +11,38 @@ if {[llength $view_corner] != 1} {
   error "views: name one corner in CORNERS, not $view_corner"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(SLICE_VIEW_SOURCE).odb
+set view_source $::env(SLICE_VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$view_source.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The routed slice is timed on its built tree with the extracted
+# parasitics, read before the SDC so that the port budgets count from the
+# tree's real mean arrival.
+set spef $::env(RESULTS_DIR)/$view_source.spef
+set routed [file exists $spef]
+if {$routed} {
+  read_spef $spef
+  set ::clock_tree_built 1
+}
 
 set ::slice_mode flow
 set ::slice_port_drivers 0
 read_sdc $::env(PROJECT_ROOT)/constraints/ppb_slice.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 set views $::env(SLICE_VIEWS_DIR)
 file mkdir $views
 write_timing_model -library_name ppb_slice_$view_corner -cell_name ppb_slice $views/ppb_slice_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $views/ppb_slice.lef
+
+# netlist, parasitics and constraints of the routed slice
+if {$routed} {
+  write_verilog -remove_cells [find_physical_only_masters] $views/ppb_slice.v
+  file copy -force $spef $views/ppb_slice.spef
+  write_sdc -no_timestamp $views/ppb_slice.sdc
+  report_clock_min_period
+  report_worst_slack -max
+  report_worst_slack -min
+}
