@@ -24,11 +24,11 @@ step() {
   fi
 }
 
-# a step that must end on a signoff verdict other than FAIL or ERROR
+# a step that must end on a sign-off verdict other than FAIL or ERROR
 signoff_step() {
   local name=$1
   shift
-  step "$name" bash -c 'set -o pipefail; signoff "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+  step "$name" bash -c 'set -o pipefail; signoff "$@" -j "${SIGNOFF_JOBS:-8}" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
 for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice mutants-top slice-place floorplan-slice early-slice top-synth early-top}; do
