@@ -1,9 +1,11 @@
+# Sign-off sets SIGNOFF_MODE. Without it the flow's mode applies: func timing with scan_en left free, because
+# the resizer leaves a net under case analysis unbuffered and its slew then spoils every gate that it reaches.
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 } elseif {![info exists mode]} {
-    set mode func
+    set mode flow
 }
-if {$mode ni {func func_half shift}} {
+if {$mode ni {flow func func_half shift}} {
     error "ppb_top.sdc: unknown mode $mode"
 }
 
@@ -37,7 +39,7 @@ if {$slice_view_typical} {
 # scan_en selects the mode: shift loads chains, every other mode captures
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode ne "flow"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

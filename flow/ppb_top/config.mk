@@ -62,6 +62,7 @@ export SCAN_EXCLUDE
 export SCAN_AVOID_END = *u_ctrl_sync.meta*
 
 # placement
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # Top cells fill most of the 20,160 um2 of VDD rows (band, column and row channel), so the target
 # sits above their share.
 export PLACE_DENSITY = 0.72
