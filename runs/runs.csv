@@ -4,3 +4,4 @@ top-trial-0,ppb_top,-,placement,-697.9,-2722390,not run,not run,not run,94303,59
 top-place-1,ppb_top,5946785,placement,-606.0,-1463500,-12.2,not run,not run,95682,63639,first placement of the real top RTL (aec25b8 read -608.7 ps with the band overfull); grid fixed by row clearance at the slices; worst paths from the merged clamp enable registers and the unregistered srq_ready and tmd_ready; slice outputs not judged (view clock tree path)
 slice-route-1,ppb_slice,e1f115e,clock tree,+139.1,0,+14.7,not run,not run,11343,29431,BUFx12 tree with M5 clock wires; SRAM clocks on leaf nets of the register tree; setup at the slow corner in func mode and hold at the fast corner after repair (placement parasitics); 3353 hold buffers
 slice-route-1,ppb_slice,f4e5bf4,global route,+109.1,0,+14.7,0,not run,11374,29855,global-route parasitics; flow mode (scan_en free) +5.2 ps; 424 more hold buffers; cells without taps and fill
+top-place-2,ppb_top,724b72b,placement,-995.4,-2976370,not run,not run,not run,95729,64377,reworked RTL (56863 cells at synthesis); worst paths through the clamp OR gate with the unbuffered case-analysed scan_en (9.2 ns slew); setup repair stopped at -716 ps
