@@ -8,7 +8,9 @@ export PLATFORM = asap7
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ppb_pkg.sv \
-                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                       $(PROJECT_ROOT)/rtl/lib/ppb_clock_gate.sv \
+                       $(PROJECT_ROOT)/rtl/lib/ppb_sram_64x256.sv \
+                       $(PROJECT_ROOT)/rtl/lib/ppb_sram_256x64.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ppb_slice.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
