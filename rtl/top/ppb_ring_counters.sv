@@ -19,9 +19,23 @@ module ppb_ring_counters
   localparam int SNAP_W = SLICES * (32 + 32 + 9);
 
   // counters
+  // The count pulses are registered first, because the output pulses come from the far slices and the
+  // counters are read only through the snapshot, where one cycle more is not seen.
+  logic [SLICES-1:0]       in_pulse;
+  logic [SLICES-1:0]       out_pulse;
   logic [SLICES-1:0][31:0] hdr_in;
   logic [SLICES-1:0][31:0] hdr_out;
   logic [SLICES-1:0][8:0]  parked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_pulse  <= '0;
+      out_pulse <= '0;
+    end else begin
+      in_pulse  <= count_in;
+      out_pulse <= count_out;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -29,13 +43,13 @@ module ppb_ring_counters
         hdr_in[s]  <= '0;
         hdr_out[s] <= '0;
       end else begin
-        hdr_in[s]  <= hdr_in[s] + 32'(count_in[s]);
-        hdr_out[s] <= hdr_out[s] + 32'(count_out[s]);
+        hdr_in[s]  <= hdr_in[s] + 32'(in_pulse[s]);
+        hdr_out[s] <= hdr_out[s] + 32'(out_pulse[s]);
       end
       if (rst | slice_clear[s]) begin
         parked[s] <= '0;
       end else begin
-        parked[s] <= parked[s] + 9'(count_in[s]) - 9'(count_out[s]);
+        parked[s] <= parked[s] + 9'(in_pulse[s]) - 9'(out_pulse[s]);
       end
     end
   end
