@@ -5,3 +5,4 @@ top-place-1,ppb_top,5946785,placement,-606.0,-1463500,-12.2,not run,not run,9568
 slice-route-1,ppb_slice,e1f115e,clock tree,+139.1,0,+14.7,not run,not run,11343,29431,BUFx12 tree with M5 clock wires; SRAM clocks on leaf nets of the register tree; setup at the slow corner in func mode and hold at the fast corner after repair (placement parasitics); 3353 hold buffers
 slice-route-1,ppb_slice,f4e5bf4,global route,+109.1,0,+14.7,0,not run,11374,29855,global-route parasitics; flow mode (scan_en free) +5.2 ps; 424 more hold buffers; cells without taps and fill
 top-place-2,ppb_top,724b72b,placement,-995.4,-2976370,not run,not run,not run,95729,64377,reworked RTL (56863 cells at synthesis); worst paths through the clamp OR gate with the unbuffered case-analysed scan_en (9.2 ns slew); setup repair stopped at -716 ps
+top-place-3,ppb_top,e0f6d0d,placement,-42.2,-38421,-8.5,not run,not run,95771,64544,scan_en left free in the flow and setup repair after detailed placement; func mode -42.2 ps (flow mode with scan_en paths -70.8 ps); worst endpoints in the ordering unit
