@@ -210,8 +210,9 @@ that it reaches it.
        the power sequences allow.
      - The first placement of the real top. Runs half and ring_reset for the
        function of the clamps with the added cycle.
-     - Runs half and ring_reset pass. The placement of the real top has not
-       been run.
+     - Runs half and ring_reset pass. After the clamp registers were made
+       kit flops, so that synthesis could not merge them, the clamp paths
+       left the worst list (run top-place-3).
    * - 17
      - Found while the steering was built. A slice still shows the slot it
        was given in the cycle after ``in_valid``, and the free slots are

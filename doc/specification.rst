@@ -67,9 +67,10 @@ The specification's cell setting for the top is 30,000, twice the planned
 15,000, and the sign-off size check allows 1.5 times that setting (45,000
 logic cells, buffers and ties aside). The first synthesis was above that bound
 and the plain map after the rework is below it. Nothing was cut from the
-design or padded to meet the plan. The flow's count after the rework is
-measured in the first placement of the top, which is not yet recorded. The
-block has 26 macros.
+design or padded to meet the plan. The flow's synthesis after the rework gives
+56,863 cells, about 7,200 of them buffers, and 16,368 flops (run
+top-place-2), so the top is still above the size check's bound. The block has
+26 macros.
 
 ``CONTEXTS`` is the number of header contexts per slice, a parameter of both
 levels that is set once in ``ppb_pkg``. It is 256. The design allows 192 to
@@ -647,7 +648,8 @@ The band has 18,275 um2 outside the keep-out. The top's macros take 1,966
 um2. The band was sized for 22,000 to 30,000 cells of about 5,400 um2
 (estimate), which put it near 40% and left room for the buses that cross it.
 The top as built maps to 41,240 cells in a plain map, so the band's fill is
-higher than planned and is judged in the first placement of the top. Top cells stay
+higher than planned. Placed, the top's standard cells take 38.9% of the core
+and about 61% of the band (runs top-place-1 and top-place-3). Top cells stay
 in the ``VDD`` region: the band, the column channel beside slices 0 and 1 and
 the row channel. The column channel between slices 2 and 3 carries the ring's
 routing only. The clamps of slices 2 and 3 and the repeaters of their buses
@@ -965,9 +967,17 @@ The following has been run on the RTL as built.
    * - top floorplan trial (run top-trial-0)
      - -697.9 ps WNS on a stand-in netlist with the top's ports. It led to
        the registered clamp enables and is not a result for the design.
+   * - top placement (runs top-place-1 to top-place-3)
+     - -42.2 ps WNS in ``func`` mode at detailed placement at the slow corner
+       after setup repair, with ideal clocks (top-place-3). The runs before
+       it found the merged clamp registers, the ready inputs on the output
+       data selects and the unbuffered ``scan_en``.
+   * - slice clock tree and global route (run slice-route-1)
+     - +139.1 ps setup in ``func`` mode after the tree, +14.7 ps hold at the
+       fast corner, +109.1 ps setup at global route with no overflow.
 
 The following has not been run yet: the final-netlist (gate-level)
 simulation, coverage collection, the scan shift simulation, the four-state
 reset simulation, flat timing across both levels, the IR checks of either
-level, the placement of the real top and every stage of either level after
+level, the slice's detailed routing and every stage of the top after
 placement. Measured figures are recorded in ``runs/`` as they are made.

@@ -10,7 +10,8 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 ![placed slice](runs/ppb_slice_placed.png)
 
 *The slice placed on its floorplan (run slice-place-1): four header banks in two mirrored columns facing the
-logic spine, the action store above them, all pins on the north edge.*
+logic spine, the action store above them, all pins on the north edge. The placed top (run top-place-3) is in
+`runs/ppb_top_placed.png`.*
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ been made at either level yet.
 | slice hold WNS, fast corner | not negative | +14.7 ps after the tree | slice-route-1 | c016349 (slice inputs) |
 | slice global-route overflow | none | 0 | slice-route-1 | c016349 (slice inputs) |
 | SLVT share of cells | at most 28% | 6.3% in the slice | slice-route-1 | c016349 (slice inputs) |
-| top setup WNS, slow corner, placed | within about 5% of 909 ps | -606.0 ps (open) | top-place-1 | 5946785 |
+| top setup WNS, slow corner, placed | within about 5% of 909 ps | -42.2 ps in `func` mode (-606.0 ps in top-place-1) | top-place-3 | e0f6d0d |
 | channels between slices | at most 10 um | 9.95 um (columns), 9.9 um (rows) | top-place-1 | 5946785 |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | held (floorplan check) | top-place-1 | 5946785 |
 | static IR per rail | 3% at 1.25 x peak (0.3% slice, 2.1% top) | not run | | |
@@ -87,13 +88,11 @@ Closed:
   --early` passes at both levels (the placed slice and the synthesized top) in CI.
 - The slice is placed on its designed floorplan within its timing budget, and taken through the clock tree and
   global route with no overflow.
+- The top is placed on its designed floorplan at -42.2 ps WNS in `func` mode at the slow corner (top-place-3),
+  within 5% of the period, after three runs whose causes are recorded in `runs/`.
 
 Open:
 
-- The top is placed on its designed floorplan, but at -606 ps WNS (top-place-1), far outside 5% of the period.
-  The causes found are recorded in `runs/top-place-1.rst`. The RTL fixes that followed (kept clamp registers,
-  the enqueue's done lookup a cycle earlier, ready signals off the data select, registered free slots) are in the
-  RTL and pass the testbench, and their placement run, top-place-2, is recorded with what it showed.
 - The top's own cell count is above the plan (86,561 at first synthesis, 56,863 after the area rework against a
   planned 15,000). Nothing was padded or cut. The size check bound is 45,000 logic cells.
 - The slice's detailed routing, GDS, hand-off views and the whole `signoff run` at both levels have not finished.
