@@ -922,7 +922,7 @@ module ppb_tb;
     ring_access(1'b0, address, 32'd0, data);
   endtask
 
-  // slice control helpers
+  // slice control tasks
   task automatic write_ctrl(input logic [31:0] value);
     ring_write(ADDR_SLICE_CTRL, value);
     repeat (8) @(posedge clk);
@@ -1028,7 +1028,7 @@ module ppb_tb;
     rst_n = 1'b1;
   endtask
 
-  // traffic helpers
+  // traffic tasks
   task automatic traffic(input int count, input int rate);
     prs_target = prs_issued + count;
     prs_rate = rate;
