@@ -84,10 +84,12 @@ neighbouring flops of different gated branches carry the hold repair.
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    Total          1939662        510448           26.32%             0 /  0 /  0
 
-Detailed routing took about 30 minutes an iteration on four threads (13,461 markers after the first, 4,534 during
-the second, mostly end-of-line keep-out on M2). The final database, the GDS, the views and the whole sign-off run
-follow it, and their figures were not available when this record was written.
+Detailed routing did not finish. It took about 30 minutes a pass on four threads, left 13,461 markers after the
+first pass and 2,455 after the first optimization pass, mostly end-of-line keep-out on M2, and was stopped in the
+second optimization pass. A second start from the global-route database was also stopped before its first pass
+ended. The final database, the GDS, the routed views and the whole sign-off run wait for a finished detailed
+route.
 
-Stage times: tree 2 min 25 s, global route 6 min 2 s, detailed routing over an hour.
+Stage times: tree 2 min 25 s, global route 6 min 2 s, detailed routing stopped after 80 minutes.
 
 Not checked here: detailed-route DRC, extracted timing, IR drop, DRC and LVS of the GDS.
