@@ -42,3 +42,10 @@ Hold was not repaired at this stage. The worst hold miss is at a bank's write da
 against the macro's 50 ps hold time), which the clock tree stage must cover by clocking the banks early.
 
 Not checked here: clock tree, routing, IR drop and the shift mode.
+
+The floorplan check (``make floorplan-check-slice``) was seen to fail on two bad inputs. On a copy of the placed
+design written as DEF with ``g_bank[0]`` turned from FN to N, it exits 1 with
+``MISS g_bank\[0\]... in R0 has its pins facing west, towards the spine (east)``. On this run's own database it
+first exited 1 with ``MISS every supply pin on a supply net (5112 not)``: the resizer's buffers had no supply
+connection in the placed database. Placement repair now ends with ``global_connect``, and the check passes on the
+placed slice built by CI.
