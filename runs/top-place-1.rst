@@ -177,3 +177,7 @@ Global route and congestion, clock tree, timing repair, the ``func_half`` and ``
 IR drop and the grid's own check were not run. Paths out of the slices wait for a slice view without the clock
 tree path. The signoff early run times the slice by its slow view at the typical corner, with the 10% derate of
 a single-view macro, because no typical view is written yet.
+
+The top's floorplan check (``scripts/check_top_floorplan.py``) passes on the placed database. It was seen to fail
+on the database before placement (``2_3_floorplan_tapcell.odb``), where it exits 1 with 28 misses: tie cells and
+reset synchronizer flops still sat at their unplaced positions south of the row channel, outside the VDD region.
