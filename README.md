@@ -91,7 +91,7 @@ Closed:
 - The top is placed on its designed floorplan at -42.2 ps WNS in `func` mode at the slow corner (top-place-3),
   within 5% of the period, after three runs whose causes are recorded in `runs/`.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the misses stand in `signoff/pending` with their figures):
 
 - The top's own cell count is above the plan (86,561 at first synthesis, 56,863 after the area rework against a
   planned 15,000). Nothing was padded or cut. The size check bound is 45,000 logic cells.
