@@ -3,6 +3,7 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
@@ -13,7 +14,7 @@ BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wak
 
 .PHONY: all test check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
         slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture \
-        top-synth top-place clean
+        top-synth top-place top-cts top-grt top-route top-final clean
 
 all: slice-place top-place
 
@@ -63,9 +64,18 @@ FLOW_HOME ?= /opt/orfs/flow
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) FLOW_VARIANT=base DONT_USE_CELLS="$(DONT_USE)"
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_slice/config.mk WORK_HOME=$(ROOT)/$(BUILD)/ppb_slice
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_top/config.mk WORK_HOME=$(ROOT)/$(BUILD)/ppb_top SLICE_VIEWS=$(ROOT)/$(BUILD)/ppb_slice/views
 SLICE_RESULTS := $(BUILD)/ppb_slice/results/asap7/ppb_slice/base
 TOP_RESULTS := $(BUILD)/ppb_top/results/asap7/ppb_top/base
+
+# The top is placed and its tree is built against the slice's views from
+# global route, so that it runs beside the slice's detailed routing. It is
+# routed, repaired and signed off against the routed slice's views.
+SLICE_EARLY_SOURCE ?= 5_1_grt
+SLICE_EARLY_VIEWS := $(ROOT)/$(BUILD)/ppb_slice/views_early
+SLICE_FINAL_VIEWS := $(ROOT)/$(BUILD)/ppb_slice/views
+TOP_FLOW_EARLY = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_top/config.mk WORK_HOME=$(ROOT)/$(BUILD)/ppb_top SLICE_VIEWS=$(SLICE_EARLY_VIEWS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_top/config.mk WORK_HOME=$(ROOT)/$(BUILD)/ppb_top SLICE_VIEWS=$(SLICE_FINAL_VIEWS)
+SLICE_VIEW_RUN = env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -74,34 +84,48 @@ slice-place:
 	$(SLICE_FLOW) place
 
 slice-cts:
-	$(SLICE_FLOW) cts
+	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) cts
 
 slice-grt:
-	$(SLICE_FLOW) grt
+	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) grt
 
 slice-route:
-	$(SLICE_FLOW) route
+	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) route
 
 slice-final:
-	$(SLICE_FLOW) finish
+	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) finish
 
 # views written one corner a session, so the fast view keeps its own clock to output
-slice-views: slice-place
-	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+slice-views: $(if $(filter 3_place,$(SLICE_EARLY_SOURCE)),slice-place,slice-grt)
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_early_slow CORNERS=slow SLICE_VIEW_SOURCE=$(SLICE_EARLY_SOURCE) SLICE_VIEWS_DIR=$(SLICE_EARLY_VIEWS)
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_early_fast CORNERS=fast SLICE_VIEW_SOURCE=$(SLICE_EARLY_SOURCE) SLICE_VIEWS_DIR=$(SLICE_EARLY_VIEWS)
 
 slice-views-final: slice-final
-	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final
-	env -u SIGNOFF_MODE $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/views.tcl RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 
 slice-picture: slice-final
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/picture.tcl RUN_LOG_NAME_STEM=picture_final SLICE_VIEW_SOURCE=6_final
 
 top-synth: slice-views
-	$(TOP_FLOW) synth
+	$(TOP_FLOW_EARLY) synth
 
 top-place: top-synth
-	$(TOP_FLOW) place
+	$(TOP_FLOW_EARLY) place
+
+top-cts: top-place
+	$(TOP_FLOW_EARLY) cts
+
+# from global route on, the stages are run by name against the routed
+# slice's views, since their timestamps are newer than the top's synthesis
+top-grt: top-cts slice-views-final
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt
+
+top-route: top-grt
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 
 floorplan-check-slice:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb

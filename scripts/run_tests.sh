@@ -55,7 +55,7 @@ for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice 
       signoff_step early-slice run signoff/ppb_slice.toml --early build/ppb_slice/results/asap7/ppb_slice/base/3_place.odb --out build/signoff/ppb_slice.early
       ;;
     top-synth)
-      step top-synth make top-synth
+      step top-synth make top-synth SLICE_EARLY_SOURCE=3_place
       ;;
     early-top)
       signoff_step early-top run signoff/ppb_top.toml --early build/ppb_top/results/asap7/ppb_top/base/1_2_yosys.v --out build/signoff/ppb_top.early

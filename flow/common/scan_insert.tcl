@@ -158,6 +158,52 @@ proc scan_order_band {flops row_height} {
   return $order
 }
 
+# rows of a small group, alternating direction
+proc scan_order_rows {flops row_height} {
+  set rows {}
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 2] / $row_height}] $flop
+  }
+  set order {}
+  set forward 1
+  foreach key [lsort -integer [dict keys $rows]] {
+    set row [lsort -integer -index 1 [dict get $rows $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# Flops behind one clock gate stay together in the chain. A shift path
+# between two gated branches carries the skew between them, and at the fast
+# corner most such hops needed a hold buffer, so the groups are walked as the
+# band walks single flops and each group is walked row by row.
+proc scan_order_grouped {flops row_height} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centers {}
+  dict for {key members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      incr x [lindex $flop 1]
+      incr y [lindex $flop 2]
+    }
+    set count [llength $members]
+    lappend centers [list $key [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set order {}
+  foreach center [scan_order_band $centers $row_height] {
+    lappend order {*}[scan_order_rows [dict get $groups [lindex $center 0]] $row_height]
+  }
+  return $order
+}
+
 # remove a net that drives nothing, and the cells that only fed it
 proc scan_remove_dangling {net} {
   set pending [list $net]
@@ -202,9 +248,10 @@ proc scan_stitch_chains {domains scan_in scan_out max_length avoid_end} {
     if {![$inst isPlaced]} {
       error "scan: [$inst getName] is not placed"
     }
-    set clock [scan_clock_root [$inst findITerm CLK]]
+    set clock_pin [$inst findITerm CLK]
+    set clock [scan_clock_root $clock_pin]
     lassign [scan_center $inst] x y
-    dict lappend by_clock $clock [list $inst $x $y]
+    dict lappend by_clock $clock [list $inst $x $y [[$clock_pin getNet] getName]]
   }
 
   set report {}
@@ -219,7 +266,7 @@ proc scan_stitch_chains {domains scan_in scan_out max_length avoid_end} {
     for {set chain 0} {$chain < $count} {incr chain} {
       set start [expr {$total * $chain / $count}]
       set end [expr {$total * ($chain + 1) / $count - 1}]
-      set order [scan_order_band [lrange $flops $start $end] $row_height]
+      set order [scan_order_grouped [lrange $flops $start $end] $row_height]
       if {[llength $order] > $max_length} {
         error "scan: chain [expr {$first_bit + $chain}] has [llength $order] flops, more than $max_length"
       }

@@ -69,6 +69,9 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
+
 # abstract for the top
-export SLICE_VIEW_SOURCE = 3_place
-export SLICE_VIEWS_DIR = $(WORK_HOME)/views
+export SLICE_VIEW_SOURCE ?= 3_place
+export SLICE_VIEWS_DIR ?= $(WORK_HOME)/views

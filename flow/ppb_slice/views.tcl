@@ -22,6 +22,11 @@ set spef $::env(RESULTS_DIR)/$view_source.spef
 set routed [file exists $spef]
 if {$routed} {
   read_spef $spef
+}
+
+# From the tree on (4_cts, 5_1_grt) the clock is propagated, so a top can
+# balance against the slice's insertion delay before the slice is routed.
+if {$routed || [regexp {^[456]_} $view_source]} {
   set ::clock_tree_built 1
 }
 

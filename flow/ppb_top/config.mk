@@ -79,6 +79,9 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -1,7 +1,21 @@
+set_wire_rc -clock -layer M5
+
+# SRAM clocks
+sram_clocks_join $::top_sram_clocks
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_connect
