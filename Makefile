@@ -12,11 +12,11 @@ SIM_MODELS := $(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.
 TB_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wakeup collide drain_refill disable_busy late_engine
 
-.PHONY: all test check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
+.PHONY: all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
         slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture \
-        top-synth top-place top-cts top-grt top-route top-final clean
+        top-synth top-place top-cts top-grt top-route top-final top-views bump-sources clean
 
-all: slice-place top-place
+all: top-views
 
 # reference model and test vectors
 vectors: tests/cases/rewrite_vectors.hex
@@ -127,6 +127,18 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 
+# hand-off views of the top, one corner a session
+TOP_VIEWS := $(ROOT)/$(BUILD)/ppb_top/views
+TOP_VIEW_RUN = env -u SIGNOFF_MODE $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/views.tcl TOP_VIEWS_DIR=$(TOP_VIEWS)
+
+top-views: top-final
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+
+# IR sources of the top at its bump pads, from the floorplan's power grid
+bump-sources: $(TOP_RESULTS)/2_floorplan.odb
+	openroad -python -no_splash -exit scripts/bump_sources.py $< signoff/ppb_top.bumps.toml
+
 floorplan-check-slice:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb
 
@@ -139,6 +151,10 @@ early:
 
 test:
 	scripts/run_tests.sh
+
+# every level from a clean checkout to GDS, then the whole sign-off and the own checks
+signoff: all
+	scripts/run_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/model

@@ -81,7 +81,14 @@ if {$mode eq "func_half"} {
 # ports
 source /opt/signoff/sdc.tcl
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# the hand-off views are written without drivers, because write_timing_model
+# would count the clock port's driver into every arc
+if {![info exists top_port_drivers]} {
+    set top_port_drivers 1
+}
+if {$top_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 proc port_budget {clock budget inputs outputs} {

@@ -1,4 +1,4 @@
-include = "signoff/ppb_top.limits.toml"
+include = ["signoff/ppb_top.limits.toml", "signoff/ppb_top.bumps.toml"]
 design = "designs/ppb_top.json"
 
 [files]

@@ -1,0 +1,33 @@
+# Hand-off views of the routed top, one corner a session: with both corners
+# loaded the fast view would get the slow clock to output. The SDC is read in
+# func mode without port drivers, since write_timing_model would count the
+# clock port's driver into every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "views: name one corner in CORNERS, not $view_corner"
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set ::clock_tree_built 1
+set mode func
+set top_port_drivers 0
+read_sdc $::env(TOP_SDC)
+
+set views $::env(TOP_VIEWS_DIR)
+file mkdir $views
+write_timing_model -library_name ppb_top_$view_corner -cell_name ppb_top $views/ppb_top_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/ppb_top.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/ppb_top.v
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/ppb_top.spef
+  file copy -force $::env(RESULTS_DIR)/6_final.gds $views/ppb_top.gds
+  write_sdc -no_timestamp $views/ppb_top.sdc
+}
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Runs the whole sign-off of both levels and the project's own checks on the
+# built databases, one line per step and a closing count. RECORD=1 renews
+# runs/signoff.csv.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff/logs
+jobs=${SIGNOFF_JOBS:-8}
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff/logs/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS %-28s %6d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf 'FAIL %-28s %6d s  (log: %s)\n' "$name" $((SECONDS - start)) "$log"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# the command's verdict, which must be PASS to sign off
+verdict() {
+  signoff run "$@" -j "$jobs" "${record[@]}" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
+}
+
+slice=build/ppb_slice/results/asap7/ppb_slice/base
+top=build/ppb_top/results/asap7/ppb_top/base
+
+for target in ${SIGNOFF_STEPS:-slice top}; do
+  case $target in
+    slice)
+      step signoff-slice verdict signoff/ppb_slice.toml
+      ;;
+    top)
+      step signoff-top verdict signoff/ppb_top.toml
+      ;;
+    *)
+      step "$target" false
+      ;;
+  esac
+done
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
