@@ -35,6 +35,28 @@ if {$slice_view_typical} {
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */ppb_slice]
 }
 
+# clock plan before the tree
+# Every arc of the slice views counts the slice's own insertion delay (about
+# 330 ps at the slow corner), and the tree clocks the top's registers that
+# much later than the slice pins. Until the tree is built, ideal latency on
+# the top's register and clock-gate pins stands in for it, with the SRAMs
+# about one gate earlier, so that paths out of the slices are not 330 ps short.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set slice_insertion 330
+    foreach pattern {DFF* SDF* ICG*} {
+        set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+        if {[llength $cells]} {
+            set_clock_latency $slice_insertion [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+        }
+    }
+    foreach pattern {fakeram* fakeregfile*} {
+        set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+        if {[llength $cells]} {
+            set_clock_latency [expr {$slice_insertion - 60}] [get_pins -of_objects $cells -filter "lib_pin_name == clk"]
+        }
+    }
+}
+
 # mode
 # scan_en selects the mode: shift loads chains, every other mode captures
 if {$mode eq "shift"} {
@@ -132,6 +154,10 @@ if {$mode eq "shift"} {
     port_budget clk 4000 $clk_scan_in $clk_scan_out
 } else {
     port_budget clk 320 $clk_scan_in $clk_scan_out
+    # The tester samples scan_out only while scan_en is high, on the 10 ns shift clock. At-speed capture
+    # leaves scan_en low and the captured state is observed in the next shift, after scan_en has risen
+    # over a slow cycle, so a chain's last flop has no functional path to its scan_out port.
+    set_false_path -to $clk_scan_out
 }
 
 # resets

@@ -480,6 +480,27 @@ ring, scan              4 ns      5.97 ns (10 ns period)
 The budgets between the slice and the top come from the top's floorplan and
 are the project's own.
 
+The timing exceptions are the following, each with its reason in the
+constraints.
+
+==============================  ===================  =================================================
+Exception                       Modes                Reason
+==============================  ===================  =================================================
+``rst_n``, ``ring_rst_n``       all                  asynchronous, reach only the reset synchronizers,
+bounded to 909 ps, no hold                           which take one core cycle
+``clk`` to and from             all                  two-flop synchronizers and a snapshot held for the
+``ring_clk`` bounded to 909 ps,                      whole handshake
+no hold
+no path to ``scan_out`` on      ``func``,            the tester samples ``scan_out`` only while
+``clk`` chains                  ``func_half``        ``scan_en`` is 1 at the 10 ns shift clock
+==============================  ===================  =================================================
+
+Before the clock tree is built, the top's registers and clock gates carry an
+ideal latency of 330 ps and its SRAMs 270 ps. That is the slice's own
+insertion delay at the slow corner, which every arc of the slice's views
+counts, and the clock plan clocks the top's registers that much later than
+the slice pins. Sign-off times the built tree only.
+
 SRAM inputs need 50 ps of hold. Rather than adding buffers on about a thousand
 write-data pins per slice, the clock tree clocks each SRAM early with respect
 to the registers that feed it, by as much as the 50 ps and the 8 ps of hold
