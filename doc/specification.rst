@@ -483,17 +483,24 @@ are the project's own.
 The timing exceptions are the following, each with its reason in the
 constraints.
 
-==============================  ===================  =================================================
-Exception                       Modes                Reason
-==============================  ===================  =================================================
-``rst_n``, ``ring_rst_n``       all                  asynchronous, reach only the reset synchronizers,
-bounded to 909 ps, no hold                           which take one core cycle
-``clk`` to and from             all                  two-flop synchronizers and a snapshot held for the
-``ring_clk`` bounded to 909 ps,                      whole handshake
-no hold
-no path to ``scan_out`` on      ``func``,            the tester samples ``scan_out`` only while
-``clk`` chains                  ``func_half``        ``scan_en`` is 1 at the 10 ns shift clock
-==============================  ===================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``rst_n`` and ``ring_rst_n`` bounded to 909 ps, hold not checked
+     - all
+     - asynchronous, and they reach only the reset synchronizers, which take
+       one core cycle
+   * - ``clk`` to ``ring_clk`` and back bounded to 909 ps, hold not checked
+     - all
+     - two-flop synchronizers, and a snapshot held for the whole handshake
+   * - no path to the ``scan_out`` ports of the ``clk`` chains
+     - ``func``, ``func_half``
+     - the tester samples ``scan_out`` only while ``scan_en`` is 1, at the
+       10 ns shift clock
 
 Before the clock tree is built, the top's registers and clock gates carry an
 ideal latency of 330 ps and its SRAMs 270 ps. That is the slice's own
