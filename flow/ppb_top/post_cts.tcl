@@ -3,7 +3,15 @@ set_wire_rc -clock -layer M5
 # SRAM clocks
 sram_clocks_join $::top_sram_clocks
 
-# port budgets count from the mean arrival of the built tree, so the constraints are read again
+# The ideal latency that stood in for the tree before it was built is taken
+# off, and the port budgets count from the mean arrival of the built tree, so
+# the constraints are read again.
+foreach pattern {DFF* SDF* ICG* fakeram* fakeregfile*} {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+  if {[llength $cells]} {
+    unset_clock_latency [get_pins -of_objects $cells -filter "is_clock"]
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
