@@ -31,7 +31,7 @@ signoff_step() {
   step "$name" bash -c 'set -o pipefail; signoff "$@" -j "${SIGNOFF_JOBS:-8}" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
-for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice mutants-top slice-place floorplan-slice early-slice top-synth early-top}; do
+for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice mutants-top coverage-top coverage-slice slice-place floorplan-slice early-slice top-synth early-top}; do
   case $target in
     tools)
       step tools bash -c 'for tool in signoff verilator yosys openroad python3; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME/platforms/asap7"'
@@ -44,6 +44,12 @@ for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice 
       ;;
     mutants-top)
       signoff_step mutants-top run signoff/ppb_top.toml --only mutants --out build/signoff/ppb_top.mutants
+      ;;
+    coverage-top)
+      signoff_step coverage-top run signoff/ppb_top.toml --only coverage --out build/signoff/ppb_top.coverage
+      ;;
+    coverage-slice)
+      signoff_step coverage-slice run signoff/ppb_slice.toml --only coverage --out build/signoff/ppb_slice.coverage
       ;;
     slice-place)
       step slice-place make slice-place

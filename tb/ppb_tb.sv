@@ -187,6 +187,14 @@ module ppb_tb;
   int release_slice;
   int hold_id;
   bit hold_all;
+  bit skid_hold;
+  int skid_base;
+  int skid_requests;
+  int skid_id;
+  int skid_gap_id;
+  bit skid_gap_open;
+  int held_from;
+  int held_to;
   int responses_sent;
   int stale_sent;
   int stale_same_epoch;
@@ -226,6 +234,7 @@ module ppb_tb;
   bit ring_expect_any_data;
   logic [31:0] ring_shadow;
   logic [31:0] ring_answer_data;
+  logic [31:0] ring_answer_log [$];
   int ring_answers;
   int ring_dropped;
 
@@ -419,7 +428,11 @@ module ppb_tb;
     end
     slice = entry.tag[9:8];
     bank = entry.tag[1:0];
-    if (hold_all || entry.id == hold_id) begin
+    if (skid_hold && int'(entry.tag[16:10]) >= skid_base && entry.id != skid_id &&
+        !(skid_gap_open && entry.id == skid_gap_id)) begin
+      return 1'b1;
+    end
+    if (hold_all || entry.id == hold_id || (entry.id >= held_from && entry.id < held_to)) begin
       return 1'b1;
     end
     if (hold_slices[slice] && !(release_bank >= 0 && int'(bank) == release_bank &&
@@ -677,6 +690,16 @@ module ppb_tb;
         entry.due = cycle + trip_time(int'(rec_flow[id])) - 1;
         entry.stale = 1'b0;
         lookups.push_back(entry);
+        if (skid_hold && int'(rec_flow[id]) >= skid_base) begin
+          if (slice == 0) begin
+            skid_requests++;
+            if (skid_requests == 2) begin
+              skid_id = id;
+            end
+          end else if (skid_gap_id < 0) begin
+            skid_gap_id = id;
+          end
+        end
         last_progress = cycle;
       end else if (!reset_now && srq_valid) begin
         srq_stalled = 1'b1;
@@ -845,6 +868,7 @@ module ppb_tb;
           fail($sformatf("ring frame returned as %h, expected %h", ring_out_data, ring_expect_data));
         end
         ring_answer_data = ring_out_data[31:0];
+        ring_answer_log.push_back(ring_out_data[31:0]);
         ring_answers++;
       end else if (ring_out_valid) begin
         fail($sformatf("ring frame %h returned without one sent", ring_out_data));
@@ -1276,6 +1300,14 @@ module ppb_tb;
     release_slice = -1;
     hold_id = -1;
     hold_all = 1'b0;
+    skid_hold = 1'b0;
+    skid_base = FLOWS;
+    skid_requests = 0;
+    skid_id = -1;
+    skid_gap_id = -1;
+    skid_gap_open = 1'b0;
+    held_from = 0;
+    held_to = 0;
     responses_sent = 0;
     stale_sent = 0;
     stale_same_epoch = 0;
@@ -1611,6 +1643,56 @@ module ppb_tb;
       repeat (100) @(posedge clk);
     end
     prs_target = prs_issued;
+    drain();
+
+    // counter reads before the first refresh after a ring reset
+    // The counters move while the ring is in reset, and slice 0's lookups are held so that its PARKED count is not
+    // 0. Each read in the first three cycles must give 0 or the count as it stands, never a copy from before.
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    hold_slices = 4'b0001;
+    flow_count = 16;
+    traffic(64, 100);
+    wait_issued();
+    settle();
+    if (steered[0] == dispatched[0]) begin
+      fail("no header parked in slice 0 for the counter reads");
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_answer_log.delete();
+    repeat (2) @(posedge ring_clk);
+    #1;
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b0, 1'b0, 6'd0, ADDR_HDR_IN, 32'(rnd())};
+    @(posedge ring_clk);
+    #1;
+    ring_in_data <= {1'b0, 1'b0, 6'd0, ADDR_HDR_OUT + 8'd1, 32'(rnd())};
+    @(posedge ring_clk);
+    #1;
+    ring_in_data <= {1'b0, 1'b0, 6'd0, ADDR_PARKED, 32'(rnd())};
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid <= 1'b0;
+    repeat (3) @(posedge ring_clk);
+    if (ring_answer_log.size() != 3) begin
+      fail($sformatf("%0d of 3 counter reads after the ring reset answered", ring_answer_log.size()));
+    end else begin
+      $display("INFO counter reads after the ring reset: %0d %0d %0d", ring_answer_log[0], ring_answer_log[1],
+               ring_answer_log[2]);
+      if (ring_answer_log[0] != 0 && ring_answer_log[0] !== 32'(steered[0])) begin
+        fail($sformatf("HDR_IN[0] %0d after the ring reset, %0d steered", ring_answer_log[0], steered[0]));
+      end
+      if (ring_answer_log[1] != 0 && ring_answer_log[1] !== 32'(dispatched[1])) begin
+        fail($sformatf("HDR_OUT[1] %0d after the ring reset, %0d dispatched", ring_answer_log[1], dispatched[1]));
+      end
+      if (ring_answer_log[2] != 0 && ring_answer_log[2] !== 32'(steered[0] - dispatched[0])) begin
+        fail($sformatf("PARKED[0] %0d after the ring reset, %0d parked", ring_answer_log[2],
+                       steered[0] - dispatched[0]));
+      end
+    end
+    check_counters();
+    hold_slices = 4'b0000;
     end_checks();
   endtask
 
@@ -1672,6 +1754,7 @@ module ppb_tb;
 
   task automatic run_collide();
     longint quiet_since;
+    longint trial_start;
     int prior;
     // one slice takes every header, response and dispatch
     write_ctrl(32'h0000_00f1);
@@ -1708,6 +1791,78 @@ module ppb_tb;
     hold_slices = 4'b0000;
     prs_target = prs_issued;
     drain();
+
+    // dispatch of a header that still waits in its bank's skid
+    // Slice 0 is filled with the first header of every flow held, the rest of bank 0 answered and the other banks
+    // held. Once the first headers are answered, only bank 0 has free slots and dispatches read it in every cycle,
+    // so two new headers stay in its skid. The second is answered, and its action can only be written in the gap
+    // left by the dispatch of one slice 1 header, which moves just the first new header into the bank. The gap is
+    // swept over six offsets.
+    for (int gap = 0; gap < 6 && !failed; gap++) begin
+      flow_mode = FLOWS_ROUND_ROBIN;
+      flow_base = 0;
+      flow_count = 16;
+      trip_min = 1;
+      trip_max = 12;
+
+      // one more write to each bank puts the two new headers into the other skid entries
+      if (gap % 2 == 1) begin
+        traffic(4, 100);
+        drain();
+      end
+
+      flow_pointer = 0;
+      hold_slices = 4'b0001;
+      release_bank = 0;
+      held_from = next_id;
+      held_to = next_id + 16;
+      traffic(CONTEXTS, 100);
+      wait_issued();
+      settle();
+      if (live_count != CONTEXTS) begin
+        fail($sformatf("slice 0 holds %0d headers, %0d expected", live_count, CONTEXTS));
+      end
+
+      write_ctrl(32'h0000_00f3);
+      slice_off[1] = 1'b0;
+      skid_hold = 1'b1;
+      skid_base = FLOWS / 2;
+      skid_requests = 0;
+      skid_id = -1;
+      skid_gap_id = -1;
+      skid_gap_open = 1'b0;
+      flow_base = FLOWS / 2;
+      flow_count = FLOWS / 2;
+      flow_pointer = 0;
+      trip_min = 1;
+      trip_max = 1;
+      held_to = held_from;
+      traffic(6, 100);
+      trial_start = cycle;
+      while ((skid_id < 0 || !rec_responded[skid_id]) && !failed) begin
+        @(posedge clk);
+        if (cycle - trial_start > 500) begin
+          fail("second header of the skid case never answered");
+        end
+      end
+      if (rec_tag[skid_id][9:8] != 2'd0 || rec_tag[skid_id][1:0] != 2'd0) begin
+        fail($sformatf("skid case header %0d has tag %h, not in bank 0 of slice 0", skid_id, rec_tag[skid_id]));
+      end
+      repeat (gap) @(posedge clk);
+      skid_gap_open = 1'b1;
+      while (!rec_out[skid_id] && !failed) begin
+        @(posedge clk);
+        if (cycle - trial_start > 1000) begin
+          fail($sformatf("header %0d of the skid case never left", skid_id));
+        end
+      end
+      skid_hold = 1'b0;
+      hold_slices = 4'b0000;
+      release_bank = -1;
+      drain();
+      write_ctrl(32'h0000_00f1);
+      slice_off[1] = 1'b1;
+    end
 
     // all slices on, slice 0's responses back to back
     write_ctrl(32'h0000_00f3);
