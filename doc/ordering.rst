@@ -376,7 +376,7 @@ Each counterexample above is a directed case. The stage names are those of this 
    * - response in the select cycle (wakeup run)
      - Headers A and B of one flow arrive four cycles apart. A is answered at once, and B is answered d cycles after its request, for every d from 1 to 24, so that B's response meets A's A3 for one d and lands before and after it for the others.
    * - response in the enqueue cycle (wakeup run)
-     - A header enters an empty flow and is answered d cycles after its request, for every d from the smallest round trip the block allows up to 8. Where the block's own latency keeps the response after E2, only the later alignments are reached at the top, and this unit's own test covers E1 and E2.
+     - A header enters an empty flow and is answered d cycles after its request, for every d from the smallest round trip the block allows up to 8. The block's own latency keeps the response at least three cycles after E2, so only the later alignments are reached from the ports. The alignments at E1 and E2 are covered by the pipeline's Murphi model only, and the ready FIFO's branch for a response that is already done at E2 stays uncovered in the bench.
    * - one slice under link pressure (collide run)
      - Only one slice is enabled, 16 flows, headers at the highest rate the steering allows, round trips of 1 to 30 cycles and ``tmd_ready`` high. Bursts of dispatches from that slice fill its link queue, and pops are refused now and then. Nothing is lost and the order holds.
    * - head advance (single_flow run)
