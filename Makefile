@@ -83,16 +83,16 @@ slice-synth:
 slice-place:
 	$(SLICE_FLOW) place
 
-slice-cts:
+slice-cts: slice-place
 	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) cts
 
-slice-grt:
+slice-grt: slice-place
 	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) grt
 
-slice-route:
+slice-route: slice-grt
 	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) route
 
-slice-final:
+slice-final: slice-route
 	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) finish
 
 # views written one corner a session, so the fast view keeps its own clock to output

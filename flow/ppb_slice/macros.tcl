@@ -32,15 +32,19 @@ set store_master [[ord::get_db] findMaster fakeram_256x64]
 set store_width [expr {double([$store_master getWidth]) / $dbu}]
 
 # banks 0 and 2 west, 1 and 3 east, lower row first
+# The lowest output pin of a bank lies 0.05 um above its bottom edge, so an
+# abutted macro below it left M4 spacing markers at that pin that detailed
+# routing could not clear. Stacked macros stand four rows apart.
+set gap 1.08
 foreach bank $banks index {0 1 2 3} {
-  set y [expr {$bottom + ($index / 2) * $bank_height}]
+  set y [expr {$bottom + ($index / 2) * ($bank_height + $gap)}]
   if {$index % 2 == 0} {
     place_macro -macro_name $bank -location [list $left $y] -orientation MY
   } else {
     place_macro -macro_name $bank -location [list [expr {$right - $bank_width}] $y] -orientation R0
   }
 }
-set store_bottom [expr {$bottom + 2 * $bank_height}]
+set store_bottom [expr {$bottom + 2 * ($bank_height + $gap)}]
 place_macro -macro_name [lindex $stores 0] -location [list [expr {$right - $store_width}] $store_bottom] -orientation R0
 
 # hold-buffer room along the pin edges
@@ -49,7 +53,7 @@ set band 4.0
 set spine_west [expr {$left + $bank_width + $halo}]
 set spine_east [expr {$right - $bank_width - $halo}]
 set store_west [expr {$right - $store_width - $halo}]
-set bank_top [expr {$bottom + 2 * $bank_height}]
+set bank_top [expr {$bottom + 2 * $bank_height + $gap}]
 set store_top [expr {$store_bottom + [$store_master getHeight] / double($dbu)}]
 foreach area [list \
   [list $spine_west $bottom [expr {$spine_west + $band}] $bank_top] \
