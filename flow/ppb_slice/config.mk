@@ -55,6 +55,12 @@ export SCAN_AVOID_END = *.meta*
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 
+# repair
+# The scan enable tree came out of routing at 357 ps of slew against the
+# 320 ps limit, so repair aims below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
