@@ -37,22 +37,21 @@ if {$slice_view_typical} {
 
 # clock plan before the tree
 # Every arc of the slice views counts the slice's own insertion delay (about
-# 330 ps at the slow corner), and the tree clocks the top's registers that
-# much later than the slice pins. Until the tree is built, ideal latency on
-# the top's register and clock-gate pins stands in for it, with the SRAMs
-# about one gate earlier, so that paths out of the slices are not 330 ps short.
+# 330 ps at the slow corner), and the tree clocks the slice pins that much
+# earlier than the top's registers. Until the tree is built, a negative ideal
+# latency on the slice clock pins stands in for it, and the SRAMs are clocked
+# about one gate ahead of the registers, so that the top's registers and its
+# ports keep the ideal edge.
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set slice_insertion 330
-    foreach pattern {DFF* SDF* ICG*} {
-        set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
-        if {[llength $cells]} {
-            set_clock_latency $slice_insertion [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
-        }
+    set slices [get_cells -quiet -hierarchical -filter "ref_name == ppb_slice"]
+    if {[llength $slices]} {
+        set_clock_latency [expr {-$slice_insertion}] [get_pins -of_objects $slices -filter "lib_pin_name == clk"]
     }
     foreach pattern {fakeram* fakeregfile*} {
         set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
         if {[llength $cells]} {
-            set_clock_latency [expr {$slice_insertion - 60}] [get_pins -of_objects $cells -filter "lib_pin_name == clk"]
+            set_clock_latency -60 [get_pins -of_objects $cells -filter "lib_pin_name == clk"]
         }
     }
 }

@@ -502,11 +502,12 @@ constraints.
      - the tester samples ``scan_out`` only while ``scan_en`` is 1, at the
        10 ns shift clock
 
-Before the clock tree is built, the top's registers and clock gates carry an
-ideal latency of 330 ps and its SRAMs 270 ps. That is the slice's own
-insertion delay at the slow corner, which every arc of the slice's views
-counts, and the clock plan clocks the top's registers that much later than
-the slice pins. Sign-off times the built tree only.
+Before the clock tree is built, the slice clock pins carry an ideal latency
+of -330 ps and the top's SRAMs -60 ps. That is the slice's own insertion
+delay at the slow corner, which every arc of the slice's views counts, and
+the clock plan clocks the slice pins that much earlier than the top's
+registers. The top's registers and ports keep the ideal edge. Sign-off times
+the built tree only.
 
 SRAM inputs need 50 ps of hold. Rather than adding buffers on about a thousand
 write-data pins per slice, the clock tree clocks each SRAM early with respect

@@ -6,7 +6,7 @@ sram_clocks_join $::top_sram_clocks
 # The ideal latency that stood in for the tree before it was built is taken
 # off, and the port budgets count from the mean arrival of the built tree, so
 # the constraints are read again.
-foreach pattern {DFF* SDF* ICG* fakeram* fakeregfile*} {
+foreach pattern {ppb_slice fakeram* fakeregfile*} {
   set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
   if {[llength $cells]} {
     unset_clock_latency [get_pins -of_objects $cells -filter "is_clock"]
