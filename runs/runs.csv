@@ -6,3 +6,7 @@ slice-route-1,ppb_slice,e1f115e,clock tree,+139.1,0,+14.7,not run,not run,11343,
 slice-route-1,ppb_slice,f4e5bf4,global route,+109.1,0,+14.7,0,not run,11374,29855,global-route parasitics; flow mode (scan_en free) +5.2 ps; 424 more hold buffers; cells without taps and fill
 top-place-2,ppb_top,724b72b,placement,-995.4,-2976370,not run,not run,not run,95729,64377,reworked RTL (56863 cells at synthesis); worst paths through the clamp OR gate with the unbuffered case-analysed scan_en (9.2 ns slew); setup repair stopped at -716 ps
 top-place-3,ppb_top,e0f6d0d,placement,-42.2,-38421,-8.5,not run,not run,95771,64544,scan_en left free in the flow and setup repair after detailed placement; func mode -42.2 ps (flow mode with scan_en paths -70.8 ps); worst endpoints in the ordering unit
+slice-route-2,ppb_slice,14049bc,placement,+194.1,0,not run,not run,not run,not measured,23441,scan chains grouped by clock gate; flow mode (scan_en free); ideal clocks
+slice-route-2,ppb_slice,14049bc,clock tree,+82.5,0,+14.9,not run,not run,not measured,27765,1580 hold buffers (3353 in slice-route-1); flow mode; cells before repair with taps
+slice-route-2,ppb_slice,14049bc,global route,+17.3,0,+15.0,0,not run,not measured,29482,M2 and M3 adjusted to 0.5 and 0.35; flow mode; cells with taps
+slice-route-2,ppb_slice,14049bc,routed (sign-off),+108.3,0,+6.2,0,3,11161,29482,func mode at SS and FF from signoff-slice-1; 3 M4 spacing markers at stacked SRAM pins; 85 min detailed route on 8 threads
