@@ -62,6 +62,11 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode ne "flow"} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The flow's own mode leaves scan_en free so that shift paths get hold repair. scan_en itself settles
+    # over a slow cycle before capture and is never timed at speed, so its setup paths are left to the
+    # sign-off modes, which hold it at a constant.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # The clamp cells are found from the switched slices' outputs, through any buffers that repair put in between.
