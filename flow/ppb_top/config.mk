@@ -1,4 +1,4 @@
-PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(PROJECT_ROOT)/flow/ppb_top
 
 export DESIGN_NAME = ppb_top
