@@ -10,9 +10,14 @@ proc sram_clocks_hold {pattern} {
     if {![$master isBlock] || ![string match $pattern [$master getName]]} {
       continue
     }
-    set pin [$inst findITerm clk]
-    lappend held [list [$inst getName] [[$pin getNet] getName]]
-    $pin disconnect
+    foreach pin_name {clk rclk wclk} {
+      set pin [$inst findITerm $pin_name]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      lappend held [list [$inst getName] $pin_name]
+      $pin disconnect
+    }
   }
   utl::report "clock tree: [llength $held] SRAM clock pins held off the tree"
   return $held
@@ -50,8 +55,8 @@ proc sram_clocks_join {held} {
   }
 
   foreach entry $held {
-    set name [lindex $entry 0]
-    set pin [[$block findInst $name] findITerm clk]
+    lassign $entry name pin_name
+    set pin [[$block findInst $name] findITerm $pin_name]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
@@ -65,7 +70,7 @@ proc sram_clocks_join {held} {
       }
     }
     $pin connect $best
-    utl::report [format "clock tree: %s clk on %s, %.1f um from its driver" \
-      $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    utl::report [format "clock tree: %s %s on %s, %.1f um from its driver" \
+      $name $pin_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
