@@ -39,13 +39,25 @@ verdict() {
 slice=build/ppb_slice/results/asap7/ppb_slice/base
 top=build/ppb_top/results/asap7/ppb_top/base
 
-for target in ${SIGNOFF_STEPS:-slice top}; do
+for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final}; do
   case $target in
     slice)
       step signoff-slice verdict signoff/ppb_slice.toml
       ;;
     top)
       step signoff-top verdict signoff/ppb_top.toml
+      ;;
+    scan-slice)
+      step scan-slice python3 scripts/scan_shift.py --design $slice/6_final.odb --work build/dft/scan_slice
+      ;;
+    scan-top)
+      step scan-top python3 scripts/scan_shift.py --design $top/6_final.odb --block $slice/6_final.odb --work build/dft/scan_top
+      ;;
+    reset-rtl)
+      step reset-rtl python3 scripts/reset_four_state.py --work build/dft/reset
+      ;;
+    reset-final)
+      step reset-final python3 scripts/reset_four_state.py --top $top/6_final.odb --block $slice/6_final.odb --work build/dft/reset_final
       ;;
     *)
       step "$target" false
