@@ -18,7 +18,7 @@ proc slice_picture {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   set picture [expr {$::env(SLICE_VIEW_SOURCE) eq "6_final" ? "routed" : "placed"}]
-  save_image -resolution 0.1 $::env(WORK_HOME)/ppb_slice_$picture.png
+  save_image -resolution 0.2 $::env(WORK_HOME)/ppb_slice_$picture.png
 }
 
 gui::show slice_picture false
