@@ -10,3 +10,7 @@ slice-route-2,ppb_slice,14049bc,placement,+194.1,0,not run,not run,not run,not m
 slice-route-2,ppb_slice,14049bc,clock tree,+82.5,0,+14.9,not run,not run,not measured,27765,1580 hold buffers (3353 in slice-route-1); flow mode; cells before repair with taps
 slice-route-2,ppb_slice,14049bc,global route,+17.3,0,+15.0,0,not run,not measured,29482,M2 and M3 adjusted to 0.5 and 0.35; flow mode; cells with taps
 slice-route-2,ppb_slice,14049bc,routed (sign-off),+108.3,0,+6.2,0,3,11161,29482,func mode at SS and FF from signoff-slice-1; 3 M4 spacing markers at stacked SRAM pins; 85 min detailed route on 8 threads
+slice-route-3,ppb_slice,61435d0,placement,+183.0,0,not run,not run,not run,not measured,23441,SRAMs four rows apart; slew margin 20%; flow mode; ideal clocks
+slice-route-3,ppb_slice,61435d0,clock tree,+45.3,0,+14.8,not run,not run,not measured,27694,1991 hold buffers; flow mode; cells before repair with taps
+slice-route-3,ppb_slice,61435d0,global route,+30.9,0,+15.0,0,not run,not measured,29844,flow mode; cells with taps
+slice-route-3,ppb_slice,61435d0,routed (sign-off),+86.4,0,+4.6,0,0,11189,29844,SIGNOFF PASS (signoff-slice-2); 60 min detailed route on 8 threads
