@@ -90,5 +90,9 @@ export HOLD_SLACK_MARGIN = 10
 # of them clock-gate enables) moved 10 ps in ten minutes, so repair works on
 # the worst 5% and leaves the rest to the ECO on the routed top.
 export TNS_END_PERCENT = 5
+
+# global route
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0

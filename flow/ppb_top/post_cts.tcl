@@ -19,7 +19,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Setup repair is bounded: over the clock-gate enables it gained about 10 ps
+# in ten minutes, and the rest is left to the ECO on the routed top.
+repair_timing_helper -setup -max_iterations 100
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
