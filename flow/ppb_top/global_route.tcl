@@ -3,7 +3,7 @@
 # moves, and the moved cells are legalized and their nets routed again.
 log_cmd estimate_parasitics -global_routing
 log_cmd global_route -start_incremental
-repair_timing_helper -setup -max_iterations 100
+repair_timing_helper -setup -max_iterations 40
 repair_timing_helper -hold
 log_cmd detailed_placement
 log_cmd global_route -end_incremental

@@ -20,8 +20,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup repair is bounded: over the clock-gate enables it gained about 10 ps
-# in ten minutes, and the rest is left to the ECO on the routed top.
-repair_timing_helper -setup -max_iterations 100
+# in ten minutes (about ten moves a minute), and the rest is left to the ECO on the routed top.
+repair_timing_helper -setup -max_iterations 40
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
