@@ -101,7 +101,6 @@ def check_macros(block):
     die = block.getDieArea()
     core = block.getCoreArea()
     middle_x = (die.xMin() + die.xMax()) / 2
-    middle_y = (die.yMin() + die.yMax()) / 2
     banks, stores = [], []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
@@ -125,7 +124,12 @@ def check_macros(block):
         wanted = "east" if inst in west else "west"
         check(pins_face(orient) == wanted,
               f"{inst.getName()} in {orient} has its pins facing {pins_face(orient)}, towards the spine ({wanted})")
-        check(center_y(inst) < middle_y, f"{inst.getName()} in the south half")
+    # each column stands on the core's south edge, within one row of it
+    row = round(0.27 * block.getDbUnitsPerMicron())
+    for side, column in (("west", west), ("east", east)):
+        if column:
+            lowest = min(inst.getBBox().yMin() for inst in column)
+            check(0 <= lowest - core.yMin() < row, f"{side} bank column on the core's south edge")
     if banks and stores:
         bank_top = max(inst.getBBox().yMax() for inst in banks)
         for inst in stores:
