@@ -1004,9 +1004,37 @@ The following has been run on the RTL as built.
    * - slice clock tree and global route (run slice-route-1)
      - +139.1 ps setup in ``func`` mode after the tree, +14.7 ps hold at the
        fast corner, +109.1 ps setup at global route with no overflow.
+   * - slice to GDS (runs slice-route-2 and slice-route-3)
+     - The first routed slice ended on three M4 spacing markers at the
+       lowest pins of stacked SRAMs and on slew misses on the scan enable
+       tree. With the SRAMs four rows apart and repair below the slew limit,
+       the slice routes with no marker.
+   * - whole sign-off of the slice (run signoff-slice-2)
+     - SIGNOFF PASS: setup +86.4 ps at SS, hold +4.6 ps at FF, IR drop
+       0.286% against 0.3%, 36.2 mW on the workload, lines and branches
+       100% covered.
+   * - coverage (``--only coverage`` at both levels, in CI)
+     - The top's lines 99.9% and branches 99.6%, the slice's 100% and
+       100%. One branch of the ready FIFO, for a response that is already
+       done at E2, is not reached from the ports.
+   * - scan shift simulation (``scripts/scan_shift.py``)
+     - Every chain of the routed slice (8 chains, 678 and 679 flops) and of
+       the placed top with the routed slice (49 chains) shifts a random
+       pattern with the expected length and inversion.
+   * - four-state reset simulation (``scripts/reset_four_state.py``)
+     - No control output is unknown after reset, on the RTL's own synthesis
+       and on the placed top with the routed slice.
 
-The following has not been run yet: the final-netlist (gate-level)
-simulation, coverage collection, the scan shift simulation, the four-state
-reset simulation, flat timing across both levels, the IR checks of either
-level, the slice's detailed routing and every stage of the top after
-placement. Measured figures are recorded in ``runs/`` as they are made.
+The records under ``runs/`` give the figures of the top's tree, routing and
+sign-off, of flat timing, and of the final-netlist simulation, with the runs
+that made them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 521e684. The slice is signed off on it. The
+top's open items, its cell count against the plan and its timing after
+routing, stay in the pending list with their figures, and the timing is to
+be closed in the layout and by ECO on the routed top. After the freeze, an
+RTL change needs a reason from a report, a review or a failing test, given
+in its commit and in a run record under ``runs/``.
