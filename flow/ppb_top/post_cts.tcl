@@ -19,9 +19,9 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup repair is bounded: over the clock-gate enables it gained about 10 ps
-# in ten minutes (about ten moves a minute), and the rest is left to the ECO on the routed top.
-repair_timing_helper -setup -max_iterations 40
+# Only hold is repaired here. Setup repair over the clock-gate enables
+# gained about 10 ps in ten minutes and did not stop at a bound on its moves,
+# so setup is left to the ECO on the routed top.
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
