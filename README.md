@@ -7,36 +7,41 @@ incremental IPv4 checksum). It is built in ASAP7 for 1.1 GHz at two levels: the 
 placed four times, and the top level `ppb_top` with the ordering pipeline, six SRAMs, the register ring and the
 isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 
-![placed slice](runs/ppb_slice_placed.png)
+![routed slice](runs/ppb_slice_routed.png)
 
-*The slice placed on its floorplan (run slice-place-1): four header banks in two mirrored columns facing the
-logic spine, the action store above them, all pins on the north edge. The placed top (run top-place-3) is in
-`runs/ppb_top_placed.png`.*
+*The routed slice (run slice-route-3): four header banks in two mirrored columns facing the logic spine, the
+action store above them on the east edge, all pins on the north edge. The placed slice and the placed top are in
+`runs/ppb_slice_placed.png` and `runs/ppb_top_placed.png`.*
 
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
-`runs/`). The commit is the one the run was made at. Nothing here is signed off: the whole `signoff run` has not
-been made at either level yet.
+`runs/`), at the commit given. The slice is signed off (SIGNOFF PASS in signoff-slice-2). The top is not.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000 | testbench workload run in `make test` | 3f0838e |
-| next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch) | testbench single_flow run in `make test` | 3f0838e |
-| testbench runs on the RTL | all pass | 12 of 12 | `make test` (lock, design and bench) | 3f0838e |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `make test` (mutants) | 3f0838e |
-| slice cells at first synthesis | planned 24,000 | 23,441 at `CONTEXTS` = 256 | slice-place-1 | c016349 |
-| top cells of its own at first synthesis | planned 15,000 (size check bound 45,000 logic cells) | 86,561, then 56,863 with about 7,200 buffers after the area rework | top-place-1, top-place-2 | aec25b8, 724b72b |
-| slice utilization | 53% | 53.2% | slice-place-1 | c016349 |
-| slice setup WNS, slow corner | within about 5% of 909 ps before routing | +187.0 ps placed, +139.1 ps after the tree, +109.1 ps at global route | slice-place-1, slice-route-1 | c016349 (slice inputs) |
-| slice hold WNS, fast corner | not negative | +14.7 ps after the tree | slice-route-1 | c016349 (slice inputs) |
-| slice global-route overflow | none | 0 | slice-route-1 | c016349 (slice inputs) |
-| SLVT share of cells | at most 28% | 6.3% in the slice | slice-route-1 | c016349 (slice inputs) |
-| top setup WNS, slow corner, placed | within about 5% of 909 ps | -42.2 ps in `func` mode (-606.0 ps in top-place-1) | top-place-3 | e0f6d0d |
+| throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000 | signoff-slice-2 (bench) | 61435d0 |
+| next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch) | signoff-slice-2 (bench) | 61435d0 |
+| testbench runs on the RTL | all pass | 12 of 12 | `make test` | 9850809 |
+| coverage of lines and branches | 90% | top 99.9% and 99.6%, slice 100% and 100% | `make test` (coverage) | 9850809 |
+| mutants caught (all, control) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at the top; 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | 9850809, 61435d0 |
+| slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
+| top cells of its own at first synthesis | planned 15,000 (size check bound 45,000 logic cells) | 86,561 at first synthesis, 56,863 after the area rework, 58,464 now | top-place-1, top-place-2, top-route-1 | aec25b8, 724b72b, fb05613 |
+| slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
+| slice setup WNS, SS, `func` | not negative | +86.4 ps | signoff-slice-2 | 61435d0 |
+| slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
+| slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
+| SLVT share of cells | at most 28% | 6.3% in the slice at global route; not measured on the routed slice or the top | slice-route-1 | c016349 |
+| top setup WNS, SS, `func` | not negative | -53.0 ps placed (flow mode, ideal clocks); -275 ps after the tree before repair, setup repair stopped; not routed | top-route-1 | 15fca18 to 9850809 |
+| top hold WNS, FF | not negative | -143.8 ps after the tree, -120.1 ps when hold repair was stopped; not routed | top-route-1 | 9850809 |
 | channels between slices | at most 10 um | 9.95 um (columns), 9.9 um (rows) | top-place-1 | 5946785 |
-| keep-out, 35 x 35 um, no cells or M1 to M7 | held | held (floorplan check) | top-place-1 | 5946785 |
-| static IR per rail | 3% at 1.25 x peak (0.3% slice, 2.1% top) | not run | | |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp | not run | | |
+| keep-out, 35 x 35 um, no cells or M1 to M7 | held | held in the placed top (floorplan check); routing not done | top-route-1 | 15fca18 |
+| static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
+| static IR, top share, per rail | 2.1% at the workload's power | not run: the top is not routed | | |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the placed top | `scripts/scan_shift.py` | 9850809 |
+| no control output unknown after reset (four-state) | none | none | `scripts/reset_four_state.py` | 9850809 |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | not run: the top is not routed | | |
+| flat timing across both levels | not negative | not run: the top is not routed | | |
 
 ## Build and test
 
@@ -46,12 +51,15 @@ for the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, design and bench at both levels, mutants at the top, slice flow to placement, floorplan check, early sign-off at both levels |
+| `make test` | the landing checks: lock, design and bench at both levels, mutants at the top, coverage at both levels, slice flow to placement, floorplan check, early sign-off at both levels |
 | `make sim` | every bench run on the RTL with Verilator, without the sign-off command |
 | `make model` | the Murphi models of the search protocol and the ordering pipeline (outside CI) |
 | `make vectors` | the rewrite vectors from the reference model |
-| `make slice-place`, `make slice-views` | slice synthesis, floorplan and placement, and its abstract views |
-| `make top-synth`, `make top-place` | top synthesis and placement with the slice's views |
+| `make slice-place`, `make slice-final`, `make slice-views-final` | the slice to placement, to GDS, and its routed hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make top-place`, `make top-cts` | top synthesis, placement and clock tree against the slice's views from global route |
+| `make top-final`, `make top-views` | top routing and GDS against the routed slice's views, and the top's hand-off views |
+| `make` | every level to GDS and the hand-off views |
+| `make signoff` | `make`, then the whole `signoff run` of both levels, the scan shift and four-state reset simulations (`scripts/run_signoff.sh`); it takes hours and runs outside CI |
 
 The test command is `make test`. Build output goes to `build/`, which should be a link to a folder outside the
 checkout.
@@ -74,6 +82,9 @@ checkout.
 
 ## Status
 
+The figures above come from commits up to 9850809, as each row names. The RTL is frozen at 521e684
+(specification, section RTL freeze).
+
 Closed:
 
 - Ports, clocks, resets, modes and the 26 SRAM macros are fixed as the plan names them, with own simulation models
@@ -81,24 +92,27 @@ Closed:
 - The specification, interface, integration notes, ordering schedule, models and review table are in `doc/`.
 - The Python reference model and its rewrite vectors, and the Murphi models of the search protocol and of the
   ordering pipeline (`make model`, no error found; each review fix switched off gives its counterexample).
-- The whole RTL at full size with `CONTEXTS` = 256. The top-level testbench passes all twelve runs on it, and
-  sign-off's lock, design, bench and mutants checks pass at the top; lock, design and bench pass at the slice,
-  tested where it stands.
+- The whole RTL at full size with `CONTEXTS` = 256. The testbench passes all twelve runs on it, and sign-off's
+  lock, design, bench, mutants and coverage checks pass at both levels in CI.
 - Constraints for `func`, `func_half` and `shift` at both levels, and the UPF for the two domains. `signoff run
-  --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI, on the placed slice and the synthesized
-  top.
-- The slice is placed on its designed floorplan within its timing budget, and taken through the clock tree and
-  global route with no overflow.
-- The top is placed on its designed floorplan at -42.2 ps WNS in `func` mode at the slow corner (top-place-3),
-  within 5% of the period, after three runs whose causes are recorded in `runs/`.
+  --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
+- The slice is routed to GDS with no marker and signed off: `signoff run signoff/ppb_slice.toml` gives SIGNOFF
+  PASS in both modes at SS, TT and FF (signoff-slice-2), with its figures in `runs/signoff.csv`.
+- The scan shift simulation and the four-state reset simulation pass on the netlists that exist (the routed slice
+  and the placed top), and `make signoff` runs them.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top's own cell count is above the plan (86,561 at first synthesis, 56,863 after the area rework against a
-  planned 15,000). Nothing was padded or cut. The size check bound is 45,000 logic cells.
-- The slice's detailed routing, GDS, hand-off views and the whole `signoff run` at both levels have not finished.
-  No RTL freeze is declared.
-- Not run yet: gate-level simulation, coverage, the scan shift simulation, the four-state reset simulation, flat
-  timing across the levels, IR drop, power, DRC and LVS.
+- The top is placed and its tree built, but not routed (top-route-1). After the tree, about 3,000 clock-gate
+  enable paths fail setup by up to 275 ps, and hold repair was stopped at -120.1 ps to -76.8 ps. Setup repair on
+  this design did not stop at any bound it was given, so the top's tree step now repairs hold only and setup is
+  left to an ECO on the routed top. The top's GDS, hand-off views and whole sign-off run are not made.
+- Not built into `make signoff` yet: flat timing across both levels, the final-netlist simulation with slices 2
+  and 3 unknown, the check of utilization, channels, keep-out, SLVT share, skew and insertion delay on the routed
+  databases, and the IR stack-up of both levels. They need the routed top.
+- The top's own cell count is above the plan (58,464 at synthesis against a planned 15,000). Nothing was padded or
+  cut. The size check bound is 45,000 logic cells.
 - Two mutants survive without a port-visible effect in RTL simulation (a clamp group's enable stuck open, and a
   slice's action store write enable stuck on); see `runs/mutants-1.rst`.
+- One branch of the ready FIFO, for a response already done at the enqueue's last stage, is not reached from the
+  ports; the Murphi model of the pipeline covers that alignment.
