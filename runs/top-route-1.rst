@@ -52,14 +52,16 @@ the gated branch. Over all 3,158 failing endpoints it went from -278 ps to -119 
 5% as the bound it ran 35 minutes to -116 ps; with a bound of 40 moves it ran past 190 moves at -183.5 ps. Each
 run was stopped. The tree step now repairs hold only, and setup is left to an ECO on the routed top.
 
-Hold repair found 3,267 failing endpoints at FF, the worst -143.8 ps before repair. The worst that remained after
-1,000 moves (2,033 buffers) is -120.1 ps at the write data of a context-table SRAM, whose clock joins a leaf net
-78 um from its driver. The run was stopped there when the working day ended.
+Hold repair found 3,267 failing endpoints at FF, the worst -143.8 ps before repair. After 1,000 moves (2,033
+buffers) the worst was still -120.1 ps at the write data of a context-table SRAM, whose clock joins a leaf net
+78 um from its driver. After 4,490 moves (7,669 buffers, 0.6% more area) it was -76.8 ps at the same pin, with a
+hold TNS of -3.5 ns, and the run was stopped there when the working day ended.
 
 .. code-block:: none
 
    [INFO RSZ-0046] Found 3267 endpoints with hold violations.
          1030 |  0 |  2033 |  0 | +0.2% | -120.091 | -30901.596 | u_order.u_context.g_slice[3].u_sram.u_macro/wd_in[24]
+         4490 |  0 |  7669 |  0 | +0.6% |  -76.787 |  -3491.120 | u_order.u_context.g_slice[3].u_sram.u_macro/wd_in[24]
 
 Not run: global and detailed routing of the top, its GDS, its hand-off views, its whole sign-off, flat timing and
 the final-netlist simulation on routed netlists.

@@ -33,7 +33,7 @@ Every figure below was measured by the run named beside it (see `runs/runs.csv` 
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.3% in the slice at global route; not measured on the routed slice or the top | slice-route-1 | c016349 |
 | top setup WNS, SS, `func` | not negative | -53.0 ps placed (flow mode, ideal clocks); -275 ps after the tree before repair, setup repair stopped; not routed | top-route-1 | 15fca18 to 9850809 |
-| top hold WNS, FF | not negative | -143.8 ps after the tree, -120.1 ps when hold repair was stopped; not routed | top-route-1 | 9850809 |
+| top hold WNS, FF | not negative | -143.8 ps after the tree, -76.8 ps when hold repair was stopped; not routed | top-route-1 | 9850809 |
 | channels between slices | at most 10 um | 9.95 um (columns), 9.9 um (rows) | top-place-1 | 5946785 |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | held in the placed top (floorplan check); routing not done | top-route-1 | 15fca18 |
 | static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
@@ -104,7 +104,7 @@ Closed:
 Open (the misses stand in `signoff/pending` with their figures):
 
 - The top is placed and its tree built, but not routed (top-route-1). After the tree, about 3,000 clock-gate
-  enable paths fail setup by up to 275 ps, and hold repair was stopped at -120.1 ps to -76.8 ps. Setup repair on
+  enable paths fail setup by up to 275 ps, and hold repair was stopped at -76.8 ps after 7,669 buffers. Setup repair on
   this design did not stop at any bound it was given, so the top's tree step now repairs hold only and setup is
   left to an ECO on the routed top. The top's GDS, hand-off views and whole sign-off run are not made.
 - Not built into `make signoff` yet: flat timing across both levels, the final-netlist simulation with slices 2
