@@ -55,7 +55,7 @@ run was stopped. The tree step now repairs hold only, and setup is left to an EC
 Hold repair found 3,267 failing endpoints at FF, the worst -143.8 ps before repair. After 1,000 moves (2,033
 buffers) the worst was still -120.1 ps at the write data of a context-table SRAM, whose clock joins a leaf net
 78 um from its driver. After 4,490 moves (7,669 buffers, 0.6% more area) it was -76.8 ps at the same pin, with a
-hold TNS of -3.5 ns, and the run was stopped there when the working day ended.
+hold TNS of -3.5 ns, and the run was stopped there.
 
 .. code-block:: none
 
