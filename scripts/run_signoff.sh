@@ -39,7 +39,7 @@ verdict() {
 slice=build/ppb_slice/results/asap7/ppb_slice/base
 top=build/ppb_top/results/asap7/ppb_top/base
 
-for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final}; do
+for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim}; do
   case $target in
     slice)
       step signoff-slice verdict signoff/ppb_slice.toml
@@ -58,6 +58,9 @@ for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-fin
       ;;
     reset-final)
       step reset-final python3 scripts/reset_four_state.py --top $top/6_final.odb --block $slice/6_final.odb --work build/dft/reset_final
+      ;;
+    final-sim)
+      step final-sim python3 scripts/final_netlist_sim.py $top/6_final.odb $slice/6_final.odb
       ;;
     *)
       step "$target" false

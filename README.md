@@ -40,7 +40,7 @@ Every figure below was measured by the run named beside it (see `runs/runs.csv` 
 | static IR, top share, per rail | 2.1% at the workload's power | not run: the top is not routed | | |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the placed top | `scripts/scan_shift.py` | 9850809 |
 | no control output unknown after reset (four-state) | none | none | `scripts/reset_four_state.py` | 9850809 |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | not run: the top is not routed | | |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the placed top with the routed slice, with the search epoch flop forced to 0 at power-on and ideal clocks; 11 scan outputs stay unknown in func mode; the routed top not run | `scripts/final_netlist_sim.py` | 8aa75fd |
 | flat timing across both levels | not negative | not run: the top is not routed | | |
 
 ## Build and test
@@ -107,8 +107,11 @@ Open (the misses stand in `signoff/pending` with their figures):
   enable paths fail setup by up to 275 ps, and hold repair was stopped at -76.8 ps after 7,669 buffers. Setup repair on
   this design did not stop at any bound it was given, so the top's tree step now repairs hold only and setup is
   left to an ECO on the routed top. The top's GDS, hand-off views and whole sign-off run are not made.
-- Not built into `make signoff` yet: flat timing across both levels, the final-netlist simulation with slices 2
-  and 3 unknown, the check of utilization, channels, keep-out, SLVT share, skew and insertion delay on the routed
+- The final-netlist simulation with slices 2 and 3 unknown passes on the placed top, but only with the search
+  epoch flop forced to 0 during power-on reset (its mapped logic keeps an unknown in four-state simulation) and
+  with the clock-tree buffers removed (no delays in the simulation). Eleven `scan_out` bits stay unknown in
+  `func` mode until their chain's last flop is written.
+- Not built into `make signoff` yet: flat timing across both levels, the check of utilization, channels, keep-out, SLVT share, skew and insertion delay on the routed
   databases, and the IR stack-up of both levels. They need the routed top.
 - The top's own cell count is above the plan (58,464 at synthesis against a planned 15,000). Nothing was padded or
   cut. The size check bound is 45,000 logic cells.
