@@ -39,7 +39,7 @@ verdict() {
 slice=build/ppb_slice/results/asap7/ppb_slice/base
 top=build/ppb_top/results/asap7/ppb_top/base
 
-for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim}; do
+for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim flat-timing targets ir-stackup}; do
   case $target in
     slice)
       step signoff-slice verdict signoff/ppb_slice.toml
@@ -61,6 +61,15 @@ for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-fin
       ;;
     final-sim)
       step final-sim python3 scripts/final_netlist_sim.py $top/6_final.odb $slice/6_final.odb
+      ;;
+    flat-timing)
+      step flat-timing python3 scripts/flat_timing.py --out build/sta/flat
+      ;;
+    targets)
+      step targets python3 scripts/check_targets.py --out build/sta/targets
+      ;;
+    ir-stackup)
+      step ir-stackup python3 scripts/ir_stackup.py --report build/sta/ir_stackup.csv
       ;;
     *)
       step "$target" false
