@@ -40,7 +40,15 @@ if {!$routed} {
 set views $::env(SLICE_VIEWS_DIR)
 file mkdir $views
 write_timing_model -library_name ppb_slice_$view_corner -cell_name ppb_slice $views/ppb_slice_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $views/ppb_slice.lef
+# The occupied layers are obstructed whole, except a band along the north
+# edge on M5 and M6, where the exact obstructions stand, so that the top's
+# router can reach the pins (scripts/abstract_edge.py).
+set occupied $::env(RESULTS_DIR)/${view_source}_occupied.lef
+set exact $::env(RESULTS_DIR)/${view_source}_exact.lef
+write_abstract_lef -bloat_occupied_layers $occupied
+write_abstract_lef -bloat_factor 1 $exact
+puts [exec python3 $::env(PROJECT_ROOT)/scripts/abstract_edge.py --selftest]
+puts [exec python3 $::env(PROJECT_ROOT)/scripts/abstract_edge.py $occupied $exact $views/ppb_slice.lef --layers M6]
 
 # netlist, parasitics and constraints of the routed slice
 if {$routed} {

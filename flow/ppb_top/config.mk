@@ -92,6 +92,9 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 5
 
 # global route
+# The slice master takes the routed slice's obstructions first, whose pin
+# band along the north edge is open on M5 and M6.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/slice_abstract.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export SETUP_SLACK_MARGIN = 0
