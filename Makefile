@@ -13,7 +13,7 @@ TB_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wakeup collide drain_refill disable_busy late_engine
 
 .PHONY: all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
-        slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture \
+        slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture top-picture \
         top-synth top-place top-cts top-grt top-route top-final top-views bump-sources clean
 
 all: top-views
@@ -126,6 +126,9 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
+
+top-picture: top-final
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/picture.tcl RUN_LOG_NAME_STEM=picture_final TOP_PICTURE_SOURCE=6_final
 
 # hand-off views of the top, one corner a session
 TOP_VIEWS := $(ROOT)/$(BUILD)/ppb_top/views

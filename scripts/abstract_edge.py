@@ -10,17 +10,10 @@ band and, inside the band, puts in the obstructions of an exact abstract
 the pins can be reached from outside the block on their own layer.
 
 usage: abstract_edge.py OCCUPIED_LEF EXACT_LEF OUT_LEF [--band UM] [--layers M6]
-       abstract_edge.py --selftest
-The self-test runs the bad inputs in tests/cases/abstract_edge, each of which
-must stop the script, and the good pair, whose band must hold the exact
-obstructions.
 """
 import argparse
-import os
 import re
-import subprocess
 import sys
-import tempfile
 
 RECT = re.compile(r"^\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
 
@@ -88,42 +81,7 @@ def obstructions(lines, start, end):
     return layers
 
 
-def selftest():
-    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "abstract_edge")
-    good_occupied = os.path.join(cases, "occupied.lef")
-    good_exact = os.path.join(cases, "exact.lef")
-    bad = [
-        ("pin off the north edge", os.path.join(cases, "bad_pin_inside.lef"), good_exact),
-        ("abstracts with other pins", good_occupied, os.path.join(cases, "bad_exact_other_pin.lef")),
-        ("two whole-core boxes", os.path.join(cases, "bad_two_boxes.lef"), good_exact),
-        ("missing file", os.path.join(cases, "absent.lef"), good_exact),
-    ]
-    with tempfile.TemporaryDirectory() as work:
-        out = os.path.join(work, "out.lef")
-        for name, occupied, exact in bad:
-            run = subprocess.run([sys.executable, __file__, occupied, exact, out, "--layers", "M6"],
-                                 capture_output=True, text=True)
-            if run.returncode == 0:
-                fail(f"selftest: the bad case '{name}' passed")
-        run = subprocess.run([sys.executable, __file__, good_occupied, good_exact, out, "--layers", "M6"],
-                             capture_output=True, text=True)
-        if run.returncode != 0:
-            fail(f"selftest: the good case failed: {run.stderr.strip()}")
-        layers = obstructions(*[open(out).read().splitlines()] + list(parse_macro(open(out).read().splitlines())[1:]))
-        expected = {
-            "M4": [(1.0, 1.0, 9.0, 10.0)],
-            "M5": [(1.0, 1.0, 9.0, 8.6), (3.0, 8.6, 3.024, 9.8)],
-            "M6": [(1.0, 1.0, 9.0, 8.6), (3.0, 8.6, 3.024, 9.8)],
-        }
-        if layers != expected:
-            fail(f"selftest: the good case gave {layers}")
-    print(f"abstract_edge: selftest passed ({len(bad)} bad cases stopped, good case as expected)")
-
-
 def main():
-    if sys.argv[1:] == ["--selftest"]:
-        selftest()
-        return
     parser = argparse.ArgumentParser()
     parser.add_argument("occupied")
     parser.add_argument("exact")

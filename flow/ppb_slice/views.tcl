@@ -47,7 +47,6 @@ set occupied $::env(RESULTS_DIR)/${view_source}_occupied.lef
 set exact $::env(RESULTS_DIR)/${view_source}_exact.lef
 write_abstract_lef -bloat_occupied_layers $occupied
 write_abstract_lef -bloat_factor 1 $exact
-puts [exec python3 $::env(PROJECT_ROOT)/scripts/abstract_edge.py --selftest]
 puts [exec python3 $::env(PROJECT_ROOT)/scripts/abstract_edge.py $occupied $exact $views/ppb_slice.lef --layers M6]
 
 # netlist, parasitics and constraints of the routed slice

@@ -93,9 +93,16 @@ export TNS_END_PERCENT = 5
 
 # global route
 # The slice master takes the routed slice's obstructions first, whose pin
-# band along the north edge is open on M5 and M6.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/slice_abstract.tcl
+# band along the north edge is open on M5 and M6, and the tree's nets lose
+# their double spacing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# The band holds about four times the top logic that the plan sized it for,
+# and global route left about 57,000 overflows after 15 of 30 rounds without
+# converging (top-route-2), so it stops after three and routing goes on with
+# the congestion. The first layout and its sign-off then show where the top
+# must shrink. Hold was repaired after the tree and is left to sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 2
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0
