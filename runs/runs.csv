@@ -15,4 +15,4 @@ slice-route-3,ppb_slice,61435d0,clock tree,+45.3,0,+14.8,not run,not run,not mea
 slice-route-3,ppb_slice,61435d0,global route,+30.9,0,+15.0,0,not run,not measured,29844,flow mode; cells with taps
 slice-route-3,ppb_slice,61435d0,routed (sign-off),+86.4,0,+4.6,0,0,11189,29844,SIGNOFF PASS (signoff-slice-2); 60 min detailed route on 8 threads
 top-route-1,ppb_top,15fca18,placement,-53.0,-337,not run,not run,not run,10671,66207,slice views from global route; slice pins at -330 ps ideal latency; flow mode with scan_en setup left to sign-off modes; area and cells are standard cells
-top-route-1,ppb_top,9850809,clock tree,-275.4,not measured,-143.8,not run,not run,not measured,not measured,routed slice views; setup repair stopped three times; hold repair stopped at -76.8 ps after 7669 buffers
+top-route-1,ppb_top,9850809,clock tree,-275.4,-123565,+8.3,not run,not run,not measured,not measured,routed slice views; setup repair stopped three times; hold repair ended after 6075 s with 8697 buffers (-143.8 ps before it); flow mode; both corners

@@ -4,7 +4,7 @@ Top placement and clock tree against the slice's tree-built views
 The top was synthesized and placed against the slice's views from global route (`views_early`, clock tree built,
 written one corner a session), and its tree was built against the routed slice's views of slice-route-3. Four
 threads throughout. The run found three faults in the top's constraints and two in the top's tree step, and it
-was stopped in hold repair after the tree, so the top is neither routed nor signed off.
+ended after hold repair of the tree step, so the top is neither routed nor signed off.
 
 Constraints before the tree
 ---------------------------
@@ -55,13 +55,19 @@ run was stopped. The tree step now repairs hold only, and setup is left to an EC
 Hold repair found 3,267 failing endpoints at FF, the worst -143.8 ps before repair. After 1,000 moves (2,033
 buffers) the worst was still -120.1 ps at the write data of a context-table SRAM, whose clock joins a leaf net
 78 um from its driver. After 4,490 moves (7,669 buffers, 0.6% more area) it was -76.8 ps at the same pin, with a
-hold TNS of -3.5 ns, and the run was stopped there.
+hold TNS of -3.5 ns. Stopping the flow's make did not stop the OpenROAD process, which went on and ended the repair
+after 6,075 seconds with 8,697 buffers and a worst hold slack of +8.3 ps over both corners (flow mode, placement
+parasitics). The tree step's database (`4_cts.odb`) holds that result, and setup is unchanged at -275.4 ps.
 
 .. code-block:: none
 
    [INFO RSZ-0046] Found 3267 endpoints with hold violations.
          1030 |  0 |  2033 |  0 | +0.2% | -120.091 | -30901.596 | u_order.u_context.g_slice[3].u_sram.u_macro/wd_in[24]
          4490 |  0 |  7669 |  0 | +0.6% |  -76.787 |  -3491.120 | u_order.u_context.g_slice[3].u_sram.u_macro/wd_in[24]
+   [INFO RSZ-0032] Inserted 8697 hold buffers.
+   Took 6075 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 5 -hold -verbose
+   worst slack max -275.36
+   worst slack min 8.27
 
 Not run: global and detailed routing of the top, its GDS, its hand-off views, its whole sign-off, flat timing and
 the final-netlist simulation on routed netlists.

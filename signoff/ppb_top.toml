@@ -1,5 +1,7 @@
 include = ["signoff/ppb_top.limits.toml", "signoff/ppb_top.bumps.toml"]
 design = "designs/ppb_top.json"
+# about three times the slice's cells, with the slices' layout merged in
+patience = 3
 
 [files]
 synth = "build/ppb_top/results/asap7/ppb_top/base/1_2_yosys.v"

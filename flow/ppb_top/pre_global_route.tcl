@@ -11,3 +11,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::report "global route: non-default rule taken off $ndr_nets nets"
+
+# The flow routes again incrementally after power recovery, which changes
+# nothing with RECOVER_POWER at 0. On this congested top that round drops
+# the global routes (EST-0005 after it), so it is skipped.
+if {$::env(RECOVER_POWER) != 0} {
+  error "global route: the incremental round is skipped only without power recovery"
+}
+rename ::global_route ::grt_global_route
+proc ::global_route {args} {
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    utl::report "global route: incremental round skipped"
+    return
+  }
+  ::grt_global_route {*}$args
+}
