@@ -113,4 +113,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
-export SKIP_REPORT_METRICS ?= 0
+# The stage report took eight minutes after global route of the
+# congested top; sign-off and the own scripts report the routed top instead.
+export SKIP_REPORT_METRICS ?= 1
