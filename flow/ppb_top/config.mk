@@ -102,16 +102,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # converging (top-route-2), so it stops after three and routing goes on with
 # the congestion. The first layout and its sign-off then show where the top
 # must shrink. Hold was repaired after the tree and is left to sign-off.
-# Detailed route makes its first pass only. With this overflow its later
-# passes cannot clear the violations, and the first pass is enough for
-# sign-off to judge the routed top.
 # The kit has no antenna rules and no diode cell, and on this congested top
 # the antenna repair left no global routes for the parasitics estimate after
 # it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed route stopped five minutes into its first pass (DRT-0255): the
+# maze router found no way from guides that cross the tail table to the pins
+# on its west edge. Marking those nets special crashed the router, so the
+# top is finished from global route, without signal wires (top-route-2).
+export SKIP_DETAILED_ROUTE = 1
 export SETUP_SLACK_MARGIN = 0
 # The stage report took eight minutes after global route of the
 # congested top; sign-off and the own scripts report the routed top instead.

@@ -21,7 +21,8 @@ proc slice_abstract_swap {lef_file master_name} {
   if {[$db findLib $lib_name] ne "NULL"} {
     error "slice abstract: library $lib_name is already loaded"
   }
-  set copy $::env(RESULTS_DIR)/$lib_name.lef
+  # kept out of the results folder, whose LEF files the GDS merge reads with the DEF
+  set copy $::env(OBJECTS_DIR)/$lib_name.lef
   file copy -force $lef_file $copy
   read_lef -library $copy
   set lib [$db findLib $lib_name]
