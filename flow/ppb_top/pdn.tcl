@@ -13,10 +13,24 @@ foreach name {VDD VDD_SW VSS} {
         $net setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
     }
 }
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VDD_SW -inst_pattern {u_slice[23]} -pin_pattern {^VDD$} -power
+# global_connect leaves a connected pin as it is, and the earlier stages had
+# put every VDD pin on VDD, so slices 2 and 3 are taken off it first and the
+# VDD rule leaves them out.
+foreach name {u_slice2 u_slice3} {
+    set pin [[$block findInst $name] findITerm VDD]
+    if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+    }
+}
+add_global_connection -net VDD -inst_pattern {^(?!u_slice[23]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {^u_slice[23]$} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+foreach name {u_slice2 u_slice3} {
+    if {[[[$block findInst $name] findITerm VDD] getNet] ne [$block findNet VDD_SW]} {
+        error "pdn: $name VDD is not on VDD_SW"
+    }
+}
 
 # The switched domain is the south row up to the channel between the rows.
 set slice2 [$block findInst u_slice2]

@@ -1,4 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/ppb_top/slice_abstract.tcl
+# databases floorplanned before the SRAMs were aligned to the tracks
+source $::env(PROJECT_ROOT)/flow/ppb_top/macro_tracks.tcl
+macro_tracks_align fake*
 
 # The tree's nets lose their double spacing. Global route gave the band no
 # room for it and took it off a few nets at a time, restarting its rounds
