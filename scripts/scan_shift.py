@@ -797,10 +797,12 @@ def netlist_from(path, work, timeout):
         raise CheckError("input", f"{path} is neither an .odb nor a .v netlist")
     if shutil.which("openroad") is None:
         raise CheckError("tool", "openroad is not installed")
-    target = work / (path.parent.name + "_" + path.stem + ".v")
-    script = work / f"write_{path.stem}.tcl"
+    # databases of both levels share their file and variant names
+    stem = "_".join([path.parent.parent.name, path.parent.name, path.stem])
+    target = work / f"{stem}.v"
+    script = work / f"write_{stem}.tcl"
     script.write_text(f"read_db {{{path.resolve()}}}\nwrite_verilog {{{target}}}\n")
-    log = work / f"write_{path.stem}.log"
+    log = work / f"write_{stem}.log"
     status = run(["openroad", "-no_splash", "-exit", "-threads", str(THREADS), str(script)], log, timeout)
     if status != 0 or not target.is_file():
         raise CheckError("input", f"openroad could not write a netlist from {path}, see {log}")
