@@ -26,6 +26,30 @@ name = "shift"
 sdc = ["constraints/ppb_top.sdc"]
 vars = { SLICE_VIEW_TYPICAL = "1" }
 
+# clock domain crossings between clk and ring_clk, and the asynchronous resets
+# The slice reset flops are cleared by rst_n itself and load the synchronized core reset, so they are
+# listed ahead of the reset synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["slice_rst_n"]
+reason = "rst_n clears the four slice reset flops at once, as it sets the reset synchronizers; they are released by clk one cycle after the synchronized core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asynchronous and reach only the reset synchronizers, which assert at once and release after two edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.slice_ctrl", "u_ring.u_ctrl_sync.sync_out", "u_ring.u_counters.request", "u_ring.u_counters.acknowledge"]
+reason = "slice controls into clk, their clk copies back to the ring for SLICE_STATUS, and the counter snapshot's request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_counters.snapshot"]
+reason = "the clk snapshot holds still until its acknowledge has crossed to ring_clk, and the synchronized acknowledge enables the clock gate of the ring-side copies"
+
 # scan flops and chains come from the flow's own script after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

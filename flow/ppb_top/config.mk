@@ -108,11 +108,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
-# Detailed route stopped five minutes into its first pass (DRT-0255): the
-# maze router found no way from guides that cross the tail table to the pins
-# on its west edge. Marking those nets special crashed the router, so the
-# top is finished from global route, without signal wires (top-route-2).
-export SKIP_DETAILED_ROUTE = 1
+# Detailed route makes its first pass only. With this overflow its later
+# passes cannot clear the violations, and one pass gives sign-off wires to
+# extract and time.
+export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
 # The stage report took eight minutes after global route of the
 # congested top; sign-off and the own scripts report the routed top instead.
