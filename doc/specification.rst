@@ -128,7 +128,8 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-stage reset synchronizer,
 and every register behind the synchronizers uses a synchronous reset, because
-no ASAP7 scan flop has an asynchronous one. Datapath registers qualified by a
+no ASAP7 scan flop has an asynchronous one. The slice reset flops are the one
+exception (see below). Datapath registers qualified by a
 valid bit have no reset.
 
 The power controls in ``SLICE_CTRL`` are cleared only by a power-on reset,
@@ -138,8 +139,10 @@ isolated, so neither reset alone opens a clamp, and a ring reset alone never
 enables or de-isolates a slice that is off. The ``rst_n`` of every slice
 comes from its own flop in the top, which is loaded with the inverted core
 reset, and for slices 2 and 3 with the inverted OR of the core reset and the
-``clk`` copy of their slice reset. A slice therefore enters and leaves reset
-one cycle after the core reset or its slice reset does.
+``clk`` copy of their slice reset. A slice therefore leaves reset one cycle
+after the core reset does, and enters it one cycle after its slice reset.
+These four flops are also cleared at once by ``rst_n``, so that no slice runs
+on its power-up state in the cycles before the core reset reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -810,8 +813,9 @@ too, except the following.
 
 * The first stages of the other synchronizers between ``clk`` and
   ``ring_clk``.
-* The reset synchronizers, whose flops have an asynchronous set that no ASAP7
-  scan flop offers. ``rst_n`` and ``ring_rst_n`` are held high during test.
+* The reset synchronizers and the four slice reset flops, whose asynchronous
+  set or clear no ASAP7 scan flop offers. ``rst_n`` and ``ring_rst_n`` are
+  held high during test.
 
 Scan insertion is the project's own odb script, because the flow's scan
 commands do not serve ASAP7. It swaps ``DFFHQN`` for ``SDFH`` after the

@@ -1333,6 +1333,11 @@ module ppb_tb;
     ring_shadow = SLICE_CTRL_RESET;
     ring_answers = 0;
     ring_dropped = 0;
+    // the resets fall just after time zero, so that every flop with an
+    // asynchronous reset sees the edge whatever its power-up value
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.05;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     prs_valid = 1'b0;

@@ -120,14 +120,20 @@ module ppb_top
 
   // slice resets
   // Each slice reset comes from its own flop, one cycle behind the core reset,
-  // so the slices see it straight from a register across the channel.
+  // so the slices see it straight from a register across the channel. The
+  // flops clear at once with rst_n, so no slice runs on its power-up state
+  // before the core reset reaches it, and they are left off the scan chains.
   logic [SLICES-1:0] slice_rst_n;
 
-  always_ff @(posedge clk) begin
-    slice_rst_n[0] <= ~core_rst;
-    slice_rst_n[1] <= ~core_rst;
-    slice_rst_n[2] <= ~(core_rst | slice_rst_clk[0]);
-    slice_rst_n[3] <= ~(core_rst | slice_rst_clk[1]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_rst_n <= '0;
+    end else begin
+      slice_rst_n[0] <= ~core_rst;
+      slice_rst_n[1] <= ~core_rst;
+      slice_rst_n[2] <= ~(core_rst | slice_rst_clk[0]);
+      slice_rst_n[3] <= ~(core_rst | slice_rst_clk[1]);
+    end
   end
 
   // slice buses
