@@ -15,3 +15,12 @@ ppb_slice,setup_slack_ns,0.086375
 ppb_slice,synth_cells,23436
 ppb_slice,timed_endpoints,25074
 ppb_slice,wire_length_um,296672
+ppb_top,bench_head_advance_cycles,4
+ppb_top,bench_headers_per_kcycle,1000
+ppb_top,bench_workload_end_ns,3929
+ppb_top,bench_workload_start_ns,2111
+ppb_top,cell_area_um2,11903.7
+ppb_top,core_area_um2,112518
+ppb_top,die_area_um2,112518
+ppb_top,synth_cells,58454
+ppb_top,wire_length_um,0

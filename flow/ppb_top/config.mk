@@ -109,9 +109,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
-# Detailed route makes its first pass only. With this overflow its later
-# passes cannot clear the violations, and one pass gives sign-off wires to
-# extract and time.
+# Detailed route stops on this top (DRT-0255). With the SRAMs off the tracks
+# it found no path to the tail table's pins; with them on the tracks it ran
+# 51 minutes to 60% of its first pass and 268,850 violations, then found no
+# path to the ring_clk pin on the south edge (top-route-2). The top is
+# finished from global route, without signal wires, until the band shrinks.
+export SKIP_DETAILED_ROUTE = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
 # The stage report took eight minutes after global route of the
