@@ -12,12 +12,24 @@ if {[llength $view_corner] != 1} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# A top finished from global route has no extracted parasitics, and its
+# views then rest on placement estimates.
+set spef $::env(RESULTS_DIR)/6_final.spef
+set extracted [file exists $spef]
+if {$extracted} {
+  read_spef $spef
+} else {
+  utl::warn FLW 1 "views: no $spef, the views use placement estimates"
+}
 
 set ::clock_tree_built 1
 set mode func
 set top_port_drivers 0
 read_sdc $::env(TOP_SDC)
+if {!$extracted} {
+  estimate_parasitics -placement
+}
 
 set views $::env(TOP_VIEWS_DIR)
 file mkdir $views
@@ -25,7 +37,9 @@ write_timing_model -library_name ppb_top_$view_corner -cell_name ppb_top $views/
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ppb_top.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/ppb_top.v
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/ppb_top.spef
+  if {$extracted} {
+    file copy -force $spef $views/ppb_top.spef
+  }
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/ppb_top.gds
   write_sdc -no_timestamp $views/ppb_top.sdc
 }
