@@ -16,6 +16,6 @@ slice-route-3,ppb_slice,61435d0,global route,+30.9,0,+15.0,0,not run,not measure
 slice-route-3,ppb_slice,61435d0,routed (sign-off),+86.4,0,+4.6,0,0,11189,29844,SIGNOFF PASS (signoff-slice-2); 60 min detailed route on 8 threads
 top-route-1,ppb_top,15fca18,placement,-53.0,-337,not run,not run,not run,10671,66207,slice views from global route; slice pins at -330 ps ideal latency; flow mode with scan_en setup left to sign-off modes; area and cells are standard cells
 top-route-1,ppb_top,9850809,clock tree,-275.4,-123565,+8.3,not run,not run,not measured,not measured,routed slice views; setup repair stopped three times; hold repair ended after 6075 s with 8697 buffers (-143.8 ps before it); flow mode; both corners
-top-route-2,ppb_top,faef5ea,global route,not measured,not measured,not measured,266004,not run,not measured,not measured,slice abstract with its pin band open; clock nets without double spacing; three rounds with congestion allowed; 57000 overflows after 15 of 30 stock rounds
+top-route-2,ppb_top,faef5ea,global route,not measured,not measured,not measured,266004,not run,not measured,not measured,slice abstract with its pin band open; clock nets without double spacing; three rounds with congestion allowed; stock route not converging after 15 of 30 rounds (over 50000 overflows)
 top-route-2,ppb_top,ce37adf,finished without signal wires (sign-off),not timed,not timed,not timed,266004,43574,11904,74329,signoff-top-1; detailed route had stopped on DRT-0255 at the tail table's pins
 top-route-2,ppb_top,ee7b024,detailed route (stopped),not measured,not measured,not measured,266004,268850,not measured,not measured,SRAMs on the M4 and M5 tracks; stopped on DRT-0255 at the ring_clk port after 51 min and 60% of the first pass; 8 threads

@@ -2,8 +2,8 @@ Top routed from the tree step of top-route-1
 ============================================
 
 The top's database after the tree (`4_cts.odb` of top-route-1: hold repaired, setup -275.4 ps in the flow mode)
-was taken through global and detailed routing to GDS against the routed slice's views of slice-route-3. Global
-route ran on eight threads, detailed route on eight.
+was taken to GDS against the routed slice's views of slice-route-3. Detailed route stopped twice, so the GDS holds
+no signal wires. Global and detailed route ran on eight threads.
 
 Slice pins without access
 -------------------------
@@ -17,7 +17,7 @@ The first global route stopped in pin access on every slice:
 
 The message names only the first pin of each slice. `write_abstract_lef -bloat_occupied_layers` obstructs each
 occupied layer with one box from the core to the die's north edge, and all 633 signal pins of the slice lie inside
-that box on M5, so no pin could be reached. A small design with one slice reproduced it in 16 seconds, and the
+that box on M5, so no pin could be reached. A small design holding one slice reproduced it, and the
 exact abstract (`-bloat_factor 1`, 715,000 obstruction boxes, 30 MB) cleared it. Opening M5 alone was not enough:
 the band must be open on M5 and M6.
 
@@ -30,8 +30,9 @@ completes.
 Congestion
 ----------
 
-With the stock 30 rounds, global route had about 57,000 overflows after 15 rounds and was not converging, at about
-two minutes a round. The overflows lay in three places:
+With the stock 30 rounds, global route was not converging after 15 rounds, at about two minutes a round. Its
+congestion report lists at most 20,000 gcell edges; those listed after rounds 5, 10 and 15 held 58,000, 54,000 and
+59,000 overflows. After round 15 they lay in three places:
 
 .. list-table::
    :header-rows: 1

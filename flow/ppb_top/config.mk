@@ -99,8 +99,8 @@ export TNS_END_PERCENT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The band holds about four times the top logic that the plan sized it for,
-# and global route left about 57,000 overflows after 15 of 30 rounds without
-# converging (top-route-2), so it stops after three and routing goes on with
+# and global route was not converging after 15 of 30 rounds, with more than
+# 50,000 overflows (top-route-2), so it stops after three and routing goes on with
 # the congestion. The first layout and its sign-off then show where the top
 # must shrink. Hold was repaired after the tree and is left to sign-off.
 # The kit has no antenna rules and no diode cell, and on this congested top
