@@ -135,9 +135,14 @@ proc ports {args} {
     return [lsort -dictionary $names]
 }
 
+# The location is the pin's centre: on the die edge, half of the pin stood
+# outside the die, and detailed route found no path to ring_clk (DRT-0255).
+set clk_pin_height 0.8
 set clk_x [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M7 -location [list $clk_x $die_height] -pin_size {0.064 0.8}
-place_pin -pin_name ring_clk -layer M7 -location [list [expr {$west_x + $slice_width + $channel / 2}] 0] -pin_size {0.064 0.8}
+place_pin -pin_name clk -layer M7 -location [list $clk_x [expr {$die_height - $clk_pin_height / 2}]] \
+    -pin_size [list 0.064 $clk_pin_height]
+place_pin -pin_name ring_clk -layer M7 -location [list [expr {$west_x + $slice_width + $channel / 2}] [expr {$clk_pin_height / 2}]] \
+    -pin_size [list 0.064 $clk_pin_height]
 
 set parser [ports prs_*]
 set scan [ports scan_*]
