@@ -112,8 +112,11 @@ stopping:
    Elapsed time: 51:32.24[h:]min:sec. CPU time: user 21059.21 sys 439.06 (695%). Peak memory: 23525552KB.
 
 It then stopped on the `ring_clk` port, an M7 pin on the south edge in the channel between slices 2 and 3, after 51
-minutes and 60% of the pass with 268,850 violations open. The cause was not found. The top is therefore finished
-from global route, without signal wires, and its sign-off judges a layout whose signal nets are open.
+minutes and 60% of the pass with 268,850 violations open. `place_pin` takes the pin's centre, and the floorplan
+had given it the die edge, so half of the pin (y from -0.4 to 0.4 um) stood outside the die; `clk` on the north
+edge was placed the same way. The floorplan now puts both pins wholly inside the die. That change needs a new
+floorplan and has not been routed yet. The top is therefore finished from global route, without signal wires,
+and its sign-off judges a layout whose signal nets are open.
 
 A synthesis mapped for delay (`SYNTH_ARGS` = -noabc, `ABC_AREA` = 1), placed in a separate work folder, gave 70,083
 cells against 58,464 and stood at -56.6 ps after 2,667 moves of placement repair, against -53.0 ps with the stock
@@ -124,7 +127,8 @@ What the top needs next
 
 * Shrink the top logic to what the band can route: about 58,000 cells at synthesis and 8,700 hold buffers against
   the 15,000 cells that the plan sized the band for. No router setting closes a four-fold overflow.
-* Find why detailed route cannot reach the `ring_clk` port, which the tree drives from the south edge.
+* Route the top again from a floorplan with the clock pins inside the die, to see whether detailed route then
+  reaches `ring_clk`.
 * Move the north-edge pins off the grid's M5 (28 shorts with VDD near x = 111 um), give the grid's M6 to M7 via
   arrays the deck's 45 nm spacing (18,781 V6 markers), and find why the slice cell in the top's GDS differs from the
   slice's own GDS (DRC and LVS).

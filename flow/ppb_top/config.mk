@@ -112,8 +112,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step
 # Detailed route stops on this top (DRT-0255). With the SRAMs off the tracks
 # it found no path to the tail table's pins; with them on the tracks it ran
 # 51 minutes to 60% of its first pass and 268,850 violations, then found no
-# path to the ring_clk pin on the south edge (top-route-2). The top is
-# finished from global route, without signal wires, until the band shrinks.
+# path to the ring_clk pin, which stood half outside the die (top-route-2).
+# The top is finished from global route, without signal wires, until a new
+# floorplan with the pin inside the die and a smaller band routes.
 export SKIP_DETAILED_ROUTE = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
