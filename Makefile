@@ -100,9 +100,15 @@ slice-views: $(if $(filter 3_place,$(SLICE_EARLY_SOURCE)),slice-place,slice-grt)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_early_slow CORNERS=slow SLICE_VIEW_SOURCE=$(SLICE_EARLY_SOURCE) SLICE_VIEWS_DIR=$(SLICE_EARLY_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_early_fast CORNERS=fast SLICE_VIEW_SOURCE=$(SLICE_EARLY_SOURCE) SLICE_VIEWS_DIR=$(SLICE_EARLY_VIEWS)
 
+# the slice's GDS for the top's merge, with the kit's cells left to the kit's GDS
+PYTHON_EXE ?= python3
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 slice-views-final: slice-final
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
+	$(PYTHON_EXE) scripts/gds_strip_library.py $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)/ppb_slice.gds \
+	  --top ppb_slice --library $(KIT_GDS)
 
 slice-picture: slice-final
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/picture.tcl RUN_LOG_NAME_STEM=picture_final SLICE_VIEW_SOURCE=6_final

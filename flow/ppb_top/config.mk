@@ -20,7 +20,8 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregf
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_VIEWS)/ppb_slice.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_SLOW_LIB)
-SLICE_GDS ?= $(PROJECT_ROOT)/build/ppb_slice/results/asap7/ppb_slice/base/6_final.gds
+# the slice's GDS with its copies of library cells empty (scripts/gds_strip_library.py)
+SLICE_GDS ?= $(SLICE_VIEWS)/ppb_slice.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
