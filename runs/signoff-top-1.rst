@@ -62,6 +62,10 @@ What followed from it:
 * The four slice reset flops are cleared at once by `rst_n` (`runs/rtl-change-1.rst`).
 * The top's configuration lists its crossings. Run alone on this layout, `crossings` finds every one of the 318
   taken by an entry.
+* The slice cell differed from its library because the GDS merge doubled the shapes of every kit cell (read from
+  the kit's GDS and again from the slice's) and joined router vias of one name and two sizes from the slice's GDS
+  and the top's DEF. The top now merges a hand-off copy of the slice's GDS with its kit cells empty and its vias
+  renamed (`scripts/gds_strip_library.py`). Run alone on the merged GDS, `lvs` finds the slice as drawn in its
+  library and traces the top: 74,873 of 75,001 nets open, one short of VDD with three `srq_key` pins.
 
-Not yet addressed: the V6 spacing of the grid's via arrays, the north-edge pin shorts, the slice cell that the DRC
-and LVS decks read as different from its library, and the M4 markers over the slices.
+Not yet addressed: the V6 spacing of the grid's via arrays and the north-edge pin shorts.

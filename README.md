@@ -116,10 +116,10 @@ Open (the misses stand in `signoff/pending` with their figures):
   after 60% of its first pass. Both are fixed in the floorplan scripts but not yet routed. Sign-off therefore
   cannot extract or time the top, and its power and drop are not measured.
 - The top's first sign-off also found faults that are fixed in the scripts but not yet built into a layout:
-  slices 2 and 3 on VDD instead of VDD_SW, SRAMs off the routing tracks, clock pins half outside the die, and the
-  slice reset at power-up (RTL). Still open there: 28 shorts of north-edge pins with the grid on M5, 18,781 V6
-  spacing markers in the grid's M6 to M7 via arrays, M4 markers over the slices, and the slice cell that the DRC
-  and LVS decks read as different from its library.
+  slices 2 and 3 on VDD instead of VDD_SW, SRAMs off the routing tracks, clock pins half outside the die, the
+  slice reset at power-up (RTL), and the GDS merge that doubled the kit cells and joined vias of one name (the
+  slice now matches its library in `lvs`). Still open there: 28 shorts of north-edge pins with the grid on M5 and
+  18,781 V6 spacing markers in the grid's M6 to M7 via arrays.
 - After the tree, setup is -275.4 ps in the flow mode, over clock-gate enables and paths of up to 22 cells in the
   ordering pipeline. Slices 2 and 3 are clocked 42 and 47 ps off the top's registers at SS against 30 ps, and the
   context-table SRAMs up to 93 ps after the register mean.
