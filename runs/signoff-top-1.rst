@@ -66,6 +66,7 @@ What followed from it:
   the kit's GDS and again from the slice's) and joined router vias of one name and two sizes from the slice's GDS
   and the top's DEF. The top now merges a hand-off copy of the slice's GDS with its kit cells empty and its vias
   renamed (`scripts/gds_strip_library.py`). Run alone on the merged GDS, `lvs` finds the slice as drawn in its
-  library and traces the top: 74,873 of 75,001 nets open, one short of VDD with three `srq_key` pins.
+  library and traces the top: 74,873 of 75,001 nets open, one short of VDD with three `srq_key` pins. Run alone on
+  the same GDS, `drc` keeps only the 18,781 V6 markers: the M4 markers over the slices came from the joined vias.
 
 Not yet addressed: the V6 spacing of the grid's via arrays and the north-edge pin shorts.

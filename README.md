@@ -36,7 +36,7 @@ is finished from global route without signal wires, and its first whole sign-off
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.9% in the finished top, 8.7% over the block | `scripts/check_targets.py` | b77f179 |
 | top setup WNS, SS, `func` | not negative | -53.0 ps placed (flow mode, ideal clocks); -275.4 ps after the tree (flow mode); not timed by sign-off, since the top has no signal wires | top-route-1, signoff-top-1 | 15fca18 to 9850809, ce37adf |
 | top hold WNS, FF | not negative | -143.8 ps after the tree before repair, +8.3 ps after 8,697 hold buffers (flow mode, both corners); not timed by sign-off | top-route-1 | 9850809 |
-| top routing and DRC | no overflow, no marker | 266,004 global-route overflows; detailed route stops (DRT-0255) at 60% of its first pass with 268,850 violations; 43,574 DRC markers outside the stock classes on the top without signal wires | top-route-2, signoff-top-1 | faef5ea to ee7b024, ce37adf |
+| top routing and DRC | no overflow, no marker | 266,004 global-route overflows; detailed route stops (DRT-0255) at 60% of its first pass with 268,850 violations; on the top without signal wires 43,574 DRC markers outside the stock classes, 18,781 (V6 spacing) after the GDS merge fix | top-route-2, signoff-top-1, `drc` alone | faef5ea to ee7b024, ce37adf, 4b7947d |
 | channels between slices | at most 10 um | 9.95 um (columns), 9.9 um (rows) | top-place-1 | 5946785 |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, wire or pin in it in the finished top (no signal wires) | `scripts/check_targets.py` | b77f179 |
 | static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
@@ -118,7 +118,7 @@ Open (the misses stand in `signoff/pending` with their figures):
 - The top's first sign-off also found faults that are fixed in the scripts but not yet built into a layout:
   slices 2 and 3 on VDD instead of VDD_SW, SRAMs off the routing tracks, clock pins half outside the die, the
   slice reset at power-up (RTL), and the GDS merge that doubled the kit cells and joined vias of one name (the
-  slice now matches its library in `lvs`). Still open there: 28 shorts of north-edge pins with the grid on M5 and
+  slice now matches its library in `lvs`, and the M4 markers over the slices are gone from `drc`). Still open there: 28 shorts of north-edge pins with the grid on M5 and
   18,781 V6 spacing markers in the grid's M6 to M7 via arrays.
 - After the tree, setup is -275.4 ps in the flow mode, over clock-gate enables and paths of up to 22 cells in the
   ordering pipeline. Slices 2 and 3 are clocked 42 and 47 ps off the top's registers at SS against 30 ps, and the
