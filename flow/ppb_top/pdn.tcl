@@ -60,7 +60,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $vss_column_offset -nets {VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $supply_column_offset -nets {VDD}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# At the default pitch the stack's V6 cuts stood 34 nm apart, against the
+# deck's 45 nm (18,781 V6.S.1-2-3 markers in signoff-top-1).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
