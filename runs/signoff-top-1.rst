@@ -45,8 +45,8 @@ on eight cores, most of it in `drc` (40 minutes on 236 of 1,178 windows) and `rt
      - `power.sources` names VDD_SW, which had no pin in the layout (same cause)
    * - drc
      - fail
-     - 43,574 markers in four rules that stock blocks do not break: V6.S.1-2-3 18,781 (the grid's M6 to M7 via
-       arrays), M4.W.3 19,138, M4.S.1 4,105 and M4.AUX.3 1,550 (over the slices); the slice cell differs from its
+     - 43,574 markers in four rules that stock blocks do not break: V6.S.1-2-3 18,781 (the grid's M2 to M7 via
+       stacks), M4.W.3 19,138, M4.S.1 4,105 and M4.AUX.3 1,550 (over the slices); the slice cell differs from its
        library
    * - lvs
      - fail
@@ -69,4 +69,7 @@ What followed from it:
   library and traces the top: 74,873 of 75,001 nets open, one short of VDD with three `srq_key` pins. Run alone on
   the same GDS, `drc` keeps only the 18,781 V6 markers: the M4 markers over the slices came from the joined vias.
 
-Not yet addressed: the V6 spacing of the grid's via arrays and the north-edge pin shorts.
+* The grid's M2 to M7 via stacks had their V6 cuts 34 nm apart against the deck's 45 nm; they take a 78 nm cut
+  pitch since 86b199c (46 nm apart on the tapcell database).
+
+Not yet addressed: the north-edge pin shorts.

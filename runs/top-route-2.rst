@@ -129,7 +129,6 @@ What the top needs next
   the 15,000 cells that the plan sized the band for. No router setting closes a four-fold overflow.
 * Route the top again from a floorplan with the clock pins inside the die, to see whether detailed route then
   reaches `ring_clk`.
-* Move the north-edge pins off the grid's M5 (28 shorts with VDD near x = 111 um) and give the grid's M6 to M7 via
-  arrays the deck's 45 nm spacing (18,781 V6 markers).
+* Move the north-edge pins off the grid's M5 (28 shorts with VDD near x = 111 um).
 * Setup after the tree is -275.4 ps in the flow mode, over clock-gate enables and paths of up to 22 cells in the ordering
   pipeline; hold was met after the tree with 8,697 buffers.

@@ -118,8 +118,9 @@ Open (the misses stand in `signoff/pending` with their figures):
 - The top's first sign-off also found faults that are fixed in the scripts but not yet built into a layout:
   slices 2 and 3 on VDD instead of VDD_SW, SRAMs off the routing tracks, clock pins half outside the die, the
   slice reset at power-up (RTL), and the GDS merge that doubled the kit cells and joined vias of one name (the
-  slice now matches its library in `lvs`, and the M4 markers over the slices are gone from `drc`). Still open there: 28 shorts of north-edge pins with the grid on M5 and
-  18,781 V6 spacing markers in the grid's M6 to M7 via arrays.
+  slice now matches its library in `lvs`, and the M4 markers over the slices are gone from `drc`). The grid's M2 to M7 via stacks, whose V6 cuts stood closer than the deck
+  allows (18,781 markers), get a wider cut pitch since 86b199c. Still open there: 28 shorts of north-edge pins with
+  the grid on M5.
 - After the tree, setup is -275.4 ps in the flow mode, over clock-gate enables and paths of up to 22 cells in the
   ordering pipeline. Slices 2 and 3 are clocked 42 and 47 ps off the top's registers at SS against 30 ps, and the
   context-table SRAMs up to 93 ps after the register mean.
