@@ -85,7 +85,7 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to b77f179, as each row names. The RTL was frozen at 521e684
+The figures above come from commits up to 4b7947d, as each row names. The RTL was frozen at 521e684
 (specification, section RTL freeze); the one change since, the slice reset flops cleared at once by `rst_n`, has
 its reason in `runs/rtl-change-1.rst`.
 
@@ -117,10 +117,10 @@ Open (the misses stand in `signoff/pending` with their figures):
   cannot extract or time the top, and its power and drop are not measured.
 - The top's first sign-off also found faults that are fixed in the scripts but not yet built into a layout:
   slices 2 and 3 on VDD instead of VDD_SW, SRAMs off the routing tracks, clock pins half outside the die, the
-  slice reset at power-up (RTL), and the GDS merge that doubled the kit cells and joined vias of one name (the
-  slice now matches its library in `lvs`, and the M4 markers over the slices are gone from `drc`). The grid's M2 to M7 via stacks, whose V6 cuts stood closer than the deck
-  allows (18,781 markers), get a wider cut pitch since 86b199c. Still open there: 28 shorts of north-edge pins with
-  the grid on M5.
+  slice reset at power-up (RTL), the grid's M2 to M7 via stacks with V6 cuts closer than the deck allows (18,781
+  markers), and the GDS merge that doubled the kit cells and joined vias of one name (with the merge fixed, the
+  slice matches its library in `lvs` and the M4 markers over the slices are gone from `drc`). Still open there:
+  28 shorts of north-edge pins with the grid on M5.
 - After the tree, setup is -275.4 ps in the flow mode, over clock-gate enables and paths of up to 22 cells in the
   ordering pipeline. Slices 2 and 3 are clocked 42 and 47 ps off the top's registers at SS against 30 ps, and the
   context-table SRAMs up to 93 ps after the register mean.
