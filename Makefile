@@ -14,7 +14,7 @@ BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wak
 
 .PHONY: all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
         slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture top-picture \
-        top-synth top-place top-cts top-grt top-route top-final top-views bump-sources clean
+        top-synth top-place top-cts top-eco top-grt top-route top-final top-views bump-sources clean
 
 all: top-views
 
@@ -122,9 +122,14 @@ top-place: top-synth
 top-cts: top-place
 	$(TOP_FLOW_EARLY) cts
 
+# ECO on the tree database, in place (flow/ppb_top/eco_tree.tcl): on a tree
+# built from the current RTL and scripts it only builds the grid again
+top-eco: top-cts slice-views-final
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/eco_tree.tcl RUN_LOG_NAME_STEM=4_2_eco
+
 # from global route on, the stages are run by name against the routed
 # slice's views, since their timestamps are newer than the top's synthesis
-top-grt: top-cts slice-views-final
+top-grt: top-eco
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt
 
 top-route: top-grt

@@ -110,13 +110,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
-# Detailed route stops on this top (DRT-0255). With the SRAMs off the tracks
-# it found no path to the tail table's pins; with them on the tracks it ran
-# 51 minutes to 60% of its first pass and 268,850 violations, then found no
-# path to the ring_clk pin, which stood half outside the die (top-route-2).
-# The top is finished from global route, without signal wires, until a new
-# floorplan with the pin inside the die and a smaller band routes.
-export SKIP_DETAILED_ROUTE = 1
+# Detailed route stopped twice on this top (DRT-0255): with the SRAMs off
+# the tracks at the tail table's pins, and with them on the tracks at the
+# ring_clk pin, which stood half outside the die (top-route-2). Both are
+# placed on the tracks and inside the die now (floorplan, and the ECO on the
+# tree database). Global route leaves overflow on this band, so detailed
+# route makes one pass, which takes its violations as they stand.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
 # The stage report took eight minutes after global route of the

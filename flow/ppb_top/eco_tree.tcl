@@ -1,0 +1,223 @@
+# ECO on the top's tree database (4_cts), so that a tree built before these
+# changes can be routed without building the tree again (about two hours):
+#  1. RTL change 1 (runs/rtl-change-1.rst): the slice reset flops are cleared
+#     at once by rst_n and leave the scan chains. Each scan flop is replaced
+#     by the kit's flop with asynchronous set and reset, on the same clock,
+#     data and output nets, its reset on the net that sets the core reset
+#     synchronizer (rst_n through its input buffer), its set tied high. Its
+#     successor on the chain takes the scan data that it took.
+#  2. The clock pins stand wholly inside the die, as the floorplan places
+#     them now (ring_clk half outside stopped detailed route, DRT-0255).
+#  3. The SRAMs move onto the routing tracks (at most one pitch), and the
+#     power grid is built again by the current grid script: slices 2 and 3
+#     on VDD_SW, and the M2 to M7 stacks at a 78 nm cut pitch.
+# Each step checks that it found what it changes, and stops otherwise. On a
+# tree database that already has a step's change, the step reports so and
+# changes nothing.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# ECO_SOURCE_DIR names another variant's results; by default the ECO is made in place
+set source_dir $::env(RESULTS_DIR)
+if {[info exists ::env(ECO_SOURCE_DIR)]} {
+  set source_dir $::env(ECO_SOURCE_DIR)
+}
+read_db $source_dir/4_cts.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+# 1. slice reset flops
+set scan_flops {}
+set async_flops {}
+foreach inst [$block getInsts] {
+  # odb keeps the netlist's escapes in instance names
+  if {![string match {slice_rst_n\[*} [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+  } elseif {[string match DFFASRHQN* $master]} {
+    lappend async_flops $inst
+  } else {
+    error "eco: [$inst getName] is a $master"
+  }
+}
+if {![llength $scan_flops] && ![llength $async_flops]} {
+  error "eco: no slice reset flop found"
+}
+if {[llength $scan_flops] && [llength $async_flops]} {
+  error "eco: slice reset flops are partly changed ([llength $async_flops] of [expr {[llength $scan_flops] + [llength $async_flops]}])"
+}
+if {![llength $scan_flops]} {
+  utl::report "eco: the [llength $async_flops] slice reset flops already have an asynchronous reset"
+} else {
+  # the net that sets the core reset synchronizer is rst_n through its input buffer
+  set reset_net NULL
+  foreach inst [$block getInsts] {
+    if {[string match {u_core_reset_sync.stage\[0\]*} [string map {\\ {}} [$inst getName]]]} {
+      set pin [$inst findITerm SETN]
+      if {$pin ne "NULL"} {
+        set reset_net [$pin getNet]
+      }
+    }
+  }
+  if {$reset_net eq "NULL"} {
+    error "eco: no set pin on the core reset synchronizer's first stage"
+  }
+  # the net must come from the rst_n port, directly or through one buffer
+  set from_port 0
+  foreach bterm [$reset_net getBTerms] {
+    if {[$bterm getName] eq "rst_n"} { set from_port 1 }
+  }
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        foreach bterm [[$input getNet] getBTerms] {
+          if {[$bterm getName] eq "rst_n"} { set from_port 1 }
+        }
+      }
+    }
+  }
+  if {!$from_port} {
+    error "eco: [$reset_net getName] does not come from rst_n"
+  }
+  set flop_master [eco_master DFFASRHQNx1_ASAP7_75t_L]
+  set tie_master [eco_master TIEHIx1_ASAP7_75t_L]
+  foreach old $scan_flops {
+    set name [$old getName]
+    set nets {}
+    foreach pin {D CLK QN SI SE} {
+      set net [[$old findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $name has no net on $pin"
+      }
+      dict set nets $pin $net
+    }
+    set loc [$old getLocation]
+    set orient [$old getOrient]
+    # the flop's successors on the chain take its scan input
+    # (directly or behind the repair buffers on its output)
+    set successors 0
+    set todo [list [dict get $nets QN]]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          $iterm disconnect
+          $iterm connect [dict get $nets SI]
+          incr successors
+        } elseif {[string match BUF* [[$sink getMaster] getName]]} {
+          lappend todo [[$sink findITerm Y] getNet]
+        }
+      }
+    }
+    if {$successors != 1} {
+      error "eco: $name has $successors successors on its chain"
+    }
+    if {[llength [[dict get $nets QN] getBTerms]]} {
+      error "eco: $name drives a port directly"
+    }
+    odb::dbInst_destroy $old
+    regsub {\$_DFF_P_$} $name {$_DFF_PN0_} new_name
+    set new [odb::dbInst_create $block $flop_master $new_name]
+    $new setOrient $orient
+    $new setLocation [lindex $loc 0] [lindex $loc 1]
+    $new setPlacementStatus PLACED
+    [$new findITerm D] connect [dict get $nets D]
+    [$new findITerm CLK] connect [dict get $nets CLK]
+    [$new findITerm QN] connect [dict get $nets QN]
+    [$new findITerm RESETN] connect $reset_net
+    set tie [odb::dbInst_create $block $tie_master "${new_name}_set_tie"]
+    $tie setOrient $orient
+    $tie setLocation [lindex $loc 0] [lindex $loc 1]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block "${new_name}_set"]
+    [$tie findITerm H] connect $tie_net
+    [$new findITerm SETN] connect $tie_net
+    # the scan enable net loses one load; an unloaded scan input net is an error
+    if {![llength [[dict get $nets SI] getITerms]]} {
+      error "eco: scan input of $name has no load left"
+    }
+    utl::report "eco: $name -> $new_name (reset [$reset_net getName], $successors chain successor(s) moved)"
+  }
+}
+
+# 2. clock pins wholly inside the die
+set die [$block getDieArea]
+foreach name {clk ring_clk} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "eco: $name has [llength $bpins] pins"
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  set dy 0
+  if {$y0 < [$die yMin]} { set dy [expr {[$die yMin] - $y0}] }
+  if {$y1 > [$die yMax]} { set dy [expr {[$die yMax] - $y1}] }
+  if {$x0 < [$die xMin] || $x1 > [$die xMax]} {
+    error "eco: $name lies outside the die in x"
+  }
+  if {$dy == 0} {
+    utl::report "eco: $name already inside the die"
+    continue
+  }
+  set cx [expr {($x0 + $x1) / 2.0 / $dbu}]
+  set cy [expr {($y0 + $y1 + 2 * $dy) / 2.0 / $dbu}]
+  place_pin -pin_name $name -layer $layer -location [list $cx $cy] \
+    -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+    error "eco: $name still reaches outside the die"
+  }
+  utl::report "eco: $name moved [expr {double($dy) / $dbu}] um into the die"
+}
+
+# 3. power grid, with the SRAMs first moved onto the routing tracks as the
+# floorplan now places them, so that their grids are built where they stand
+source $::env(PROJECT_ROOT)/flow/ppb_top/macro_tracks.tcl
+macro_tracks_align fake*
+# The grid script creates the switched domain again; the floorplan's grid
+# step left its group behind (its region is removed after the grid).
+set group [$block findGroup PD_SW]
+if {$group ne "NULL"} {
+  odb::dbGroup_destroy $group
+}
+# the script defines the domains that the rip-up reads
+source $::env(PDN_TCL)
+pdngen -ripup
+pdngen
+source $::env(POST_PDN_TCL)
+
+# legal placement for the new cells
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+if {[file normalize $source_dir] ne [file normalize $::env(RESULTS_DIR)]} {
+  file copy -force $source_dir/4_cts.sdc $::env(RESULTS_DIR)/4_cts.sdc
+}
