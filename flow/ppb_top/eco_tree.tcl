@@ -10,7 +10,8 @@
 #     them now (ring_clk half outside stopped detailed route, DRT-0255).
 #  3. The SRAMs move onto the routing tracks (at most one pitch), and the
 #     power grid is built again by the current grid script: slices 2 and 3
-#     on VDD_SW, and the M2 to M7 stacks at a 78 nm cut pitch.
+#     on VDD_SW, and the M2 to M7 stacks at a 78 nm cut pitch; its last
+#     step moves the ports that touch the grid's edge pads.
 # Each step checks that it found what it changes, and stops otherwise. On a
 # tree database that already has a step's change, the step reports so and
 # changes nothing.

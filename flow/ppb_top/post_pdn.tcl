@@ -4,3 +4,7 @@ set region [[ord::get_db_block] findRegion PD_SW]
 if {$region ne "NULL"} {
     odb::dbRegion_destroy $region
 }
+
+# ports off the grid's edge pads
+source $::env(PROJECT_ROOT)/flow/ppb_top/pins_grid.tcl
+pins_clear_of_grid
