@@ -40,8 +40,9 @@ proc eco_master {name} {
 set scan_flops {}
 set async_flops {}
 foreach inst [$block getInsts] {
-  # odb keeps the netlist's escapes in instance names
-  if {![string match {slice_rst_n\[*} [string map {\\ {}} [$inst getName]]]} {
+  # odb keeps the netlist's escapes in instance names; the flops' tie cells
+  # carry the flop's name with a number after it
+  if {![regexp {^slice_rst_n\[[0-9]+\]\$_DFF_[A-Z0-9]+_$} [string map {\\ {}} [$inst getName]]]} {
     continue
   }
   set master [[$inst getMaster] getName]
