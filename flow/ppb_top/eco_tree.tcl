@@ -6,8 +6,9 @@
 #     data and output nets, its reset on the net that sets the core reset
 #     synchronizer (rst_n through its input buffer), its set tied high. Its
 #     successor on the chain takes the scan data that it took.
-#  2. The clock pins stand wholly inside the die, as the floorplan places
-#     them now (ring_clk half outside stopped detailed route, DRT-0255).
+#  2. The clock pins stand inside the die, centred on an M7 track and
+#     0.16 um wide, as the floorplan places them now (ring_clk, half outside
+#     the die and then off the tracks, stopped detailed route, DRT-0255).
 #  3. The SRAMs move onto the routing tracks (at most one pitch), and the
 #     power grid is built again by the current grid script: slices 2 and 3
 #     on VDD_SW, and the M2 to M7 stacks at a 78 nm cut pitch; its last
@@ -160,40 +161,9 @@ if {![llength $scan_flops]} {
   }
 }
 
-# 2. clock pins wholly inside the die
-set die [$block getDieArea]
-foreach name {clk ring_clk} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "eco: no port $name"
-  }
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] != 1} {
-    error "eco: $name has [llength $bpins] pins"
-  }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  set dy 0
-  if {$y0 < [$die yMin]} { set dy [expr {[$die yMin] - $y0}] }
-  if {$y1 > [$die yMax]} { set dy [expr {[$die yMax] - $y1}] }
-  if {$x0 < [$die xMin] || $x1 > [$die xMax]} {
-    error "eco: $name lies outside the die in x"
-  }
-  if {$dy == 0} {
-    utl::report "eco: $name already inside the die"
-    continue
-  }
-  set cx [expr {($x0 + $x1) / 2.0 / $dbu}]
-  set cy [expr {($y0 + $y1 + 2 * $dy) / 2.0 / $dbu}]
-  place_pin -pin_name $name -layer $layer -location [list $cx $cy] \
-    -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  if {[$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
-    error "eco: $name still reaches outside the die"
-  }
-  utl::report "eco: $name moved [expr {double($dy) / $dbu}] um into the die"
-}
+# 2. clock pins inside the die, on a track of M7 and of a width that M7 allows
+source $::env(PROJECT_ROOT)/flow/ppb_top/pins_grid.tcl
+pins_clock_on_track {clk ring_clk} M7 0.16 0.8
 
 # 3. power grid, with the SRAMs first moved onto the routing tracks as the
 # floorplan now places them, so that their grids are built where they stand

@@ -143,6 +143,8 @@ place_pin -pin_name clk -layer M7 -location [list $clk_x [expr {$die_height - $c
     -pin_size [list 0.064 $clk_pin_height]
 place_pin -pin_name ring_clk -layer M7 -location [list [expr {$west_x + $slice_width + $channel / 2}] [expr {$clk_pin_height / 2}]] \
     -pin_size [list 0.064 $clk_pin_height]
+source $::env(PROJECT_ROOT)/flow/ppb_top/pins_grid.tcl
+pins_clock_on_track {clk ring_clk} M7 0.16 $clk_pin_height
 
 set parser [ports prs_*]
 set scan [ports scan_*]

@@ -122,3 +122,52 @@ proc pins_clear_of_grid {} {
   }
   utl::report "pins: $moved of $checked port shapes moved clear of the power grid"
 }
+
+# Clock ports on a track
+# M7 routes only on its tracks and only in widths from its width table. A
+# clock port 64 nm wide and centred between two tracks held neither track's
+# wire whole, and detailed route found no path to ring_clk (DRT-0255, twice).
+# Each clock port is centred on the nearest track of its layer, 0.16 um wide
+# (a width of the table, over three tracks), and stands inside the die.
+proc pins_clock_on_track {names layer_name width height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {[$layer getDirection] ne "VERTICAL"} {
+    error "pins: clock ports are placed on a vertical layer, not $layer_name"
+  }
+  set xs [[$block findTrackGrid $layer] getGridX]
+  set half_width [expr {round($width * $dbu) / 2}]
+  set pin_height [expr {round($height * $dbu)}]
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+      error "pins: no single pin for port $name"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set track [lindex $xs 0]
+    foreach x $xs {
+      if {abs($x - $centre) < abs($track - $centre)} {
+        set track $x
+      }
+    }
+    # north or south edge, by the nearer one
+    if {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax]} {
+      set y0 [$die yMin]
+    } else {
+      set y0 [expr {[$die yMax] - $pin_height}]
+    }
+    set x0 [expr {$track - $half_width}]
+    set x1 [expr {$track + $half_width}]
+    ppl::place_pin $bterm $layer $track [expr {$y0 + $pin_height / 2}] [expr {$x1 - $x0}] $pin_height 0 0
+    set placed [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$placed xMin] != $x0 || [$placed xMax] != $x1 || [$placed yMin] != $y0
+        || [$placed yMax] != $y0 + $pin_height || [[$placed getTechLayer] getName] ne $layer_name} {
+      error "pins: $name placed at [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]"
+    }
+    utl::report [format "pins: %s on %s track x = %.3f um, %.3f x %.3f um" $name $layer_name \
+      [expr {double($track) / $dbu}] [expr {double($x1 - $x0) / $dbu}] [expr {double($pin_height) / $dbu}]]
+  }
+}
