@@ -169,6 +169,10 @@ pins_clock_on_track {clk ring_clk} M7 0.16 0.8
 # floorplan now places them, so that their grids are built where they stand
 source $::env(PROJECT_ROOT)/flow/ppb_top/macro_tracks.tcl
 macro_tracks_align fake*
+# The slices' pins are all on M5: each slice moves across by less than one
+# M5 pitch, so that they stand on the top's tracks (1,000 pins off the
+# tracks, DRT-0419, in top-route-3).
+macro_tracks_align ppb_slice x
 # The grid script creates the switched domain again; the floorplan's grid
 # step left its group behind (its region is removed after the grid).
 set group [$block findGroup PD_SW]

@@ -13,7 +13,7 @@ proc macro_tracks_offset {block layer_name axis} {
   return [list [lindex $coords 0] [expr {[lindex $coords 1] - [lindex $coords 0]}]]
 }
 
-proc macro_tracks_align {pattern} {
+proc macro_tracks_align {pattern {axes {x y}}} {
   set block [ord::get_db_block]
   lassign [macro_tracks_offset $block M4 y] y_offset y_pitch
   lassign [macro_tracks_offset $block M5 x] x_offset x_pitch
@@ -38,6 +38,12 @@ proc macro_tracks_align {pattern} {
     set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set dx [expr {round(double($center_x - $x_offset) / $x_pitch) * $x_pitch + $x_offset - $center_x}]
     set dy [expr {round(double($center_y - $y_offset) / $y_pitch) * $y_pitch + $y_offset - $center_y}]
+    if {"x" ni $axes} {
+      set dx 0
+    }
+    if {"y" ni $axes} {
+      set dy 0
+    }
     if {$dx == 0 && $dy == 0} {
       continue
     }

@@ -2,6 +2,10 @@ source $::env(PROJECT_ROOT)/flow/ppb_top/slice_abstract.tcl
 # databases floorplanned before the SRAMs were aligned to the tracks
 source $::env(PROJECT_ROOT)/flow/ppb_top/macro_tracks.tcl
 macro_tracks_align fake*
+# The slices' pins are all on M5: each slice moves across by less than one
+# M5 pitch, so that they stand on the top's tracks (1,000 pins off the
+# tracks, DRT-0419, in top-route-3).
+macro_tracks_align ppb_slice x
 
 # The tree's nets lose their double spacing. Global route gave the band no
 # room for it and took it off a few nets at a time, restarting its rounds
