@@ -19,3 +19,5 @@ top-route-1,ppb_top,9850809,clock tree,-275.4,-123565,+8.3,not run,not run,not m
 top-route-2,ppb_top,faef5ea,global route,not measured,not measured,not measured,266004,not run,not measured,not measured,slice abstract with its pin band open; clock nets without double spacing; three rounds with congestion allowed; stock route not converging after 15 of 30 rounds (over 50000 overflows)
 top-route-2,ppb_top,ce37adf,finished without signal wires (sign-off),not timed,not timed,not timed,266004,43574,11904,74329,signoff-top-1; detailed route had stopped on DRT-0255 at the tail table's pins
 top-route-2,ppb_top,ee7b024,detailed route (stopped),not measured,not measured,not measured,266004,268850,not measured,not measured,SRAMs on the M4 and M5 tracks; stopped on DRT-0255 at the ring_clk port after 51 min and 60% of the first pass; 8 threads
+top-route-3,ppb_top,e9c387f,global route,not measured,not measured,not measured,265635,not run,not measured,not measured,ECO on the tree of top-route-1: RTL change 1 (three slice reset flops); clock ports inside the die; SRAMs on the tracks; grid built again; 33 ports moved off the grid's edge pads; 8 threads
+top-route-3,ppb_top,e9c387f,detailed route (stopped),not measured,not measured,not measured,265635,275982,not measured,not measured,stopped on DRT-0255 at the ring_clk port (64 nm wide between two M7 tracks) after 49 min and 60% of the first pass; 1000 slice pins off the M5 tracks (DRT-0419); 8 threads
