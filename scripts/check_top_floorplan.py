@@ -49,6 +49,9 @@ foreach term [$block getBTerms] {
         }
     }
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set step [odb::dbWirePathShape]
 foreach net [$block getNets] {
     set special [$net isSpecial]
     foreach swire [$net getSWires] {
@@ -63,16 +66,21 @@ foreach net [$block getNets] {
             }
         }
     }
+    # routed wires, shape by shape along each path
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach seg [$wire getShapes] {
-            if {[$seg isVia]} {
-                set via [$seg getTechVia]
-                if {$via eq "NULL"} { set via [$seg getVia] }
-                set layer [[$via getBottomLayer] getName]
-                puts $out "shape [$net getName] 0 via $layer [box $seg]"
-            } else {
-                puts $out "shape [$net getName] 0 wire [[$seg getTechLayer] getName] [box $seg]"
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set seg [$step cget -shape]
+                if {[$seg isVia]} {
+                    set via [$seg getTechVia]
+                    if {$via eq "NULL"} { set via [$seg getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                    puts $out "shape [$net getName] 0 via $layer [box $seg]"
+                } else {
+                    puts $out "shape [$net getName] 0 wire [[$step cget -layer] getName] [box $seg]"
+                }
             }
         }
     }
