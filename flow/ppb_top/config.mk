@@ -115,7 +115,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step
 # ring_clk pin, which stood half outside the die (top-route-2). Both are
 # placed on the tracks and inside the die now (floorplan, and the ECO on the
 # tree database). Global route leaves overflow on this band, so detailed
-# route makes one pass, which takes its violations as they stand.
+# route stops after its first two passes (iterations 0 and 1), with its
+# violations as they stand (top-route-4).
 export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
 # The stage report took eight minutes after global route of the
