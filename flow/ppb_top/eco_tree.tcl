@@ -1,24 +1,9 @@
-# ECO on the top's tree database (4_cts), so that a tree built before these
-# changes can be routed without building the tree again (about two hours):
-#  1. RTL change 1 (runs/rtl-change-1.rst): the slice reset flops are cleared
-#     at once by rst_n and leave the scan chains. Each scan flop is replaced
-#     by the kit's flop with asynchronous set and reset, on the same clock,
-#     data and output nets, its reset on the net that sets the core reset
-#     synchronizer (rst_n through its input buffer), its set tied high. Its
-#     successor on the chain takes the scan data that it took.
-#  2. The clock pins stand inside the die, centred on an M7 track and
-#     0.16 um wide, as the floorplan places them now (ring_clk, half outside
-#     the die and then off the tracks, stopped detailed route, DRT-0255).
-#  3. The SRAMs move onto the routing tracks (at most one pitch), and the
-#     power grid is built again by the current grid script: slices 2 and 3
-#     on VDD_SW, and the M2 to M7 stacks at a 78 nm cut pitch; its last
-#     step moves the ports that touch the grid's edge pads.
-# Each step checks that it found what it changes, and stops otherwise. On a
-# tree database that already has a step's change, the step reports so and
-# changes nothing.
+# A tree database built before the changes below is brought up to them here,
+# since building the tree again takes about two hours. Each step stops if it
+# finds nothing to change and nothing already changed.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# ECO_SOURCE_DIR names another variant's results; by default the ECO is made in place
+# in place, unless ECO_SOURCE_DIR names another variant's results
 set source_dir $::env(RESULTS_DIR)
 if {[info exists ::env(ECO_SOURCE_DIR)]} {
   set source_dir $::env(ECO_SOURCE_DIR)
@@ -37,7 +22,12 @@ proc eco_master {name} {
   return $master
 }
 
-# 1. slice reset flops
+# slice reset flops
+# RTL change 1: the flops clear at once with rst_n and leave the scan chains.
+# Each scan flop becomes the kit's flop with asynchronous set and reset on
+# the same nets, reset by rst_n through its input buffer (the net that sets
+# the core reset synchronizer), set tied high. Its successor on the chain
+# takes its scan input.
 set scan_flops {}
 set async_flops {}
 foreach inst [$block getInsts] {
@@ -161,12 +151,13 @@ if {![llength $scan_flops]} {
   }
 }
 
-# 2. clock pins inside the die, on a track of M7 and of a width that M7 allows
+# clock ports inside the die, centred on an M7 track, of a width M7 allows
 source $::env(PROJECT_ROOT)/flow/ppb_top/pins_grid.tcl
 pins_clock_on_track {clk ring_clk} M7 0.16 0.8
 
-# 3. power grid, with the SRAMs first moved onto the routing tracks as the
-# floorplan now places them, so that their grids are built where they stand
+# macros on the tracks, then the grid
+# The grid script puts slices 2 and 3 on VDD_SW and moves the ports off the
+# grid's edge pads.
 source $::env(PROJECT_ROOT)/flow/ppb_top/macro_tracks.tcl
 macro_tracks_align fake*
 # The slices' pins are all on M5: each slice moves across by less than one
