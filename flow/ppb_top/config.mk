@@ -119,6 +119,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step
 # violations as they stand (top-route-4).
 export DETAILED_ROUTE_END_ITERATION = 1
 export SETUP_SLACK_MARGIN = 0
+# The drop is judged by sign-off with the bump pads as sources; the flow's own
+# analysis, fed over every top strap, stops at the first cell off the grid.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 # The stage report took eight minutes after global route of the
 # congested top; sign-off and the own scripts report the routed top instead.
 export SKIP_REPORT_METRICS ?= 1
