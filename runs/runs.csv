@@ -21,3 +21,7 @@ top-route-2,ppb_top,ce37adf,finished without signal wires (sign-off),not timed,n
 top-route-2,ppb_top,ee7b024,detailed route (stopped),not measured,not measured,not measured,266004,268850,not measured,not measured,SRAMs on the M4 and M5 tracks; stopped on DRT-0255 at the ring_clk port after 51 min and 60% of the first pass; 8 threads
 top-route-3,ppb_top,e9c387f,global route,not measured,not measured,not measured,265635,not run,not measured,not measured,ECO on the tree of top-route-1: RTL change 1 (three slice reset flops); clock ports inside the die; SRAMs on the tracks; grid built again; 33 ports moved off the grid's edge pads; 8 threads
 top-route-3,ppb_top,e9c387f,detailed route (stopped),not measured,not measured,not measured,265635,275982,not measured,not measured,stopped on DRT-0255 at the ring_clk port (64 nm wide between two M7 tracks) after 49 min and 60% of the first pass; 1000 slice pins off the M5 tracks (DRT-0419); 8 threads
+top-route-4,ppb_top,fd9e1c6,placement,-30.0,-132,not run,not run,not run,not measured,57641,synthesis of the RTL with the change of rtl-change-1 (57641 cells); floorplan with the clock ports inside the die and the SRAMs on the tracks; flow mode; ideal clocks; cells at synthesis; 4 threads
+top-route-4,ppb_top,fd9e1c6,clock tree,-245.4,-276227,+8.6,not run,not run,not measured,not measured,9251 hold buffers in 3675 s (-141.9 ps before); flow mode; both corners; 67 min on 4 threads
+top-route-4,ppb_top,56cdb5c,global route,not measured,not measured,not measured,275751,not run,not measured,not measured,after the ECO stage in place (grid built again; ports off the grid's edge pads; clock ports on M7 tracks; slices on the M5 tracks); 8 threads
+top-route-4,ppb_top,6f0f7cb,detailed route (two passes),not measured,not measured,not measured,275751,286740,not measured,not measured,651074 violations after the first pass and 286740 after the second (107294 shorts and 119689 end-of-line keep-out); 131 min on 8 threads; peak 27.7 GB
