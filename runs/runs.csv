@@ -25,3 +25,4 @@ top-route-4,ppb_top,fd9e1c6,placement,-30.0,-132,not run,not run,not run,not mea
 top-route-4,ppb_top,fd9e1c6,clock tree,-245.4,-276227,+8.6,not run,not run,not measured,not measured,9251 hold buffers in 3675 s (-141.9 ps before); flow mode; both corners; 67 min on 4 threads
 top-route-4,ppb_top,56cdb5c,global route,not measured,not measured,not measured,275751,not run,not measured,not measured,after the ECO stage in place (grid built again; ports off the grid's edge pads; clock ports on M7 tracks; slices on the M5 tracks); 8 threads
 top-route-4,ppb_top,6f0f7cb,detailed route (two passes),not measured,not measured,not measured,275751,286740,not measured,not measured,651074 violations after the first pass and 286740 after the second (107294 shorts and 119689 end-of-line keep-out); 131 min on 8 threads; peak 27.7 GB
+top-route-4,ppb_top,6f0f7cb,routed (sign-off),-534.8,-2165260,-124.6,275751,26608,11950,74251,signoff-top-2 (SIGNOFF FAIL); func setup at SS and hold at SS; 81.7 ps hold miss at FF; DRC markers outside the stock classes on 236 of 1178 windows; every signal net connected; 546 shorts in the layout trace; VSS rails of the always-on rows off the grid

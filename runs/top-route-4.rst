@@ -17,7 +17,7 @@ tree ran on four threads, global and detailed route on eight.
      - Figures
    * - synthesis
      - 5 min
-     - 57,641 cells (58,454 before the RTL change), of them 16,352 DFFHQNx1, 11 DFFASRHQNx1, 414 ICGx1
+     - 57,631 cells besides the 10 macros (58,454 before the RTL change), of them 16,352 DFFHQNx1, 11 DFFASRHQNx1, 414 ICGx1
    * - floorplan, placement
      - 15 min
      - setup -30.0 ps after placement repair (flow mode, ideal clocks; -53.0 ps in top-route-1)
