@@ -41,7 +41,7 @@ whole sign-off run on that layout fails (signoff-top-2).
 | top slew | 320 ps | 1,416 pins over at SS, worst 754 ps at a slice 3 clamp gate | signoff-top-2 | 6f0f7cb |
 | top routing and DRC | no overflow, no marker | 275,751 global-route overflows; 286,740 router violations after two detailed-route passes (107,294 shorts); every signal net connected, 117,689 router-rule markers in the tiles sign-off checked, 26,608 DRC markers outside the stock classes on 236 of 1,178 windows, none of them V6 spacing | top-route-4, signoff-top-2 | 56cdb5c, 6f0f7cb |
 | top layout against netlist | no short or open | 546 shorts and 2 opens traced in the GDS (VDD_SW port to slice 2, VSS of slice 2) | signoff-top-2 | 6f0f7cb |
-| channels between slices | at most 10 um | 9.95 um (columns), 9.9 um (rows) | top-place-1 | 5946785 |
+| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top, after the slices moved onto the M5 tracks | `scripts/check_targets.py` | 6f0f7cb |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top | `scripts/check_targets.py` | 6f0f7cb |
 | static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
 | static IR, top share, per rail | 2.1% at the workload's power | VDD 11.29% (79 mV at the tail table SRAM); VDD_SW and VSS not measured, since neither is in one piece (VSS rails of the always-on rows do not reach the straps) | signoff-top-2 | 6f0f7cb |
