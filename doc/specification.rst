@@ -1017,17 +1017,27 @@ The following has been run on the RTL as built.
      - SIGNOFF PASS: setup +86.4 ps at SS, hold +4.6 ps at FF, IR drop
        0.286% against 0.3%, 36.2 mW on the workload, lines and branches
        100% covered.
+   * - whole sign-off of the slice again (run signoff-slice-3)
+     - SIGNOFF PASS with the bench of the RTL change after freeze, every
+       figure as in signoff-slice-2.
+   * - top to GDS and its whole sign-off (runs top-route-4 and
+       signoff-top-2)
+     - The top is detail-routed, with every signal net connected and
+       286,740 router violations left after two passes. SIGNOFF FAIL:
+       setup -534.8 ps at SS, hold -124.6 ps at SS and -81.7 ps at FF,
+       a VDD drop of 11.29%, and the VSS rails of the always-on rows off
+       the grid. The misses stand in the pending list.
    * - coverage (``--only coverage`` at both levels, in CI)
      - The top's lines 99.9% and branches 99.6%, the slice's 100% and
        100%. One branch of the ready FIFO, for a response that is already
        done at E2, is not reached from the ports.
    * - scan shift simulation (``scripts/scan_shift.py``)
      - Every chain of the routed slice (8 chains, 678 and 679 flops) and of
-       the placed top with the routed slice (49 chains) shifts a random
+       the routed top with the routed slice (49 chains) shifts a random
        pattern with the expected length and inversion.
    * - four-state reset simulation (``scripts/reset_four_state.py``)
      - No control output is unknown after reset, on the RTL's own synthesis
-       and on the placed top with the routed slice.
+       and on the routed top with the routed slice.
 
 The records under ``runs/`` give the figures of the top's tree, routing and
 sign-off, of flat timing, and of the final-netlist simulation, with the runs
