@@ -12,7 +12,7 @@ SIM_MODELS := $(sort $(wildcard sim/macros/*.sv)) $(sort $(wildcard sim/cells/*.
 TB_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wakeup collide drain_refill disable_busy late_engine
 
-.PHONY: all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
+.PHONY: FORCE all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
         slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture top-picture \
         top-synth top-place top-cts top-eco top-grt top-route top-final top-views bump-sources clean
 
@@ -92,23 +92,51 @@ slice-grt: slice-place
 slice-route: slice-grt
 	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) route
 
-slice-final: slice-route
-	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) finish
+slice-final: $(SLICE_RESULTS)/6_final.odb
 
 # views written one corner a session, so the fast view keeps its own clock to output
-slice-views: $(if $(filter 3_place,$(SLICE_EARLY_SOURCE)),slice-place,slice-grt)
+# The views are files made from the slice's database, so that naming a top stage on a built tree
+# leaves them, and the top's synthesis that reads them, as they are. The database rule always asks
+# the flow, which redoes a stage only when its own inputs are newer.
+SLICE_EARLY_ODB := $(SLICE_RESULTS)/$(SLICE_EARLY_SOURCE).odb
+SLICE_EARLY_LIBS := $(SLICE_EARLY_VIEWS)/ppb_slice_slow.lib $(SLICE_EARLY_VIEWS)/ppb_slice_fast.lib
+SLICE_FINAL_LIBS := $(SLICE_FINAL_VIEWS)/ppb_slice_slow.lib $(SLICE_FINAL_VIEWS)/ppb_slice_fast.lib
+
+$(SLICE_RESULTS)/3_place.odb: FORCE
+	$(SLICE_FLOW) place
+
+$(SLICE_RESULTS)/5_1_grt.odb: FORCE
+	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) grt
+
+# The flow's finish target merges the GDS every time it is named, and the merge then meets the
+# abstract that the views wrote beside it, so the GDS is merged only when it is older than the DEF.
+SLICE_LOGS := $(BUILD)/ppb_slice/logs/asap7/ppb_slice/base
+
+$(SLICE_RESULTS)/6_final.odb: FORCE
+	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) $(ROOT)/$(SLICE_LOGS)/6_report.log $(ROOT)/$(SLICE_RESULTS)/6_final.v
+	if [ ! -f $(SLICE_RESULTS)/6_final.gds ] || [ $(SLICE_RESULTS)/6_final.gds -ot $(SLICE_RESULTS)/6_final.def ]; then \
+	  $(SLICE_FLOW) do-gds; \
+	fi
+
+$(SLICE_EARLY_LIBS) &: $(SLICE_EARLY_ODB) flow/ppb_slice/views.tcl
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_early_slow CORNERS=slow SLICE_VIEW_SOURCE=$(SLICE_EARLY_SOURCE) SLICE_VIEWS_DIR=$(SLICE_EARLY_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_early_fast CORNERS=fast SLICE_VIEW_SOURCE=$(SLICE_EARLY_SOURCE) SLICE_VIEWS_DIR=$(SLICE_EARLY_VIEWS)
+
+slice-views: $(SLICE_EARLY_LIBS)
+
+FORCE:
 
 # the slice's GDS for the top's merge, with the kit's cells left to the kit's GDS
 PYTHON_EXE ?= python3
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-slice-views-final: slice-final
+$(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds &: $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl scripts/gds_strip_library.py
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(PYTHON_EXE) scripts/gds_strip_library.py $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)/ppb_slice.gds \
 	  --top ppb_slice --library $(KIT_GDS)
+
+slice-views-final: $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds
 
 slice-picture: slice-final
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/picture.tcl RUN_LOG_NAME_STEM=picture_final SLICE_VIEW_SOURCE=6_final
