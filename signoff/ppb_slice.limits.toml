@@ -32,3 +32,8 @@ macro_mw.fakeram_256x64 = 2.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: the slice's core sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21000

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned at 15,000 cells of its own; ceiling at twice the estimate
-cells = 30000
+# estimated at 15,000 cells of its own, corrected at RTL freeze to 50,000
+# logic cells (57,600 at synthesis); ceiling at twice the estimate
+cells = 100000
 
 # core clock 1.1 GHz; scan shift 100 MHz
 [[timing.clock]]
@@ -100,3 +101,10 @@ min = 1000
 [[goal]]
 figure = "bench_head_advance_cycles"
 max = 4
+
+# outline at RTL freeze: four slices at 53% utilization, 10 um channels, and a
+# north band for the corrected top at no more than 45% fill of its rows with
+# its routed cell area
+[[goal]]
+figure = "die_area_um2"
+max = 127000
