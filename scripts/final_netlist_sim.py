@@ -16,15 +16,14 @@ BUILD = ROOT / "build" / "xsim"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 CELL_MODEL_FILES = [
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
     "empty.v",
 ]
+TIMED_MODELS = ROOT / "sim" / "cells_timed"
 SELFTEST_CASES = ROOT / "tests" / "cases" / "final_selftest.txt"
-POWER_ON_STATE = ROOT / "tests" / "cases" / "final_power_on_state.txt"
 VECTORS = ROOT / "tests" / "cases" / "rewrite_vectors.hex"
 
 CLAMP_BITS = 278
@@ -155,7 +154,7 @@ def prepare_top(source, target, probes):
     # every threshold voltage flavour shares the RVT model
     text = re.sub(r"_ASAP7_75t_(?:L|SL)\b", "_ASAP7_75t_R", text)
 
-    text, removed = ideal_clocks(text)
+    tree = clock_tree_cells(text)
 
     # the slice is a macro here, replaced by the supply wrapper, so parameter overrides go
     text = re.sub(r"^(\s*)ppb_slice\s*#\s*\((?:[^()]|\([^()]*\))*\)\s*", r"\1ppb_slice ", text, flags=re.M)
@@ -182,7 +181,7 @@ def prepare_top(source, target, probes):
             for pin in ("A", "B", "Y"):
                 lines.append(f"assign clamp{group}_{pin.lower()}[{bit}] = {reference}.{pin};")
     probes.write_text("\n".join(lines) + "\n")
-    return text, removed
+    return text, tree
 
 
 def expression_bits(expression, widths):
@@ -252,58 +251,31 @@ def parse_netlist(text):
     return netlist
 
 
-def net_text(name):
-    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
-
-
-def ideal_clocks(text):
-    # The buffers of the clock trees are taken out, so that every clock pin sees its edge in the same time step
-    # as in the placed netlists. With no delays in the simulation, a flop behind a deeper branch would see its
-    # edge after the data from a shallower branch had already changed.
+def clock_tree_cells(text):
+    # buffers, inverters and clock gates reached from the clock ports, all kept in the simulated netlist
     netlist = parse_netlist(text)
     loads, instances = netlist["loads"], netlist["instances"]
-    merged = {}
-    frontier = [(root, root) for root in ("clk", "ring_clk") if root in netlist["inputs"]]
-    visited = {net for net, _ in frontier}
+    frontier = [root for root in ("clk", "ring_clk") if root in netlist["inputs"]]
+    visited = set(frontier)
+    cells = {"buffers": 0, "inverters": 0, "clock gates": 0}
     while frontier:
-        net, source = frontier.pop()
+        net = frontier.pop()
         for cell, name, pin in loads.get(net, []):
             if pin == "A" and re.match(r"(BUF|HB)", cell):
-                output, root = instances[name][1].get("Y", ""), source
+                output, kind = instances[name][1].get("Y", ""), "buffers"
+            elif pin == "A" and re.match(r"(CKINV|INV)", cell):
+                output, kind = instances[name][1].get("Y", ""), "inverters"
             elif pin == "CLK" and cell.startswith("ICG"):
-                output, root = instances[name][1].get("GCLK", ""), None
+                output, kind = instances[name][1].get("GCLK", ""), "clock gates"
             else:
                 continue
             bits = expression_bits(output, netlist["widths"])
             if len(bits) != 1 or bits[0] in visited:
                 continue
             visited.add(bits[0])
-            if root is None:
-                frontier.append((bits[0], bits[0]))
-            else:
-                merged[bits[0]] = root
-                frontier.append((bits[0], root))
-    if not merged:
-        return text, 0
-
-    kept, removed = [], 0
-    for statement in text.split(";"):
-        head = INSTANCE_HEAD.match(statement)
-        if head and head.group(1) not in NOT_CELLS and re.match(r"(BUF|HB)", head.group(1)):
-            output = expression_bits(pin_connections(statement[head.end() - 1:]).get("Y", ""), netlist["widths"])
-            if len(output) == 1 and output[0] in merged:
-                removed += 1
-                continue
-        kept.append(statement)
-
-    def rename(match):
-        net = match.group(2).strip().lstrip("\\")
-        if net not in merged:
-            return match.group(0)
-        return f"{match.group(1)}{net_text(merged[net])})"
-
-    text = re.sub(rf"(\.\w+\s*\(\s*)({IDENTIFIER})\s*\)", rename, ";".join(kept))
-    return text, removed
+            cells[kind] += 1
+            frontier.append(bits[0])
+    return cells
 
 
 def check_clamp_structure(text):
@@ -363,54 +335,15 @@ def add_load(text, target):
     return text[:end] + gate + text[end:]
 
 
-def read_power_on_state():
-    if not POWER_ON_STATE.exists():
-        raise CheckError(f"missing {POWER_ON_STATE}")
-    entries = []
-    for number, line in enumerate(POWER_ON_STATE.read_text().splitlines(), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        fields = [field.strip() for field in line.split("|")]
-        if len(fields) != 3 or fields[1] not in ("0", "1") or not fields[2]:
-            raise CheckError(f"{POWER_ON_STATE.name} line {number} is not 'flop name | 0 or 1 | reason'")
-        entries.append((fields[0], fields[1]))
-    return entries
-
-
-def write_power_on_state(text, entries, target):
-    # Flop instances of the top netlist named in the list get their value on D for the first power-on reset
-    # edges. A netlist without scan flops comes from the RTL synthesis, which keeps its flops as processes, so
-    # nothing is forced there.
-    flops = {}
-    cells = {name: cell for cell, name in instances(text)}
-    if any(cell.startswith("SDFH") for cell in cells.values()):
-        for pattern, value in entries:
-            matches = [name for name, cell in cells.items()
-                       if re.match(r"(SDFH|DFFHQN|DFFASRHQN)", cell)
-                       and re.fullmatch(rf"\\?{re.escape(pattern)}(\$\S*)?", name)]
-            if len(matches) != 1:
-                raise CheckError(f"power-on flop {pattern} matches {len(matches)} flops of the top netlist")
-            flops[matches[0] if matches[0].startswith(chr(92)) else chr(92) + matches[0]] = value
-    force = [f"    force dut.{name} .D = 1'b{value};" for name, value in flops.items()]
-    release = [f"    release dut.{name} .D;" for name in flops]
-    known = " && ".join(f"(dut.{name} .QN === 1'b0 || dut.{name} .QN === 1'b1)" for name in flops) or "1'b1"
-    target.write_text("\n".join(
-        ["  task automatic force_power_on_state();"] + force + ["  endtask", "",
-         "  task automatic release_power_on_state();"] + release + ["  endtask", "",
-         "  function automatic bit power_on_state_known();", f"    return {known};", "  endfunction", ""]))
-    return [name.lstrip(chr(92)) for name in flops]
-
-
 def prepare_slice(source, target):
     text = Path(source).read_text()
     if "ppb_slice" not in module_names(text):
         raise CheckError(f"{source} does not define ppb_slice")
     text = re.sub(r"_ASAP7_75t_(?:L|SL)\b", "_ASAP7_75t_R", text)
     text = re.sub(r"^(\s*module\s+)ppb_slice\b", r"\1ppb_slice_netlist", text, flags=re.M)
-    text, removed = ideal_clocks(text)
+    tree = clock_tree_cells(text)
     target.write_text(text)
-    return removed
+    return tree
 
 
 def check_models(netlists, model_files):
@@ -487,8 +420,13 @@ def main(argv):
     parser.add_argument("--rtl", action="store_true", help="synthesize both levels from the RTL")
     parser.add_argument("--work", help="work folder, build/xsim/<label> by default")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--starts", default="random,ones",
+                        help="start values of the netlist flops, one main run each (random, ones, zeros or x)")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args(argv)
+    starts = [name.strip() for name in args.starts.split(",") if name.strip()]
+    if not starts or any(name not in ("random", "ones", "zeros", "x") for name in starts):
+        parser.error(f"--starts {args.starts}: give random, ones, zeros or x, separated by commas")
     if args.rtl == bool(args.top and args.slice) or bool(args.top) != bool(args.slice):
         parser.error("give either TOP and SLICE or --rtl")
 
@@ -510,6 +448,7 @@ def main(argv):
         if args.rtl:
             top_source, slice_source = synthesize_rtl(work, args.jobs)
             kit_models = sorted((ROOT / "sim" / "cells").glob("*.sv"))
+            starts = ["x"]
         else:
             top_source = take_netlist(args.top, "ppb_top", work)
             slice_source = take_netlist(args.slice, "ppb_slice", work)
@@ -517,9 +456,13 @@ def main(argv):
             for path in kit_models:
                 if not path.exists():
                     raise CheckError(f"missing cell model {path}")
+            timed = sorted(TIMED_MODELS.glob("*.sv"))
+            if not timed:
+                raise CheckError(f"no timed cell models in {TIMED_MODELS}")
+            kit_models = timed + kit_models
         top = work / "ppb_top_sim.v"
         slice_netlist = work / "ppb_slice_sim.v"
-        top_text, top_buffers = prepare_top(top_source, top, work / "clamp_probes.svh")
+        top_text, top_tree = prepare_top(top_source, top, work / "clamp_probes.svh")
         cases = read_selftest_cases()
         clamp_bits = check_clamp_structure(top_text)
         structure_tests = []
@@ -530,16 +473,17 @@ def main(argv):
                     structure_tests.append((name, False, "the extra load was not reported"))
                 except CheckError as error:
                     structure_tests.append((name, expected in str(error), str(error)))
-        forced = write_power_on_state(top_text, read_power_on_state(), work / "power_on_state.svh")
-        slice_buffers = prepare_slice(slice_source, slice_netlist)
+        slice_tree = prepare_slice(slice_source, slice_netlist)
         image = compile_bench(work, top, slice_netlist, kit_models)
 
         common = [f"+vectors={VECTORS}", f"+seed={args.seed}"]
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            main_run = pool.submit(simulate, image, work, "main", common)
-            tests = [(name, expected, pool.submit(simulate, image, work, f"selftest_{name}", plusargs + common))
+            main_runs = [pool.submit(simulate, image, work, f"main_{name}", common + [f"+start={name}"])
+                         for name in starts]
+            tests = [(name, expected, pool.submit(simulate, image, work, f"selftest_{name}",
+                                                  plusargs + common + [f"+start={starts[0]}"]))
                      for name, kind, plusargs, expected in cases if kind == "simulation"]
-            result = main_run.result()
+            results = [future.result() for future in main_runs]
             selftests = [(name, expected, future.result()) for name, expected, future in tests]
     except CheckError as error:
         log(f"FINAL NETLIST SIMULATION FAIL: {error}")
@@ -550,14 +494,16 @@ def main(argv):
         source = Path(given).resolve() if given else Path(used)
         stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(source.stat().st_mtime))
         summary.append(f"{label}: {source} ({stamp})" + ("" if Path(used) == source else f", written to {used}"))
-    summary.append(f"clock tree buffers taken out: {top_buffers} in the top, {slice_buffers} in the slice")
-    summary.append("power-on value forced on: " + (", ".join(forced) if forced else "no flop"))
+    for label, tree in (("top", top_tree), ("slice", slice_tree)):
+        summary.append(f"clock tree kept in the {label}: " + ", ".join(f"{count} {kind}" for kind, count in tree.items()))
     summary.append(f"clamp structure: {clamp_bits} output bits of slices 2 and 3, each reaching only its own clamp gate")
-    summary += [line for line in result["text"].splitlines() if line.startswith("INFO ")]
-    summary.append(f"main run: {'pass' if result['passed'] else 'FAIL'} in {result['seconds']:.0f} s ({result['log']})")
-    summary += [f"  {failure}" for failure in result["failures"]]
-    if not result["passed"] and not result["failures"]:
-        summary.append(f"  exit {result['code']} without XSIM PASS")
+    for name, result in zip(starts, results):
+        summary.append(f"main run, flops starting {name}: {'pass' if result['passed'] else 'FAIL'} in "
+                       f"{result['seconds']:.0f} s ({result['log']})")
+        summary += [f"  {line}" for line in result["text"].splitlines() if line.startswith("INFO ")]
+        summary += [f"  {failure}" for failure in result["failures"]]
+        if not result["passed"] and not result["failures"]:
+            summary.append(f"  exit {result['code']} without XSIM PASS")
     selftest_ok = True
     for name, caught, seen in structure_tests:
         selftest_ok &= caught
@@ -568,12 +514,12 @@ def main(argv):
         seen = test["failures"][0] if test["failures"] else f"exit {test['code']}, no failure reported"
         summary.append(f"self-test {name}: {'failed as expected' if caught else 'NOT CAUGHT'} in "
                        f"{test['seconds']:.0f} s ({seen})")
-    passed = result["passed"] and selftest_ok
+    passed = all(result["passed"] for result in results) and selftest_ok
     summary.append(f"{1 if passed else 0} passed, {0 if passed else 1} failed")
     summary.append(f"FINAL NETLIST SIMULATION {'PASS' if passed else 'FAIL'} in {time.monotonic() - start:.0f} s")
     (work / "summary.txt").write_text("\n".join(summary) + "\n")
     for line in summary:
-        if not line.startswith("INFO cycle") and not line.startswith("INFO seed"):
+        if not line.startswith("  INFO cycle"):
             log(line)
     return 0 if passed else 1
 

@@ -27,7 +27,8 @@ module ppb_final_tb;
   localparam int PHASE_OFF = 2;
   localparam int PHASE_RAIL_ON = 3;
   localparam int PHASE_UP = 4;
-  localparam int PHASES = 5;
+  localparam int PHASE_RESET = 5;
+  localparam int PHASES = 6;
 
   logic clk;
   logic rst_n;
@@ -106,7 +107,6 @@ module ppb_final_tb;
   wire [CLAMP_BITS-1:0] clamp3_y;
 
   `include "clamp_probes.svh"
-  `include "power_on_state.svh"
 
   // run control
   string vector_file;
@@ -126,6 +126,18 @@ module ppb_final_tb;
   int output_samples;
   int ring_samples;
   int probe_samples;
+  string start_mode;
+  int edges_since_reset;
+  bit await_first_accept;
+  int first_accept_cycle;
+  int first_accepts;
+  int lost_total;
+  int stale_total;
+  int resets_seen;
+  int rec_reset [RECORDS];
+  int scan_probe_x;
+  longint scan_known_at [SCAN_W];
+  bit scan_open [SCAN_W / SLICE_CHAINS + 1];
 
   // reference vectors: header, offset, action, expected header
   logic [255:0] vector_word [VECTORS * 4];
@@ -229,8 +241,13 @@ module ppb_final_tb;
     end
   end
 
-  // The bench acts at falling edges. The netlist has no delays, so outputs sampled at the rising edge would race
-  // the flops, and inputs changed there would race their capture.
+  // cycle count after the core reset, as in the reset table of the interface
+  always @(posedge clk) begin : reset_cycles
+    edges_since_reset = rst_n === 1'b1 ? edges_since_reset + 1 : 0;
+  end
+
+  // The bench drives and samples at falling edges, half a period away from the flops' edges and their
+  // clock-to-output delay.
   always @(negedge clk) begin : core_side
     int id;
     int flow;
@@ -238,8 +255,11 @@ module ppb_final_tb;
     int slot;
     int pick;
     longint best_due;
+    bit accepted_now;
+    logic [SCAN_W-1:0] scan_seen;
 
     cycle++;
+    accepted_now = 1'b0;
 
     // engine credits, usable from the next cycle
     if (!rst_n) begin
@@ -247,8 +267,8 @@ module ppb_final_tb;
     end
 
     // parser
-    if (!presented && prs_enable && chance(prs_rate)) begin
-      for (int attempt = 0; attempt < 8 && !presented; attempt++) begin
+    if (!presented && prs_enable && (await_first_accept || chance(prs_rate))) begin
+      for (int attempt = 0; attempt < (await_first_accept ? 64 : 8) && !presented; attempt++) begin
         flow = int'(rnd() % FLOWS);
         if (cycle - last_accept[flow] >= 4) begin
           id = next_id;
@@ -285,10 +305,12 @@ module ppb_final_tb;
           flow_head[flow] = id;
         end
         flow_tail[flow] = id;
+        rec_reset[id] = resets_seen;
         last_accept[flow] = cycle;
         live_count++;
         accepted_total++;
         presented = 1'b0;
+        accepted_now = 1'b1;
         last_progress = cycle;
       end
     end else begin
@@ -298,6 +320,22 @@ module ppb_final_tb;
       prs_flow = 7'(rnd());
       prs_len = 14'(rnd());
       prs_l3_off = 5'(rnd());
+    end
+
+    // The header presented since the reset must transfer in the first cycle that allows it, no earlier.
+    if (await_first_accept && rst_n === 1'b1) begin
+      if (accepted_now) begin
+        if (edges_since_reset != first_accept_cycle) begin
+          fail($sformatf("header %0d accepted in cycle %0d after the reset, expected cycle %0d", presented_id,
+                         edges_since_reset, first_accept_cycle));
+        end
+        $display("INFO header %0d accepted in cycle %0d after the reset", presented_id, edges_since_reset);
+        first_accepts++;
+        await_first_accept = 1'b0;
+      end else if (edges_since_reset >= first_accept_cycle) begin
+        fail($sformatf("header presented since rst_n rose not accepted in cycle %0d after the reset",
+                       first_accept_cycle));
+      end
     end
 
     // search requests
@@ -392,7 +430,9 @@ module ppb_final_tb;
       end else begin
         id = flow_head[flow];
         slice = rec_slice[id];
-        if (!rec_responded[id]) begin
+        if (rec_reset[id] != resets_seen) begin
+          fail($sformatf("flow %0d: header %0d from before the core reset left after it", flow, id));
+        end else if (!rec_responded[id]) begin
           fail($sformatf("flow %0d: header %0d left before its response", flow, id));
         end else if (tmd_hdr !== vector_word[4 * rec_vector[id] + 3]) begin
           $display("expected %h", vector_word[4 * rec_vector[id] + 3]);
@@ -435,10 +475,23 @@ module ppb_final_tb;
           fail($sformatf("unknown output: srq_tag %h tmd_flow %h tmd_len %h tmd_port %h", srq_tag, tmd_flow,
                          tmd_len, tmd_port));
         end
-        for (int i = 0; i < SCAN_W; i++) begin
-          if (scan_known[i] && scan_out[i] !== 1'b0 && scan_out[i] !== 1'b1) begin
-            fail($sformatf("unknown output: scan_out bit %0d is %b", i, scan_out[i]));
-          end
+      end
+
+      // A scan output shows the last flop of its chain, which can be storage without reset. Each bit is checked
+      // from the first sample at which that flop is known, since written storage never goes back to unknown. For
+      // slices 2 and 3 the flop is read ahead of the clamp, whose 0 says nothing about it.
+      scan_seen = scan_out;
+      if (outputs_armed && scan_probe_x >= 0 && scan_probe_x < SCAN_W) begin
+        scan_seen[scan_probe_x] = 1'bx;
+      end
+      for (int i = 0; i < SCAN_W; i++) begin
+        if (scan_known[i] && scan_seen[i] !== 1'b0 && scan_seen[i] !== 1'b1) begin
+          fail($sformatf("unknown output: scan_out bit %0d is %b, known since cycle %0d", i, scan_seen[i],
+                         scan_known_at[i]));
+        end
+        if (!scan_known[i] && scan_open[i / SLICE_CHAINS] && !unknown(scan_source(i))) begin
+          scan_known[i] = 1'b1;
+          scan_known_at[i] = cycle;
         end
       end
     end
@@ -451,6 +504,14 @@ module ppb_final_tb;
       fail($sformatf("watchdog: no transfer for %0d cycles with %0d headers parked", STALL_CYCLES, live_count));
     end
   end
+
+  function automatic logic scan_source(input int bit_index);
+    case (bit_index / SLICE_CHAINS)
+      2: return dut.u_slice2.scan_out[bit_index % SLICE_CHAINS];
+      3: return dut.u_slice3.scan_out[bit_index % SLICE_CHAINS];
+      default: return scan_out[bit_index];
+    endcase
+  endfunction
 
   task automatic check_clamp(input int slice, input logic [CLAMP_BITS-1:0] a, input logic [CLAMP_BITS-1:0] b,
                              input logic [CLAMP_BITS-1:0] y);
@@ -596,6 +657,8 @@ module ppb_final_tb;
     repeat (9) @(negedge ring_clk);
     wait_parked_zero(2);
     wait_parked_zero(3);
+    close_scan(2);
+    close_scan(3);
     if (isolation_mode != "off") begin
       set_ctrl_bit(4, 1'b1);
       set_ctrl_bit(5, 1'b1);
@@ -610,30 +673,62 @@ module ppb_final_tb;
     set_ctrl_bit(7, 1'b0);
     set_ctrl_bit(4, 1'b0);
     set_ctrl_bit(5, 1'b0);
+    scan_open[2] = 1'b1;
+    scan_open[3] = 1'b1;
     set_ctrl_bit(2, 1'b1);
     set_ctrl_bit(3, 1'b1);
     check_status();
   endtask
 
+  // The parser presents a header from before rst_n rises, and it must transfer in cycle 3 after the reset.
   task automatic power_on_reset();
     @(negedge clk);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    force_power_on_state();
-    repeat (2) @(negedge clk);
-    release_power_on_state();
-    repeat (6) @(negedge ring_clk);
-    if (!power_on_state_known()) begin
-      fail("a flop given a power-on value is still unknown");
-    end
+    repeat (8) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    @(negedge clk);
+    prs_enable = 1'b1;
+    await_first_accept = 1'b1;
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     ctrl_shadow = SLICE_CTRL_RESET;
     repeat (4) @(negedge clk);
     checks_on = 1'b1;
     repeat (3) @(negedge ring_clk);
     ring_armed = 1'b1;
+  endtask
+
+  // Core reset alone, asserted inside a high phase of clk so that no transfer sampled at the falling edge before
+  // it is cut short. Every header in the block is lost, and the lookups outstanding become stale.
+  task automatic core_reset();
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    resets_seen++;
+    if (!$test$plusargs("keep_headers_on_reset")) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        flow_head[f] = -1;
+        flow_tail[f] = -1;
+      end
+      lost_total += live_count;
+      live_count = 0;
+    end
+    for (int i = 0; i < lookup_top; i++) begin
+      if (lookup_used[i]) begin
+        lookup_id[i] = -1;
+        stale_total++;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      steered[s] = 0;
+      dispatched[s] = 0;
+    end
+    repeat (4) @(negedge clk);
+    await_first_accept = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("INFO cycle %0d: core reset released, %0d headers lost, %0d lookups stale", cycle, lost_total,
+             stale_total);
   endtask
 
   // The slice must come back from the rail-off phase without its state, or the power-up proves little.
@@ -651,25 +746,32 @@ module ppb_final_tb;
     end
   endtask
 
-  // A scan output shows the last flop of its chain, often storage that no header has written yet, so it can be
-  // unknown with every slice powered. A scan bit is checked from here on only if it is known now, and the bits of
-  // slices 2 and 3 are left to the clamp check, because the power cycle loses their state.
-  task automatic arm_outputs();
+  task automatic report_scan(input string when);
     string unknown_list;
     unknown_list = "";
     for (int i = 0; i < SCAN_W; i++) begin
-      scan_known[i] = scan_out[i] === 1'b0 || scan_out[i] === 1'b1;
-      if (i >= 2 * SLICE_CHAINS && i < SLICES * SLICE_CHAINS) begin
-        scan_known[i] = 1'b0;
-      end else if (!scan_known[i]) begin
+      if (!scan_known[i]) begin
         unknown_list = $sformatf("%s %0d", unknown_list, i);
       end
     end
     if (unknown_list == "") begin
       unknown_list = " none";
     end
-    $display("INFO scan_out bits unknown with all slices on, left unchecked:%s", unknown_list);
+    $display("INFO scan_out bits not yet known %s:%s", when, unknown_list);
+  endtask
+
+  task automatic arm_outputs();
+    report_scan("with all slices on");
     outputs_armed = 1'b1;
+  endtask
+
+  // The scan bits of a slice on VDD_SW are checked again once its clamps are open after power-up, from the
+  // first sample at which each is known, because the power cycle loses the state of its chains.
+  task automatic close_scan(input int slice);
+    scan_open[slice] = 1'b0;
+    for (int c = 0; c < SLICE_CHAINS; c++) begin
+      scan_known[slice * SLICE_CHAINS + c] = 1'b0;
+    end
   endtask
 
   task automatic enter_phase(input int next);
@@ -735,6 +837,7 @@ module ppb_final_tb;
     names[PHASE_OFF] = "VDD_SW off, outputs unknown";
     names[PHASE_RAIL_ON] = "VDD_SW on, isolated";
     names[PHASE_UP] = "after power-up";
+    names[PHASE_RESET] = "after a core reset";
     for (int p = 0; p < PHASES; p++) begin
       $display("INFO phase %0d (%s): steered %0d %0d %0d %0d, dispatched %0d %0d %0d %0d", p, names[p],
                phase_steered[p][0], phase_steered[p][1], phase_steered[p][2], phase_steered[p][3],
@@ -756,6 +859,19 @@ module ppb_final_tb;
     output_samples = 0;
     ring_samples = 0;
     probe_samples = 0;
+    edges_since_reset = 0;
+    await_first_accept = 1'b0;
+    first_accepts = 0;
+    lost_total = 0;
+    stale_total = 0;
+    resets_seen = 0;
+    for (int i = 0; i < SCAN_W; i++) begin
+      scan_known[i] = 1'b0;
+      scan_known_at[i] = -1;
+    end
+    for (int i = 0; i < SCAN_W / SLICE_CHAINS + 1; i++) begin
+      scan_open[i] = i != 2 && i != 3;
+    end
     next_id = 0;
     live_count = 0;
     accepted_total = 0;
@@ -817,15 +933,20 @@ module ppb_final_tb;
     void'($value$plusargs("isolation=%s", isolation_mode));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    start_mode = "random";
+    void'($value$plusargs("start=%s", start_mode));
+    first_accept_cycle = 3;
+    void'($value$plusargs("first_accept_cycle=%d", first_accept_cycle));
+    scan_probe_x = -1;
+    void'($value$plusargs("scan_probe_x=%d", scan_probe_x));
     prng = 64'h9e37_79b9_7f4a_7c15 ^ {32'd0, seed};
     load_vectors();
-    $display("INFO seed %0d, isolation %s", seed, isolation_mode);
+    $display("INFO seed %0d, isolation %s, flops starting %s", seed, isolation_mode, start_mode);
 
     repeat (4) @(negedge clk);
     power_on_reset();
 
     // all four slices, lookups held back by the quiet period
-    prs_enable = 1'b1;
     power_up();
     while (cycle < QUIET_CYCLES + 700) begin
       @(negedge clk);
@@ -880,6 +1001,8 @@ module ppb_final_tb;
     clamps_closed = 1'b0;
     set_ctrl_bit(4, 1'b0);
     set_ctrl_bit(5, 1'b0);
+    scan_open[2] = 1'b1;
+    scan_open[3] = 1'b1;
     set_ctrl_bit(2, 1'b1);
     set_ctrl_bit(3, 1'b1);
     for (int s = 0; s < SLICES; s++) begin
@@ -893,7 +1016,22 @@ module ppb_final_tb;
       end
     end
 
+    // core reset in mid-traffic, then the quiet period and all four slices again
+    enter_phase(PHASE_RESET);
+    core_reset();
+    repeat (QUIET_CYCLES + 600) @(negedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      if (phase_steered[PHASE_RESET][s] == 0 || phase_dispatched[PHASE_RESET][s] == 0) begin
+        fail($sformatf("slice %0d took %0d and dispatched %0d headers after the core reset", s,
+                       phase_steered[PHASE_RESET][s], phase_dispatched[PHASE_RESET][s]));
+      end
+    end
+
     drain();
+    if (accepted_total != out_total + lost_total) begin
+      fail($sformatf("%0d headers accepted, %0d dispatched and %0d lost in the core reset", accepted_total,
+                     out_total, lost_total));
+    end
     if (engine_credits != CREDITS) begin
       fail($sformatf("engine holds %0d credits after the run, %0d granted", engine_credits, CREDITS));
     end
@@ -901,8 +1039,12 @@ module ppb_final_tb;
     check_counters();
 
     report_phases();
-    $display("INFO %0d headers in, %0d out, %0d forged responses, %0d cycles", accepted_total, out_total,
-             forged_sent, cycle);
+    report_scan("at the end");
+    if (first_accepts != 2) begin
+      fail($sformatf("%0d headers checked in the first cycle after a reset, expected 2", first_accepts));
+    end
+    $display("INFO %0d headers in, %0d out, %0d lost in the core reset, %0d forged or stale responses, %0d cycles",
+             accepted_total, out_total, lost_total, forged_sent, cycle);
     $display("INFO samples: %0d clamp, %0d clamp with the rail off, %0d all outputs, %0d ring", clamp_samples,
              probe_samples, output_samples, ring_samples);
     if (!failed) begin
