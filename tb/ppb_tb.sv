@@ -13,6 +13,7 @@ module ppb_tb;
   localparam int MAX_CYCLES = 40000;
   localparam int STALL_CYCLES = 4000;
   localparam int HEAD_CYCLES = 2000;
+  localparam int CLAMP_GATES = 278;
 
   localparam logic [31:0] RING_ID_VALUE = 32'h5050_4201;
   localparam logic [31:0] SLICE_CTRL_RESET = 32'h0000_00f3;
@@ -238,6 +239,21 @@ module ppb_tb;
   int ring_answers;
   int ring_dropped;
 
+  // probes bound into the block
+  typedef struct {
+    logic [7:0] slot;
+    logic [63:0] action;
+  } action_t;
+
+  action_t action_pending [SLICES][$];
+  int action_stores [SLICES];
+  int action_writes [SLICES];
+  int clamp_gates [SLICES];
+  int supplies [SLICES];
+  bit probes_bound;
+  bit clamp_closed [SLICES];
+  bit supply_off [SLICES];
+
   function automatic int unsigned rnd();
     prng = prng ^ (prng << 13);
     prng = prng ^ (prng >> 7);
@@ -259,6 +275,62 @@ module ppb_tb;
     end
     failed = 1'b1;
     $finish;
+  endfunction
+
+  // slice number from a probe's instance path
+  function automatic int path_index(input string path, input string name);
+    for (int i = 0; i + name.len() < path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name && path[i + name.len()] >= "0" &&
+          path[i + name.len()] <= "3") begin
+        return int'(path[i + name.len()] - "0");
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int probe_slice(input string path);
+    return path_index(path, "slice");
+  endfunction
+
+  function automatic int probe_clamp(input string path);
+    return path_index(path, "clamp");
+  endfunction
+
+  function automatic void supply_found(input int slice);
+    supplies[slice]++;
+  endfunction
+
+  function automatic void action_store_found(input int slice);
+    if (slice >= 0) begin
+      action_stores[slice]++;
+    end
+  endfunction
+
+  function automatic void clamp_gate_found(input int slice);
+    clamp_gates[slice]++;
+  endfunction
+
+  function automatic void clamp_open(input int slice, input string path);
+    if (por_done) begin
+      fail($sformatf("clamp gate %s open while slice %0d is isolated", path, slice));
+    end
+  endfunction
+
+  // Writes in or just after a core reset are not judged, because the reset clears the response queue and the
+  // slices a cycle apart.
+  function automatic void action_written(input int slice, input logic [7:0] slot, input logic [63:0] action);
+    if (slice < 0 || !por_done || !rst_n || since_release <= 2) begin
+      return;
+    end
+    action_writes[slice]++;
+    for (int i = 0; i < action_pending[slice].size(); i++) begin
+      if (action_pending[slice][i].slot == slot && action_pending[slice][i].action == action) begin
+        action_pending[slice].delete(i);
+        return;
+      end
+    end
+    fail($sformatf("action store of slice %0d written at slot %0d with %h, which no applied response carries",
+                   slice, slot, action));
   endfunction
 
   function automatic logic [7:0] get_byte(input logic [255:0] hdr, input int index);
@@ -479,6 +551,7 @@ module ppb_tb;
     for (int s = 0; s < SLICES; s++) begin
       steered[s] = 0;
       dispatched[s] = 0;
+      action_pending[s].delete();
       for (int slot = 0; slot < 256; slot++) begin
         slot_owner[s][slot] = -1;
       end
@@ -741,6 +814,7 @@ module ppb_tb;
           rec_responded[entry.id] = 1'b1;
           rec_answered[entry.id] = cycle;
           responses_sent++;
+          action_pending[entry.tag[9:8]].push_back('{entry.tag[7:0], entry.action});
         end
         last_progress = cycle;
       end else begin
@@ -827,6 +901,13 @@ module ppb_tb;
       tmd_len_last = tmd_len;
       tmd_port_last = tmd_port;
       scan_in <= SCAN_W'({rnd(), rnd()});
+
+      // chains of an isolated slice
+      for (int s = 2; s < SLICES; s++) begin
+        if (por_done && clamp_closed[s] && scan_out[8 * s +: 8] != 8'd0) begin
+          fail($sformatf("scan_out %h of slice %0d passes its clamp while isolated", scan_out[8 * s +: 8], s));
+        end
+      end
 
       // watchdogs
       if (cycle > MAX_CYCLES) begin
@@ -947,9 +1028,21 @@ module ppb_tb;
   endtask
 
   // slice control tasks
+  // Clamps count as closed from eight cycles after a write that sets the isolation enable, and as open from the
+  // write that clears it.
   task automatic write_ctrl(input logic [31:0] value);
+    for (int s = 2; s < SLICES; s++) begin
+      if (!value[4 + s - 2]) begin
+        clamp_closed[s] = 1'b0;
+      end
+    end
     ring_write(ADDR_SLICE_CTRL, value);
     repeat (8) @(posedge clk);
+    for (int s = 2; s < SLICES; s++) begin
+      if (value[4 + s - 2]) begin
+        clamp_closed[s] = 1'b1;
+      end
+    end
   endtask
 
   task automatic power_up(input bit [3:0] mask);
@@ -1034,6 +1127,7 @@ module ppb_tb;
     ring_shadow = SLICE_CTRL_RESET;
     for (int s = 2; s < SLICES; s++) begin
       slice_off[s] = 1'b1;
+      clamp_closed[s] = 1'b1;
     end
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -1166,6 +1260,12 @@ module ppb_tb;
     if (engine_credits != CREDITS) begin
       fail($sformatf("engine holds %0d credits after the run, %0d granted", engine_credits, CREDITS));
     end
+    for (int s = 0; s < SLICES; s++) begin
+      if (probes_bound && action_pending[s].size() != 0) begin
+        fail($sformatf("response for slot %0d of slice %0d never written to its action store",
+                       action_pending[s][0].slot, s));
+      end
+    end
     check_counters();
     ring_read(ADDR_SLICE_CTRL, value);
     check_status();
@@ -1218,6 +1318,32 @@ module ppb_tb;
     ring_read(ADDR_SLICE_CTRL, value);
   endtask
 
+  // The probes are bound only in the own RTL simulation, because sign-off does not let the bench reach inside
+  // the design. Once any of them is bound, all of them must be.
+  task automatic check_probes();
+    if (action_stores[0] == 0 && action_stores[1] == 0 && action_stores[2] == 0 && action_stores[3] == 0 &&
+        clamp_gates[2] == 0 && clamp_gates[3] == 0 && supplies[2] == 0 && supplies[3] == 0) begin
+      $display("INFO no probes bound: action store writes, clamp gates and the switched supply not checked");
+      return;
+    end
+    probes_bound = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (action_stores[s] != 1) begin
+        fail($sformatf("%0d action stores found for slice %0d", action_stores[s], s));
+      end
+    end
+    for (int s = 2; s < SLICES; s++) begin
+      if (clamp_gates[s] != CLAMP_GATES) begin
+        fail($sformatf("%0d clamp gates found for slice %0d, %0d expected", clamp_gates[s], s, CLAMP_GATES));
+      end
+      if (supplies[s] != 1) begin
+        fail($sformatf("%0d switched supplies found for slice %0d", supplies[s], s));
+      end
+    end
+    $display("INFO probes bound: 4 action stores, %0d clamp gates, 2 switched supplies",
+             clamp_gates[2] + clamp_gates[3]);
+  endtask
+
   // vectors from the reference model
   task automatic load_vectors();
     for (int i = 0; i < VECTORS * 4; i++) begin
@@ -1266,6 +1392,9 @@ module ppb_tb;
       steered[s] = 0;
       dispatched[s] = 0;
       slice_off[s] = 1'b0;
+      action_writes[s] = 0;
+      clamp_closed[s] = 1'b0;
+      supply_off[s] = 1'b0;
       for (int slot = 0; slot < 256; slot++) begin
         slot_owner[s][slot] = -1;
       end
@@ -1333,6 +1462,7 @@ module ppb_tb;
     ring_shadow = SLICE_CTRL_RESET;
     ring_answers = 0;
     ring_dropped = 0;
+    probes_bound = 1'b0;
     // the resets fall just after time zero, so that every flop with an
     // asynchronous reset sees the edge whatever its power-up value
     rst_n = 1'b1;
@@ -1473,6 +1603,10 @@ module ppb_tb;
     repeat (600) @(posedge clk);
 
     power_down(4'b1100);
+
+    // VDD_SW off, every output of slices 2 and 3 random behind the clamps
+    supply_off[2] = 1'b1;
+    supply_off[3] = 1'b1;
     for (int slot = 0; slot < 8; slot++) begin
       forge_response(2, slot, epoch_value);
       forge_response(3, slot, epoch_value);
@@ -1483,9 +1617,12 @@ module ppb_tb;
         fail($sformatf("slice %0d took no headers before power-down", s));
       end
     end
+    repeat (40) @(posedge ring_clk);
+    supply_off[2] = 1'b0;
+    supply_off[3] = 1'b0;
+    repeat (20) @(posedge clk);
 
     // power-up: the slices leave reset while still isolated
-    repeat (40) @(posedge ring_clk);
     ctrl = ring_shadow;
     ctrl[7:6] = 2'b00;
     write_ctrl(ctrl);
@@ -2046,6 +2183,7 @@ module ppb_tb;
     if (!failed) begin
       repeat (4) @(posedge clk);
       power_on_reset();
+      check_probes();
       case (test_name)
         "workload": run_workload();
         "single_flow": run_single_flow();
@@ -2067,6 +2205,10 @@ module ppb_tb;
                accepted_total, out_total, lost_total, responses_sent, stale_sent, forged_sent, cycle);
       if (stale_discarded > 0) begin
         $display("INFO %0d stale lookups found no credit in the quiet period and were not sent", stale_discarded);
+      end
+      if (probes_bound) begin
+        $display("INFO %0d action store writes matched to responses",
+                 action_writes[0] + action_writes[1] + action_writes[2] + action_writes[3]);
       end
       $display("BENCH PASS");
     end
