@@ -78,7 +78,8 @@ def require_tools(names):
 def synthesize_rtl(work, jobs):
     require_tools(["yosys"])
     rtl = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.sv") if path.name != "ppb_pkg.sv")
-    models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim").rglob("*.sv"))
+    models = sorted(str(path.relative_to(ROOT)) for folder in ("macros", "cells")
+                    for path in (ROOT / "sim" / folder).glob("*.sv"))
     sources = " ".join(["rtl/ppb_pkg.sv"] + rtl + models)
     common = "-D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions"
     blackboxes = " ".join(f"--blackboxed-module {name}" for name in KIT_BLACKBOXES + MACRO_BLACKBOXES)
