@@ -26,3 +26,4 @@ top-route-4,ppb_top,fd9e1c6,clock tree,-245.4,-276227,+8.6,not run,not run,not m
 top-route-4,ppb_top,56cdb5c,global route,not measured,not measured,not measured,275751,not run,not measured,not measured,after the ECO stage in place (grid built again; ports off the grid's edge pads; clock ports on M7 tracks; slices on the M5 tracks); 8 threads
 top-route-4,ppb_top,6f0f7cb,detailed route (two passes),not measured,not measured,not measured,275751,286740,not measured,not measured,651074 violations after the first pass and 286740 after the second (107294 shorts and 119689 end-of-line keep-out); 131 min on 8 threads; peak 27.7 GB
 top-route-4,ppb_top,6f0f7cb,routed (sign-off),-534.8,-2165260,-124.6,275751,26608,11950,74251,signoff-top-2 (SIGNOFF FAIL); func setup at SS and hold at SS; 81.7 ps hold miss at FF; DRC markers outside the stock classes on 236 of 1178 windows; every signal net connected; 546 shorts in the layout trace; VSS rails of the always-on rows off the grid
+final-sim-1,ppb_top,fed83bb,final-netlist simulation,not run,not run,not run,not run,not run,not measured,not measured,routed top of top-route-4 with the routed slice and both clock trees kept (flops 50 ps clock to output); flops started random and all ones; nothing forced; pass with 6 of 6 self-tests caught; 2845 headers in and a core reset in mid-traffic; 868 s on 4 threads
