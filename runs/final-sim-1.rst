@@ -36,13 +36,16 @@ Clock trees
 The kit's flop models change their output in the time step of the clock edge, without delay. A tree of
 zero-delay buffers still orders the clock pins by evaluation order within that time step, so a flop behind a
 deeper branch could take data that a flop on a shallower branch had already launched. The script therefore took
-the tree's buffers out and tied every clock pin to its root.
+the tree's buffers out and tied every clock pin to its root. A check run outside the script, with the kit's
+models, the tree kept, every flop starting unknown and the epoch flop forced as before, passes this bench with
+the same header counts, so Icarus's evaluation order hid the race in this netlist. Nothing guaranteed that order.
 
 The flops and clock gates are now simulated with the models in `sim/cells_timed/` in place of the kit's
 sequential model file. Every flop updates its state after all clock events of the edge and shows it 50 ps
 later, the kit's clock-to-QN of SDFHx1 at TT with a light load. Every other cell, clock buffers included, keeps
 its kit model without delay. All clock pins therefore see their edge at the same time, and no flop can take
-data launched at that edge. The models of `sim/cells/`, which the RTL bench uses, are unchanged.
+data launched at that edge, whatever order the simulator evaluates the tree in. The models of `sim/cells/`,
+which the RTL bench uses, are unchanged.
 
 The tree's own delays and skew are not simulated, since no SDF is annotated. Timing stays with static timing
 analysis (the routed top's hold misses of signoff-top-2 cannot show here).
