@@ -27,3 +27,19 @@ top-route-4,ppb_top,56cdb5c,global route,not measured,not measured,not measured,
 top-route-4,ppb_top,6f0f7cb,detailed route (two passes),not measured,not measured,not measured,275751,286740,not measured,not measured,651074 violations after the first pass and 286740 after the second (107294 shorts and 119689 end-of-line keep-out); 131 min on 8 threads; peak 27.7 GB
 top-route-4,ppb_top,6f0f7cb,routed (sign-off),-534.8,-2165260,-124.6,275751,26608,11950,74251,signoff-top-2 (SIGNOFF FAIL); func setup at SS and hold at SS; 81.7 ps hold miss at FF; DRC markers outside the stock classes on 236 of 1178 windows; every signal net connected; 546 shorts in the layout trace; VSS rails of the always-on rows off the grid
 final-sim-1,ppb_top,fed83bb,final-netlist simulation,not run,not run,not run,not run,not run,not measured,not measured,routed top of top-route-4 with the routed slice and both clock trees kept (flops 50 ps clock to output); flops started random and all ones; nothing forced; pass with 6 of 6 self-tests caught; 2845 headers in and a core reset in mid-traffic; 868 s on 4 threads
+mutants-2a,ppb_top,2cd8a28,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,probe file in the bench list; design fails on bench/inside (three binds); bench 16 of 16; 80 s on 4 threads
+mutants-2b,ppb_top,2cd8a28,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,probes not bound; every bench run fails at the end check of the action stores; 71 s on 4 threads
+mutants-2c,ppb_top,2cd8a28,mutants (sign-off),not run,not run,not run,not run,not run,not run,not run,same bench as mutants-2b; fails; 143 s on 4 threads
+mutants-2d,ppb_top,2cd8a28,coverage (sign-off),not run,not run,not run,not run,not run,not run,not run,same bench as mutants-2b; fails; 81 s on 4 threads
+mutants-2e,ppb_slice,2cd8a28,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,same bench as mutants-2b; every bench run fails at the end check of the action stores; 59 s on 4 threads
+mutants-2f,ppb_top,366e777,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,PASS; bench 16 of 16; headers_per_kcycle 1000; head_advance_cycles 4; design 26 s and bench 78 s on 4 threads
+mutants-2g,ppb_top,366e777,make sim,not run,not run,not run,not run,not run,not run,not run,12 of 12 runs pass with the probes bound (4 action stores; 556 clamp gates; 2 switched supplies); 116 s on 4 threads
+mutants-2h,ppb_top,366e777,mutants (sign-off),not run,not run,not run,not run,not run,not run,not run,PASS; 28 of 30 (1 equivalent replaced) and 20 of 20; survivors 21 and 26 as before; 578 s on 4 threads
+mutants-2i,ppb_top,366e777,coverage (sign-off),not run,not run,not run,not run,not run,not run,not run,PASS; lines 99.85% and branches 99.58%; 113 s on 4 threads
+mutants-2j,ppb_slice,366e777,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,PASS; bench 15 of 15; 80 s on 4 threads
+mutants-2k,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,mutant 21 by hand (pin B of u_clamp2.g_bit[5].u_and tied to 1); 12 of 12 runs fail on the clamp gate probe
+mutants-2l,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,mutant 21 by hand with the clamp gate check off; half fails on scan_out 20 of slice 2 while isolated; 11 pass
+mutants-2m,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,mutant 26 by hand (we_in of slice 2's action store tied to 1); 12 of 12 runs fail on the action store probe
+mutants-2n,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,pin B of u_clamp2.g_bit[268].u_and (out_valid of slice 2) tied to 1; clamp gate check off; half stops on the RTL assertion in ppb_dispatch_out; 11 pass
+mutants-2o,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,as mutants-2n with --no-assert; 12 of 12 pass (the random out_valid reaches no port or counter)
+mutants-2p,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,clean RTL with the clamp probe not bound; 12 of 12 runs fail on the probe count (0 clamp gates for slice 2)
