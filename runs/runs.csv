@@ -26,6 +26,8 @@ top-route-4,ppb_top,fd9e1c6,clock tree,-245.4,-276227,+8.6,not run,not run,not m
 top-route-4,ppb_top,56cdb5c,global route,not measured,not measured,not measured,275751,not run,not measured,not measured,after the ECO stage in place (grid built again; ports off the grid's edge pads; clock ports on M7 tracks; slices on the M5 tracks); 8 threads
 top-route-4,ppb_top,6f0f7cb,detailed route (two passes),not measured,not measured,not measured,275751,286740,not measured,not measured,651074 violations after the first pass and 286740 after the second (107294 shorts and 119689 end-of-line keep-out); 131 min on 8 threads; peak 27.7 GB
 top-route-4,ppb_top,6f0f7cb,routed (sign-off),-534.8,-2165260,-124.6,275751,26608,11950,74251,signoff-top-2 (SIGNOFF FAIL); func setup at SS and hold at SS; 81.7 ps hold miss at FF; DRC markers outside the stock classes on 236 of 1178 windows; every signal net connected; 546 shorts in the layout trace; VSS rails of the always-on rows off the grid
+clamp-list-1,ppb_top,2cd8a28,routed (clamp list),not run,not run,not run,not run,not run,not measured,not measured,every output of slices 2 and 3 has its own AND2 clamp enabled by its group's isolation register and scan_en on VDD; 279 of 556 outputs reach a placement repair buffer ahead of their clamp (CLAMP LIST FAIL)
+capture-1,ppb_top,745dd7f,routed (capture simulation),not run,not run,not run,not run,not run,not measured,not measured,four launch-off-capture patterns on the routed top and slice; loaded and captured state and every known shifted-out bit equal to a zero-delay evaluation; controls of slices 2 and 3 known in both cycles (CAPTURE PASS in 1430 s on 4 threads)
 final-sim-1,ppb_top,fed83bb,final-netlist simulation,not run,not run,not run,not run,not run,not measured,not measured,routed top of top-route-4 with the routed slice and both clock trees kept (flops 50 ps clock to output); flops started random and all ones; nothing forced; pass with 6 of 6 self-tests caught; 2845 headers in and a core reset in mid-traffic; 868 s on 4 threads
 mutants-2a,ppb_top,2cd8a28,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,probe file in the bench list; design fails on bench/inside (three binds); bench 16 of 16; 80 s on 4 threads
 mutants-2b,ppb_top,2cd8a28,design and bench (sign-off),not run,not run,not run,not run,not run,not run,not run,probes not bound; every bench run fails at the end check of the action stores; 71 s on 4 threads
