@@ -1,27 +1,34 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and prints one line per step and a closing count.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/tests
-passed=0
-failed=0
-failures=()
+results=build/tests/results
+: >"$results"
 
+all_steps="tools lock-design-bench-top lock-design-bench-slice mutants-top coverage-top coverage-slice slice-place floorplan-slice early-slice top-synth early-top"
+selected=" ${TEST_STEPS:-$all_steps} "
+
+# Steps end in both lanes at once, so each result is printed and recorded under a lock.
+# The lock file is opened anew for every step, because a descriptor that lanes inherit
+# shares one lock and would exclude nothing.
 step() {
   local name=$1
   shift
   local log=build/tests/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS %-28s %5d s\n' "$name" $((SECONDS - start))
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    printf 'FAIL %-28s %5d s  (log: %s)\n' "$name" $((SECONDS - start)) "$log"
-    tail -n 25 "$log" | sed 's/^/    /'
+  local verdict=PASS
+  local line
+  "$@" >"$log" 2>&1 || verdict=FAIL
+  line=$(printf '%s %-28s %5d s' $verdict "$name" $((SECONDS - start)))
+  if [ $verdict = FAIL ]; then
+    line+="  (log: $log)"$'\n'$(tail -n 25 "$log" | sed 's/^/    /')
   fi
+  {
+    flock 9
+    printf '%s\n' "$line"
+    echo "$verdict $name" >>"$results"
+  } 9>>build/tests/.lock
 }
 
 # a step that must end on a sign-off verdict other than FAIL or ERROR
@@ -31,10 +38,10 @@ signoff_step() {
   step "$name" bash -c 'set -o pipefail; signoff "$@" -j "${SIGNOFF_JOBS:-8}" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
-for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice mutants-top coverage-top coverage-slice slice-place floorplan-slice early-slice top-synth early-top}; do
-  case $target in
+run_step() {
+  case $1 in
     tools)
-      step tools bash -c 'for tool in signoff verilator yosys openroad python3; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME/platforms/asap7"'
+      step tools bash -c 'for tool in signoff verilator yosys openroad python3 flock; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME/platforms/asap7"'
       ;;
     lock-design-bench-top)
       signoff_step lock-design-bench-top run signoff/ppb_top.toml --only lock,design,bench --out build/signoff/ppb_top.rtl
@@ -66,10 +73,64 @@ for target in ${TEST_STEPS:-tools lock-design-bench-top lock-design-bench-slice 
     early-top)
       signoff_step early-top run signoff/ppb_top.toml --early build/ppb_top/results/asap7/ppb_top/base/1_2_yosys.v --out build/signoff/ppb_top.early
       ;;
-    *)
-      step "$target" false
-      ;;
   esac
+}
+
+# the chosen steps of a lane, in the lane's order
+lane() {
+  local name
+  for name in "$@"; do
+    if [[ $selected == *" $name "* ]]; then
+      run_step "$name"
+    fi
+  done
+}
+
+# unknown names
+for name in $selected; do
+  if [[ " $all_steps " != *" $name "* ]]; then
+    step "$name" bash -c 'echo "unknown step: $0"; exit 1' "$name"
+  fi
+done
+
+lane tools
+
+# Each lane runs in its own process group, so that an interrupt can stop the lanes
+# with everything they started.
+set -m
+lanes=()
+trap 'kill -TERM -- "${lanes[@]/#/-}" 2>/dev/null; exit 130' INT TERM
+
+# sources
+# Their sign-off runs take SIGNOFF_JOBS (8) beside the flow's 4 threads, which fits 15 cores.
+lane lock-design-bench-top lock-design-bench-slice mutants-top coverage-top coverage-slice &
+lanes+=($!)
+
+# slice flow and the top
+# The top's synthesis waits for the slice's placement, because its make would place the slice
+# again in the same work folder. The floorplan check and early sign-off only read that
+# placement, so they run beside the top's synthesis.
+{
+  lane slice-place
+  lane floorplan-slice early-slice &
+  lane top-synth early-top
+  wait
+} &
+lanes+=($!)
+
+wait
+trap - INT TERM
+
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+failures=($(sed -n 's/^FAIL //p' "$results"))
+
+# a chosen step without a result has failed too
+for name in $selected; do
+  if ! grep -Fqx -e "PASS $name" -e "FAIL $name" "$results" && [[ " ${failures[*]} " != *" $name "* ]]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
 done
 
 if [ ${#failures[@]} -gt 0 ]; then
