@@ -27,7 +27,8 @@ the machine.
    1 passed, 0 failed
    FINAL NETLIST SIMULATION PASS in 868 s
 
-The same bench on both levels synthesized from the RTL (``--rtl`` at 8f38480, every flop starting unknown)
+The same command with ``--seed 2`` also passes (646 s, 2,845 headers in, 2,727 out, 118 lost in the core reset,
+6 of 6 self-tests caught). The same bench on both levels synthesized from the RTL (``--rtl`` at 8f38480, every flop starting unknown)
 passes in 630 s with the same header counts in every phase, and catches all six bad inputs.
 
 Clock trees
@@ -197,4 +198,4 @@ Not checked
 * The cycle in which slices 2 and 3 take their first header after power-up, beyond their taking and
   dispatching headers in the 700 cycles that follow.
 * A power-on reset and a ring reset alone in mid-traffic, which the RTL bench runs but this bench does not.
-* Seeds other than 1.
+* Seeds other than 1 and 2.

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Every flop and latch output changes 50 ps after its clock edge (the kit's clock-to-QN of SDFHx1 at TT with
+// Every flop output changes 50 ps after its clock edge (the kit's clock-to-QN of SDFHx1 at TT with
 // a light load), and every other cell, clock buffers included, has no delay. A clock tree of zero-delay buffers
 // then reaches every clock pin in the same time step, and no flop sees data launched at the same edge.
 `ifndef PPB_CLOCK_TO_OUTPUT
