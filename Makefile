@@ -67,9 +67,6 @@ SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/ppb_slice/config.mk WORK_HOME=$(
 SLICE_RESULTS := $(BUILD)/ppb_slice/results/asap7/ppb_slice/base
 TOP_RESULTS := $(BUILD)/ppb_top/results/asap7/ppb_top/base
 
-# The top is placed and its tree is built against the slice's views from
-# global route, so that it runs beside the slice's detailed routing. It is
-# routed, repaired and signed off against the routed slice's views.
 SLICE_EARLY_SOURCE ?= 5_1_grt
 SLICE_EARLY_VIEWS := $(ROOT)/$(BUILD)/ppb_slice/views_early
 SLICE_FINAL_VIEWS := $(ROOT)/$(BUILD)/ppb_slice/views
@@ -141,14 +138,25 @@ slice-views-final: $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds
 slice-picture: slice-final
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/picture.tcl RUN_LOG_NAME_STEM=picture_final SLICE_VIEW_SOURCE=6_final
 
-top-synth: slice-views
-	$(TOP_FLOW_EARLY) synth
+# The top is synthesized, placed and given its tree against the routed slice's views, so that its
+# registers are clocked in step with the slices' (the early views' insertion delay differs). Naming
+# SLICE_EARLY_SOURCE on the command line, as the landing checks do, takes the early views instead.
+ifeq ($(origin SLICE_EARLY_SOURCE),command line)
+TOP_FLOW_FRONT = $(TOP_FLOW_EARLY)
+TOP_FRONT_VIEWS = $(SLICE_EARLY_LIBS)
+else
+TOP_FLOW_FRONT = $(TOP_FLOW)
+TOP_FRONT_VIEWS = $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds
+endif
+
+top-synth: $(TOP_FRONT_VIEWS)
+	$(TOP_FLOW_FRONT) synth
 
 top-place: top-synth
-	$(TOP_FLOW_EARLY) place
+	$(TOP_FLOW_FRONT) place
 
 top-cts: top-place
-	$(TOP_FLOW_EARLY) cts
+	$(TOP_FLOW_FRONT) cts
 
 # ECO on the tree database, in place (flow/ppb_top/eco_tree.tcl): on a tree
 # built from the current RTL and scripts it only builds the grid again

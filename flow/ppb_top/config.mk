@@ -14,7 +14,7 @@ export TOP_SDC = $(SDC_FILE)
 
 # slice abstract and top SRAMs
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ppb_slice/views
-SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppb_slice_slow.lib
+export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppb_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppb_slice_fast.lib
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -39,8 +39,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_FAST_LIB)
 
 # floorplan
-export DIE_AREA = 0 0 300.024 375.03
-export CORE_AREA = 0 0 300.024 375.03
+export DIE_AREA = 0 0 300.024 422.01
+export CORE_AREA = 0 0 300.024 422.01
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
@@ -66,10 +66,12 @@ export SCAN_EXCLUDE
 export SCAN_AVOID_END = *u_ctrl_sync.meta*
 
 # placement
+export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
-# Top cells fill most of the 20,160 um2 of VDD rows (band, column and row channel), so the target
-# sits above their share.
-export PLACE_DENSITY = 0.72
+# The band is sized for its routed cells at 45% of its rows. At a target of 0.42 global placement
+# stalled at 20% overflow and diverged (top-place-5), with the cells that serve the slice pins packed
+# along the slices' edges, so the target leaves them room to gather there.
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 # The slices cover three quarters of the die and block M1 to M6, so the placer's congestion estimate
 # reads nearly every tile over them as overflowed and keeps inflating cells in the band (to a target
@@ -99,17 +101,17 @@ export TNS_END_PERCENT = 5
 # their double spacing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-# The band holds about four times the top logic that the plan sized it for,
-# and global route was not converging after 15 of 30 rounds, with more than
-# 50,000 overflows (top-route-2), so it stops after three and routing goes on with
-# the congestion. The first layout and its sign-off then show where the top
-# must shrink. Hold was repaired after the tree and is left to sign-off.
+# Global route runs its full rounds: the taller band and the slice abstract
+# without its M6 obstruction (flow/ppb_top/slice_abstract.tcl) took a trial
+# on the placed top from 195,245 overflows to 5,989 after three rounds.
+# Congestion is allowed so that the stage writes its database, and detailed
+# route starts only once the overflow is judged.
 # The kit has no antenna rules and no diode cell, and on this congested top
 # the antenna repair left no global routes for the parasitics estimate after
 # it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 # Detailed route stopped twice on this top (DRT-0255): with the SRAMs off
 # the tracks at the tail table's pins, and with them on the tracks at the
 # ring_clk pin, which stood half outside the die (top-route-2). Both are
@@ -118,6 +120,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step
 # route stops after its first two passes (iterations 0 and 1), with its
 # violations as they stand (top-route-4).
 export DETAILED_ROUTE_END_ITERATION = 1
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 export SETUP_SLACK_MARGIN = 0
 # The drop is judged by sign-off with the bump pads as sources; the flow's own
 # analysis, fed over every top strap, stops at the first cell off the grid.

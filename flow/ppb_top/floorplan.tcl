@@ -45,7 +45,9 @@ dict for {name origin} $slice_origin {
 }
 
 # top SRAMs
-# Each pair faces its pins across a logic column: the head and tail tables west, the context banks east of them.
+# The SRAMs stand in the band's north tier in back-to-back pairs, pins facing out to the logic on either
+# side: the head and tail tables under the VDD bump column at x = 75 um, the context banks under the VSS
+# column at 125 um and the VDD column at 175 um. Each pair lies under that column's M9 straps.
 set regfiles {}
 set context_banks {}
 foreach inst [$block getInsts] {
@@ -59,15 +61,15 @@ set context_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b
 if {[llength $regfiles] != 2 || [llength $context_banks] != 4} {
     error "floorplan: expected 2 fakeregfile_128x64 and 4 fakeram7_256x32, found [llength $regfiles] and [llength $context_banks]"
 }
-set sram_y [snap [expr {$band_y + 12.0}] $row_height]
-set pair_gap 16.2
-set pairs [list [list 105.0 $regfiles] [list 150.0 [lrange $context_banks 0 1]] [list 195.0 [lrange $context_banks 2 3]]]
+set sram_y [snap [expr {$band_y + 37.0}] $row_height]
+set pair_gap 1.0
+set pairs [list [list 75.0 $regfiles] [list 125.0 [lrange $context_banks 0 1]] [list 175.0 [lrange $context_banks 2 3]]]
 foreach pair $pairs {
     lassign $pair center members
     lassign $members west east
     set width [um [[$west getMaster] getWidth]]
-    place_macro $west [snap [expr {$center - $pair_gap / 2 - $width}] $site_width] $sram_y MY
-    place_macro $east [snap [expr {$center + $pair_gap / 2}] $site_width] $sram_y R0
+    place_macro $west [snap [expr {$center - $pair_gap / 2 - $width}] $site_width] $sram_y R0
+    place_macro $east [snap [expr {$center + $pair_gap / 2}] $site_width] $sram_y MY
 }
 
 # rows

@@ -41,24 +41,42 @@ set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
 
 # bump pattern
 # Bumps stand at a 50 um pitch, columns alternating VSS and supply, so each rail's bumps are 100 um apart
-# along a row. An M9 strap runs through every bump column and a pair of M8 straps through every bump row.
+# along a row. Each bump column carries three M9 straps under its 16 um pad, since the deck allows M9 no
+# wider than 4 um. At spacings of 2 um and less pdngen keeps only some of the three. M8 straps are as wide as the router allows (2 um), a VDD and VSS pair every 8.1 um, so
+# that M7 carries current no further than 4 um. The offset puts one pair in the channel between the slice
+# rows, whose always-on clamps and repeaters take their supply from it.
 set bump_pitch 50.0
 set m9_width 3.2
-set m8_width 1.6
-set m8_spacing 2.0
-set vss_column_offset [expr {$bump_pitch / 2 - $m9_width / 2}]
-set supply_column_offset [expr {$vss_column_offset + $bump_pitch}]
-set bump_row_offset [expr {$bump_pitch / 2 - $m8_width - $m8_spacing / 2}]
+set m9_spacing 3.0
+set m8_width 2.0
+set m8_spacing 2.05
+set m8_pitch 8.1
+set m8_offset 2.1
+set vss_column [expr {$bump_pitch / 2}]
+set supply_column [expr {$vss_column + $bump_pitch}]
+# a strap's offset places its centre
+proc column_straps {grid column nets width spacing pitch} {
+    foreach shift {-1 0 1} {
+        set offset [expr {$column + $shift * ($width + $spacing)}]
+        add_pdn_stripe -grid $grid -layer M9 -width $width -pitch $pitch -offset $offset -nets $nets
+    }
+}
+
+# M7 straps, a VDD and VSS pair every 12 um, cross every M6 strap of the slices below and leave about 2,100
+# of a slice's M7 tracks to the south slices' buses. The offset puts one pair in the channel between slices
+# 0 and 1, west of the clock ports on the channel's centre line.
+set m7_pitch 12.0
+set m7_offset 3.0
 
 # always-on grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Rails join M7 directly: M5 and M6 straps cut by the slices leave channels that pdngen cannot repair.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $bump_pitch -offset $bump_row_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $vss_column_offset -nets {VSS}
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $supply_column_offset -nets {VDD}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+column_straps core $vss_column {VSS} $m9_width $m9_spacing [expr {2 * $bump_pitch}]
+column_straps core $supply_column {VDD} $m9_width $m9_spacing [expr {2 * $bump_pitch}]
 add_pdn_connect -grid core -layers {M1 M2}
 # At the default pitch the stack's V6 cuts stood 34 nm apart, against the
 # deck's 45 nm (18,781 V6.S.1-2-3 markers in signoff-top-1).
@@ -68,10 +86,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # switched grid over slices 2 and 3
 define_pdn_grid -name switched -voltage_domains PD_SW -pins {M9}
-add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid switched -layer M8 -width $m8_width -spacing $m8_spacing -pitch $bump_pitch -offset $bump_row_offset
-add_pdn_stripe -grid switched -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $vss_column_offset -nets {VSS}
-add_pdn_stripe -grid switched -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] -offset $supply_column_offset -nets {VDD_SW}
+add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.5 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid switched -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+column_straps switched $vss_column {VSS} $m9_width $m9_spacing [expr {2 * $bump_pitch}]
+column_straps switched $supply_column {VDD_SW} $m9_width $m9_spacing [expr {2 * $bump_pitch}]
 add_pdn_connect -grid switched -layers {M7 M8}
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
 
@@ -93,4 +111,8 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+# M7 straps over each SRAM carry its current up to the M8 straps, so that none of it runs along the
+# band's 12 um M7 pitch (VDD dropped 11.29% at the tail table in signoff-top-2).
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.5 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}

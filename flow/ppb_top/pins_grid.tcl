@@ -62,6 +62,9 @@ proc pins_clear_of_grid {} {
     # every port shape on this layer, by port
     set pins {}
     foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
           if {[$box getTechLayer] eq $layer} {
@@ -112,11 +115,18 @@ proc pins_clear_of_grid {} {
       set height [expr {$m1 - $m0}]
       ppl::place_pin [$block findBTerm $name] $layer [expr {($n0 + $n1) / 2}] [expr {($m0 + $m1) / 2}] \
         $width $height 0 0
+      # a port of odd size is centred to the nearest database unit
       set placed [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-      if {[$placed xMin] != $n0 || [$placed yMin] != $m0 || [$placed xMax] != $n1 || [$placed yMax] != $m1} {
-        error "pins: $name placed at [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax], not at $new"
+      set placed_box [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]
+      foreach want $new got $placed_box {
+        if {abs($want - $got) > 1} {
+          error "pins: $name placed at $placed_box, not at $new"
+        }
       }
-      dict set pins $name $new
+      if {[pins_overlap $placed_box $grid $pitch]} {
+        error "pins: $name placed at $placed_box, on the grid"
+      }
+      dict set pins $name $placed_box
       incr moved
     }
   }

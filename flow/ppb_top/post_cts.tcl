@@ -1,7 +1,8 @@
 set_wire_rc -clock -layer M5
 
-# SRAM clocks
-sram_clocks_join $::top_sram_clocks
+# SRAM clocks, 60 ps ahead of the registers as the ideal latency before the tree had them
+source $::env(PROJECT_ROOT)/flow/ppb_top/sram_clocks_early.tcl
+sram_clocks_join_early $::top_sram_clocks 60
 
 # The ideal latency that stood in for the tree before it was built is taken
 # off, and the port budgets count from the mean arrival of the built tree, so
@@ -14,6 +15,10 @@ foreach pattern {ppb_slice fakeram* fakeregfile*} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# slice clocks after the register tree
+source $::env(PROJECT_ROOT)/flow/ppb_top/slice_clocks.tcl
+slice_clocks_align $::env(SLICE_SLOW_LIB) BUFx4_ASAP7_75t_R 5 12
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

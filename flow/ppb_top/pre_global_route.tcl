@@ -1,4 +1,15 @@
 source $::env(PROJECT_ROOT)/flow/ppb_top/slice_abstract.tcl
+set grt_abstract $::env(OBJECTS_DIR)/ppb_slice_without_m6.lef
+slice_abstract_without $::env(SLICE_VIEWS)/ppb_slice.lef {M6} $grt_abstract
+slice_abstract_swap $grt_abstract ppb_slice ppb_slice_grt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_band 1.4
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set box [[$block findInst $name] getBBox]
+  set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) - $pin_band}]] -layer M6 -adjustment 1.0
+}
 # databases floorplanned before the SRAMs were aligned to the tracks
 source $::env(PROJECT_ROOT)/flow/ppb_top/macro_tracks.tcl
 macro_tracks_align fake*
