@@ -45,3 +45,7 @@ mutants-2m,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,
 mutants-2n,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,pin B of u_clamp2.g_bit[268].u_and (out_valid of slice 2) tied to 1; clamp gate check off; half stops on the RTL assertion in ppb_dispatch_out; 11 pass
 mutants-2o,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,as mutants-2n with --no-assert; 12 of 12 pass (the random out_valid reaches no port or counter)
 mutants-2p,ppb_top,366e777,make sim (bad input),not run,not run,not run,not run,not run,not run,not run,clean RTL with the clamp probe not bound; 12 of 12 runs fail on the probe count (0 clamp gates for slice 2)
+top-place-5,ppb_top,7b36cbe,floorplan to placement,not measured,not measured,not run,not run,not run,not measured,not measured,corrected floorplan (422.01 um die; 113.67 um band); stopped by PDN-0179 between SRAMs 2 um apart; a port box one unit off; global placement at density 0.42 diverged (20% overflow)
+top-place-6,ppb_top,7b36cbe,placement,-34.4,-417.5,not run,not run,not run,10577,61142,corrected floorplan at density 0.55; setup in flow mode (ideal clocks); power grid check passes on all three rails; grid estimate VDD 2.60% VDD_SW 2.66% VSS 2.33% at the slices
+top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run,195245,not run,10577,61142,placed database without tree; three rounds; 124394 of the overflow on M7 over the slices
+top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run,5989,not run,10577,61142,the same with the slice abstract's M6 obstruction left out for global route and M6 blocked over the slices by region adjustment

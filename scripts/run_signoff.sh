@@ -39,7 +39,7 @@ verdict() {
 slice=build/ppb_slice/results/asap7/ppb_slice/base
 top=build/ppb_top/results/asap7/ppb_top/base
 
-for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim flat-timing targets ir-stackup}; do
+for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim clamp-list capture flat-timing targets ir-stackup}; do
   case $target in
     slice)
       step signoff-slice verdict signoff/ppb_slice.toml
@@ -61,6 +61,12 @@ for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-fin
       ;;
     final-sim)
       step final-sim python3 scripts/final_netlist_sim.py $top/6_final.odb $slice/6_final.odb
+      ;;
+    clamp-list)
+      step clamp-list python3 scripts/clamp_list.py --design $top/6_final.odb --work build/dft/clamp --out build/dft/clamp/clamp-list.csv
+      ;;
+    capture)
+      step capture python3 scripts/capture_sim.py --design $top/6_final.odb --block $slice/6_final.odb --work build/dft/capture --jobs 4
       ;;
     flat-timing)
       step flat-timing python3 scripts/flat_timing.py --out build/sta/flat

@@ -18,11 +18,13 @@ read_sdc $::env(TOP_SDC)
 
 # slice clocks after the register tree
 source $::env(PROJECT_ROOT)/flow/ppb_top/slice_clocks.tcl
-slice_clocks_align $::env(SLICE_SLOW_LIB) BUFx4_ASAP7_75t_R 5 12
+slice_clocks_align $::env(SLICE_SLOW_LIB) {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 10 4
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Only hold is repaired here. Setup repair over the clock-gate enables
 # gained about 10 ps in ten minutes and did not stop at a bound on its moves,

@@ -40,7 +40,22 @@ proc slice_clocks_register_mean {} {
   return [expr {$total / $count}]
 }
 
-proc slice_clocks_align {liberty buffer_cell tolerance_ps max_buffers} {
+# a trial buffer is taken out again by reconnecting the pin to its input net
+proc slice_clocks_undo {block iterm buffer_name} {
+  set buffer [$block findInst $buffer_name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# The delay of one buffer at a slice pin ranged from 37 to 84 ps at SS
+# (top-route-5), more than the 30 ps that the slices and the top's registers
+# may differ by, so each step tries several drives and keeps the one that
+# brings the slice nearest the register mean.
+proc slice_clocks_align {liberty buffer_cells tolerance_ps max_buffers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set insertion [slice_clocks_insertion $liberty]
@@ -50,21 +65,38 @@ proc slice_clocks_align {liberty buffer_cell tolerance_ps max_buffers} {
   foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
     set iterm [[$block findInst $name] findITerm clk]
     lassign [$iterm getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set pin [sta::find_pin "$name/clk"]
     set before [get_property $pin arrival_max_rise]
     set added 0
     while {$added < $max_buffers} {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival + $insertion >= $mean - $tolerance_ps} {
+      set error [expr {$mean - ([get_property $pin arrival_max_rise] + $insertion)}]
+      if {abs($error) <= $tolerance_ps} {
         break
       }
-      set net [$iterm getNet]
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${name}_clock_delay$added -net_name ${name}_clock_delay$added
-      [$block findNet ${name}_clock_delay$added] setSigType CLOCK
-      incr added
+      set best ""
+      set best_error $error
+      set buffer_name ${name}_clock_delay$added
+      foreach cell $buffer_cells {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+          -buffer_name $buffer_name -net_name $buffer_name
+        estimate_parasitics -placement
+        set trial [expr {$mean - ([get_property $pin arrival_max_rise] + $insertion)}]
+        slice_clocks_undo $block $iterm $buffer_name
+        if {abs($trial) < abs($best_error) - 2} {
+          set best $cell
+          set best_error $trial
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      insert_buffer -buffer_cell $best -load_pins [list $pin] -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name
+      # insert_buffer numbers the net name that it is given
+      [$iterm getNet] setSigType CLOCK
       estimate_parasitics -placement
+      incr added
     }
     set arrival [get_property $pin arrival_max_rise]
     utl::report [format "slice clocks: %s clk %.1f ps -> %.1f ps with %d buffers, registers %+.1f ps from the slice's" \
