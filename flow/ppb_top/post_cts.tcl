@@ -1,4 +1,5 @@
 set_wire_rc -clock -layer M5
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # SRAM clocks, 60 ps ahead of the registers as the ideal latency before the tree had them
 source $::env(PROJECT_ROOT)/flow/ppb_top/sram_clocks_early.tcl
@@ -24,12 +25,15 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded
-orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Only hold is repaired here. Setup repair over the clock-gate enables
 # gained about 10 ps in ten minutes and did not stop at a bound on its moves,
-# so setup is left to the ECO on the routed top.
-repair_timing_helper -hold
+# so setup is left to the ECO on the routed top. With TOP_HOLD_REPAIR = 0 hold
+# is left there too: after the tree of top-route-5, 4,169 endpoints missed
+# hold by up to 110 ps, and repair placed about 20 buffers a minute.
+if {![info exists ::env(TOP_HOLD_REPAIR)] || $::env(TOP_HOLD_REPAIR)} {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

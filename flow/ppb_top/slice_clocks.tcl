@@ -40,15 +40,19 @@ proc slice_clocks_register_mean {} {
   return [expr {$total / $count}]
 }
 
-# a trial buffer is taken out again by reconnecting the pin to its input net
-proc slice_clocks_undo {block iterm buffer_name} {
-  set buffer [$block findInst $buffer_name]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  $iterm disconnect
-  $iterm connect $input
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+# a trial buffer is taken out again by the resizer (insert_buffer numbers the
+# names that it is given, so the buffer is found as the pin's driver)
+proc slice_clocks_undo {iterm} {
+  set buffer ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "slice clocks: no trial buffer drives [[$iterm getInst] getName]/clk"
+  }
+  remove_buffers [list [$buffer getName]]
 }
 
 # The delay of one buffer at a slice pin ranged from 37 to 84 ps at SS
@@ -82,7 +86,7 @@ proc slice_clocks_align {liberty buffer_cells tolerance_ps max_buffers} {
           -buffer_name $buffer_name -net_name $buffer_name
         estimate_parasitics -placement
         set trial [expr {$mean - ([get_property $pin arrival_max_rise] + $insertion)}]
-        slice_clocks_undo $block $iterm $buffer_name
+        slice_clocks_undo $iterm
         if {abs($trial) < abs($best_error) - 2} {
           set best $cell
           set best_error $trial
