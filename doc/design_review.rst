@@ -7,6 +7,10 @@ against the requirements and the plan alone. Each fault in rows 1 to 15 was
 shown with a failing case and fixed in the plan. Rows 1 to 11 are the findings
 of the first review, and rows 12 to 15 the cases of the second, after the
 fixes of the first. Rows 16 and 17 were found while the design was built.
+Rows 18 to 21 come from a third reading at RTL freeze, of the top's corrected
+size and floorplan against the budgets of area, fill, tracks over the slices,
+IR drop and the outline, after the first routed top (run top-route-4) showed
+275,751 global-route overflows in its 65 um band.
 
 The testbench runs are those of the specification (section Verification and
 sign-off). The pipeline and search models are the Murphi models of the
@@ -198,7 +202,10 @@ that it reaches it.
      - The scan shift simulation of the final netlist (``make signoff``), and
        the chain check of the CI floorplan and scan script, which runs once
        scan insertion has stitched the chains after global placement.
-     - Not run.
+     - The scan shift simulation passes on all 49 chains of the routed top
+       (top-route-4). The at-speed capture simulation (capture-1) shows the
+       enables, isolation enables and resets of slices 2 and 3 taken from
+       loaded scan values in both capture cycles.
    * - 16
      - Found at placement (run top-trial-0). One synchronizer output drove
        the 278 clamp gates of a slice, spread along the 300 um row channel,
@@ -224,3 +231,66 @@ that it reaches it.
        one header a cycle.
      - Run half, which carries traffic on slices 0 and 1 alone.
      - Run, passes. The run prints no rate figure.
+   * - 18
+     - M6 and M8 both run horizontally, and the M8 straps lie only on the
+       50 um bump rows, so an M7 stub over a slice joins two or three of the
+       slice's M6 straps for each rail. The other M6 straps draw their
+       current up to 25 um along M5, about 17 times the drop of a fully fed
+       strap, outside both the slice's and the top's IR share.
+     - high
+     - M7 straps run the full height over every slice at the pitch the IR
+       budget needs, so that each one crosses every M6 strap of the slice
+       below. A VDD and VSS pair every 12 um takes about 300 of a slice's
+       2,252 M7 tracks.
+     - Sign-off ``grid`` and ``ir`` on every rail of the top with the routed
+       slice, and the IR stack-up of both levels (``scripts/ir_stackup.py``).
+     - Grid estimate at placement (top-place-6): the slices' nodes are the
+       worst of each rail (2.60% ``VDD``, 2.66% ``VDD_SW``). Sign-off not
+       run on the new grid.
+   * - 19
+     - The clamps and first repeaters of slices 2 and 3 stand in the 10 um row
+       channel, where the split of M8 and M9 between ``VDD`` and ``VDD_SW``
+       also lies. An M8 strap falls in the channel for only one bump offset in
+       five, and the followpin ``VSS`` rails of the always-on rows were
+       already left unjoined in the first routed top.
+     - high
+     - A ``VDD`` and ``VSS`` strap pair runs along the row channel (M8) and
+       along the column channel beside slices 0 and 1 (M7), tied to the
+       ``VDD`` straps where they cross. The ``VDD_SW`` split lies at the row
+       channel's south edge.
+     - Sign-off ``grid`` (every supply pin reaches its net) and ``lvs`` on
+       the top. The top's floorplan check on the placed database.
+     - The floorplan's grid check passes on all three rails of the placed
+       top (top-place-6). The two domains' ``VSS`` grids had never met,
+       which left the rails unjoined before; they are now joined on M9.
+       Sign-off ``grid`` and ``lvs`` not run on the new grid.
+   * - 20
+     - The top's IR share is missed at its SRAMs: ``VDD`` dropped 11.29% at
+       the tail table against the 2.1% share (signoff-top-2), and the average
+       drop was 4.4%. A taller band lowers the cell density by about a third
+       and leaves the SRAM current where it was.
+     - high
+     - M7 straps in the band join the rails to M8. Each top SRAM has M7
+       straps of its own over its M6 straps, the SRAMs stand under the M9
+       straps of the bump columns, and M8 carries a strap pair every 8.1 um.
+       The grid is estimated for IR at placement, before routing.
+     - Sign-off ``ir`` per rail of the top at the workload's power. The
+       grid estimate at placement (``scripts/grid_estimate.tcl``).
+     - Grid estimate at placement (top-place-6): 2.60% ``VDD``, 2.66%
+       ``VDD_SW``, 2.33% ``VSS``, over the 2.1% share, worst at the slices;
+       the band's worst cell reads about 2.2%. Sign-off ``ir`` not run on
+       the new grid.
+   * - 21
+     - A band of 100 um at 45% fill is already full at the top's placed cell
+       area of 10,700 um2, because the tree and repair grew the top to
+       11,950 um2 of routed cells (50% of such a band's rows) in the first
+       routed top.
+     - medium
+     - The band is sized on the routed cell area: 113.67 um high, on a die of
+       300.024 x 422.01 um (126,613 um2) against the outline goal of
+       127,000 um2.
+     - Sign-off ``goals`` (``die_area_um2``) and the project's utilization
+       check on the routed top (``scripts/check_targets.py``).
+     - The placed top fills 33.7% of the band's rows (top-place-6), and
+       global route leaves the band nearly clear. Sign-off ``goals`` and the
+       utilization check not run on a routed top of this floorplan.

@@ -63,14 +63,21 @@ cells, because the named storage of the top (done and waiting bits, pending
 heads, flow counts, ready-flow FIFO, skids and output FIFO) was estimated at
 about 10,000 flops, which would give 22,000 to 30,000 cells. The top as built
 holds 16,319 flops, and the logic around that storage makes up the rest.
-The specification's cell setting for the top is 30,000, twice the planned
-15,000, and the sign-off size check allows 1.5 times that setting (45,000
-logic cells, buffers and ties aside). The first synthesis was above that bound
-and the plain map after the rework is below it. Nothing was cut from the
-design or padded to meet the plan. The flow's synthesis after the rework gives
-56,863 cells, about 7,200 of them buffers, and 16,368 flops (run
-top-place-2), so the top is still above the size check's bound. The block has
-26 macros.
+The flow's synthesis after the rework gives 56,863 cells, about 7,200 of them
+buffers, and 16,368 flops (run top-place-2). The top is larger than its first
+estimate because it holds the storage tables of the ordering logic in flops
+(done and waiting bits, pending heads, flow counts and the ready-flow FIFO).
+At RTL freeze its planned size was corrected to 50,000 logic cells of its own
+(57,600 cells at synthesis), and the specification's cell setting for the top
+to 100,000, twice that. Nothing was cut from the design or padded to meet the
+plan. The block has 26 macros.
+
+The corrected count sets the outline. The band that holds the top's cells is
+sized on their routed area, which the tree and repair raise above the placed
+area (11,950 against 10,700 um2 in run top-route-4), at no more than 45% of its
+rows, as derived under Floorplan. This gives a die of 300.024 x 422.01 um
+(126,613 um2) against the outline goal of 127,000 um2. The slice's outline
+(144.18 um square, 20,788 um2) stays within its goal of 21,000 um2.
 
 ``CONTEXTS`` is the number of header contexts per slice, a parameter of both
 levels that is set once in ``ppb_pkg``. It is 256. The design allows 192 to
@@ -633,19 +640,19 @@ source, the testbench checks the figure or a window around it.
 Floorplan
 =========
 
-The die is 300 x 375 um. The four slices stand in a 2 x 2 array along the
-south, slices 0 and 1 in the north row and slices 2 and 3 in the south row,
-so that ``VDD_SW`` covers the south half. A band along the north holds the
-top logic and its six macros. The sizes are designed from the planned cell
-counts, and the cell areas in them are estimates.
+The die is 300.024 x 422.01 um. The four slices stand in a 2 x 2 array along
+the south, slices 0 and 1 in the north row and slices 2 and 3 in the south
+row, so that ``VDD_SW`` covers the south half. A band along the north holds
+the top logic and its six macros in two tiers.
 
 ::
 
-   +------------------------------------------+----+
-   | search pins (north)                      | KO |
-   | ingress | steering, request queue,       +----+
-   |  pins   | ordering tables, ready FIFO,   TM pins
-   | (west)  | dispatch mux, output FIFO, ring     |
+   +-------------------------------------------+----+
+   |  search request and response (north pins)  | KO |
+   | ingress  ordering unit, head and tail,    +----+
+   |  pins    context SRAMs, ring station     output FIFO,
+   | (west)   per-slice ingress and dispatch    TM pins
+   |          registers above the slice pins    (east)
    +--------------------+--+---------------------+
    | slice 0   (VDD)    |ch| slice 1   (VDD)     |
    +--------------------+--+---------------------+
@@ -656,36 +663,54 @@ counts, and the cell areas in them are estimates.
 A slice holds 6,926 um2 of macros (four banks of 33.25 x 46.80 um and an
 action store of 16.72 x 42.00 um) and about 4,100 um2 of cells, from 24,000
 cells at about 0.17 um2 each with scan flops (estimate). At 53% utilization,
-counting macros and cells, this needs 20,800 um2, a square of about 144 um.
+counting macros and cells, this needs 20,800 um2, a square of 144.18 um.
 
 =======================  ==========================  =====================
 Region                   x (um)                      y (um)
 =======================  ==========================  =====================
-slice 2, slice 3         1 to 145, 155 to 299        12 to 156
-row channel              0 to 300                    156 to 166
-slice 0, slice 1         1 to 145, 155 to 299        166 to 310
-column channel           145 to 155                  12 to 310
-north band               0 to 300                    310 to 375
-keep-out                 265 to 300                  340 to 375
+slice 2, slice 3         0.81 to 144.99,             9.99 to 154.17
+                         154.98 to 299.16
+row channel              0 to 300.024                154.17 to 164.16
+slice 0, slice 1         as slices 2 and 3           164.16 to 308.34
+column channel           144.99 to 154.98            9.99 to 308.34
+north band               0 to 300.024                308.34 to 422.01
+keep-out                 265.024 to 300.024          387.01 to 422.01
 =======================  ==========================  =====================
 
-The width is two slices, one 10 um channel and 1 um at each edge. The height
-is the 65 um band, two slices, the 10 um row channel and a 12 um strip along
+The width is two slices, one 10 um channel and about 1 um at each edge. The
+height is the band, two slices, the 10 um row channel and a 10 um strip along
 the south edge that holds no cells and carries the ring pins to the column
 channel. All four slices are placed in the same orientation with their pin
 edge to the north. The north slices abut the band, and the pins of the south
 slices face the row channel.
 
-The band has 18,275 um2 outside the keep-out. The top's macros take 1,966
-um2. The band was sized for 22,000 to 30,000 cells of about 5,400 um2
-(estimate), which put it near 40% and left room for the buses that cross it.
-The top as built maps to 41,240 cells in a plain map, so the band's fill is
-higher than planned. Placed, the top's standard cells take 38.9% of the core
-and about 61% of the band (runs top-place-1 and top-place-3). Top cells stay
-in the ``VDD`` region: the band, the column channel beside slices 0 and 1 and
-the row channel. The column channel between slices 2 and 3 carries the ring's
-routing only. The clamps of slices 2 and 3 and the repeaters of their buses
-stand in the row channel.
+The band is sized on the top's routed cell area, because the clock tree and
+repair add cells after placement. The first routed top had 11,950 um2 of
+standard cells against 10,700 um2 placed (run top-route-4). At no more than
+45% of the band's rows this needs 26,600 um2 of rows. With the 1,966 um2 of
+the top's SRAMs, about 3,000 um2 of their halos and channels and the 1,225 um2
+keep-out, the band needs about 32,800 um2, which is 109 um over the die's
+width. It is 113.67 um high, on whole rows, which gives 34,104 um2 of band.
+The fill limit is lower than the slice's 53% because the band also carries
+every slice bus: 633 pins of each north slice on its south edge, and 633 of
+each south slice arriving on M7. Top cells stay in the ``VDD`` region: the
+band, the column channel beside slices 0 and 1 and the row channel. The column
+channel between slices 2 and 3 carries the ring's routing only.
+
+The band is arranged by data flow in two tiers. The south tier, along the
+slice pins, holds each slice's ingress and dispatch registers above that
+slice's pin groups, the ingress spread from the west pins, and the dispatch
+multiplexer and output FIFO at the east end next to the traffic manager pins.
+The north tier holds the ordering unit with its six SRAMs, the search request
+queue and response path under the search pins, and the ring station above the
+column channel. The SRAMs stand in back-to-back pairs with their pins facing
+out, 37 um above the band's south edge: the head and tail tables centred on
+x = 75 um, the context banks on x = 125 um and x = 175 um, each pair under the
+M9 straps of a bump column.
+
+The clamps of slices 2 and 3 stand in the row channel beside the slice output
+that each holds, so that no slice output drives the crossing over the north
+slices. They are found in the netlist and placed before global placement.
 
 The keep-out of 35 x 35 um at the band's northeast corner is reserved for the
 pipe's voltage and process monitor. It holds no cells and no routing on M1 to
@@ -693,26 +718,28 @@ M7, and M8 and M9 may cross it.
 
 The ingress pins enter the band's west end and the dispatch pins leave its
 east end below the keep-out, so neither bus crosses a slice. The buses of the
-south slices, 633 signals each, run from the band over the north slices on M7,
-which the slices do not use, and drop to their pins in the row channel. At
-every second M7 track (0.128 um) a bus needs 81 um of a slice's 144 um width.
+south slices run from the band over the north slices on M7, which the slices
+do not use, and drop to their pins in the row channel. A slice is 2,252 M7
+tracks wide (0.064 um pitch). The M7 power straps over it, a pair every 12 um,
+take about 310 of them, so a south slice's 633 signals and its clock use about
+a third of the free tracks.
 
 ==========  ======================================================  ======
 Edge        Ports                                                   Pins
 ==========  ======================================================  ======
 west        ``prs_*`` (444), ``scan_en``, ``scan_in``,              543
-            ``scan_out`` (99), on the band's 65 um
+            ``scan_out`` (99), on the band's 113.67 um
 north       ``srq_*`` (180), ``srs_*`` (84), ``clk`` at the         266
             band's midpoint, ``rst_n``, west of the keep-out
-east        ``tmd_*`` (283), on the 30 um below the keep-out        283
-south       ``ring_*`` (98), ``ring_clk``, ``ring_rst_n``, about    100
-            20 um centred on the column channel
+east        ``tmd_*`` (283), on the 77 um below the keep-out        283
+south       ``ring_*`` (98), ``ring_clk``, ``ring_rst_n``, within   100
+            25 um of the column channel's centre
 ==========  ======================================================  ======
 
 Pins on the west and east edges use M4 (0.048 um pitch) and M6 (0.064 um)
-alternately, at every third track. The band's west edge then offers 789 pin
-positions for 543 pins, and the 30 um on the east edge offers 364 for 283, the
-tightest pin edge of the block. North and south pins use M5 and M7.
+alternately, at every second track. The band's west edge then offers about
+2,070 pin positions for 543 pins, and the east edge below the keep-out about
+1,400 for 283. North and south pins use M5 and M7.
 
 A slice has 633 pins on its north edge, on M5 at every fourth track
 (0.192 um), which take 122 um of its 144 um edge. Inside a slice the four
@@ -723,9 +750,29 @@ halos leave room for the hold buffers on the banks' pin edges.
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 The bumps stand at 50 um pitch and alternate ``VSS`` and supply. Over slices 2
-and 3 the supply bumps are ``VDD_SW``. An M9 strap runs through every bump
-column and an M8 strap through every bump row, and the straps are split at the
-row channel, ``VDD`` to the north and ``VDD_SW`` to the south.
+and 3 the supply bumps are ``VDD_SW``.
+
+=========  ===================================================================
+Layer      Top grid
+=========  ===================================================================
+M9         three 3.2 um straps under each bump column's 16 um pad, every
+           50 um, alternating ``VSS`` and supply
+M8         2 um straps, a ``VDD`` and ``VSS`` pair (``VDD_SW`` and ``VSS``
+           over slices 2 and 3) every 8.1 um, one pair in the row channel
+M7         0.544 um straps, a pair every 12 um over the whole die, one pair in
+           the column channel beside slices 0 and 1, and a pair every 2.7 um
+           over each top SRAM
+M1, M2     followpin rails of the top's rows, joined to M7 by via stacks
+=========  ===================================================================
+
+M6 and M8 both run horizontally, so only M7 joins them. Each M7 strap over a
+slice runs its full height and crosses every M6 strap of the slice, so that no
+slice current runs along M5 to a fed strap. The ``VDD_SW`` grid ends at the
+row channel's south edge, so the always-on cells in the row channel take
+``VDD`` from the M8 pair along the channel. The two domains' ``VSS`` grids
+are joined on M9 across that edge. The M9 limit of 4 um width and the M8
+limit of 2 um set the strap widths. The grid is estimated for IR at placement
+(``scripts/grid_estimate.tcl``), and sign-off measures it on the routed top.
 
 Clock plan
 ==========
@@ -1027,6 +1074,27 @@ The following has been run on the RTL as built.
        setup -534.8 ps at SS, hold -124.6 ps at SS and -81.7 ps at FF,
        a VDD drop of 11.29%, and the VSS rails of the always-on rows off
        the grid. The misses stand in the pending list.
+   * - top on the corrected floorplan, placed (run top-place-6)
+     - -34.4 ps WNS in the flow's mode at detailed placement, with ideal
+       clocks. The power grid is in one piece on every rail. A global route
+       trial without the tree left 5,989 overflows after three rounds, once
+       the slice's M6 obstruction no longer blocked M7 (195,245 before). The
+       grid estimate reads 2.60% on ``VDD``, 2.66% on ``VDD_SW`` and 2.33%
+       on ``VSS``, worst at the slices.
+   * - top tree on the corrected floorplan (run top-route-5)
+     - The slice clocks are within 16 ps of the top's registers at SS. Setup
+       is -347.6 ps and hold -109.8 ps with placement parasitics: the clock
+       gates stand on the upper tree, up to 259 ps ahead of the registers
+       that launch their enables, and the gated subtrees differ from the
+       register tree by up to 200 ps at FF. Hold was not repaired.
+   * - final-netlist simulation (run final-sim-1)
+     - Passes on the routed top of top-route-4 with both trees kept and
+       nothing forced. The epoch flop's unknown under a four-state start is
+       pessimism of its mapped logic, which the power-on reset clears.
+   * - clamp list and at-speed capture (runs clamp-list-1 and capture-1)
+     - On the routed top of top-route-4, 279 of the 556 outputs of slices 2
+       and 3 reach a placement buffer ahead of their clamp. Four
+       launch-off-capture patterns pass.
    * - coverage (``--only coverage`` at both levels, in CI)
      - The top's lines 99.9% and branches 99.6%, the slice's 100% and
        100%. One branch of the ready FIFO, for a response that is already

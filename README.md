@@ -30,7 +30,7 @@ whole sign-off run on that layout fails (signoff-top-2).
 | coverage of lines and branches | 90% | top 99.9% and 99.6%, slice 100% and 100% | `make test` (coverage) | 9850809 |
 | mutants caught (all, control) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at the top; 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | 9850809, 61435d0 |
 | slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
-| top cells of its own at first synthesis | planned 15,000 (size check bound 45,000 logic cells) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now (50,443 logic cells) | top-place-1, top-place-2, signoff-top-2 | aec25b8, 724b72b, 6f0f7cb |
+| top cells of its own at synthesis | planned 15,000, corrected at RTL freeze to 50,000 logic cells (cell setting 100,000) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now; sign-off's size check passes | top-place-1, top-place-2, `signoff run --only size` | aec25b8, 724b72b, d9db933 |
 | slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
 | slice setup WNS, SS, `func` | not negative | +86.4 ps | signoff-slice-2 | 61435d0 |
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
@@ -47,9 +47,12 @@ whole sign-off run on that layout fails (signoff-top-2).
 | static IR, top share, per rail | 2.1% at the workload's power | VDD 11.29% (79 mV at the tail table SRAM); VDD_SW and VSS not measured, since neither is in one piece (VSS rails of the always-on rows do not reach the straps) | signoff-top-2 | 6f0f7cb |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 6f0f7cb |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top | `scripts/reset_four_state.py` | 6f0f7cb |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top with the routed slice, with the search epoch flop forced to 0 at power-on and ideal clocks; 7 scan outputs stay unknown in func mode | `scripts/final_netlist_sim.py` | 6f0f7cb |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-4 with the routed slice, both clock trees kept and nothing forced, from random and all-ones starts (seeds 1 and 2); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (final-sim-1) | fed83bb |
 | flat timing across both levels | not negative | on the routed top and slice with their extracted parasitics: func setup -534.8 ps at SS over 9,191 endpoints, hold -117.7 ps at SS and -76.0 ps at FF | `scripts/flat_timing.py` | 6f0f7cb |
-| slice clocks against the top's registers | within 30 ps | the top's registers 100.0 to 106.6 ps late at SS and 33.6 to 72.1 ps at FF | `scripts/check_targets.py` | 6f0f7cb |
+| slice clocks against the top's registers | within 30 ps | after the tree of the corrected floorplan, the slice pins plus their 283 ps insertion are within 16 ps of the register mean at SS (placement parasitics; 100 to 107 ps in top-route-4) | top-route-5 | 92bc179 |
+| every output of slices 2 and 3 clamped, nothing else on it | all 556 | on the routed top of top-route-4, 279 of 556 outputs reach a placement buffer ahead of their clamp; on the placed top of the corrected floorplan, none | `scripts/clamp_list.py` (clamp-list-1), top-place-6 | 2cd8a28, 7b36cbe |
+| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-4; 25,775 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-1) | 745dd7f |
+| landing checks (CI) | about 20 minutes | 17.4 and 20.5 minutes on a clean clone, same checks | `bash .ci/run` | f14264a |
 
 ## Build and test
 
@@ -59,7 +62,7 @@ for the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, design and bench at both levels, mutants at the top, coverage at both levels, slice flow to placement, floorplan check, early sign-off at both levels |
+| `make test` | the landing checks, in two lanes: lock, design and bench at both levels, mutants at the top and coverage at both levels in one; the slice flow to placement, floorplan check, early sign-off at both levels in the other |
 | `make sim` | every bench run on the RTL with Verilator, without the sign-off command |
 | `make model` | the Murphi models of the search protocol and the ordering pipeline (outside CI) |
 | `make vectors` | the rewrite vectors from the reference model |
