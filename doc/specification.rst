@@ -694,8 +694,11 @@ width. It is 113.67 um high, on whole rows, which gives 34,104 um2 of band.
 The fill limit is lower than the slice's 53% because the band also carries
 every slice bus: 633 pins of each north slice on its south edge, and 633 of
 each south slice arriving on M7. Top cells stay in the ``VDD`` region: the
-band, the column channel beside slices 0 and 1 and the row channel. The column
-channel between slices 2 and 3 carries the ring's routing only.
+band and the row channel. Both column channels carry routing only. With rows
+in the channel beside slices 0 and 1, the placer spilled ordering logic into
+it, whose nets left the channel sideways over the slices, and a global-route
+trial left 5,989 overflows against 2,162 without those rows (run
+top-place-6).
 
 The band is arranged by data flow in two tiers. The south tier, along the
 slice pins, holds each slice's ingress and dispatch registers above that

@@ -49,3 +49,4 @@ top-place-5,ppb_top,7b36cbe,floorplan to placement,not measured,not measured,not
 top-place-6,ppb_top,7b36cbe,placement,-34.4,-417.5,not run,not run,not run,10577,61142,corrected floorplan at density 0.55; setup in flow mode (ideal clocks); power grid check passes on all three rails; grid estimate VDD 2.60% VDD_SW 2.66% VSS 2.33% at the slices
 top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run,195245,not run,10577,61142,placed database without tree; three rounds; 124394 of the overflow on M7 over the slices
 top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run,5989,not run,10577,61142,the same with the slice abstract's M6 obstruction left out for global route and M6 blocked over the slices by region adjustment
+top-place-6,ppb_top,436958e,global route trial,not measured,not measured,not run,2162,not run,not measured,not measured,variant without rows in the column channel beside slices 0 and 1 (placed at -38.5 ps); three rounds

@@ -112,3 +112,18 @@ top's sign-off is the measure.
 
 Not checked here: hold, the clock tree, routing, and the tiers of the band (the placed picture shows the ordering
 logic around the SRAMs and the dispatch logic in the east, but no fence holds them).
+
+Column channel
+--------------
+
+The placer put 228 cells of the ordering unit into the column channel beside slices 0 and 1. Their nets leave the
+channel sideways over the slices, where global route has no horizontal layer, and the remaining overflow of the
+trial lay there. Two variants were placed from the same synthesis (variant ``colch``):
+
+- a soft blockage over the channel: detailed placement failed (``DPL-0036``) on ring counter registers that
+  global placement had left in the channel;
+- no rows in the channel: placed at -38.5 ps, and the same three-round global route trial left 2,162 overflows
+  against 5,989 (M4 1,122, M6 518, M2 356, M3 102, M5 37, M7 27).
+
+The floorplan now leaves the column channel without rows. The tree and route of top-route-5 were built before
+that change, with the rows.

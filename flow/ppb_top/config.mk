@@ -116,11 +116,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed route stopped twice on this top (DRT-0255): with the SRAMs off
 # the tracks at the tail table's pins, and with them on the tracks at the
 # ring_clk pin, which stood half outside the die (top-route-2). Both are
-# placed on the tracks and inside the die now (floorplan, and the ECO on the
-# tree database). Global route leaves overflow on this band, so detailed
-# route stops after its first two passes (iterations 0 and 1), with its
-# violations as they stand (top-route-4).
-export DETAILED_ROUTE_END_ITERATION = 1
+# placed on the tracks and inside the die now. Detailed route stops after
+# six passes (iterations 0 to 5), with its violations as they stand, so that
+# the stage ends in bounded time; the ECO on the routed top takes the rest.
+export DETAILED_ROUTE_END_ITERATION = 5
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 export SETUP_SLACK_MARGIN = 0
 # The drop is judged by sign-off with the bump pads as sources; the flow's own

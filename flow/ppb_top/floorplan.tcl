@@ -73,14 +73,13 @@ foreach pair $pairs {
 }
 
 # rows
-# Top cells stay on VDD: the band outside the keep-out, the channel between the rows and the channel
-# between slices 0 and 1. Rows elsewhere are removed, so that nothing can be placed there.
+# Top cells stay on VDD: the band outside the keep-out and the channel between the rows. Rows elsewhere
+# are removed, so that nothing can be placed there.
 # Rows keep the macro row halo clear of the slices' north and south edges. Tapcell would otherwise cut
 # them around the slices into stubs beside the die edge, whose rails reach no M7 strap (PDN-0179).
 proc allowed_spans {y plan} {
     dict with plan {}
     set top [expr {$y + $row_height}]
-    set column [list [expr {$west_x + $slice_width}] $east_x]
     if {$y >= $band_y + $clearance - 1e-6} {
         if {$top > $keepout_y + 1e-6} {
             return [list [list 0 $keepout_x]]
@@ -90,9 +89,9 @@ proc allowed_spans {y plan} {
     if {$y >= $south_y + $slice_height + $clearance - 1e-6 && $top <= $north_y - $clearance + 1e-6} {
         return [list [list 0 $die_width]]
     }
-    if {$y >= $north_y - $clearance - 1e-6} {
-        return [list $column]
-    }
+    # The column channel beside slices 0 and 1 carries routing only: the placer spilled ordering logic into
+    # it, whose nets left it sideways over the slices, where no horizontal layer is free (2,162 against
+    # 5,989 global-route overflows without its rows, top-place-6 trials).
     return {}
 }
 
