@@ -50,3 +50,5 @@ top-place-6,ppb_top,7b36cbe,placement,-34.4,-417.5,not run,not run,not run,10577
 top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run,195245,not run,10577,61142,placed database without tree; three rounds; 124394 of the overflow on M7 over the slices
 top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run,5989,not run,10577,61142,the same with the slice abstract's M6 obstruction left out for global route and M6 blocked over the slices by region adjustment
 top-place-6,ppb_top,436958e,global route trial,not measured,not measured,not run,2162,not run,not measured,not measured,variant without rows in the column channel beside slices 0 and 1 (placed at -38.5 ps); three rounds
+top-route-5,ppb_top,92bc179,clock tree,-347.6,-497527.9,-109.8,not run,not run,not measured,not measured,tree against the routed slice's views; slice clocks within 16 ps of the register mean at SS; SRAMs 60 ps ahead; hold repair not run (TOP_HOLD_REPAIR=0); clock gates up to 259 ps ahead of their enables' registers
+top-route-5,ppb_top,92bc179,global route,not measured,not measured,not run,1455,not run,not measured,not measured,after the ECO stage; 30 rounds in 5255 s; 1381 of the overflow horizontal over the north slices beside the column channel; detailed route not started

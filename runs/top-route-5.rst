@@ -47,3 +47,48 @@ minute, so it was stopped and this run was made with ``TOP_HOLD_REPAIR=0`` (the 
 the worst hold path runs from a register under a clock gate (clocked at 353 ps) to a clamp isolation register in
 the row channel (555 ps), whose leaf buffer alone takes 104 ps to reach the channel. The gated subtrees and the
 register tree differ by up to 200 ps at FF.
+
+Global route
+------------
+
+After the ECO stage (grid built again with the nine ``VSS`` joints, ports placed clear of the grid, clamps left
+where they were), global route ran its 30 rounds in 5,255 s and ended with congestion::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1079411        318583           29.51%             0 /  0 /  0
+   M3             1393032        531143           38.13%             0 /  2 / 24
+   M4             1118380        380295           34.00%             2 /  0 / 374
+   M5             1062485        280121           26.36%             0 /  1 / 31
+   M6              791490        173347           21.90%             2 /  0 / 1004
+   M7             2077418        364547           17.55%             1 /  1 / 22
+   Total          7522216       2048036           27.23%             5 /  4 / 1455
+
+The congestion report puts 1,381 of the 1,455 overflows in horizontal tiles over the north slices at x = 120 to
+180 um, beside the column channel, and 48 in the channel itself. They are the nets of the ordering logic that the
+placer put into the column channel (see top-place-6), which have no horizontal layer over the slices. The band is
+clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-route-4
+     - top-route-5
+   * - global-route overflow
+     - 275,751 (three rounds)
+     - 1,455 (30 rounds)
+   * - setup after the tree, flow mode
+     - -245.4 ps
+     - -347.6 ps
+   * - slice clocks against the top's registers, SS
+     - 100.0 to 106.6 ps late (routed)
+     - -15.8 to +8.6 ps (placement parasitics)
+   * - hold buffers after the tree
+     - 9,251
+     - none (repair not run)
+
+Detailed route was not started: the flow's rule is to route only with no overflow and setup within about 5% of
+the period, and this tree is 347.6 ps short. The floorplan now leaves the column channel without rows, which a
+trial measured at 2,162 against 5,989 overflows after three rounds; it has not been built through the tree and
+global route yet. The routed picture and sign-off of the earlier layout (top-route-4, signoff-top-2) remain the
+latest of a routed top.
