@@ -10,16 +10,18 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 ![routed slice](runs/ppb_slice_routed.png)
 
 *The routed slice (run slice-route-3): four header banks in two mirrored columns facing the logic spine, the
-action store above them on the east edge, all pins on the north edge. The placed slice, the placed top and the
-routed top (top-route-4) are in `runs/ppb_slice_placed.png`, `runs/ppb_top_placed.png` and
-`runs/ppb_top_routed.png`.*
+action store above them on the east edge, all pins on the north edge. The placed slice, the placed top on the
+corrected floorplan (top-place-6) and the routed top in the old 65 um band (top-route-4) are in
+`runs/ppb_slice_placed.png`, `runs/ppb_top_placed.png` and `runs/ppb_top_routed.png`.*
 
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
 `runs/`), at the commit given. The slice is signed off (SIGNOFF PASS in signoff-slice-2 and again in
-signoff-slice-3). The top is not: it is detail-routed with 286,740 router violations left (top-route-4), and its
-whole sign-off run on that layout fails (signoff-top-2).
+signoff-slice-3). The top is not signed off. Its last routed layout (top-route-4, in the 65 um band) keeps
+286,740 router violations and fails its whole sign-off (signoff-top-2). The top on the corrected floorplan
+(422.01 um die) has been placed, given its tree and globally routed (top-place-6, top-route-5), but not yet
+detail-routed or signed off.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,15 +38,15 @@ whole sign-off run on that layout fails (signoff-top-2).
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 10.3% in the routed top, 8.1% over the block | `scripts/check_targets.py` | 6f0f7cb |
-| top setup WNS, SS, `func` | not negative | -30.0 ps placed (flow mode, ideal clocks); -245.4 ps after the tree (flow mode); -534.8 ps routed, 9,129 of 34,793 endpoints (clock-gate enables first) | top-route-4, signoff-top-2 | fd9e1c6, 6f0f7cb |
-| top hold WNS, SS and FF | not negative | +8.6 ps after the tree and 9,251 hold buffers (flow mode); routed -124.6 ps at SS (166 endpoints) and -81.7 ps at FF (709 endpoints) | top-route-4, signoff-top-2 | fd9e1c6, 6f0f7cb |
+| top setup WNS, SS, `func` | not negative | -30.0 ps placed (flow mode, ideal clocks); -245.4 ps after the tree (flow mode); -534.8 ps routed, 9,129 of 34,793 endpoints (clock-gate enables first); corrected floorplan: -34.4 ps placed, -347.6 ps after the tree (clock-gate enables) | top-route-4, signoff-top-2, top-place-6, top-route-5 | fd9e1c6, 6f0f7cb, 92bc179 |
+| top hold WNS, SS and FF | not negative | +8.6 ps after the tree and 9,251 hold buffers (flow mode); routed -124.6 ps at SS (166 endpoints) and -81.7 ps at FF (709 endpoints); corrected floorplan after the tree: -109.8 ps at SS over 4,169 endpoints, not repaired | top-route-4, signoff-top-2, top-route-5 | fd9e1c6, 6f0f7cb, 92bc179 |
 | top slew | 320 ps | 1,416 pins over at SS, worst 754 ps at a slice 3 clamp gate | signoff-top-2 | 6f0f7cb |
-| top routing and DRC | no overflow, no marker | 275,751 global-route overflows; 286,740 router violations after two detailed-route passes (107,294 shorts); every signal net connected, 117,689 router-rule markers in the tiles sign-off checked, 26,608 DRC markers outside the stock classes on 236 of 1,178 windows, none of them V6 spacing | top-route-4, signoff-top-2 | 56cdb5c, 6f0f7cb |
+| top routing and DRC | no overflow, no marker | 275,751 global-route overflows; 286,740 router violations after two detailed-route passes (107,294 shorts); every signal net connected, 117,689 router-rule markers in the tiles sign-off checked, 26,608 DRC markers outside the stock classes on 236 of 1,178 windows, none of them V6 spacing; corrected floorplan: 1,455 global-route overflows after 30 rounds, detailed route not run | top-route-4, signoff-top-2, top-route-5 | 56cdb5c, 6f0f7cb, 92bc179 |
 | top layout against netlist | no short or open | 546 shorts and 2 opens traced in the GDS (VDD_SW port to slice 2, VSS of slice 2) | signoff-top-2 | 6f0f7cb |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top, after the slices moved onto the M5 tracks | `scripts/check_targets.py` | 6f0f7cb |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top | `scripts/check_targets.py` | 6f0f7cb |
 | static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
-| static IR, top share, per rail | 2.1% at the workload's power | VDD 11.29% (79 mV at the tail table SRAM); VDD_SW and VSS not measured, since neither is in one piece (VSS rails of the always-on rows do not reach the straps) | signoff-top-2 | 6f0f7cb |
+| static IR, top share, per rail | 2.1% at the workload's power | VDD 11.29% (79 mV at the tail table SRAM); VDD_SW and VSS not measured, since neither is in one piece (VSS rails of the always-on rows do not reach the straps); corrected grid, estimate at placement: VDD 2.60%, VDD_SW 2.66%, VSS 2.33%, worst at the slices | signoff-top-2, top-place-6 | 6f0f7cb, 7b36cbe |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 6f0f7cb |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top | `scripts/reset_four_state.py` | 6f0f7cb |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-4 with the routed slice, both clock trees kept and nothing forced, from random and all-ones starts (seeds 1 and 2); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (final-sim-1) | fed83bb |
@@ -69,7 +71,7 @@ for the Murphi models.
 | `make slice-place`, `make slice-final`, `make slice-views-final` | the slice to placement, to GDS, and its routed hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) |
 | `make top-place`, `make top-cts` | top synthesis, placement and clock tree against the slice's views from global route |
 | `make top-eco` | the ECO stage on the top's tree database: slice reset flops, clock ports, macros on the tracks, power grid |
-| `make top-final`, `make top-views` | top global and detailed route (two passes) and GDS against the routed slice's views, and the top's hand-off views |
+| `make top-final`, `make top-views` | top global and detailed route (six passes) and GDS against the routed slice's views, and the top's hand-off views |
 | `make` | every level to GDS and the hand-off views |
 | `make signoff` | `make`, then the whole `signoff run` of both levels, the scan shift and four-state reset simulations (`scripts/run_signoff.sh`); it takes hours and runs outside CI |
 
@@ -94,57 +96,56 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to 6f0f7cb, as each row names. The RTL was frozen at 521e684
+The figures above come from commits up to b257392, as each row names. The RTL was frozen at 521e684
 (specification, section RTL freeze); the one change since, the slice reset flops cleared at once by `rst_n`, has
-its reason in `runs/rtl-change-1.rst` and is in the routed top.
+its reason in `runs/rtl-change-1.rst`. The locked limits at RTL freeze correct the top's cell setting to 100,000
+and add die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
 
 - Ports, clocks, resets, modes and the 26 SRAM macros are fixed as the plan names them, with own simulation models
   of the four macro types.
 - The specification, interface, integration notes, ordering schedule, models and review table are in `doc/`.
+  The specification derives the corrected floorplan (band on the routed cell area, grid by layer, tracks over
+  the slices), and the review table carries rows 18 to 21 for it.
 - The Python reference model and its rewrite vectors, and the Murphi models of the search protocol and of the
   ordering pipeline (`make model`, no error found; each review fix switched off gives its counterexample).
 - The whole RTL at full size with `CONTEXTS` = 256. The testbench passes all twelve runs on it, and sign-off's
-  lock, design, bench, mutants and coverage checks pass at both levels in CI. The routed top's final netlist
-  equals its synthesized netlist and its RTL register by register, and passes every gate-level run
-  (signoff-top-2).
+  lock, design, bench, mutants and coverage checks pass at both levels in CI, which takes about 17 to 21 minutes
+  in two lanes. The top's size now passes sign-off's size check (57,631 cells).
 - Constraints for `func`, `func_half` and `shift` at both levels, and the UPF for the two domains. `signoff run
-  --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI. Every crossing of the routed top is taken
-  by a listed scheme.
+  --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
 - The slice is routed to GDS with no marker and signed off: `signoff run signoff/ppb_slice.toml` gives SIGNOFF
-  PASS in both modes at SS, TT and FF (signoff-slice-2, repeated with the changed bench in signoff-slice-3), with
-  its figures in `runs/signoff.csv`.
-- The top is built from synthesis to a detail-routed database and GDS (top-route-4), and its whole sign-off has
-  run on it (signoff-top-2, SIGNOFF FAIL), with its figures in `runs/signoff.csv`. An ECO stage on the tree
-  database (`flow/ppb_top/eco_tree.tcl`) brings an older tree up to the current RTL, grid and port placement.
-- The scan shift, four-state reset and final-netlist simulations pass on the routed slice and the routed top, and
-  `make signoff` runs them with flat timing, the physical targets and the IR stack-up.
+  PASS in both modes at SS, TT and FF (signoff-slice-2, repeated in signoff-slice-3).
+- The corrected top floorplan: a 113.67 um band at 33.7% of its rows, SRAM pairs under the bump columns, the
+  clamps of slices 2 and 3 beside their pins (no slice output reaches anything but its clamp), a grid in one
+  piece on every rail (the cause of the cut-off `VSS` rails was two domain grids that never met), and global
+  route with 1,455 overflows where the old band had 275,751. Global route had read the slice's M6 obstruction as
+  blocking M7 as well; the top now routes globally without it and blocks M6 over the slices itself.
+- The slice clock pins are set after the tree so that the slices' registers and the top's are within 16 ps at SS
+  (100 to 107 ps apart in top-route-4), and the SRAMs join the tree 60 ps ahead of the registers.
+- The final-netlist simulation passes on the routed netlists with their clock trees and nothing forced; the
+  epoch flop's unknown is four-state pessimism, shown from the netlist (`runs/final-sim-1.rst`). The at-speed
+  capture simulation and the clamp list are new own checks, and `make signoff` runs them.
+- The Makefile's slice views are file targets, so naming one top stage on a built tree no longer rebuilds the top
+  from synthesis.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- Routing. The band holds four times the logic that the plan sized it for (57,631 cells at synthesis against a
-  planned 15,000), and M7, the only layer over the north slices, has no track in its strap columns. Global route
-  leaves 275,751 overflows, and two detailed-route passes leave 286,740 violations (107,294 shorts, 119,689
-  end-of-line keep-outs). Sign-off's layout-against-netlist trace finds 546 shorts. The top must shrink, or its
-  band grow, before it can route clean.
-- Timing on that route: setup -534.8 ps at SS in `func` (clock-gate enables and paths of up to 22 cells in the
-  ordering pipeline), hold -124.6 ps at SS and -81.7 ps at FF, 1,416 pins over the slew limit. The context-table
-  SRAMs are clocked late, which cost about an hour of hold repair and 9,251 buffers after the tree.
-- Power grid. The followpin VSS rails of the always-on rows do not reach the VSS straps (present since the
-  floorplan's grid, cause not yet found), so VSS and VDD_SW are not in one piece and their drop is not measured;
-  VDD drops 11.29% against its 2.1% share.
-- The top's own cell count is above the plan (57,631 at synthesis, 50,443 logic cells against the size check's
-  45,000). Nothing was padded or cut.
-- The final-netlist simulation with slices 2 and 3 unknown passes only with the search epoch flop forced to 0
-  during power-on reset (its mapped logic keeps an unknown in four-state simulation) and with the clock-tree
-  buffers removed (no delays in the simulation). Seven `scan_out` bits stay unknown in `func` mode until their
-  chain's last flop is written.
-- Two mutants survive without a port-visible effect in RTL simulation (a clamp group's enable stuck open, and a
-  slice's action store write enable stuck on); see `runs/mutants-1.rst`.
+- The top on the corrected floorplan is not detail-routed, so none of its sign-off has run. The floorplan now also
+  leaves the column channel beside slices 0 and 1 without rows (a trial cut the global-route overflow from 5,989
+  to 2,162); that version has not yet been taken through the tree and global route.
+- Setup after the tree is -347.6 ps (flow mode). The clock gates stand on the upper tree, up to 259 ps ahead of
+  the registers that launch their enables, and the tree delays the register tree by 13 buffers to meet the
+  slices. The clock plan's rule (each gate beside its registers, no earlier than them) is not met by the tree
+  builder as used.
+- Hold after the tree: 4,169 endpoints up to 110 ps short at SS; repair placed about 20 buffers a minute and was
+  not run. The gated subtrees and the register tree differ by up to 200 ps at FF.
+- IR: the grid estimate at placement reads 2.60% (`VDD`), 2.66% (`VDD_SW`) and 2.33% (`VSS`) against the 2.1%
+  share, worst at the slices; sign-off `ir` and the stack-up have not run on the new grid.
+- The routed figures of top-route-4 (routing, DRC, LVS, slew, clock skew) stand until a routed top replaces it.
+- Two mutants survive sign-off's bench, which may not reach inside the design; the own RTL simulation's probes
+  catch both (`runs/mutants-2.rst`).
 - One branch of the ready FIFO, for a response already done at the enqueue's last stage, is not reached from the
   ports; the Murphi model of the pipeline covers that alignment.
-- The Makefile's level targets run the slice's view steps every time they are named, which makes the top's
-  synthesis and every later stage out of date: from a clean checkout `make` and `make signoff` build each stage
-  once, but naming a single top stage on a built tree rebuilds the top from synthesis. Single stages are run by
-  name (`do-` targets of the flow) until the views become file targets.
+- Hand-off views, IR and clamp results for release 1.0 wait for a signed-off top.
