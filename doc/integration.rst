@@ -152,3 +152,32 @@ the lookups still in the engine are answered and dropped. The header
 counters start again from 0. Upstream and downstream logic must tolerate the
 loss. The ring registers keep their values, so the slices return to their
 power state without software.
+
+Physical view
+=============
+
+The block is a rectangle of 300.024 x 422.01 um with its origin at the
+southwest corner. Signals use M1 to M7, and M8 and M9 carry power only. The
+35 x 35 um keep-out for the pipe's voltage and process monitor is the block's
+northeast corner, with no cells and no routing on M1 to M7 in it. The chip
+may place the monitor there and route over it on M8 and M9.
+
+=========  =============================================  ===================
+Edge       Ports                                          Layers
+=========  =============================================  ===================
+west       ``prs_*``, ``scan_en``, ``scan_in``,           M4 and M6
+           ``scan_out``, within the top 113 um
+north      ``srq_*``, ``srs_*``, ``rst_n``, and ``clk``   M5 and M7
+           at 150 um, west of the keep-out
+east       ``tmd_*``, between 309 and 386 um              M4 and M6
+south      ``ring_*``, ``ring_rst_n``, and ``ring_clk``   M5 and M7
+           at 150 um, within 25 um of it
+=========  =============================================  ===================
+
+The clock ports are 0.16 um wide M7 shapes on an M7 track. Supply is taken
+from bumps at a 50 um pitch whose columns alternate ``VSS`` and supply, the
+first ``VSS`` column at x = 25 um and the first row at y = 25 um. Each bump
+lands on three 3.2 um M9 straps. Supply bumps south of y = 154.17 um are
+``VDD_SW``, which feeds slices 2 and 3 only, and those to the north are
+``VDD``. ``signoff/ppb_top.bumps.toml`` lists the pad footprints that the
+block's IR analysis takes as sources.
