@@ -48,6 +48,10 @@ the worst hold path runs from a register under a clock gate (clocked at 353 ps) 
 the row channel (555 ps), whose leaf buffer alone takes 104 ps to reach the channel. The gated subtrees and the
 register tree differ by up to 200 ps at FF.
 
+A tree built with ``-balance_levels`` on the placement without column-channel rows (variant ``colch``) came out
+worse: register mean 844.3 ps, setup -512.6 ps and hold -191.2 ps after the same slice and SRAM steps, so the
+flow keeps the builder's default.
+
 Global route
 ------------
 
