@@ -48,9 +48,11 @@ the worst hold path runs from a register under a clock gate (clocked at 353 ps) 
 the row channel (555 ps), whose leaf buffer alone takes 104 ps to reach the channel. The gated subtrees and the
 register tree differ by up to 200 ps at FF.
 
-A tree built with ``-balance_levels`` on the placement without column-channel rows (variant ``colch``) came out
-worse: register mean 844.3 ps, setup -512.6 ps and hold -191.2 ps after the same slice and SRAM steps, so the
-flow keeps the builder's default.
+On the placement without rows in the column channel (variant ``colch``, the floorplan as now committed) a tree
+built with ``-balance_levels`` came out exactly as the builder's default on the same placement (run top-place-7
+below): register mean 844.3 ps, slice clocks within 8 ps, setup -512.6 ps and hold -191.2 ps. The option changes
+nothing here. On that placement the worst enable is the ingress head gate's (-512.6 ps); the next are the flow
+table's head gates at about -260 ps.
 
 Global route
 ------------
