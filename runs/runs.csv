@@ -52,3 +52,6 @@ top-place-6,ppb_top,7b36cbe,global route trial,not measured,not measured,not run
 top-place-6,ppb_top,436958e,global route trial,not measured,not measured,not run,2162,not run,not measured,not measured,variant without rows in the column channel beside slices 0 and 1 (placed at -38.5 ps); three rounds
 top-route-5,ppb_top,92bc179,clock tree,-347.6,-497527.9,-109.8,not run,not run,not measured,not measured,tree against the routed slice's views; slice clocks within 16 ps of the register mean at SS; SRAMs 60 ps ahead; hold repair not run (TOP_HOLD_REPAIR=0); clock gates up to 259 ps ahead of their enables' registers
 top-route-5,ppb_top,92bc179,global route,not measured,not measured,not run,1455,not run,not measured,not measured,after the ECO stage; 30 rounds in 5255 s; 1381 of the overflow horizontal over the north slices beside the column channel; detailed route not started
+top-place-7,ppb_top,298857a,placement,-38.5,-273.5,not run,not run,not run,10555,60653,committed floorplan without column-channel rows; ring station placed in the row channel
+top-place-7,ppb_top,298857a,clock tree,-512.6,-396197.5,-191.3,not run,not run,not measured,not measured,slice clocks within 8 ps of the register mean at SS; worst at the ingress head gate; hold not repaired (TOP_HOLD_REPAIR=0)
+top-place-7,ppb_top,298857a,global route (round 10),not measured,not measured,not run,895,not run,not measured,not measured,congestion report of round 10 after the ECO stage; overflow around the ring station in the row channel

@@ -11,7 +11,7 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 
 *The routed slice (run slice-route-3): four header banks in two mirrored columns facing the logic spine, the
 action store above them on the east edge, all pins on the north edge. The placed slice, the placed top on the
-corrected floorplan (top-place-6) and the routed top in the old 65 um band (top-route-4) are in
+corrected floorplan (top-place-7) and the routed top in the old 65 um band (top-route-4) are in
 `runs/ppb_slice_placed.png`, `runs/ppb_top_placed.png` and `runs/ppb_top_routed.png`.*
 
 ## Targets and results
