@@ -134,13 +134,15 @@ Open (the misses stand in `signoff/pending` with their figures):
 
 - The top on the corrected floorplan is not detail-routed, so none of its sign-off has run. The floorplan now also
   leaves the column channel beside slices 0 and 1 without rows (a trial cut the global-route overflow from 5,989
-  to 2,162); that version has not yet been taken through the tree and global route.
-- Setup after the tree is -347.6 ps (flow mode). The clock gates stand on the upper tree, up to 259 ps ahead of
+  to 2,162). Taken through the tree and global route (top-place-7), it had 895 overflows at round 10, around the
+  ring station, which the placer then put in the row channel; no fence holds the band's tiers or the ring
+  station yet.
+- Setup after the tree is -347.6 ps (top-route-5) and -512.6 ps (top-place-7), flow mode. The clock gates stand on the upper tree, up to 259 ps ahead of
   the registers that launch their enables, and the tree delays the register tree by 13 buffers to meet the
   slices. The clock plan's rule (each gate beside its registers, no earlier than them) is not met by the tree
   builder as used.
-- Hold after the tree: 4,169 endpoints up to 110 ps short at SS; repair placed about 20 buffers a minute and was
-  not run. The gated subtrees and the register tree differ by up to 200 ps at FF.
+- Hold after the tree: 4,169 endpoints up to 110 ps short (top-route-5, 191 ps in top-place-7); repair placed
+  about 20 buffers a minute and was not run. The gated subtrees and the register tree differ by up to 200 ps at FF.
 - IR: the grid estimate at placement reads 2.60% (`VDD`), 2.66% (`VDD_SW`) and 2.33% (`VSS`) against the 2.1%
   share, worst at the slices; sign-off `ir` and the stack-up have not run on the new grid.
 - The routed figures of top-route-4 (routing, DRC, LVS, slew, clock skew) stand until a routed top replaces it.
