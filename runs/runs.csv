@@ -55,3 +55,5 @@ top-route-5,ppb_top,92bc179,global route,not measured,not measured,not run,1455,
 top-place-7,ppb_top,298857a,placement,-38.5,-273.5,not run,not run,not run,10555,60653,committed floorplan without column-channel rows; ring station placed in the row channel
 top-place-7,ppb_top,298857a,clock tree,-512.6,-396197.5,-191.3,not run,not run,not measured,not measured,slice clocks within 8 ps of the register mean at SS; worst at the ingress head gate; hold not repaired (TOP_HOLD_REPAIR=0)
 top-place-7,ppb_top,298857a,global route (round 10),not measured,not measured,not run,895,not run,not measured,not measured,congestion report of round 10 after the ECO stage; overflow around the ring station in the row channel
+top-place-7,ppb_top,298857a,global route trial,not measured,not measured,not run,205,not run,not measured,not measured,variant with the ring station fenced above the column channel (detailed placement improvement failed with DPL-0400 after legalization); three rounds on the legalized database
+top-place-7,ppb_top,298857a,global route,not measured,not measured,not run,116,not run,not measured,not measured,after the ECO stage; 30 rounds; M6 76 and M4 38; detailed route not started (setup gate)

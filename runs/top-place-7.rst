@@ -33,4 +33,43 @@ enables. TNS is 20% better than in top-route-5 and the worst slack 165 ps worse.
 Global route, after the ECO stage; the congestion report of round 10 holds 895 overflows (top-route-5 had 3,501
 at round 10), in horizontal tiles of the row channel (288), of the south slices' edge below it (285) and of the
 north slices' edge above it (304), at x = 140 to 180 um, where the ring station's cells stand in the row channel.
-The band holds 18.
+The band holds 18. After its 30 rounds, global route ended with 116 overflows::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1085563        307992           28.37%             0 /  0 /  0
+   M3             1399128        499475           35.70%             0 /  0 /  0
+   M4             1118946        348843           31.18%             1 /  0 / 38
+   M5             1067057        254929           23.89%             0 /  1 /  1
+   M6              791595        193063           24.39%             1 /  0 / 76
+   M7             2077418        338745           16.31%             1 /  0 /  1
+   Total          7539707       1943047           25.77%             3 /  1 / 116
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-route-4 (65 um band)
+     - top-route-5 (corrected, column rows)
+     - top-place-7 (corrected, no column rows)
+   * - overflow
+     - 275,751
+     - 1,455
+     - 116
+
+Detailed route was not started, since setup after the tree is far from the 5% gate.
+
+Ring station fence (trial, variant ``ring``)
+--------------------------------------------
+
+The 992 cells of ``u_ring`` were put in an inclusive region of 50 x 30 um in the band above the column channel
+(x = 125 to 175 um, from 1 um above the band's south edge), in a copy of the floorplan script. Global placement
+then reached 9.9% and 10.8% overflow before its reverts, against 19.5% to 20% without the fence. Legalization
+passed, but detailed placement's improvement stopped::
+
+   [ERROR DPL-0400] Detailed improvement internal error: Unable to assign single height cell to segment.
+
+The region's edges were not on the row and site grid (its south edge 1 um above the band's, which is not a
+multiple of the row height), the likely cause. The same three-round global route trial on the legalized database
+(``3_5_place_dp-failed.odb``) left 205 overflows, against 2,162 without the fence (M3 124, M5 28, M2 25, M4 11,
+M7 9, M6 8). The fence is not in the committed floorplan: it needs its box on the row and site grid and a full
+placement to show that detailed placement passes.

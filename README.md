@@ -41,7 +41,7 @@ detail-routed or signed off.
 | top setup WNS, SS, `func` | not negative | -30.0 ps placed (flow mode, ideal clocks); -245.4 ps after the tree (flow mode); -534.8 ps routed, 9,129 of 34,793 endpoints (clock-gate enables first); corrected floorplan: -34.4 ps placed, -347.6 ps after the tree (clock-gate enables) | top-route-4, signoff-top-2, top-place-6, top-route-5 | fd9e1c6, 6f0f7cb, 92bc179 |
 | top hold WNS, SS and FF | not negative | +8.6 ps after the tree and 9,251 hold buffers (flow mode); routed -124.6 ps at SS (166 endpoints) and -81.7 ps at FF (709 endpoints); corrected floorplan after the tree: -109.8 ps at SS over 4,169 endpoints, not repaired | top-route-4, signoff-top-2, top-route-5 | fd9e1c6, 6f0f7cb, 92bc179 |
 | top slew | 320 ps | 1,416 pins over at SS, worst 754 ps at a slice 3 clamp gate | signoff-top-2 | 6f0f7cb |
-| top routing and DRC | no overflow, no marker | 275,751 global-route overflows; 286,740 router violations after two detailed-route passes (107,294 shorts); every signal net connected, 117,689 router-rule markers in the tiles sign-off checked, 26,608 DRC markers outside the stock classes on 236 of 1,178 windows, none of them V6 spacing; corrected floorplan: 1,455 global-route overflows after 30 rounds, detailed route not run | top-route-4, signoff-top-2, top-route-5 | 56cdb5c, 6f0f7cb, 92bc179 |
+| top routing and DRC | no overflow, no marker | 275,751 global-route overflows; 286,740 router violations after two detailed-route passes (107,294 shorts); every signal net connected, 117,689 router-rule markers in the tiles sign-off checked, 26,608 DRC markers outside the stock classes on 236 of 1,178 windows, none of them V6 spacing; corrected floorplan: 1,455 global-route overflows after 30 rounds (top-route-5), 116 without rows in the column channel (top-place-7), detailed route not run | top-route-4, signoff-top-2, top-route-5, top-place-7 | 56cdb5c, 6f0f7cb, 92bc179, 298857a |
 | top layout against netlist | no short or open | 546 shorts and 2 opens traced in the GDS (VDD_SW port to slice 2, VSS of slice 2) | signoff-top-2 | 6f0f7cb |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top, after the slices moved onto the M5 tracks | `scripts/check_targets.py` | 6f0f7cb |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top | `scripts/check_targets.py` | 6f0f7cb |
@@ -120,7 +120,7 @@ Closed:
 - The corrected top floorplan: a 113.67 um band at 33.7% of its rows, SRAM pairs under the bump columns, the
   clamps of slices 2 and 3 beside their pins (no slice output reaches anything but its clamp), a grid in one
   piece on every rail (the cause of the cut-off `VSS` rails was two domain grids that never met), and global
-  route with 1,455 overflows where the old band had 275,751. Global route had read the slice's M6 obstruction as
+  route with 116 overflows where the old band had 275,751 (top-place-7). Global route had read the slice's M6 obstruction as
   blocking M7 as well; the top now routes globally without it and blocks M6 over the slices itself.
 - The slice clock pins are set after the tree so that the slices' registers and the top's are within 16 ps at SS
   (100 to 107 ps apart in top-route-4), and the SRAMs join the tree 60 ps ahead of the registers.
@@ -134,9 +134,10 @@ Open (the misses stand in `signoff/pending` with their figures):
 
 - The top on the corrected floorplan is not detail-routed, so none of its sign-off has run. The floorplan now also
   leaves the column channel beside slices 0 and 1 without rows (a trial cut the global-route overflow from 5,989
-  to 2,162). Taken through the tree and global route (top-place-7), it had 895 overflows at round 10, around the
-  ring station, which the placer then put in the row channel; no fence holds the band's tiers or the ring
-  station yet.
+  to 2,162). Taken through the tree and global route (top-place-7), it ends with 116 overflows, around the ring
+  station, which the placer put in the row channel. A fence for the ring station cut a trial to 205 overflows
+  after three rounds (2,162 without), but detailed placement then stopped on the fence (DPL-0400); no fence holds
+  the band's tiers or the ring station yet.
 - Setup after the tree is -347.6 ps (top-route-5) and -512.6 ps (top-place-7), flow mode. The clock gates stand on the upper tree, up to 259 ps ahead of
   the registers that launch their enables, and the tree delays the register tree by 13 buffers to meet the
   slices. The clock plan's rule (each gate beside its registers, no earlier than them) is not met by the tree
