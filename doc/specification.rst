@@ -1090,6 +1090,11 @@ The following has been run on the RTL as built.
        gates stand on the upper tree, up to 259 ps ahead of the registers
        that launch their enables, and the gated subtrees differ from the
        register tree by up to 200 ps at FF. Hold was not repaired.
+   * - top without rows in the column channel (run top-place-7)
+     - -38.5 ps WNS placed. After the tree, setup -512.6 ps at the ingress
+       head gate and hold -191.3 ps, with the slice clocks within 8 ps. Global
+       route ends with 116 overflows, around the ring station, which the
+       placer put in the row channel.
    * - final-netlist simulation (run final-sim-1)
      - Passes on the routed top of top-route-4 with both trees kept and
        nothing forced. The epoch flop's unknown under a four-state start is
