@@ -96,7 +96,7 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to b257392, as each row names. The RTL was frozen at 521e684
+The figures above come from commits up to 15fccf4, as each row names. The RTL was frozen at 521e684
 (specification, section RTL freeze); the one change since, the slice reset flops cleared at once by `rst_n`, has
 its reason in `runs/rtl-change-1.rst`. The locked limits at RTL freeze correct the top's cell setting to 100,000
 and add die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
