@@ -5,3 +5,8 @@ set_wire_rc -clock -layer M5
 # the six SRAMs join the register tree after the build, the slices stay on it
 source $::env(PROJECT_ROOT)/flow/common/sram_clocks.tcl
 set ::top_sram_clocks [concat [sram_clocks_hold fakeram*] [sram_clocks_hold fakeregfile*]]
+
+# clock gates beside their registers: the tree on the clock roots only
+source $::env(PROJECT_ROOT)/flow/ppb_top/clock_gates.tcl
+set ::env(CTS_ARGS) [clock_gates_tree_args $::env(CTS_BUF_LIST)]
+puts "clock tree arguments: $::env(CTS_ARGS)"

@@ -91,6 +91,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
+export TOP_SETUP_REPAIR ?= 1
 # After the tree, repair over every one of about 3,000 failing endpoints (most
 # of them clock-gate enables) moved 10 ps in ten minutes, so repair works on
 # the worst 5% and leaves the rest to the ECO on the routed top.

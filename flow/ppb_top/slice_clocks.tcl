@@ -107,3 +107,127 @@ proc slice_clocks_align {liberty buffer_cells tolerance_ps max_buffers} {
       $name $before $arrival $added [expr {$mean - ($arrival + $insertion)}]]
   }
 }
+
+# Slice clocks from the root
+# Built on the clock roots only (clock gates beside their registers), the
+# tree balances the slices with the clock gates on one tree and leaves the
+# top's registers at about 470 ps, while the slice pins came at 406 to 602 ps
+# and the slices' registers 283 ps later still (top-place-8 trial). Each slice
+# pin therefore leaves that tree and takes a buffered branch of its own from
+# the clock port: down the band's middle to its south edge, for the south
+# slices on down the column channel to the row channel, and along the edge
+# to the pin, one buffer at each corner and beside the pin.
+proc slice_clocks_chain {name corners buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [[$block findInst $name] findITerm clk]
+  set root [[$block findBTerm clk] getNet]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $root
+  set load $iterm
+  set index 0
+  # buffers from the pin back to the port, each driving the one after it
+  # (insert_buffer numbers the names that it is given, so each buffer is
+  # found as its load's driver)
+  foreach corner [lreverse $corners] {
+    set buffer_name ${name}_clock_branch$index
+    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    # the resizer refuses parasitics estimated before the pin moved (EST-0104)
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location $corner \
+      -buffer_name $buffer_name -net_name $buffer_name
+    [$load getNet] setSigType CLOCK
+    set buffer ""
+    foreach other [[$load getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "slice clocks: no buffer drives [[$load getInst] getName]"
+    }
+    set load [$buffer findITerm A]
+    incr index
+  }
+  # the branch that the slice left, if nothing else hangs on it
+  if {[llength [$old getITerms]] == 1} {
+    set driver [lindex [$old getITerms] 0]
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      remove_buffers [list [[$driver getInst] getName]]
+    }
+  }
+  utl::report "slice clocks: $name on a branch of $index buffers from the clock port"
+}
+
+proc slice_clocks_branches {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [[$block findBTerm clk] getBBox]
+  set port_x [expr {([$port xMin] + [$port xMax]) / 2.0 / $dbu}]
+  # the band's south edge and the row channel, from the slices' places
+  set north [[$block findInst u_slice0] getBBox]
+  set south [[$block findInst u_slice2] getBBox]
+  set band_edge [expr {[$north yMax] / double($dbu) + 2.0}]
+  set channel [expr {[$south yMax] / double($dbu) + 4.0}]
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    set pin_x [expr {double($x) / $dbu}]
+    set pin_y [expr {double($y) / $dbu}]
+    set corners [list [list $port_x $band_edge]]
+    if {$pin_y < [$north yMin] / double($dbu)} {
+      lappend corners [list $port_x $channel]
+      lappend corners [list $pin_x $channel]
+    } else {
+      lappend corners [list $pin_x $band_edge]
+    }
+    slice_clocks_chain $name $corners $buffer_cell
+  }
+}
+
+# The top's registers later, where the slices are late: a buffer in front of
+# the roots of the tree (every load of the clock port's net but the slice
+# branches), while that brings the latest slice nearer the register mean.
+proc slice_clocks_root_delay {liberty buffer_cell tolerance_ps max_buffers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set insertion [slice_clocks_insertion $liberty]
+  set root [[$block findBTerm clk] getNet]
+  for {set added 0} {$added < $max_buffers} {incr added} {
+    estimate_parasitics -placement
+    set mean [slice_clocks_register_mean]
+    set late -1e9
+    foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+      set arrival [get_property [sta::find_pin "$name/clk"] arrival_max_rise]
+      set late [expr {max($late, $arrival + $insertion - $mean)}]
+    }
+    utl::report [format "slice clocks: register mean %.1f ps, latest slice %+.1f ps after it" $mean $late]
+    if {$late <= $tolerance_ps} {
+      break
+    }
+    set loads {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$root getITerms] {
+      if {[string match u_slice*_clock_branch* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {[llength $loads] == 0} {
+      error "slice clocks: no tree root on the clock port's net"
+    }
+    set n [llength $loads]
+    set name clock_root_delay$added
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+      -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] -buffer_name $name -net_name $name
+    foreach net [$block getNets] {
+      if {[string match clock_root_delay* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+  }
+}
