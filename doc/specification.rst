@@ -792,6 +792,30 @@ early with respect to the registers that feed it, as derived under Timing.
 Clock gates use the wrapper ``ppb_clock_gate`` (the ASAP7 ICG) with its test
 enable on ``scan_en``.
 
+The tree as built (``flow/ppb_top``):
+
+- A gate with more than 24 registers is copied before the resizer, one copy
+  for each group of nearby registers (the group's box halved along its longer
+  side until it holds 24 or fewer), with the same clock, enable and test
+  enable, so that each copy drives its registers directly and stands beside
+  them. 29 of the 414 gates became 360.
+- The tree builder works on the clock roots only, so it builds nothing below
+  a gate. It puts the gates on a tree of their own; after the build each gate
+  moves to the net of the registers' tree clocked nearest one gate delay
+  (75 ps) ahead of the registers without a gate, at most two gates a net, and
+  the gates' own tree is removed. The gated registers then come about in step
+  with the others, and an enable is timed against a clock one gate delay
+  earlier than its launching registers, instead of the 204 to 327 ps of the
+  builder's own gate tree.
+- Each slice clock pin leaves the tree for a buffered branch of its own from
+  the clock port (down the band's middle, for the south slices on down the
+  column channel, then along the edge to the pin). Where a slice is late, the
+  whole tree is delayed at its root; where one is early, delay buffers stand
+  at its pin, until the slice pin plus the slice's insertion delay is within
+  15 ps of the top's register mean at SS.
+- Each SRAM then joins the tree net whose driver is clocked nearest 60 ps
+  ahead of the register mean.
+
 ``ring_clk`` enters on the south edge below the column channel and
 drives only the ring station, which stands in the band above the column
 channel, so the ring's clock and data take the channel straight up.

@@ -166,48 +166,61 @@ proc clock_gates_tree_args {buffer} {
 
 # After the build, the tree builder has put the gates on a tree of their own
 # next to the registers' tree, and that tree came out 50 to 125 ps ahead of
-# the registers (trial top-place-8). Each gate leaves it for the leaf net of
-# the registers' tree of its clock whose driver is clocked nearest the mean of
-# the registers without a gate less early_ps, weighed against the stub's
-# length (a micron counts as 1 ps), at most max_per_leaf gates a leaf net: a
-# leaf that took 99 loads slewed at 436 ps in a trial. With early_ps about a
-# gate's own delay, the gated registers come in step with the others. The
-# gates' tree, left without loads, is taken out.
-proc clock_gates_register_leaves {} {
-  set leaves {}
+# the registers (trial top-place-8). Each gate leaves it for the net of the
+# registers' tree of its clock whose driver is clocked nearest the mean of the
+# registers without a gate less early_ps, weighed against the stub's length (a
+# micron counts as 1 ps), at most max_per_leaf gates a net: a leaf that took
+# 99 loads slewed at 436 ps in a trial. With early_ps about a gate's own
+# delay, the gated registers come in step with the others. Leaf nets alone
+# are too late for that: on them the gated registers came about 100 ps after
+# the others (ring2), and hold from the ports failed by up to 194 ps at them.
+# The gates' tree, left without loads, is taken out.
+# the nets of the registers' trees: every clock net that a buffer drives and
+# that has a register among its sinks, and the nets above them up to the root
+proc clock_gates_register_tree {} {
+  set found [dict create]
+  set queue {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver ""
-    set registers 0
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$iterm isOutputSignal]} {
-        if {[string match BUF* [$master getName]]} {
-          set driver $iterm
-        }
-      } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
-        incr registers
+      if {![$iterm isOutputSignal] && [regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue $net
+        break
       }
     }
-    if {$driver eq "" || $registers == 0} {
+  }
+  set nets {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-      continue
-    }
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    if {[llength $clocks] != 1} {
-      continue
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9 && [llength $clocks] == 1} {
+      lassign [$driver getAvgXY] ok x y
+      lappend nets [list $net $arrival $x $y [lindex $clocks 0]]
     }
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $arrival $x $y [lindex $clocks 0]]
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      lappend queue [$input getNet]
+    }
   }
-  return $leaves
+  return $nets
 }
 
 # mean arrival at the registers that no gate feeds: the sinks of clock nets
@@ -254,7 +267,7 @@ proc clock_gates_join {early_ps max_per_leaf} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
-  set leaves [clock_gates_register_leaves]
+  set leaves [clock_gates_register_tree]
   if {![llength $leaves]} {
     error "clock gates: no leaf net of a register tree"
   }

@@ -117,27 +117,6 @@ foreach row [$block getRows] {
     }
 }
 
-# ring station above the column channel
-# Unfenced, the placer put the ring station's cells into the row channel beside the ring pins' route, where
-# global route then overflowed (top-place-7). The region is inclusive (other cells may stand in it too) and its
-# edges lie on the row and site grid, which detailed placement needs (DPL-0400 with an edge off the grid).
-set ring_first_row [expr {$band_y + $clearance + 2 * $row_height}]
-set ring_region [odb::dbRegion_create $block ring_station]
-odb::dbBox_create $ring_region [expr {round([snap 125.0 $site_width] * $dbu)}] [expr {round($ring_first_row * $dbu)}] \
-    [expr {round([snap 175.0 $site_width] * $dbu)}] [expr {round(($ring_first_row + 111 * $row_height) * $dbu)}]
-set ring_group [odb::dbGroup_create $ring_region ring_station]
-set ring_cells 0
-foreach inst [$block getInsts] {
-    if {[string match u_ring.* [$inst getName]]} {
-        $ring_group addInst $inst
-        incr ring_cells
-    }
-}
-if {$ring_cells == 0} {
-    error "floorplan: no cell of the ring station found"
-}
-puts "floorplan: $ring_cells cells of the ring station fenced above the column channel"
-
 # keep-out for the voltage and process monitor
 set ko_box [list [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$ko_box

@@ -16,3 +16,34 @@ if {$unplaced} {
 
 scan_stitch_chains $::env(SCAN_CHAINS) $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT) \
     $::env(SCAN_MAX_LENGTH) [env_var_or_empty SCAN_AVOID_END]
+
+# ring station above the column channel
+# Unfenced, the placer put the ring station's cells into the row channel beside the ring pins' route, where
+# global route then overflowed (top-place-7). For global placement the cells get an inclusive region (other cells
+# may stand in it too) in the band's first 34 um above the column channel, below the SRAMs, with its edges on the
+# row and site grid. It is made here, after the scan flops are swapped, since the floorplan step replaces cells
+# after the floorplan script (12 of 992 stayed in a group made there, trial ring2), and an empty region stops the
+# first placement (GPL-0304). The resizer's hook takes it off again (pre_resize.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+set band_y [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu)}]
+set clearance [expr {ceil($::env(MACRO_ROWS_HALO_Y) / $row_height - 1e-6) * $row_height}]
+set ring_first_row [expr {$band_y + $clearance + 2 * $row_height}]
+set ring_region [odb::dbRegion_create $block ring_station]
+odb::dbBox_create $ring_region [expr {round(floor(110.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
+    [expr {round($ring_first_row * $dbu)}] [expr {round(floor(190.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
+    [expr {round(($ring_first_row + 126 * $row_height) * $dbu)}]
+set ring_group [odb::dbGroup_create $ring_region ring_station]
+set ring_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_ring.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $ring_group addInst $inst
+        incr ring_cells
+    }
+}
+if {$ring_cells == 0} {
+    error "placement: no cell of the ring station found"
+}
+utl::report "placement: $ring_cells cells of the ring station in its region above the column channel"
