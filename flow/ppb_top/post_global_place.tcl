@@ -29,8 +29,14 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set site_width 0.054
 set band_y [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu)}]
-set clearance [expr {ceil($::env(MACRO_ROWS_HALO_Y) / $row_height - 1e-6) * $row_height}]
-set ring_first_row [expr {$band_y + $clearance + 2 * $row_height}]
+set band_row 1e9
+foreach row [$block getRows] {
+    set row_y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+    if {$row_y >= $band_y - 1e-6 && $row_y < $band_row} {
+        set band_row $row_y
+    }
+}
+set ring_first_row [expr {$band_row + 2 * $row_height}]
 set ring_region [odb::dbRegion_create $block ring_station]
 odb::dbBox_create $ring_region [expr {round(floor(110.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
     [expr {round($ring_first_row * $dbu)}] [expr {round(floor(190.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
