@@ -13,8 +13,8 @@ TB_FILES := $(sort $(wildcard tb/*.sv))
 BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wakeup collide drain_refill disable_busy late_engine
 
 .PHONY: FORCE all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
-        slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-final slice-views-final slice-picture top-picture \
-        top-synth top-place top-cts top-eco top-grt top-route top-final top-views bump-sources clean
+        slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-eco-route slice-final slice-views-final slice-picture top-picture \
+        top-synth top-place top-cts top-eco top-grt top-route top-eco-route top-final top-views bump-sources clean
 
 all: top-views
 
@@ -88,6 +88,15 @@ slice-grt: slice-place
 
 slice-route: slice-grt
 	$(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) route
+
+# ECO on the routed database (flow/common/eco_route.tcl), once for each
+# detailed route: the slice's final stages take it only when it is named
+SLICE_ECO_ROUTE_RUN = $(SLICE_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+
+slice-eco-route: slice-route
+	if [ ! -f $(SLICE_RESULTS)/5_route_pre_eco.odb ] || [ $(SLICE_RESULTS)/5_route_pre_eco.odb -ot $(SLICE_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(SLICE_ECO_ROUTE_RUN); \
+	fi
 
 slice-final: $(SLICE_RESULTS)/6_final.odb
 
@@ -170,6 +179,12 @@ top-grt: top-eco
 
 top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Hold and setup repair on the routed top, rerouted in place. It is not yet
+# ahead of top-final, since its detailed route did not converge on the routed
+# slice (eco-route-1).
+top-eco-route: top-route
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
 top-final: top-route
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds

@@ -1,0 +1,221 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set routed_db $::env(RESULTS_DIR)/5_route.odb
+read_db $routed_db
+set block [ord::get_db_block]
+
+# constraints and wire layers
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+
+# extracted parasitics, read for each corner
+if {![env_var_exists_and_non_empty RCX_RULES]} {
+  error "eco route: the platform has no extraction rules (RCX_RULES)"
+}
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc eco_timing {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  utl::report "eco route: $label worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
+  report_tns
+  return [list $setup $hold]
+}
+
+# master, place and nets of every cell
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# router markers that detailed route left in the database
+set markers_before -1
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "DRC"} {
+    set markers_before [$category getMarkerCount]
+  }
+}
+if {$markers_before < 0} {
+  error "eco route: the database holds no router markers (category DRC)"
+}
+eco_extract $::env(OBJECTS_DIR)/5_route_eco.spef
+lassign [eco_timing "before"] setup_before hold_before
+
+remove_fillers
+set cells_before [eco_cells $block]
+
+# timing repair
+global_route -start_incremental
+repair_timing_helper -hold
+set setup_iterations 200
+if {[env_var_exists_and_non_empty ECO_SETUP_ITERATIONS]} {
+  set setup_iterations $::env(ECO_SETUP_ITERATIONS)
+}
+repair_timing_helper -setup -max_iterations $setup_iterations
+# Slew and capacitance come last, so that the buffers the timing repair
+# placed are judged too.
+if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+  repair_design_helper
+}
+
+# new and resized cells
+set added 0
+set resized 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict set changed $name 1
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set changed $name 1
+  }
+}
+set removed 0
+dict for {name record} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+utl::report "eco route: $added cells added, $resized resized, $removed removed"
+
+# legal places for them alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of the nets whose pins changed or moved
+set cells_after [eco_cells $block]
+set touched [dict create]
+dict for {name record} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    set old [dict get $cells_before $name]
+    if {$old eq $record} {
+      continue
+    }
+    foreach {pin net} [lindex $old 3] {
+      dict set touched $net 1
+    }
+  }
+  foreach {pin net} [lindex $record 3] {
+    dict set touched $net 1
+  }
+}
+dict for {name record} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    foreach {pin net} [lindex $record 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::report "eco route: wires of $rerouted nets removed"
+
+# reroute
+set incremental_args [list -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt]
+if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  lappend incremental_args -allow_congestion
+}
+global_route -end_incremental {*}$incremental_args
+
+# PRE_DETAIL_ROUTE_TCL is not sourced. The top's routed database already
+# carries the slice abstract that it swaps in, and a second swap stops.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args
+if {![design_is_routed]} {
+  error "eco route: nets left unrouted"
+}
+if {![file exists $drc_report]} {
+  error "eco route: detailed route wrote no report $drc_report"
+}
+set handle [open $drc_report]
+set markers_after [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+
+# fill and supplies
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+check_placement -verbose
+global_connect
+
+eco_extract $::env(OBJECTS_DIR)/5_route_eco.spef
+lassign [eco_timing "after"] setup_after hold_after
+utl::report [format "eco route: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d added, %d resized, router markers %d -> %d" \
+  $setup_before $setup_after $hold_before $hold_after $added $resized $markers_before $markers_after]
+if {$markers_after > $markers_before} {
+  error "eco route: [expr {$markers_after - $markers_before}] router violations more than the routed database had"
+}
+
+file copy -force $routed_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+write_db $routed_db
