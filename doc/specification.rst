@@ -797,22 +797,19 @@ The tree as built (``flow/ppb_top``):
 - A gate with more than 24 registers is copied before the resizer, one copy
   for each group of nearby registers (the group's box halved along its longer
   side until it holds 24 or fewer), with the same clock, enable and test
-  enable, so that each copy drives its registers directly and stands beside
-  them. 29 of the 414 gates became 360.
-- The tree builder works on the clock roots only, so it builds nothing below
-  a gate. It puts the gates on a tree of their own; after the build each gate
-  moves to the net of the registers' tree clocked nearest one gate delay
-  (75 ps) ahead of the registers without a gate, at most two gates a net, and
-  the gates' own tree is removed. The gated registers then come about in step
-  with the others, and an enable is timed against a clock one gate delay
-  earlier than its launching registers, instead of the 204 to 327 ps of the
-  builder's own gate tree.
-- Each slice clock pin leaves the tree for a buffered branch of its own from
-  the clock port (down the band's middle, for the south slices on down the
-  column channel, then along the edge to the pin). Where a slice is late, the
-  whole tree is delayed at its root; where one is early, delay buffers stand
-  at its pin, until the slice pin plus the slice's insertion delay is within
-  15 ps of the top's register mean at SS.
+  enable, so that each copy stands beside its registers. 29 of the 414 gates
+  became 360.
+- The slices' clock pins are held off the build, like the SRAMs'. The tree
+  builder then builds a small subtree under each gate and balances the gates
+  with the free registers, so a gate is clocked ahead of its registers by its
+  own delay and one buffer level, instead of the 204 to 327 ps of the deep
+  subtrees under the undivided gates.
+- Each slice clock pin gets a buffered branch of its own from the clock port
+  (down the band's middle, for the south slices on down the column channel,
+  then along the edge to the pin). Where a slice is late, the whole tree is
+  delayed at its root; where one is early, delay buffers stand at its pin,
+  until the slice pin plus the slice's insertion delay is within 15 ps of the
+  top's register mean at SS.
 - Each SRAM then joins the tree net whose driver is clocked nearest 60 ps
   ahead of the register mean.
 

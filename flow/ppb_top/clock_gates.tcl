@@ -343,6 +343,6 @@ proc clock_gates_join {early_ps max_per_leaf} {
       incr removed
     }
   }
-  utl::report [format "clock gates: %d gates on leaf nets of the registers' trees (worst %.1f ps from the target), %d buffers of the gates' tree removed" \
+  utl::report [format "clock gates: %d gates on nets of the registers' trees (worst %.1f ps from the target), %d buffers of the gates' tree removed" \
     $moved $worst $removed]
 }

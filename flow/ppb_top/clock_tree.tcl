@@ -6,7 +6,12 @@ set_wire_rc -clock -layer M5
 source $::env(PROJECT_ROOT)/flow/common/sram_clocks.tcl
 set ::top_sram_clocks [concat [sram_clocks_hold fakeram*] [sram_clocks_hold fakeregfile*]]
 
-# clock gates beside their registers: the tree on the clock roots only
+# clock gates beside their registers: the tree on the clock roots only, or
+# the builder's own gated subtrees with the slices held off the build
 source $::env(PROJECT_ROOT)/flow/ppb_top/clock_gates.tcl
-set ::env(CTS_ARGS) [clock_gates_tree_args $::env(CTS_BUF_LIST)]
-puts "clock tree arguments: $::env(CTS_ARGS)"
+if {![info exists ::env(TOP_CLOCK_GATES_JOIN)] || $::env(TOP_CLOCK_GATES_JOIN)} {
+  set ::env(CTS_ARGS) [clock_gates_tree_args $::env(CTS_BUF_LIST)]
+  puts "clock tree arguments: $::env(CTS_ARGS)"
+} else {
+  sram_clocks_hold ppb_slice
+}

@@ -91,6 +91,12 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
+# Once no clock gate has more than 24 registers, the builder's own subtree
+# under each gate, with the slices held off the build, left setup at -195.2 ps
+# and hold at -81.0 ps after the tree (ring3b), against -332.6 ps and -197.5 ps
+# with the tree built on the clock roots and the gates moved onto the
+# registers' tree afterwards (TOP_CLOCK_GATES_JOIN = 1, ring3).
+export TOP_CLOCK_GATES_JOIN ?= 0
 export TOP_SETUP_REPAIR ?= 1
 # After the tree, repair over every one of about 3,000 failing endpoints (most
 # of them clock-gate enables) moved 10 ps in ten minutes, so repair works on

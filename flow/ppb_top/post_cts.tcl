@@ -22,8 +22,10 @@ slice_clocks_branches BUFx12f_ASAP7_75t_L
 # (78 ps on average at SS in ring2, from a gate's clock pin to its registers)
 # ahead of the registers without a gate, so that the gated registers come in
 # step with them; at most two gates a net
-source $::env(PROJECT_ROOT)/flow/ppb_top/clock_gates.tcl
-clock_gates_join 75 2
+if {![info exists ::env(TOP_CLOCK_GATES_JOIN)] || $::env(TOP_CLOCK_GATES_JOIN)} {
+  source $::env(PROJECT_ROOT)/flow/ppb_top/clock_gates.tcl
+  clock_gates_join 75 2
+}
 slice_clocks_root_delay $::env(SLICE_SLOW_LIB) BUFx12f_ASAP7_75t_L 10 6
 slice_clocks_align $::env(SLICE_SLOW_LIB) {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 15 4
 

@@ -151,7 +151,7 @@ proc slice_clocks_chain {name corners buffer_cell} {
     incr index
   }
   # the branch that the slice left, if nothing else hangs on it
-  if {[llength [$old getITerms]] == 1} {
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
     set driver [lindex [$old getITerms] 0]
     if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       remove_buffers [list [[$driver getInst] getName]]
