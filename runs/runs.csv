@@ -57,3 +57,9 @@ top-place-7,ppb_top,298857a,clock tree,-512.6,-396197.5,-191.3,not run,not run,n
 top-place-7,ppb_top,298857a,global route (round 10),not measured,not measured,not run,895,not run,not measured,not measured,congestion report of round 10 after the ECO stage; overflow around the ring station in the row channel
 top-place-7,ppb_top,298857a,global route trial,not measured,not measured,not run,205,not run,not measured,not measured,variant with the ring station fenced above the column channel (detailed placement improvement failed with DPL-0400 after legalization); three rounds on the legalized database
 top-place-7,ppb_top,298857a,global route,not measured,not measured,not run,116,not run,not measured,not measured,after the ECO stage; 30 rounds; M6 76 and M4 38; detailed route not started (setup gate)
+top-place-8,ppb_top,87920bf,clock tree trial,-494.0,-1321078,not measured,not run,not run,not measured,not measured,variant icg: placement of top-place-7 with the clock gates copied and the tree on the clock roots; slices left on the gate tree came 217 to 413 ps late
+top-place-8,ppb_top,87920bf,clock tree trial,-402.9,not measured,-172.5,not run,not run,not measured,not measured,variant icg: slices on branches from the port; gates on leaf nets 60 ps ahead of the free registers at most two a net
+top-place-8,ppb_top,87920bf,placement,-119.8,-172469,not run,not run,not run,not measured,not measured,variant ring2: committed floorplan placed again with the clock gates copied (745 gates); ring station region held 12 cells; ring station in the band east of the third SRAM pair
+top-place-8,ppb_top,87920bf,clock tree,-209.3,-356902,-218.5,not run,not run,not measured,not measured,variant ring2 after setup repair (1230 s); worst slice 2 to tmd_hdr; gated registers 98 ps after the free ones; hold not repaired (TOP_HOLD_REPAIR=0)
+top-place-8,ppb_top,87920bf,global route,not measured,not measured,not run,0,not run,not measured,not measured,variant ring2 after the ECO stage; 13 rounds in 736 s on eight threads
+top-route-6,ppb_top,298857a,detailed route trial,not measured,not measured,not run,116,57627 then 18098,not measured,not measured,variant drt7: global route of top-place-7 detail-routed on six threads to measure the router; pass 0 took 48 min and pass 1 50 min; stopped in pass 2 when ring2 reached zero overflow
