@@ -559,6 +559,47 @@ inside a slice the current runs only from the strap vias above it to the
 cells. The IR sources are the bump pads' footprints on the M9 straps. The grid
 is checked with the estimated power before placement.
 
+Measured static drop at the workload's power, from sign-off's ``ir`` check and
+the stack-up of both levels (``scripts/ir_stackup.py``). The top's figures are
+those of its first routed layout on the corrected floorplan, which is not
+signed off; the SRAM power rests on typical views only, so every figure here
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst place
+     - Top
+     - Slice
+     - Both levels
+     - Run
+   * - ``VDD``
+     - top cells at the north edge of slice 0 (57.9, 309.2 um)
+     - 18.9 mV (2.70%)
+     - 2.0 mV (0.29%)
+     - 2.70%
+     - signoff-top-3
+   * - ``VDD_SW``
+     - pins of slice 3
+     - 17.0 mV (2.43%)
+     - 2.0 mV (0.29%)
+     - 2.72%
+     - signoff-top-3
+   * - ``VSS``
+     - top cells in the band's north (134.9, 385.6 um)
+     - 21.1 mV (3.01%)
+     - 2.0 mV (0.28%)
+     - 3.01%
+     - signoff-top-3
+
+The top's layout is that of top-route-6 (commit 87920bf), the slice's that of
+signoff-slice-3. Every rail is over the top's 2.1% share and the 2.4% of both
+levels. ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map the top's drop
+(``scripts/drop_map.py``); ``VDD_SW`` feeds no cell of the top's own, only the
+two slices' pins. In ``func_half`` (``VDD_SW`` off, slices 0 and 1 and the top at
+full rate on ``VDD``) the drop was not analysed.
+
 Latency
 =======
 

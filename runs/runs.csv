@@ -63,3 +63,9 @@ top-place-8,ppb_top,87920bf,placement,-119.8,-172469,not run,not run,not run,not
 top-place-8,ppb_top,87920bf,clock tree,-209.3,-356902,-218.5,not run,not run,not measured,not measured,variant ring2 after setup repair (1230 s); worst slice 2 to tmd_hdr; gated registers 98 ps after the free ones; hold not repaired (TOP_HOLD_REPAIR=0)
 top-place-8,ppb_top,87920bf,global route,not measured,not measured,not run,0,not run,not measured,not measured,variant ring2 after the ECO stage; 13 rounds in 736 s on eight threads
 top-route-6,ppb_top,298857a,detailed route trial,not measured,not measured,not run,116,57627 then 18098,not measured,not measured,variant drt7: global route of top-place-7 detail-routed on six threads to measure the router; pass 0 took 48 min and pass 1 50 min; stopped in pass 2 when ring2 reached zero overflow
+top-place-9,ppb_top,3cee4c9,placement,-81.1,-14291,not run,not run,not run,not measured,not measured,variant ring3: ring station region holding its 992 cells in global placement
+top-place-9,ppb_top,5eb28dc,clock tree,-310.0,-196760,-197.5,not run,not run,not measured,not measured,variant ring3: gates moved onto the registers' tree at any level 75 ps ahead; after setup repair; hold not repaired
+top-place-9,ppb_top,5eb28dc,global route,not measured,not measured,not run,0,not run,not measured,not measured,variant ring3 after the ECO stage; 21 rounds in 1925 s on four threads
+top-place-9,ppb_top,1f67f68,clock tree trial,-195.2,-167381,-81.1,not run,not run,not measured,not measured,variant ring3b: builder's subtrees under the copied gates with the slices held off the build; no setup or hold repair
+top-route-6,ppb_top,87920bf,detailed route,not measured,not measured,not run,0,5217,not measured,not measured,variant ring2 detail-routed on eleven threads in six passes (7305 s); 3304 M5 end-of-line keep-out markers at the slices' pin edges and 1008 shorts left; copied to base
+signoff-top-3,ppb_top,87920bf,sign-off in parts,-302.4,not measured,-326.7,0,5217,not measured,not measured,layout timing lvs and logic parts without drc; grid passes; lvs 75 shorts no open; ir VDD 2.70% VDD_SW 2.43% VSS 3.01%; slew 2119 pins; hold not repaired; clamp list 556 of 556

@@ -10,18 +10,18 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 ![routed slice](runs/ppb_slice_routed.png)
 
 *The routed slice (run slice-route-3): four header banks in two mirrored columns facing the logic spine, the
-action store above them on the east edge, all pins on the north edge. The placed slice, the placed top on the
-corrected floorplan (top-place-7) and the routed top in the old 65 um band (top-route-4) are in
-`runs/ppb_slice_placed.png`, `runs/ppb_top_placed.png` and `runs/ppb_top_routed.png`.*
+action store above them on the east edge, all pins on the north edge. The placed slice, and the placed and routed
+top on the corrected floorplan (top-route-6), are in `runs/ppb_slice_placed.png`, `runs/ppb_top_placed.png` and
+`runs/ppb_top_routed.png`; `runs/ppb_top_units.png` shows a placed top by unit (top-place-9).*
 
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
 `runs/`), at the commit given. The slice is signed off (SIGNOFF PASS in signoff-slice-2 and again in
-signoff-slice-3). The top is not signed off. Its last routed layout (top-route-4, in the 65 um band) keeps
-286,740 router violations and fails its whole sign-off (signoff-top-2). The top on the corrected floorplan
-(422.01 um die) has been placed, given its tree and globally routed (top-place-6, top-route-5), but not yet
-detail-routed or signed off.
+signoff-slice-3). The top is not signed off. Its first routed layout on the corrected floorplan (top-route-6,
+422.01 um die) keeps 5,217 router violations, misses setup by 302.4 ps and hold by 326.7 ps (hold was not
+repaired), and its drop is over the share on every rail; its layout, timing, logic and LVS checks were run in
+parts, without `drc` (signoff-top-3). The clock tree and floorplan have moved on since that route (top-place-9).
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -38,21 +38,21 @@ detail-routed or signed off.
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 10.3% in the routed top, 8.1% over the block | `scripts/check_targets.py` | 6f0f7cb |
-| top setup WNS, SS, `func` | not negative | -30.0 ps placed (flow mode, ideal clocks); -245.4 ps after the tree (flow mode); -534.8 ps routed, 9,129 of 34,793 endpoints (clock-gate enables first); corrected floorplan: -34.4 ps placed, -347.6 ps after the tree (clock-gate enables) | top-route-4, signoff-top-2, top-place-6, top-route-5 | fd9e1c6, 6f0f7cb, 92bc179 |
-| top hold WNS, SS and FF | not negative | +8.6 ps after the tree and 9,251 hold buffers (flow mode); routed -124.6 ps at SS (166 endpoints) and -81.7 ps at FF (709 endpoints); corrected floorplan after the tree: -109.8 ps at SS over 4,169 endpoints, not repaired | top-route-4, signoff-top-2, top-route-5 | fd9e1c6, 6f0f7cb, 92bc179 |
-| top slew | 320 ps | 1,416 pins over at SS, worst 754 ps at a slice 3 clamp gate | signoff-top-2 | 6f0f7cb |
-| top routing and DRC | no overflow, no marker | 275,751 global-route overflows; 286,740 router violations after two detailed-route passes (107,294 shorts); every signal net connected, 117,689 router-rule markers in the tiles sign-off checked, 26,608 DRC markers outside the stock classes on 236 of 1,178 windows, none of them V6 spacing; corrected floorplan: 1,455 global-route overflows after 30 rounds (top-route-5), 116 without rows in the column channel (top-place-7), detailed route not run | top-route-4, signoff-top-2, top-route-5, top-place-7 | 56cdb5c, 6f0f7cb, 92bc179, 298857a |
-| top layout against netlist | no short or open | 546 shorts and 2 opens traced in the GDS (VDD_SW port to slice 2, VSS of slice 2) | signoff-top-2 | 6f0f7cb |
+| top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -302.4 ps at SS over 6,981 endpoints (slice 2 to the dispatch output), -215.0 ps at TT; after the tree, placement parasitics: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps before repair with the gates copied (ring3b); old band routed: -534.8 ps | signoff-top-3, top-place-7, top-place-9, signoff-top-2 | 87920bf, 298857a, 1f67f68, 6f0f7cb |
+| top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics: -81.0 ps before repair (ring3b); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, signoff-top-2 | 87920bf, 1f67f68, 6f0f7cb |
+| top slew | 320 ps | 2,119 pins over at SS, worst 780.5 ps (1,416 pins, 754 ps in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
+| top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-route-6, signoff-top-3 | 87920bf |
+| top layout against netlist | no short or open | 75 shorts, no open (546 shorts and 2 opens in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top, after the slices moved onto the M5 tracks | `scripts/check_targets.py` | 6f0f7cb |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top | `scripts/check_targets.py` | 6f0f7cb |
 | static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
-| static IR, top share, per rail | 2.1% at the workload's power | VDD 11.29% (79 mV at the tail table SRAM); VDD_SW and VSS not measured, since neither is in one piece (VSS rails of the always-on rows do not reach the straps); corrected grid, estimate at placement: VDD 2.60%, VDD_SW 2.66%, VSS 2.33%, worst at the slices | signoff-top-2, top-place-6 | 6f0f7cb, 7b36cbe |
+| static IR, top share, per rail | 2.1% at the workload's power | routed: VDD 2.70%, VDD_SW 2.43%, VSS 3.01%; stack-up of both levels 2.70%, 2.72% and 3.01% against 2.4% (VDD 11.29% in the old band) | signoff-top-3, `scripts/ir_stackup.py` | 87920bf |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 6f0f7cb |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top | `scripts/reset_four_state.py` | 6f0f7cb |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-4 with the routed slice, both clock trees kept and nothing forced, from random and all-ones starts (seeds 1 and 2); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (final-sim-1) | fed83bb |
 | flat timing across both levels | not negative | on the routed top and slice with their extracted parasitics: func setup -534.8 ps at SS over 9,191 endpoints, hold -117.7 ps at SS and -76.0 ps at FF | `scripts/flat_timing.py` | 6f0f7cb |
-| slice clocks against the top's registers | within 30 ps | after the tree of the corrected floorplan, the slice pins plus their 283 ps insertion are within 16 ps of the register mean at SS (placement parasitics; 100 to 107 ps in top-route-4) | top-route-5 | 92bc179 |
-| every output of slices 2 and 3 clamped, nothing else on it | all 556 | on the routed top of top-route-4, 279 of 556 outputs reach a placement buffer ahead of their clamp; on the placed top of the corrected floorplan, none | `scripts/clamp_list.py` (clamp-list-1), top-place-6 | 2cd8a28, 7b36cbe |
+| slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
+| every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-6 (279 reached a buffer first in the old band) | `scripts/clamp_list.py` | 87920bf |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-4; 25,775 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-1) | 745dd7f |
 | landing checks (CI) | about 20 minutes | 17.4 and 20.5 minutes on a clean clone, same checks | `bash .ci/run` | f14264a |
 
@@ -96,7 +96,7 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to 15fccf4, as each row names. The RTL was frozen at 521e684
+The figures above come from commits up to 1f67f68, as each row names. The RTL was frozen at 521e684
 (specification, section RTL freeze); the one change since, the slice reset flops cleared at once by `rst_n`, has
 its reason in `runs/rtl-change-1.rst`. The locked limits at RTL freeze correct the top's cell setting to 100,000
 and add die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
@@ -119,11 +119,16 @@ Closed:
   PASS in both modes at SS, TT and FF (signoff-slice-2, repeated in signoff-slice-3).
 - The corrected top floorplan: a 113.67 um band at 33.7% of its rows, SRAM pairs under the bump columns, the
   clamps of slices 2 and 3 beside their pins (no slice output reaches anything but its clamp), a grid in one
-  piece on every rail (the cause of the cut-off `VSS` rails was two domain grids that never met), and global
-  route with 116 overflows where the old band had 275,751 (top-place-7). Global route had read the slice's M6 obstruction as
-  blocking M7 as well; the top now routes globally without it and blocks M6 over the slices itself.
-- The slice clock pins are set after the tree so that the slices' registers and the top's are within 16 ps at SS
-  (100 to 107 ps apart in top-route-4), and the SRAMs join the tree 60 ps ahead of the registers.
+  piece on every rail (the cause of the cut-off `VSS` rails was two domain grids that never met), the ring
+  station held above the column channel during global placement, and global route without overflow (ring2 in
+  top-place-8, ring3 in top-place-9; 275,751 overflows in the old band, 116 in top-place-7). Global route had read
+  the slice's M6 obstruction as blocking M7 as well; the top now routes globally without it and blocks M6 over
+  the slices itself.
+- The top's clock tree: every clock gate with more than 24 registers is copied for each group of nearby
+  registers (745 gates from 414), the slices are held off the build and get buffered branches from the clock
+  port, and the SRAMs join the tree 60 ps ahead of the registers. Setup after the tree went from -512.6 ps
+  (top-place-7, the ingress head gate 327 ps ahead of its registers) to -195.2 ps before repair (ring3b in
+  top-place-9), hold from -191.3 to -81.0 ps, and the slices' registers are within 12 ps of the top's at SS.
 - The final-netlist simulation passes on the routed netlists with their clock trees and nothing forced; the
   epoch flop's unknown is four-state pessimism, shown from the netlist (`runs/final-sim-1.rst`). The at-speed
   capture simulation and the clamp list are new own checks, and `make signoff` runs them.
@@ -132,21 +137,27 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top on the corrected floorplan is not detail-routed, so none of its sign-off has run. The floorplan now also
-  leaves the column channel beside slices 0 and 1 without rows (a trial cut the global-route overflow from 5,989
-  to 2,162). Taken through the tree and global route (top-place-7), it ends with 116 overflows, around the ring
-  station, which the placer put in the row channel. A fence for the ring station cut a trial to 205 overflows
-  after three rounds (2,162 without), but detailed placement then stopped on the fence (DPL-0400); no fence holds
-  the band's tiers or the ring station yet.
-- Setup after the tree is -347.6 ps (top-route-5) and -512.6 ps (top-place-7), flow mode. The clock gates stand on the upper tree, up to 259 ps ahead of
-  the registers that launch their enables, and the tree delays the register tree by 13 buffers to meet the
-  slices. The clock plan's rule (each gate beside its registers, no earlier than them) is not met by the tree
-  builder as used.
-- Hold after the tree: 4,169 endpoints up to 110 ps short (top-route-5, 191 ps in top-place-7); repair placed
-  about 20 buffers a minute and was not run. The gated subtrees and the register tree differ by up to 200 ps at FF.
-- IR: the grid estimate at placement reads 2.60% (`VDD`), 2.66% (`VDD_SW`) and 2.33% (`VSS`) against the 2.1%
-  share, worst at the slices; sign-off `ir` and the stack-up have not run on the new grid.
-- The routed figures of top-route-4 (routing, DRC, LVS, slew, clock skew) stand until a routed top replaces it.
+- The top is not signed off. Its routed layout of top-route-6 was built before the last tree change and without
+  hold repair; `drc`, `routing` and `clocks` are not in this landing's record of it unless signoff-top-3 names
+  them. The next layout takes the placement of top-place-9 through its tree (setup -195.2 ps and hold -81.0 ps
+  before repair) with hold repair.
+- Setup: the worst paths are the slice outputs to the dispatch output registers at the east end (a 410 ps clock
+  to output inside the slice and about 300 um of route) and the ingress head gate's enable (`prs_valid` through
+  the skid's push and pop logic to the gate copies). Both need the RTL or the floorplan to change, with the
+  report's path as the reason; neither has been changed.
+- Clock gates stand beside their registers but are clocked about one gate delay and one buffer (83 ps on
+  average) ahead of them, so an enable is timed against an earlier clock than its launching registers by that
+  much. Moving the gates onto the registers' tree (`TOP_CLOCK_GATES_JOIN = 1`) measured worse and is off.
+- Hold after the tree was not repaired in any routed run; setup repair after the tree takes 20 to 60 minutes.
+- Routing: 5,217 router violations after six passes, 3,304 of them M5 end-of-line keep-out where the top's wires
+  meet the slices' M5 pins along their north edges, and 1,008 shorts, most against the `VDD` rails in the band.
+- IR: VDD 2.70%, VDD_SW 2.43%, VSS 3.01% against the 2.1% share on the routed top; the stack-up misses 2.4% on
+  every rail.
+- The ECO stage on the routed database (`make top-eco-route`, `flow/common/eco_route.tcl`) repairs, legalizes and
+  reroutes globally, but detailed route did not converge on the routed slice (`runs/eco-route-1.rst`), so
+  `top-final` does not depend on it.
+- Own checks not rerun on the new top: final-netlist simulation, capture, scan shift, four-state reset, flat
+  timing, physical targets.
 - Two mutants survive sign-off's bench, which may not reach inside the design; the own RTL simulation's probes
   catch both (`runs/mutants-2.rst`).
 - One branch of the ready FIFO, for a response already done at the enqueue's last stage, is not reached from the
