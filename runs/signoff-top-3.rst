@@ -72,3 +72,25 @@ against 2.4% per rail (3% at 1.25 times peak)::
 
 The clamp list (``scripts/clamp_list.py``) passes on this top: 556 of 556 outputs of slices 2 and 3 clamped as
 the UPF asks, none buffered ahead of its clamp (279 were on top-route-4).
+
+Routing, from the layout part: none of the 67,636 signal nets is open; 766 shorts and 5,211 router-rule markers
+remain, as the router left them (3,304 M5 end-of-line keep-out, 796 M3 shorts, most of them signal wires on the
+``VDD`` rails).
+
+Own checks on this top, run beside the sign-off parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_targets.py``
+     - pass, 0 misses: slices' registers -4.6 to +21.7 ps from the top's at SS and +2.5 to +16.6 ps at FF
+       (within 30 ps; 100 to 107 ps on top-route-4), SLVT 11.6% in the top, channels 9.996 and 9.990 um, keep-out
+       clear, top clock insertion 447.4 to 663.9 ps at SS
+   * - ``scripts/scan_shift.py``
+     - pass, 49 of 49 chains of the top (16,360 of 16,381 flops on chains)
+   * - ``scripts/reset_four_state.py``
+     - pass
+   * - ``scripts/clamp_list.py``
+     - pass, 556 of 556

@@ -37,18 +37,18 @@ parts, without `drc` (signoff-top-3). The clock tree and floorplan have moved on
 | slice setup WNS, SS, `func` | not negative | +86.4 ps | signoff-slice-2 | 61435d0 |
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
-| SLVT share of cells | at most 28% | 6.6% in the routed slice, 10.3% in the routed top, 8.1% over the block | `scripts/check_targets.py` | 6f0f7cb |
+| SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.6% in the routed top of top-route-6, 8.5% over the block | `scripts/check_targets.py` | 87920bf |
 | top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -302.4 ps at SS over 6,981 endpoints (slice 2 to the dispatch output), -215.0 ps at TT; after the tree, placement parasitics: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps before repair with the gates copied (ring3b); old band routed: -534.8 ps | signoff-top-3, top-place-7, top-place-9, signoff-top-2 | 87920bf, 298857a, 1f67f68, 6f0f7cb |
 | top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics: -81.0 ps before repair (ring3b); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, signoff-top-2 | 87920bf, 1f67f68, 6f0f7cb |
 | top slew | 320 ps | 2,119 pins over at SS, worst 780.5 ps (1,416 pins, 754 ps in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
 | top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-route-6, signoff-top-3 | 87920bf |
 | top layout against netlist | no short or open | 75 shorts, no open (546 shorts and 2 opens in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
-| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top, after the slices moved onto the M5 tracks | `scripts/check_targets.py` | 6f0f7cb |
-| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top | `scripts/check_targets.py` | 6f0f7cb |
+| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
+| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
 | static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
 | static IR, top share, per rail | 2.1% at the workload's power | routed: VDD 2.70%, VDD_SW 2.43%, VSS 3.01%; stack-up of both levels 2.70%, 2.72% and 3.01% against 2.4% (VDD 11.29% in the old band) | signoff-top-3, `scripts/ir_stackup.py` | 87920bf |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 6f0f7cb |
-| no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top | `scripts/reset_four_state.py` | 6f0f7cb |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-6 (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 87920bf |
+| no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-6 | `scripts/reset_four_state.py` | 87920bf |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-4 with the routed slice, both clock trees kept and nothing forced, from random and all-ones starts (seeds 1 and 2); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (final-sim-1) | fed83bb |
 | flat timing across both levels | not negative | on the routed top and slice with their extracted parasitics: func setup -534.8 ps at SS over 9,191 endpoints, hold -117.7 ps at SS and -76.0 ps at FF | `scripts/flat_timing.py` | 6f0f7cb |
 | slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
