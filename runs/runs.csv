@@ -69,3 +69,4 @@ top-place-9,ppb_top,5eb28dc,global route,not measured,not measured,not run,0,not
 top-place-9,ppb_top,1f67f68,clock tree trial,-195.2,-167381,-81.1,not run,not run,not measured,not measured,variant ring3b: builder's subtrees under the copied gates with the slices held off the build; no setup or hold repair
 top-route-6,ppb_top,87920bf,detailed route,not measured,not measured,not run,0,5217,not measured,not measured,variant ring2 detail-routed on eleven threads in six passes (7305 s); 3304 M5 end-of-line keep-out markers at the slices' pin edges and 1008 shorts left; copied to base
 signoff-top-3,ppb_top,87920bf,sign-off in parts,-302.4,not measured,-326.7,0,5217,not measured,not measured,layout timing lvs and logic parts without drc; grid passes; lvs 75 shorts no open; ir VDD 2.70% VDD_SW 2.43% VSS 3.01%; slew 2119 pins; hold not repaired; clamp list 556 of 556
+top-place-9,ppb_top,1f67f68,clock tree,-179.7,-101457,-35.2,not run,not run,not measured,not measured,variant ring4: ring3b with setup repair (3640 s) and hold repair stopped at 2165 buffers; no global route

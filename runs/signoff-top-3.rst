@@ -94,3 +94,6 @@ Own checks on this top, run beside the sign-off parts:
      - pass
    * - ``scripts/clamp_list.py``
      - pass, 556 of 556
+   * - ``scripts/flat_timing.py``
+     - fail, 8 misses: func setup -283.2 ps at SS (6,656 endpoints), hold -326.7 ps at SS and -287.9 ps at FF,
+       shift hold -84.6 ps at SS and -164.2 ps at FF

@@ -69,3 +69,45 @@ overflow after 21 rounds, in 1,925 s::
    M6              791595        221113           27.93%             0 /  0 /  0
    M7             2077418        343081           16.51%             0 /  0 /  0
    Total          7539168       2094868           27.79%             0 /  0 /  0
+
+ring4 is ring3b with the flow's repairs after the tree (setup over the worst 5% of the failing endpoints, then
+hold with a 10 ps margin)::
+
+   repair_timing -setup ...: 3,640 s
+   worst slack max -179.67
+   tns max -101456.99
+   repair_timing -hold ...: 2,165 buffers placed, hold -81.0 ps -> -35.2 ps (TNS -6,104 ps) when it was stopped
+   at the end of this landing's time
+
+Setup repair stalled on the ingress head gate copies (``prs_valid`` through the skid's push and pop logic,
+about 740 ps from the port's budget to the gate) and on the slice outputs to ``tmd_hdr`` at the east end. Both
+are logic depth or distance that the RTL or the floorplan has to change. ring4 did not reach global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (SS, placement parasitics)
+     - top-place-7
+     - ring2 (87920bf)
+     - ring3 (5eb28dc)
+     - ring3b / ring4 (1f67f68)
+   * - worst setup before repair
+     - -512.6 ps
+     - -243.7 ps
+     - -332.6 ps
+     - -195.2 ps
+   * - worst setup after repair
+     - not run
+     - -209.3 ps
+     - -310.0 ps
+     - -179.7 ps
+   * - setup TNS after repair
+     - -396,198 ps (no repair)
+     - -356,902 ps
+     - -196,760 ps
+     - -101,457 ps
+   * - worst hold before repair
+     - -191.3 ps
+     - -218.5 ps
+     - -197.5 ps
+     - -81.0 ps

@@ -50,7 +50,7 @@ parts, without `drc` (signoff-top-3). The clock tree and floorplan have moved on
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-6 (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 87920bf |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-6 | `scripts/reset_four_state.py` | 87920bf |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-4 with the routed slice, both clock trees kept and nothing forced, from random and all-ones starts (seeds 1 and 2); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (final-sim-1) | fed83bb |
-| flat timing across both levels | not negative | on the routed top and slice with their extracted parasitics: func setup -534.8 ps at SS over 9,191 endpoints, hold -117.7 ps at SS and -76.0 ps at FF | `scripts/flat_timing.py` | 6f0f7cb |
+| flat timing across both levels | not negative | on the routed top of top-route-6 (hold not repaired) and the routed slice with their extracted parasitics: func setup -283.2 ps at SS over 6,656 endpoints, hold -326.7 ps at SS and -287.9 ps at FF | `scripts/flat_timing.py` | 87920bf |
 | slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
 | every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-6 (279 reached a buffer first in the old band) | `scripts/clamp_list.py` | 87920bf |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-4; 25,775 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-1) | 745dd7f |
