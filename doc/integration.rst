@@ -130,6 +130,13 @@ Clocks and reset sequencing
 ``clk`` runs at 1.1 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
 other. Both clocks must run while either reset is asserted.
 
+The block's tree is built inside it, and the port budgets count from the
+tree's mean arrival. On the routed top of top-route-6 at SS, ``clk`` reaches
+the top's registers 447 to 664 ps after the port (mean 541 ps) and the
+slices' registers within 22 ps of that mean; at FF the mean is 325 ps. These
+are the figures of a layout that is not signed off; the chip's clock
+distribution must allow for an insertion of that size at the ``clk`` port.
+
 At power-on, the board holds ``rst_n`` and ``ring_rst_n`` low together for at
 least three cycles of each clock, which the block takes as a power-on reset.
 A core reset or a ring reset alone must start at least three ``ring_clk``
