@@ -97,3 +97,12 @@ Own checks on this top, run beside the sign-off parts:
    * - ``scripts/flat_timing.py``
      - fail, 8 misses: func setup -283.2 ps at SS (6,656 endpoints), hold -326.7 ps at SS and -287.9 ps at FF,
        shift hold -84.6 ps at SS and -164.2 ps at FF
+   * - ``scripts/final_netlist_sim.py``
+     - pass in 1,653 s, one run from an all-ones start (seed 1) with the power cycle of slices 2 and 3 mid-traffic;
+       its six self-tests fail as they should
+   * - ``scripts/capture_sim.py``
+     - not finished when this record was written
+
+The timing part's ``sdc``, ``clocks``, ``constrained`` and ``exceptions`` checks had not ended when this record
+was written, so the port register skew and clock slew of this top are not measured; the pending row
+``ppb_top:clocks`` still carries the figures of top-route-4. ``drc`` was not run.

@@ -49,12 +49,12 @@ parts, without `drc` (signoff-top-3). The clock tree and floorplan have moved on
 | static IR, top share, per rail | 2.1% at the workload's power | routed: VDD 2.70%, VDD_SW 2.43%, VSS 3.01%; stack-up of both levels 2.70%, 2.72% and 3.01% against 2.4% (VDD 11.29% in the old band) | signoff-top-3, `scripts/ir_stackup.py` | 87920bf |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-6 (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 87920bf |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-6 | `scripts/reset_four_state.py` | 87920bf |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-4 with the routed slice, both clock trees kept and nothing forced, from random and all-ones starts (seeds 1 and 2); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (final-sim-1) | fed83bb |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-6 with the routed slice, both trees kept and nothing forced, from an all-ones start (seed 1; random starts on top-route-4 only); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` | 87920bf |
 | flat timing across both levels | not negative | on the routed top of top-route-6 (hold not repaired) and the routed slice with their extracted parasitics: func setup -283.2 ps at SS over 6,656 endpoints, hold -326.7 ps at SS and -287.9 ps at FF | `scripts/flat_timing.py` | 87920bf |
 | slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
 | every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-6 (279 reached a buffer first in the old band) | `scripts/clamp_list.py` | 87920bf |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-4; 25,775 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-1) | 745dd7f |
-| landing checks (CI) | about 20 minutes | 17.4 and 20.5 minutes on a clean clone, same checks | `bash .ci/run` | f14264a |
+| landing checks (CI) | about 20 minutes | 17.4 and 20.5 minutes on a clean clone, same checks; 22 minutes on a953645 beside a sign-off run | `bash .ci/run` | f14264a, a953645 |
 
 ## Build and test
 
@@ -156,8 +156,9 @@ Open (the misses stand in `signoff/pending` with their figures):
 - The ECO stage on the routed database (`make top-eco-route`, `flow/common/eco_route.tcl`) repairs, legalizes and
   reroutes globally, but detailed route did not converge on the routed slice (`runs/eco-route-1.rst`), so
   `top-final` does not depend on it.
-- Own checks not rerun on the new top: final-netlist simulation, capture, scan shift, four-state reset, flat
-  timing, physical targets.
+- Own checks on the routed top of top-route-6: physical targets, scan shift, four-state reset, the clamp list and
+  the final-netlist simulation pass; flat timing fails with the timing above; the at-speed capture simulation was
+  not finished on it.
 - Two mutants survive sign-off's bench, which may not reach inside the design; the own RTL simulation's probes
   catch both (`runs/mutants-2.rst`).
 - One branch of the ready FIFO, for a response already done at the enqueue's last stage, is not reached from the
