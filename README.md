@@ -138,9 +138,9 @@ Closed:
 Open (the misses stand in `signoff/pending` with their figures):
 
 - The top is not signed off. Its routed layout of top-route-6 was built before the last tree change and without
-  hold repair; `drc`, `routing` and `clocks` are not in this landing's record of it unless signoff-top-3 names
-  them. The next layout takes the placement of top-place-9 through its tree (setup -195.2 ps and hold -81.0 ps
-  before repair) with hold repair.
+  hold repair; its `drc`, and the port register skew and clock slew of `clocks`, were not measured. The next
+  layout takes the placement of top-place-9 through its tree (setup -179.7 ps after repair, hold -81.0 ps before
+  repair) with hold repair.
 - Setup: the worst paths are the slice outputs to the dispatch output registers at the east end (a 410 ps clock
   to output inside the slice and about 300 um of route) and the ingress head gate's enable (`prs_valid` through
   the skid's push and pop logic to the gate copies). Both need the RTL or the floorplan to change, with the
