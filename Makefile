@@ -107,6 +107,9 @@ slice-final: $(SLICE_RESULTS)/6_final.odb
 SLICE_EARLY_ODB := $(SLICE_RESULTS)/$(SLICE_EARLY_SOURCE).odb
 SLICE_EARLY_LIBS := $(SLICE_EARLY_VIEWS)/ppb_slice_slow.lib $(SLICE_EARLY_VIEWS)/ppb_slice_fast.lib
 SLICE_FINAL_LIBS := $(SLICE_FINAL_VIEWS)/ppb_slice_slow.lib $(SLICE_FINAL_VIEWS)/ppb_slice_fast.lib
+SLICE_TYPICAL_LIB := $(SLICE_FINAL_VIEWS)/ppb_slice_typical.lib
+SLICE_MODES := func shift
+SLICE_MODE_SDCS := $(SLICE_MODES:%=$(SLICE_FINAL_VIEWS)/ppb_slice_%.sdc)
 
 $(SLICE_RESULTS)/3_place.odb: FORCE
 	$(SLICE_FLOW) place
@@ -136,11 +139,22 @@ FORCE:
 PYTHON_EXE ?= python3
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds &: $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl scripts/gds_strip_library.py
+# The view script is an order-only prerequisite of the slow and fast views, the abstract and the GDS.
+# Every stage of the top depends on these files, so rewriting them after an edit to the script would
+# start the top's layout again from synthesis. They are written again when they are missing or older
+# than the routed slice.
+$(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.lef $(SLICE_FINAL_VIEWS)/ppb_slice.gds &: $(SLICE_RESULTS)/6_final.odb scripts/gds_strip_library.py | flow/ppb_slice/views.tcl
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(PYTHON_EXE) scripts/gds_strip_library.py $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)/ppb_slice.gds \
 	  --top ppb_slice --library $(KIT_GDS)
+
+# typical view and constraints of each mode, read by no stage of the top's layout
+$(SLICE_TYPICAL_LIB): $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_typical CORNERS=typical SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
+
+$(SLICE_MODE_SDCS): $(SLICE_FINAL_VIEWS)/ppb_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl constraints/ppb_slice.sdc
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_sdc_$* VIEW_SDC_MODE=$* SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 
 slice-views-final: $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds
 
@@ -195,10 +209,27 @@ top-picture: top-final
 # hand-off views of the top, one corner a session
 TOP_VIEWS := $(ROOT)/$(BUILD)/ppb_top/views
 TOP_VIEW_RUN = env -u SIGNOFF_MODE $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/views.tcl TOP_VIEWS_DIR=$(TOP_VIEWS)
+TOP_VIEW_LIBS := $(TOP_VIEWS)/ppb_top_slow.lib $(TOP_VIEWS)/ppb_top_fast.lib
+TOP_TYPICAL_LIB := $(TOP_VIEWS)/ppb_top_typical.lib
+TOP_MODES := func func_half shift
+TOP_MODE_SDCS := $(TOP_MODES:%=$(TOP_VIEWS)/ppb_top_%.sdc)
 
-top-views: top-final
+# A routed top is taken as it stands. Only a missing one is made, by the stages named in top-final.
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory top-final
+
+$(TOP_VIEW_LIBS) $(TOP_VIEWS)/ppb_top.lef &: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL_LIBS) flow/ppb_top/views.tcl
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+
+$(TOP_TYPICAL_LIB): $(TOP_RESULTS)/6_final.odb $(SLICE_TYPICAL_LIB) flow/ppb_top/views.tcl
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_typical CORNERS=typical
+
+$(TOP_MODE_SDCS): $(TOP_VIEWS)/ppb_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL_LIBS) flow/ppb_top/views.tcl constraints/ppb_top.sdc
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_sdc_$* VIEW_SDC_MODE=$*
+
+# top-final rewrites the routed top first, and the views follow it
+top-views: top-final $(TOP_VIEW_LIBS) $(TOP_VIEWS)/ppb_top.lef $(TOP_TYPICAL_LIB) $(TOP_MODE_SDCS)
 
 # IR sources of the top at its bump pads, from the floorplan's power grid
 bump-sources: $(TOP_RESULTS)/2_floorplan.odb

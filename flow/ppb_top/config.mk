@@ -16,6 +16,7 @@ export TOP_SDC = $(SDC_FILE)
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ppb_slice/views
 export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppb_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppb_slice_fast.lib
+SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/ppb_slice_typical.lib
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SLICE_VIEWS)/ppb_slice.lef
@@ -37,6 +38,8 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_FAST_LIB)
+# typical, for the hand-off view alone
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_TYPICAL_LIB)
 
 # floorplan
 export DIE_AREA = 0 0 300.024 422.01
