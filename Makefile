@@ -14,9 +14,9 @@ BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wak
 
 .PHONY: FORCE all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
         slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-eco-route slice-final slice-views-final slice-picture top-picture \
-        top-synth top-place top-cts top-eco top-grt top-route top-eco-route top-final top-views bump-sources clean
+        top-synth top-place top-cts top-eco top-grt top-route top-eco-route top-final top-views handoff bump-sources clean
 
-all: top-views
+all: top-views handoff
 
 # reference model and test vectors
 vectors: tests/cases/rewrite_vectors.hex
@@ -230,6 +230,23 @@ $(TOP_MODE_SDCS): $(TOP_VIEWS)/ppb_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(SLICE
 
 # top-final rewrites the routed top first, and the views follow it
 top-views: top-final $(TOP_VIEW_LIBS) $(TOP_VIEWS)/ppb_top.lef $(TOP_TYPICAL_LIB) $(TOP_MODE_SDCS)
+
+# hand-off of both levels, copied from the routed databases' results and the views
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL_LIBS) $(SLICE_TYPICAL_LIB) $(SLICE_FINAL_VIEWS)/ppb_slice.lef $(SLICE_MODE_SDCS) \
+         $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_LIBS) $(TOP_TYPICAL_LIB) $(TOP_VIEWS)/ppb_top.lef $(TOP_MODE_SDCS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ppb_slice $(HANDOFF)/ppb_top
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ppb_slice/ppb_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ppb_slice/ppb_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ppb_slice/ppb_slice.spef
+	cp $(SLICE_FINAL_VIEWS)/ppb_slice.lef $(SLICE_FINAL_LIBS) $(SLICE_TYPICAL_LIB) $(SLICE_MODE_SDCS) $(HANDOFF)/ppb_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ppb_top/ppb_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ppb_top/ppb_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ppb_top/ppb_top.spef
+	cp $(TOP_VIEWS)/ppb_top.lef $(TOP_VIEW_LIBS) $(TOP_TYPICAL_LIB) $(TOP_MODE_SDCS) $(HANDOFF)/ppb_top/
+	cp -r upf $(HANDOFF)/ppb_top/
 
 # IR sources of the top at its bump pads, from the floorplan's power grid
 bump-sources: $(TOP_RESULTS)/2_floorplan.odb
