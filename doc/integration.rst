@@ -188,3 +188,53 @@ lands on three 3.2 um M9 straps. Supply bumps south of y = 154.17 um are
 ``VDD_SW``, which feeds slices 2 and 3 only, and those to the north are
 ``VDD``. ``signoff/ppb_top.bumps.toml`` lists the pad footprints that the
 block's IR analysis takes as sources.
+
+Hand-off views
+==============
+
+Both levels are handed off as the files listed below. ``make handoff`` copies
+them into ``build/handoff/ppb_top`` and ``build/handoff/ppb_slice`` from the
+routed databases and their views, and writes only the views that are missing
+or older than the routed databases. Each Liberty view is written in a session
+with only its own corner loaded, because a session with several corners would
+give every view the slow clock-to-output times. The views are written without
+port drivers, since the timing model would otherwise count the clock port's
+driver into every arc. The SDC files keep the drivers and loads that sign-off
+uses. The top's view at each corner is timed with the slice's view at the same
+corner.
+
+The corners are the kit's NLDM libraries at SS, TT and FF. The SRAM models
+have a typical view only, which serves at every corner.
+
+=========================  ==============  ===================================================
+Top file                   Corner or mode  Content
+=========================  ==============  ===================================================
+``ppb_top.gds``                            layout with the slices and library cells merged
+``ppb_top.lef``                            abstract
+``ppb_top_slow.lib``       SS              timing model in func mode
+``ppb_top_typical.lib``    TT              timing model in func mode
+``ppb_top_fast.lib``       FF              timing model in func mode
+``ppb_top.v``                              final netlist without physical-only cells
+``ppb_top.spef``                           parasitics extracted from the final layout
+``ppb_top_func.sdc``       func            all slices on, ``scan_en`` held low
+``ppb_top_func_half.sdc``  func_half       slices 2 and 3 off with their clamps at 0
+``ppb_top_shift.sdc``      shift           scan shift on a 10 ns ``clk``, ``scan_en`` high
+``upf/ppb_top.upf``                        power domains, supplies and power states
+=========================  ==============  ===================================================
+
+=========================  ==============  ===================================================
+Slice file                 Corner or mode  Content
+=========================  ==============  ===================================================
+``ppb_slice.gds``                          layout with library cells merged
+``ppb_slice.lef``                          abstract, exact on M5 and M6 along the north edge
+``ppb_slice_slow.lib``     SS              timing model, func timing with ``scan_en`` free
+``ppb_slice_typical.lib``  TT              timing model, func timing with ``scan_en`` free
+``ppb_slice_fast.lib``     FF              timing model, func timing with ``scan_en`` free
+``ppb_slice.v``                            final netlist without physical-only cells
+``ppb_slice.spef``                         parasitics extracted from the final layout
+``ppb_slice_func.sdc``     func            ``scan_en`` held low
+``ppb_slice_shift.sdc``    shift           scan shift on a 10 ns ``clk``, ``scan_en`` high
+=========================  ==============  ===================================================
+
+The slice has no power intent of its own. Slices 2 and 3 form the switched
+domain of the top's UPF.
