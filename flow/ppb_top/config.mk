@@ -94,6 +94,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
+export TOP_HOLD_BUFFER_PERCENT ?= 2
 # Once no clock gate has more than 24 registers, the builder's own subtree
 # under each gate, with the slices held off the build, left setup at -195.2 ps
 # and hold at -81.0 ps after the tree (ring3b), against -332.6 ps and -197.5 ps
