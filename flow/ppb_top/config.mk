@@ -94,7 +94,8 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
-export TOP_HOLD_BUFFER_PERCENT ?= 2
+# A cap of 2% stopped hold repair after 1,447 buffers at -5.8 ps (ring7).
+export TOP_HOLD_BUFFER_PERCENT ?= 5
 # Once no clock gate has more than 24 registers, the builder's own subtree
 # under each gate, with the slices held off the build, left setup at -195.2 ps
 # and hold at -81.0 ps after the tree (ring3b), against -332.6 ps and -197.5 ps

@@ -54,10 +54,13 @@ if {![info exists ::env(TOP_SETUP_REPAIR)] || $::env(TOP_SETUP_REPAIR)} {
 # this tree: from the 3,000th buffer on it added one an iteration at a flat
 # -35.2 ps and TNS of -2,803 ps (ring6). Called as below on the same tree it
 # stood at -12.0 ps with 1,051 buffers after 980 iterations (ring3b). The
-# buffer cap ends a repair that stalls all the same.
+# buffer cap ends a repair that stalls all the same, with an error (RSZ-0060)
+# that must not end the stage.
 if {![info exists ::env(TOP_HOLD_REPAIR)] || $::env(TOP_HOLD_REPAIR)} {
-  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_iterations 60 -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+  if {[catch {repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_iterations 60 -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    utl::warn FLW 2 "hold repair stopped: $message"
+  }
 }
 detailed_placement
 check_placement -verbose
