@@ -9,22 +9,17 @@ odb = "build/ppb_top/results/asap7/ppb_top/base/6_final.odb"
 gds = "build/ppb_top/results/asap7/ppb_top/base/6_final.gds"
 
 # modes, chosen in the constraints by SIGNOFF_MODE
-# The slice is timed by its slow view at the typical corner too (see its macro entry), so it takes the 10%
-# derate of a single-view macro at every corner.
 [[mode]]
 name = "func"
 sdc = ["constraints/ppb_top.sdc"]
-vars = { SLICE_VIEW_TYPICAL = "1" }
 
 [[mode]]
 name = "func_half"
 sdc = ["constraints/ppb_top.sdc"]
-vars = { SLICE_VIEW_TYPICAL = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ppb_top.sdc"]
-vars = { SLICE_VIEW_TYPICAL = "1" }
 
 # clock domain crossings between clk and ring_clk, and the asynchronous resets
 # The slice reset flops are cleared by rst_n itself and load the synchronized core reset, so they are
@@ -78,9 +73,7 @@ model = ["sim/macros/fakeram_256x64.sv"]
 name = "ppb_slice"
 lef = "build/ppb_slice/views/ppb_slice.lef"
 gds = "build/ppb_slice/results/asap7/ppb_slice/base/6_final.gds"
-# The slice flow writes no typical view yet, so its slow view stands in at the typical corner. That is
-# pessimistic for setup and optimistic for hold there; hold is judged at the fast corner.
-lib = { slow = "build/ppb_slice/views/ppb_slice_slow.lib", typical = "build/ppb_slice/views/ppb_slice_slow.lib", fast = "build/ppb_slice/views/ppb_slice_fast.lib" }
+lib = { slow = "build/ppb_slice/views/ppb_slice_slow.lib", typical = "build/ppb_slice/views/ppb_slice_typical.lib", fast = "build/ppb_slice/views/ppb_slice_fast.lib" }
 
 # clocks and resets, driven like every other input
 [[timing.port]]
