@@ -86,25 +86,26 @@ module ppb_dispatch_out
   end
 
   // output fifo
+  // Every arrival is written at the write pointer, also one that goes straight
+  // on to the tmd register, so that the entry gates see no tmd_ready. Such an
+  // entry is read in the cycle it is written and is free again at once.
   logic [PTR_W:0]      count;
   logic [PTR_W-1:0]    write_ptr;
   logic [PTR_W-1:0]    read_ptr;
   logic [DEPTH-1:0]    entry_clk;
   logic [WORD_W-1:0]   entry [DEPTH];
-  logic                load;
-  logic                bypass;
-  logic                write;
-  logic                pop;
+  logic                avail;
+  logic                stall;
+  logic                take;
 
-  assign load = ~tmd_valid | tmd_ready;
-  assign bypass = load & (count == '0);
-  assign write = arrive & ~bypass;
-  assign pop = load & (count != '0);
+  assign avail = arrive | (count != '0);
+  assign stall = tmd_valid & ~tmd_ready;
+  assign take = avail & ~stall;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write & (write_ptr == e)),
+      .enable    (arrive & (write_ptr == e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
     );
@@ -124,23 +125,24 @@ module ppb_dispatch_out
       write_ptr <= '0;
       read_ptr  <= '0;
     end else begin
-      count <= count + (PTR_W+1)'(write) - (PTR_W+1)'(pop);
-      if (write) begin
+      count <= count + (PTR_W+1)'(arrive) - (PTR_W+1)'(take);
+      if (arrive) begin
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
       end
-      if (pop) begin
+      if (take) begin
         read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
       end
     end
   end
 
   // tmd output
+  // The register is clocked whenever a header is waiting, and holds through
+  // its multiplexer while the traffic manager stalls, so that tmd_ready
+  // reaches no clock-gate enable. The word is chosen by the FIFO count alone.
   logic [DEPTH-1:0]  read_hot;
   logic [WORD_W-1:0] tmd_word;
-  logic              tmd_load;
   logic              tmd_clk;
 
-  // the word is chosen by the FIFO count alone, so tmd_ready reaches only the output gate and the pointers
   for (genvar e = 0; e < DEPTH; e++) begin : g_read
     assign read_hot[e] = (count != '0) & (read_ptr == e);
   end
@@ -152,25 +154,25 @@ module ppb_dispatch_out
     end
   end
 
-  assign tmd_load = pop | (bypass & arrive);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       tmd_valid <= 1'b0;
-    end else if (load) begin
-      tmd_valid <= pop | arrive;
+    end else begin
+      tmd_valid <= avail | stall;
     end
   end
 
   ppb_clock_gate u_tmd_gate (
     .clk       (clk),
-    .enable    (tmd_load),
+    .enable    (avail),
     .scan_en   (scan_en),
     .gated_clk (tmd_clk)
   );
 
   always_ff @(posedge tmd_clk) begin
-    {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= tmd_word;
+    if (!stall) begin
+      {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= tmd_word;
+    end
   end
 
   // reservations
@@ -197,7 +199,7 @@ module ppb_dispatch_out
   // output checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(write && count == FULL && !pop))
+      assert (!(arrive && count == FULL && !take))
         else $error("output fifo overflow");
       assert (!(arrive && !out_valid[arrive_slice]))
         else $error("slice %0d gave no header in its dispatch slot", arrive_slice);

@@ -38,59 +38,54 @@ module ppb_ingress
   localparam int ENTRY_W = HDR_W + KEY_W + FLOW_W + LEN_W + OFF_W;
 
   // input skid
-  // The head entry feeds the header bus without a read select. The second
-  // entry holds a header that arrives while the head is still waiting.
-  logic [1:0]         skid_count;
-  logic               head_clk;
-  logic               spare_clk;
-  logic [ENTRY_W-1:0] head_word;
-  logic [ENTRY_W-1:0] spare_word;
-  logic [ENTRY_W-1:0] prs_word;
-  logic               push;
-  logic               pop;
-  logic               head_from_prs;
-  logic               head_from_spare;
-  logic               spare_from_prs;
-  logic [1:0]         count_next;
+  // An entry is written in every cycle in which prs_ready is 1, whether a
+  // header is presented or not, so that prs_valid reaches only the count and
+  // the write pointer. The entry at the write pointer is free whenever
+  // prs_ready is 1.
+  logic [1:0]              skid_count;
+  logic                    write_ptr;
+  logic                    read_ptr;
+  logic [1:0]              entry_clk;
+  logic [ENTRY_W-1:0]      entry [2];
+  logic [1:0][FLOW_W-1:0]  entry_flow;
+  logic [ENTRY_W-1:0]      head_word;
+  logic                    push;
+  logic                    pop;
+  logic [1:0]              count_next;
 
-  assign prs_word = {prs_hdr, prs_key, prs_flow, prs_len, prs_l3_off};
   assign push = prs_valid & prs_ready;
 
-  // no push arrives while two entries are held, because prs_ready is low
-  assign head_from_prs   = push & ((skid_count == 2'd0) | pop);
-  assign head_from_spare = pop & (skid_count == 2'd2);
-  assign spare_from_prs  = push & ~pop & (skid_count == 2'd1);
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    ppb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (prs_ready & (write_ptr == e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[e])
+    );
 
-  ppb_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_from_prs | head_from_spare),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+    logic [ENTRY_W-1:0] word;
 
-  always_ff @(posedge head_clk) begin
-    head_word <= (head_from_prs ? prs_word : '0) | (head_from_spare ? spare_word : '0);
+    always_ff @(posedge entry_clk[e]) begin
+      word <= {prs_hdr, prs_key, prs_flow, prs_len, prs_l3_off};
+    end
+
+    assign entry[e] = word;
+    assign entry_flow[e] = word[LEN_W + OFF_W +: FLOW_W];
   end
 
-  ppb_clock_gate u_spare_gate (
-    .clk       (clk),
-    .enable    (spare_from_prs),
-    .scan_en   (scan_en),
-    .gated_clk (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_word <= prs_word;
-  end
-
+  assign head_word = read_ptr ? entry[1] : entry[0];
   assign count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= '0;
+      write_ptr  <= 1'b0;
+      read_ptr   <= 1'b0;
       prs_ready  <= 1'b0;
     end else begin
       skid_count <= count_next;
+      write_ptr  <= write_ptr ^ push;
+      read_ptr   <= read_ptr ^ pop;
       prs_ready  <= count_next <= 2'd1;
     end
   end
@@ -109,13 +104,22 @@ module ppb_ingress
   // same-flow spacing
   // Flows are compared with the enqueue transfers rather than with the steering
   // decisions, so that a stalled enqueue cannot bunch two headers of one flow.
+  // Each entry is compared on its own and the read pointer picks the result,
+  // to keep the entry select out of the pop path.
   logic [1:0]              sent_valid;
   logic [1:0][FLOW_W-1:0]  sent_flow;
+  logic [1:0]              entry_hold;
   logic                    flow_hold;
 
-  assign flow_hold = (enq_valid & (enq_flow == head_flow))
-                   | (sent_valid[0] & (sent_flow[0] == head_flow))
-                   | (sent_valid[1] & (sent_flow[1] == head_flow));
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_hold[e] = (enq_valid & (enq_flow == entry_flow[e]))
+                    | (sent_valid[0] & (sent_flow[0] == entry_flow[e]))
+                    | (sent_valid[1] & (sent_flow[1] == entry_flow[e]));
+    end
+  end
+
+  assign flow_hold = entry_hold[read_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,8 +217,8 @@ module ppb_ingress
     end
   end
 
-  // The header bus follows the skid head, which only changes on a push or a pop,
-  // so it needs no load enable.
+  // The header bus follows the skid head without a load enable, because the
+  // slice takes it only with in_valid.
   always_ff @(posedge clk) begin
     in_hdr    <= head_hdr;
     in_l3_off <= head_l3_off;

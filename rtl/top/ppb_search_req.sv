@@ -108,8 +108,15 @@ module ppb_search_req
   end
   assign req_room = count != FULL;
 
-  // srq_ready reaches only the output gate and the pointers, so that a request leaves every cycle
-  assign load = send_open & (count != '0) & (~srq_valid | srq_ready);
+  // The output register is clocked whenever a request is waiting, and holds
+  // through its multiplexer while the engine stalls, so that srq_ready reaches
+  // no clock-gate enable.
+  logic avail;
+  logic stall;
+
+  assign avail = send_open & (count != '0);
+  assign stall = srq_valid & ~srq_ready;
+  assign load = avail & ~stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,23 +138,23 @@ module ppb_search_req
   always_ff @(posedge clk) begin
     if (rst) begin
       srq_valid <= 1'b0;
-    end else if (load) begin
-      srq_valid <= 1'b1;
-    end else if (srq_ready) begin
-      srq_valid <= 1'b0;
+    end else begin
+      srq_valid <= avail | stall;
     end
   end
 
   ppb_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (avail),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
-    srq_key <= head[KEY_W-1:0];
+    if (!stall) begin
+      srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
+      srq_key <= head[KEY_W-1:0];
+    end
   end
 
   // queue checks
