@@ -136,12 +136,11 @@ module ppb_dispatch_out
   end
 
   // tmd output
-  // The register is clocked whenever a header is waiting, and holds through
-  // its multiplexer while the traffic manager stalls, so that tmd_ready
-  // reaches no clock-gate enable. The word is chosen by the FIFO count alone.
+  // The word is chosen by the FIFO count alone, and the register has no clock
+  // gate and holds through its multiplexer, so that tmd_ready reaches only
+  // that select, the valid flop and the pointers.
   logic [DEPTH-1:0]  read_hot;
   logic [WORD_W-1:0] tmd_word;
-  logic              tmd_clk;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_read
     assign read_hot[e] = (count != '0) & (read_ptr == e);
@@ -162,15 +161,8 @@ module ppb_dispatch_out
     end
   end
 
-  ppb_clock_gate u_tmd_gate (
-    .clk       (clk),
-    .enable    (avail),
-    .scan_en   (scan_en),
-    .gated_clk (tmd_clk)
-  );
-
-  always_ff @(posedge tmd_clk) begin
-    if (!stall) begin
+  always_ff @(posedge clk) begin
+    if (take) begin
       {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= tmd_word;
     end
   end

@@ -77,7 +77,6 @@ module ppb_search_req
   logic [DEPTH-1:0]   read_hot;
   logic [ENTRY_W-1:0] head;
   logic               load;
-  logic               output_clk;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
@@ -108,9 +107,9 @@ module ppb_search_req
   end
   assign req_room = count != FULL;
 
-  // The output register is clocked whenever a request is waiting, and holds
-  // through its multiplexer while the engine stalls, so that srq_ready reaches
-  // no clock-gate enable.
+  // The output register has no clock gate and holds through its multiplexer,
+  // so that srq_ready reaches only that select, the valid flop and the
+  // pointers, and the register keeps the clock of the free flops.
   logic avail;
   logic stall;
 
@@ -143,15 +142,8 @@ module ppb_search_req
     end
   end
 
-  ppb_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (avail),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (!stall) begin
+  always_ff @(posedge clk) begin
+    if (load) begin
       srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
       srq_key <= head[KEY_W-1:0];
     end
