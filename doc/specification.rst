@@ -206,17 +206,17 @@ Top units and data flow
    * - Unit
      - Function
    * - ``ppb_ingress``
-     - Two-entry input skid with registered ``prs_ready``. Steering gives a
-       header to the next enabled slice in round-robin order that shows a
-       free slot. The free slots are registered on arrival. It never chooses
+     - Two-entry input skid, read and written by pointers, with registered
+       ``prs_ready``. Steering gives a header to the next enabled slice in
+       round-robin order that shows a free slot. The free slots are registered on arrival. It never chooses
        the slice that took a header in the previous cycle, nor a slice whose
        registered slot is still the one it was given, and it holds a header whose flow was accepted in the
        previous three cycles. It sends the header and offset to the slice,
        the tag and key to the request queue, and the flow, tag and length to
        the enqueue pipeline. It counts ``HDR_IN``.
    * - ``ppb_search_req``
-     - Request queue to ``srq_*``, the quiet-period gate and the epoch flop.
-       The queue depth covers the round trip of the registered ``srq_ready``.
+     - Request queue of four entries, the ``srq_*`` register, the
+       quiet-period gate and the epoch flop.
    * - ``ppb_search_rsp``
      - Response register, response queue of ``CREDITS`` = 8 entries, credit
        grant and return, the drop rules, and the scheduling of every slice's
@@ -269,8 +269,10 @@ clamps and the multiplexer into the FIFO and one in the output register, 12
 cycles in all. To sustain one header a cycle, the block has one place of 281
 bits for every cycle of the loop: 11 FIFO entries and the ``tmd_*`` register.
 A header that arrives while the FIFO is empty and the register can load
-bypasses the FIFO and is on ``tmd_*`` in the next cycle. The FIFO depth is
-derived from the loop in the RTL and grows with it.
+goes straight on to the register and is on ``tmd_*`` in the next cycle. Every
+arriving header is written into a FIFO entry, this one included, and its
+entry is free again in the next cycle. The FIFO depth is derived from the
+loop in the RTL and grows with it.
 
 Ordering
 ========
@@ -487,6 +489,18 @@ traffic manager         360 ps    522 ps
 ring, scan              4 ns      5.97 ns (10 ns period)
 ======================  ========  ========================
 
+The handshake inputs that decide a transfer (``prs_valid``, ``srq_ready``
+and ``tmd_ready``) reach no clock-gate enable, because a gate is clocked
+ahead of its registers and its enable needs more setup than a flop's data
+input. ``prs_valid`` reaches only the skid's count, its write pointer and
+``prs_ready``. The skid writes the parser's word into the entry at its write
+pointer in every cycle in which ``prs_ready`` is 1, since that entry is free
+then, and a header is taken by advancing the pointer. ``srq_ready`` and
+``tmd_ready`` reach the valid flop, the count and the read pointer of their
+queue, and the select of the hold multiplexer of their output register. The
+``srq_*`` and ``tmd_*`` registers have no clock gate. They load only when a
+word is waiting and the port's valid is 0 or its ready is 1.
+
 The budgets between the slice and the top come from the top's floorplan and
 are the project's own.
 
@@ -653,7 +667,7 @@ source, the testbench checks the figure or a window around it.
      - 7 (``SLICE_LATENCY``)
      - RTL
    * - slice ``out_valid`` to ``tmd_valid``
-     - 1, bypass when the output FIFO is empty
+     - 1, when the output FIFO is empty
      - RTL
    * - ready-flow pop to the header leaving on ``tmd_*``
      - 12 (3 + 7 + 1 + 1), with 12 output places (11 FIFO entries and the

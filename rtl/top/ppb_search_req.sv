@@ -109,7 +109,7 @@ module ppb_search_req
 
   // The output register has no clock gate and holds through its multiplexer,
   // so that srq_ready reaches only that select, the valid flop and the
-  // pointers, and the register keeps the clock of the free flops.
+  // pointers.
   logic avail;
   logic stall;
 
