@@ -77,7 +77,6 @@ module ppb_search_req
   logic [DEPTH-1:0]   read_hot;
   logic [ENTRY_W-1:0] head;
   logic               load;
-  logic               output_clk;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
@@ -108,8 +107,15 @@ module ppb_search_req
   end
   assign req_room = count != FULL;
 
-  // srq_ready reaches only the output gate and the pointers, so that a request leaves every cycle
-  assign load = send_open & (count != '0) & (~srq_valid | srq_ready);
+  // The output register has no clock gate and holds through its multiplexer,
+  // so that srq_ready reaches only that select, the valid flop and the
+  // pointers.
+  logic avail;
+  logic stall;
+
+  assign avail = send_open & (count != '0);
+  assign stall = srq_valid & ~srq_ready;
+  assign load = avail & ~stall;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,23 +137,16 @@ module ppb_search_req
   always_ff @(posedge clk) begin
     if (rst) begin
       srq_valid <= 1'b0;
-    end else if (load) begin
-      srq_valid <= 1'b1;
-    end else if (srq_ready) begin
-      srq_valid <= 1'b0;
+    end else begin
+      srq_valid <= avail | stall;
     end
   end
 
-  ppb_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
-    srq_key <= head[KEY_W-1:0];
+  always_ff @(posedge clk) begin
+    if (load) begin
+      srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
+      srq_key <= head[KEY_W-1:0];
+    end
   end
 
   // queue checks
