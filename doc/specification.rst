@@ -561,7 +561,8 @@ total                     26                  71.6
 ========================  =====  ===========  ===========
 
 A slice takes 16.0 mW of SRAM power and the top 7.6 mW. The logic power is
-taken from the sign-off power check on the workload run's activity.
+taken from the sign-off power check on the workload run's activity in its
+sustained window.
 
 Static IR drop is at most 3% per rail (``VDD``, ``VDD_SW``, ``VSS``) at 1.25
 times the workload's power. Drop scales with current, so the limit at the
@@ -574,10 +575,12 @@ cells. The IR sources are the bump pads' footprints on the M9 straps. The grid
 is checked with the estimated power before placement.
 
 Measured static drop at the workload's power, from sign-off's ``ir`` check and
-the stack-up of both levels (``scripts/ir_stackup.py``). The top's figures are
-those of its first routed layout on the corrected floorplan, which is not
-signed off; the SRAM power rests on typical views only, so every figure here
-is an estimate.
+the stack-up of both levels (``scripts/ir_stackup.py``). The activity is that
+of the workload run between the bench's ``workload_start_ns`` and
+``workload_end_ns`` figures, so that reset and the quiet period before traffic
+do not dilute it. The top's figures are those of its first routed layout on
+the corrected floorplan, which is not signed off, and the SRAM power rests on
+typical views only, so every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -589,30 +592,41 @@ is an estimate.
      - Both levels
      - Run
    * - ``VDD``
-     - top cells at the north edge of slice 0 (57.9, 309.2 um)
-     - 18.9 mV (2.70%)
-     - 2.0 mV (0.29%)
-     - 2.70%
-     - signoff-top-3
+     - top cells in the band's south rows over the pins of slice 0
+       (57.9, 309.2 um)
+     - 35.3 mV (5.04%)
+     - 2.2 mV (0.31%)
+     - 5.04%
+     - signoff-top-4, slice-irw-1
    * - ``VDD_SW``
      - pins of slice 3
      - 17.0 mV (2.43%)
-     - 2.0 mV (0.29%)
-     - 2.72%
-     - signoff-top-3
+     - 2.2 mV (0.31%)
+     - 2.75%
+     - signoff-top-4, slice-irw-1
    * - ``VSS``
-     - top cells in the band's north (134.9, 385.6 um)
-     - 21.1 mV (3.01%)
+     - top cells in the band's south rows over the pins of slice 0
+       (57.5, 309.4 um)
+     - 33.7 mV (4.82%)
      - 2.0 mV (0.28%)
-     - 3.01%
-     - signoff-top-3
+     - 4.82%
+     - signoff-top-4, slice-irw-1
 
-The top's layout is that of top-route-6 (commit 87920bf), the slice's that of
-signoff-slice-3. Every rail is over the top's 2.1% share and the 2.4% of both
-levels. ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map the top's drop
-(``scripts/drop_map.py``); ``VDD_SW`` feeds no cell of the top's own, only the
-two slices' pins. In ``func_half`` (``VDD_SW`` off, slices 0 and 1 and the top at
-full rate on ``VDD``) the drop was not analysed.
+The top's layout is that of top-route-6 (commit 87920bf) at 220.3 mW, the
+slice's that of slice-route-3 at 38.6 mW. Every rail of the top is over its
+2.1% share and the 2.4% of both levels, and the slice's ``VDD`` is over its
+0.3% share. ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map the top's
+drop (``scripts/drop_map.py``). Both rails peak in the same place, where the
+inbound header repeaters and hold buffers of slices 0 and 1 stand in the band's
+south rows above the slice pins and switch with every header. ``VDD_SW`` feeds
+no cell of the top's own, only the two slices' pins. Averaged over the whole
+workload run, the same layout read 2.70%, 2.43% and 3.01% (signoff-top-3).
+
+In ``func_half`` (``VDD_SW`` off, slices 0 and 1 and the top at full rate on
+``VDD``), taken over the half run's stretch with the rail off
+(``signoff/ppb_top_half.toml``, ir-half-1), the top drops 2.71% on ``VDD`` and
+2.94% on ``VSS`` on the same layout, and ``VDD_SW`` carries no current. The
+worst case is therefore ``VDD`` in ``func``.
 
 Latency
 =======
@@ -1146,6 +1160,10 @@ The following has been run on the RTL as built.
    * - whole sign-off of the slice again (run signoff-slice-3)
      - SIGNOFF PASS with the bench of the RTL change after freeze, every
        figure as in signoff-slice-2.
+   * - slice IR drop over the workload's sustained window (run slice-irw-1)
+     - 0.314% on ``VDD`` against 0.3% at 38.6 mW, at the inbound header
+       buffers along the north edge, so the slice is no longer signed off on
+       IR. The figures above averaged the whole run.
    * - top to GDS and its whole sign-off (runs top-route-4 and
        signoff-top-2)
      - The top is detail-routed, with every signal net connected and

@@ -1,0 +1,67 @@
+Sign-off of top-route-6 with the sustained workload window and the slice's typical view
+======================================================================================
+
+Two changes to the sign-off configuration were judged on the routed top of top-route-6 (commit 87920bf, hold
+not repaired), read only, from a checkout of commit 292057d:
+
+- The power check counts the workload's activity only between the bench's ``workload_start_ns`` and
+  ``workload_end_ns`` figures (2,111 to 3,929 ns of 5,778 ns). Averaged over the whole run, reset and the
+  1,024-cycle quiet period before the first request diluted the power, and most of all the power of the cells
+  that switch with every header.
+- The slice is timed at the typical corner with its own typical view, written from the routed slice one corner
+  a session, in place of its slow view under the 10% derate of a single-view macro.
+
+Power and IR
+------------
+
+::
+
+   signoff run signoff/ppb_top.toml --only power,ir --out build/signoff/top.irw -j 3
+
+.. code-block:: none
+
+   PASS  power        4 of 4 items passed, 264 s
+           note: activity is counted from 2111 to 3929 ns of the run's 5778.22
+   OPEN  ir           0 of 3 items passed, 506 s
+           fail drop/VDD: 5.0444 % (at most 2.1), 35.3 mV at place22778 (57.888, 309.15)
+           fail drop/VDD_SW: 2.4316 % (at most 2.1), 17 mV at u_slice3 (227.082, 82.167)
+           fail drop/VSS: 4.816 % (at most 2.1), 33.7 mV at place22520 (57.51, 309.42)
+   figures: power_mw=220.27
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run (signoff-top-3)
+     - Sustained window (this run)
+   * - power
+     - 209.4 mW
+     - 220.3 mW
+   * - ``VDD`` drop
+     - 2.70%, 18.9 mV at (57.9, 309.2)
+     - 5.04%, 35.3 mV at (57.9, 309.2)
+   * - ``VDD_SW`` drop
+     - 2.43%
+     - 2.43% (the slices count with their own run's power in both)
+   * - ``VSS`` drop
+     - 3.01%, 21.1 mV at (134.9, 385.6)
+     - 4.82%, 33.7 mV at (57.5, 309.4)
+   * - stack-up of both levels, ``VDD`` / ``VDD_SW`` / ``VSS``
+     - 2.70% / 2.72% / 3.01%
+     - 5.04% / 2.75% / 4.82%
+
+The total power rises by 5% only, but the drop almost doubles at one place. Both rails peak at the south rows
+of the band above the pins of slice 0, where the repeaters and hold buffers of the inbound header bus stand.
+That bus goes to every slice and toggles with every header, so these cells draw about twice their whole-run
+average in the window. The drop maps ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` are now those of this
+run. The stack-up (``scripts/ir_stackup.py --top-dir build/signoff/top.irw/ir --slice-dir
+build/signoff/slice.irw/ir``) takes the slice's own windowed drop from slice-irw-1 and misses 2.4% on every
+rail.
+
+The cause points at the grid over the band's south rows and at the density of the bus's buffers there, not at
+the bumps. No grid or placement change was tried.
+
+Timing at the typical corner
+----------------------------
+
+The timing part of this configuration was started on the same layout; its result is not in this record.
