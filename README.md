@@ -17,20 +17,24 @@ top on the corrected floorplan (top-route-6), are in `runs/ppb_slice_placed.png`
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
-`runs/`), at the commit given. The slice is signed off (SIGNOFF PASS in signoff-slice-2 and again in
-signoff-slice-3). The top is not signed off. Its first routed layout on the corrected floorplan (top-route-6,
-422.01 um die) keeps 5,217 router violations, misses setup by 302.4 ps and hold by 326.7 ps (hold was not
-repaired), and its drop is over the share on every rail; its layout, timing, logic and LVS checks were run in
-parts, without `drc` (signoff-top-3). The clock tree and floorplan have moved on since that route (top-place-9).
+`runs/`), at the commit given. Neither level is signed off. The slice passed every check (SIGNOFF PASS in
+signoff-slice-2 and signoff-slice-3) while its power was averaged over the whole workload run; taken over the
+workload's sustained window, as sign-off is now configured, its `VDD` drop is 0.314% against its 0.3% share
+(slice-irw-1), and that is its one open item. The top's first routed layout on the corrected floorplan
+(top-route-6, 422.01 um die) keeps 5,217 router violations, misses setup by 302.4 ps and hold by 326.7 ps (hold
+was not repaired), and drops 5.04% on `VDD` against 2.1% over the sustained window (signoff-top-4); its layout,
+timing, logic and LVS checks were run in parts, without `drc` (signoff-top-3). The RTL (RTL change 2), the clock
+tree and the hold repair have moved on since that route and are measured only up to the tree (top-place-9,
+top-place-10, rtl-change-2).
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000 | signoff-slice-2 (bench) | 61435d0 |
 | next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch) | signoff-slice-2 (bench) | 61435d0 |
-| testbench runs on the RTL | all pass | 12 of 12 | `make test` | f965d17 |
+| testbench runs on the RTL | all pass | 12 of 12 | `make sim`, `make test` | 3994e0c |
 | gate-level runs of the top, random and all-ones starts | all pass | every run on the synthesized and the routed final netlist (0 of 12 before the RTL change) | signoff-top-2, rtl-change-1 | 6f0f7cb, f965d17 |
 | coverage of lines and branches | 90% | top 99.9% and 99.6%, slice 100% and 100% | `make test` (coverage) | 9850809 |
-| mutants caught (all, control) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at the top; 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | 9850809, 61435d0 |
+| mutants caught (all, control) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at the top; 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | effd451, 61435d0 |
 | slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
 | top cells of its own at synthesis | planned 15,000, corrected at RTL freeze to 50,000 logic cells (cell setting 100,000) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now; sign-off's size check passes | top-place-1, top-place-2, `signoff run --only size` | aec25b8, 724b72b, d9db933 |
 | slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
@@ -38,23 +42,24 @@ parts, without `drc` (signoff-top-3). The clock tree and floorplan have moved on
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.6% in the routed top of top-route-6, 8.5% over the block | `scripts/check_targets.py` | 87920bf |
-| top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -302.4 ps at SS over 6,981 endpoints (slice 2 to the dispatch output), -215.0 ps at TT; after the tree, placement parasitics: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps before repair with the gates copied (ring3b); old band routed: -534.8 ps | signoff-top-3, top-place-7, top-place-9, signoff-top-2 | 87920bf, 298857a, 1f67f68, 6f0f7cb |
-| top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics: -81.0 ps before repair (ring3b); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, signoff-top-2 | 87920bf, 1f67f68, 6f0f7cb |
+| top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -302.4 ps at SS over 6,981 endpoints (slice 2 to the dispatch output), -215.0 ps at TT; after the tree, placement parasitics, before repair: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps with the gates copied (ring3b), -160.2 ps with no input port on a gate enable (rtl2b); old band routed: -534.8 ps | signoff-top-3, top-place-7, top-place-9, rtl-change-2, signoff-top-2 | 87920bf, 298857a, 1f67f68, 3994e0c, 6f0f7cb |
+| top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics at SS: -81.0 ps before repair (ring3b), -5.8 ps on one scan input after about 1,800 hold buffers (ring7); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, top-place-10, signoff-top-2 | 87920bf, 1f67f68, 4b922d3, 6f0f7cb |
 | top slew | 320 ps | 2,119 pins over at SS, worst 780.5 ps (1,416 pins, 754 ps in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
 | top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-route-6, signoff-top-3 | 87920bf |
 | top layout against netlist | no short or open | 75 shorts, no open (546 shorts and 2 opens in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
-| static IR, slice share | 0.3% at the workload's power | 0.286% | signoff-slice-2 | 61435d0 |
-| static IR, top share, per rail | 2.1% at the workload's power | routed: VDD 2.70%, VDD_SW 2.43%, VSS 3.01%; stack-up of both levels 2.70%, 2.72% and 3.01% against 2.4% (VDD 11.29% in the old band) | signoff-top-3, `scripts/ir_stackup.py` | 87920bf |
+| static IR, slice share | 0.3% at the workload's power | 0.314% on `VDD` over the workload's sustained window (0.286% averaged over the whole run) | slice-irw-1, signoff-slice-2 | 343acc7, 61435d0 |
+| static IR, top share, per rail | 2.1% at the workload's power | routed, sustained window: VDD 5.04%, VDD_SW 2.43%, VSS 4.82% (2.70%, 2.43% and 3.01% over the whole run); stack-up of both levels 5.04%, 2.75% and 4.82% against 2.4%; `func_half`: VDD 2.71%, VSS 2.94% (VDD 11.29% in the old band) | signoff-top-4, ir-half-1, `scripts/ir_stackup.py` | 87920bf (layout), 292057d, 2847400 |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-6 (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 87920bf |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-6 | `scripts/reset_four_state.py` | 87920bf |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-6 with the routed slice, both trees kept and nothing forced, from an all-ones start (seed 1; random starts on top-route-4 only); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` | 87920bf |
 | flat timing across both levels | not negative | on the routed top of top-route-6 (hold not repaired) and the routed slice with their extracted parasitics: func setup -283.2 ps at SS over 6,656 endpoints, hold -326.7 ps at SS and -287.9 ps at FF | `scripts/flat_timing.py` | 87920bf |
 | slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
 | every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-6 (279 reached a buffer first in the old band) | `scripts/clamp_list.py` | 87920bf |
-| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-4; 25,775 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-1) | 745dd7f |
-| landing checks (CI) | about 20 minutes | 17.4 and 20.5 minutes on a clean clone, same checks; 22 minutes on a953645 beside a sign-off run | `bash .ci/run` | f14264a, a953645 |
+| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-6 (and of top-route-4); 25,887 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-2, capture-1) | 87920bf, 745dd7f |
+| hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases; on the slice of slice-route-3 and the top of top-route-6 (a copy of the build, 19.5 minutes) the typical views lie between the slow and fast ones | `make handoff` | 76bee02 |
+| landing checks (CI) | about 20 minutes | 12.4 minutes on a clean clone of effd451 (11 of 11 steps); 17.4 to 22 minutes before | `bash .ci/run` | effd451, a953645 |
 
 ## Build and test
 
@@ -68,10 +73,11 @@ for the Murphi models.
 | `make sim` | every bench run on the RTL with Verilator, without the sign-off command |
 | `make model` | the Murphi models of the search protocol and the ordering pipeline (outside CI) |
 | `make vectors` | the rewrite vectors from the reference model |
-| `make slice-place`, `make slice-final`, `make slice-views-final` | the slice to placement, to GDS, and its routed hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make slice-place`, `make slice-final`, `make slice-views-final` | the slice to placement, to GDS, and the routed slice's views that the top is built against (LEF, slow and fast Liberty, GDS) |
 | `make top-place`, `make top-cts` | top synthesis, placement and clock tree against the slice's views from global route |
 | `make top-eco` | the ECO stage on the top's tree database: slice reset flops, clock ports, macros on the tracks, power grid |
 | `make top-final`, `make top-views` | top global and detailed route (six passes) and GDS against the routed slice's views, and the top's hand-off views |
+| `make handoff` | the hand-off files of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF) in `build/handoff/`, from the routed databases as they stand |
 | `make` | every level to GDS and the hand-off views |
 | `make signoff` | `make`, then the whole `signoff run` of both levels, the scan shift and four-state reset simulations (`scripts/run_signoff.sh`); it takes hours and runs outside CI |
 
@@ -96,10 +102,11 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to 1f67f68, as each row names. The RTL was frozen at 521e684
-(specification, section RTL freeze); the one change since, the slice reset flops cleared at once by `rst_n`, has
-its reason in `runs/rtl-change-1.rst`. The locked limits at RTL freeze correct the top's cell setting to 100,000
-and add die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
+The figures above come from commits up to effd451, as each row names. The RTL was frozen at 521e684
+(specification, section RTL freeze); the two changes since have their reasons in `runs/rtl-change-1.rst` (the
+slice reset flops cleared at once by `rst_n`) and `runs/rtl-change-2.rst` (no input port reaches a clock-gate
+enable). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add die-area goals of
+127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
 
@@ -111,56 +118,57 @@ Closed:
 - The Python reference model and its rewrite vectors, and the Murphi models of the search protocol and of the
   ordering pipeline (`make model`, no error found; each review fix switched off gives its counterexample).
 - The whole RTL at full size with `CONTEXTS` = 256. The testbench passes all twelve runs on it, and sign-off's
-  lock, design, bench, mutants and coverage checks pass at both levels in CI, which takes about 17 to 21 minutes
-  in two lanes. The top's size now passes sign-off's size check (57,631 cells).
+  lock, design, bench, mutants and coverage checks pass at both levels in CI. The top's size passes sign-off's
+  size check (57,631 cells; 57,253 at the synthesis of RTL change 2).
 - Constraints for `func`, `func_half` and `shift` at both levels, and the UPF for the two domains. `signoff run
   --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
-- The slice is routed to GDS with no marker and signed off: `signoff run signoff/ppb_slice.toml` gives SIGNOFF
-  PASS in both modes at SS, TT and FF (signoff-slice-2, repeated in signoff-slice-3).
+- The slice is routed to GDS with no marker and passed every check of its sign-off in both modes at SS, TT and
+  FF (signoff-slice-2, signoff-slice-3), with its power averaged over the whole workload run.
 - The corrected top floorplan: a 113.67 um band at 33.7% of its rows, SRAM pairs under the bump columns, the
-  clamps of slices 2 and 3 beside their pins (no slice output reaches anything but its clamp), a grid in one
-  piece on every rail (the cause of the cut-off `VSS` rails was two domain grids that never met), the ring
-  station held above the column channel during global placement, and global route without overflow (ring2 in
-  top-place-8, ring3 in top-place-9; 275,751 overflows in the old band, 116 in top-place-7). Global route had read
-  the slice's M6 obstruction as blocking M7 as well; the top now routes globally without it and blocks M6 over
-  the slices itself.
-- The top's clock tree: every clock gate with more than 24 registers is copied for each group of nearby
-  registers (745 gates from 414), the slices are held off the build and get buffered branches from the clock
-  port, and the SRAMs join the tree 60 ps ahead of the registers. Setup after the tree went from -512.6 ps
-  (top-place-7, the ingress head gate 327 ps ahead of its registers) to -195.2 ps before repair (ring3b in
-  top-place-9), hold from -191.3 to -81.0 ps, and the slices' registers are within 12 ps of the top's at SS.
-- The final-netlist simulation passes on the routed netlists with their clock trees and nothing forced; the
-  epoch flop's unknown is four-state pessimism, shown from the netlist (`runs/final-sim-1.rst`). The at-speed
-  capture simulation and the clamp list are new own checks, and `make signoff` runs them.
-- The Makefile's slice views are file targets, so naming one top stage on a built tree no longer rebuilds the top
-  from synthesis.
+  clamps of slices 2 and 3 beside their pins, a grid in one piece on every rail, the ring station held above the
+  column channel during global placement, and global route without overflow (top-place-8, top-place-9).
+- The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
+  buffered branches from the clock port, the SRAMs 60 ps ahead of the registers. Setup after the tree went from
+  -512.6 ps (top-place-7) to -195.2 ps before repair (ring3b) and -160.2 ps with RTL change 2 (rtl2b).
+- Hold repair after the tree: called without the flow helper's TNS setting, which made it stall at -35.2 ps
+  after 3,000 buffers (ring6), it brings hold from -81.0 ps to one scan input at -5.8 ps with about 1,800
+  buffers (ring7, top-place-10).
+- RTL change 2: the ingress skid is a pointer FIFO written while `prs_ready` is 1, and the `srq_*` and `tmd_*`
+  output registers hold by their multiplexer, so no handshake input reaches a clock-gate enable; no latency
+  changes and every bench figure stands.
+- Sign-off counts power over the workload's sustained window (the bench's `workload_start_ns` and
+  `workload_end_ns`), times the slice at TT with its own typical view, and has a `func_half` configuration for
+  the half-port profile's IR (`signoff/ppb_top_half.toml`).
+- `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
+  levels, with the UPF; the integration notes list the files.
+- On the routed top of top-route-6: physical targets, scan shift (49 of 49 chains), four-state reset, the clamp
+  list (556 of 556), the final-netlist simulation and the at-speed capture simulation pass.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not signed off. Its routed layout of top-route-6 was built before the last tree change and without
-  hold repair; its `drc`, and the port register skew and clock slew of `clocks`, were not measured. The next
-  layout takes the placement of top-place-9 through its tree (setup -179.7 ps after repair, hold -81.0 ps before
-  repair) with hold repair.
-- Setup: the worst paths are the slice outputs to the dispatch output registers at the east end (a 410 ps clock
-  to output inside the slice and about 300 um of route) and the ingress head gate's enable (`prs_valid` through
-  the skid's push and pop logic to the gate copies). Both need the RTL or the floorplan to change, with the
-  report's path as the reason; neither has been changed.
-- Clock gates stand beside their registers but are clocked about one gate delay and one buffer (83 ps on
-  average) ahead of them, so an enable is timed against an earlier clock than its launching registers by that
-  much. Moving the gates onto the registers' tree (`TOP_CLOCK_GATES_JOIN = 1`) measured worse and is off.
-- Hold after the tree was not repaired in any routed run; setup repair after the tree takes 20 to 60 minutes.
-- Routing: 5,217 router violations after six passes, 3,304 of them M5 end-of-line keep-out where the top's wires
-  meet the slices' M5 pins along their north edges, and 1,008 shorts, most against the `VDD` rails in the band.
-- IR: VDD 2.70%, VDD_SW 2.43%, VSS 3.01% against the 2.1% share on the routed top; the stack-up misses 2.4% on
-  every rail.
-- The ECO stage on the routed database (`make top-eco-route`, `flow/common/eco_route.tcl`) repairs, legalizes and
-  reroutes globally, but detailed route did not converge on the routed slice (`runs/eco-route-1.rst`), so
-  `top-final` does not depend on it.
-- Own checks on the routed top of top-route-6: physical targets, scan shift, four-state reset, the clamp list and
-  the final-netlist simulation pass; flat timing fails with the timing above; the at-speed capture simulation was
-  not finished on it.
+- Neither level is signed off. The slice's `VDD` drop is 0.314% against 0.3% over the sustained window, at the
+  inbound header buffers along its north edge (slice-irw-1).
+- The top has not been routed since top-route-6 (old tree, no hold repair, RTL before change 2). Its next layout
+  is the current RTL and flow through the tree with hold repair (started as rtl7), then detailed route; its
+  `drc`, and the port register skew and clock slew of `clocks`, have not been measured on the corrected
+  floorplan.
+- Setup after the tree is -160.2 ps (rtl2b). The worst classes left are in the ordering unit (advance to the
+  ready FIFO's gate enables, enqueue to the flow table's), the slice outputs to the dispatch output registers
+  (about 300 um), `srq_ready` and `tmd_ready` to their output registers, which are clocked about 90 ps early
+  as port registers are, and the ingress to the request queue's gate enables. The ordering unit's classes need
+  an RTL change within its 4-cycle bound.
+- One scan input (`u_order.u_flows.g_head[73].word[17]`) keeps -5.8 ps of hold after the repair; its gated clock
+  comes about 130 ps after its launching flop's, and the repair does not buffer it.
+- Routing: 5,217 router violations after six passes on top-route-6, 3,304 of them M5 end-of-line keep-out at
+  the slices' M5 pins along their north edges, and 1,008 shorts, most against the `VDD` rails in the band.
+- IR over the sustained window: the top drops 5.04% on `VDD` and 4.82% on `VSS` at the inbound header buffers
+  above the pins of slice 0, against 2.1%; the stack-up misses 2.4% on every rail. In `func_half` the top drops
+  2.71% and 2.94%.
+- The ECO stage on the routed database (`make top-eco-route`) does not converge in detailed route
+  (`runs/eco-route-1.rst`), so `top-final` does not depend on it.
+- Flat timing on top-route-6 fails with its setup and unrepaired hold.
 - Two mutants survive sign-off's bench, which may not reach inside the design; the own RTL simulation's probes
   catch both (`runs/mutants-2.rst`).
 - One branch of the ready FIFO, for a response already done at the enqueue's last stage, is not reached from the
   ports; the Murphi model of the pipeline covers that alignment.
-- Hand-off views, IR and clamp results for release 1.0 wait for a signed-off top.
+- Release 1.0 is not tagged: no routed top of the current RTL exists, and the top is not signed off.
