@@ -58,8 +58,14 @@ run. The stack-up (``scripts/ir_stackup.py --top-dir build/signoff/top.irw/ir --
 build/signoff/slice.irw/ir``) takes the slice's own windowed drop from slice-irw-1 and misses 2.4% on every
 rail.
 
-The cause points at the grid over the band's south rows and at the density of the bus's buffers there, not at
-the bumps. No grid or placement change was tried.
+Within 5 um of the worst point, sign-off's instance powers and the voltage report place 358 cells drawing
+0.67 mW, about four times the die's mean density. 110 of them are BUFx2 and BUFx3 repeaters from placement's
+repair, in the two rows at the band's south edge (y = 309.1 to 309.7 um), and each of the eight strongest drives
+one bit of ``in_hdr`` to ``u_slice1`` and ``u_slice3`` together (for example ``place22471`` on bit 70,
+``place23023`` on bit 76). The shared bus of slices 1 and 3 leaves the ingress unit at the west end, and its
+repeater chains start in these rows above slice 0's pins. The fix lies in the placement of the per-slice ingress
+registers near each slice's pins (so that the chains do not start in one place) or in denser straps over these
+rows; neither was tried.
 
 Timing at the typical corner
 ----------------------------
