@@ -41,5 +41,7 @@ on the path, and the repair never buffers it; the cause was not found. In ``shif
 10 ns shift clock, so it must be mended on the routed top, by an ``insert_buffer`` on that input in the ECO
 stage.
 
-Neither ring6 nor ring7 was routed. ring7 took the RTL before RTL change 2 and was left to finish its tree as a
-measurement only.
+The margin phase added about 33 buffers a minute. ring7 took the RTL before RTL change 2, and it was stopped at
+2,677 buffers, still in that phase and without a database, so that the current RTL (variant rtl7, synthesis to
+global route with this hold step and setup repair off) could have the cores. Neither ring6 nor ring7 was
+routed.
