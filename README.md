@@ -58,7 +58,7 @@ top-place-10, rtl-change-2).
 | slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
 | every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-6 (279 reached a buffer first in the old band) | `scripts/clamp_list.py` | 87920bf |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-6 (and of top-route-4); 25,887 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-2, capture-1) | 87920bf, 745dd7f |
-| hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases; on the slice of slice-route-3 and the top of top-route-6 (a copy of the build, 19.5 minutes) the typical views lie between the slow and fast ones | `make handoff` | 76bee02 |
+| hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases: 10.5 minutes on the slice of slice-route-3 and the top of top-route-6 (neither signed off); the slice's typical view lies between its slow and fast ones in every table value | `make handoff` | f87f879 |
 | landing checks (CI) | about 20 minutes | 12.4 minutes on a clean clone of effd451 (11 of 11 steps); 17.4 to 22 minutes before | `bash .ci/run` | effd451, a953645 |
 
 ## Build and test
