@@ -67,7 +67,41 @@ repeater chains start in these rows above slice 0's pins. The fix lies in the pl
 registers near each slice's pins (so that the chains do not start in one place) or in denser straps over these
 rows; neither was tried.
 
-Timing at the typical corner
-----------------------------
+Timing with the slice's typical view
+------------------------------------
 
-The timing part of this configuration was started on the same layout; its result is not in this record.
+::
+
+   signoff run signoff/ppb_top.toml --only timing --out build/signoff/top.timing7 -j 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-3 (slow view at TT, 10% derate)
+     - This run (typical view, 5% derate)
+   * - func setup, SS
+     - -302.4 ps, 6,981 endpoints
+     - -283.2 ps, 6,839 endpoints
+   * - func setup, TT
+     - -215.0 ps, 1,712 endpoints
+     - -84.5 ps, 148 endpoints
+   * - func_half setup, TT
+     - not read
+     - -13.9 ps, 6 endpoints
+   * - func hold, SS / TT / FF
+     - -326.7 / -303.9 / -287.9 ps
+     - -326.7 / -303.9 / -287.9 ps
+   * - slew over 320 ps, SS / TT / FF
+     - 2,119 / 1,127 / 1,071 pins
+     - the same
+
+The worst setup path at SS is now inside the ordering unit::
+
+   fail setup/func/SS: -0.28317 ns, u_order.u_advance.a3_flow[0]$_DFF_P_/QN to
+       u_order.u_flows.g_count[13].word[10]$_DFF_P_/D; 6839 of 35124 endpoints miss
+   fail setup/func/TT: -0.084475 ns, u_slice2/out_valid to u_dispatch_out.tmd_hdr[238]$_DFF_P_/D; 148 of 35124
+
+The slice's slow view is no longer derated by 10%, so the paths through a slice gain at SS too, and the worst at
+SS moves from the slice 2 output to the ordering unit. Hold was not repaired on this layout and is unchanged.
+The clocks, sdc, constrained and exceptions checks of this part had not ended when this record was written.
