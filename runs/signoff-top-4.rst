@@ -104,4 +104,16 @@ The worst setup path at SS is now inside the ordering unit::
 
 The slice's slow view is no longer derated by 10%, so the paths through a slice gain at SS too, and the worst at
 SS moves from the slice 2 output to the ordering unit. Hold was not repaired on this layout and is unchanged.
-The clocks, sdc, constrained and exceptions checks of this part had not ended when this record was written.
+The part took 51 minutes on three jobs. ``sdc``, ``constrained``, ``exceptions``, ``corners`` and
+``parasitics`` pass. ``clocks`` gives the first figures of the corrected floorplan, on the tree of top-route-6
+(clock gates moved onto the registers' tree, which the committed flow no longer does)::
+
+   fail port_skew/func/SS/clk: 0.1232 ns (at most 0.04545), u_ingress.head_word[292]$_DFF_P_/CLK at 0.6639,
+       mean 0.5407; 355 of 1470 port registers over
+   fail port_skew/func/TT/clk: 0.10872 ns; 310 of 1470 port registers over
+   fail port_skew/func/FF/clk: 0.098778 ns; 244 of 1470 port registers over
+   fail slew/func/TT: 207.21 ps (at most 60), u_ingress.spare_word[189]$_DFF_P_/CLK; 3956 of 16381 pins over
+
+The port registers' skew was 104.2 ps at SS on 1,017 registers in the old band (signoff-top-2): fewer registers
+are over, by more. The clock slew at TT is much worse (109.4 ps on 62 pins before), because on this tree each
+copied gate drove its registers directly from a leaf net. Both wait for a routed top of the committed tree.
