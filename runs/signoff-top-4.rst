@@ -115,5 +115,6 @@ The part took 51 minutes on three jobs. ``sdc``, ``constrained``, ``exceptions``
    fail slew/func/TT: 207.21 ps (at most 60), u_ingress.spare_word[189]$_DFF_P_/CLK; 3956 of 16381 pins over
 
 The port registers' skew was 104.2 ps at SS on 1,017 registers in the old band (signoff-top-2): fewer registers
-are over, by more. The clock slew at TT is much worse (109.4 ps on 62 pins before), because on this tree each
-copied gate drove its registers directly from a leaf net. Both wait for a routed top of the committed tree.
+are over, by more. The clock slew at TT is much worse (109.4 ps on 62 pins before). The worst pin is behind a
+copy of the ingress spare gate, and on this tree each copied gate drives its registers with no buffer below it,
+which points at the gates' drive; this was not traced further. Both wait for a routed top of the committed tree.
