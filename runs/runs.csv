@@ -73,3 +73,5 @@ top-place-9,ppb_top,1f67f68,clock tree,-179.7,-101457,-35.2,not run,not run,not 
 ir-half-1,ppb_top,87920bf,power and ir (func_half),not measured,not measured,not run,not run,not run,not measured,not measured,signoff/ppb_top_half.toml on top-route-6: the half run with VDD_SW off (1865 to 2808 ns) at 211.3 mW; VDD 2.71% VSS 2.94% (slices 2 and 3 at 0 W leave it unchanged); VDD_SW not meaningful with the rail off; func over its workload window reads VDD 5.04% VSS 4.81%
 slice-irw-1,ppb_slice,61435d0,power and ir (func window),not measured,not measured,not run,not run,not run,not measured,not measured,routed slice of slice-route-3 with power counted over the workload window (2111 to 3929 ns) named by the testbench's figures: 38.64 mW against 36.23 over the whole run; VDD 0.314% at input84 on the north edge over the 0.3% share; VSS 0.281%; whole run repeated at 0.286% and 0.281%
 signoff-top-4,ppb_top,87920bf,power and ir (sustained window),not measured,not measured,not measured,not run,not run,not measured,not measured,"top-route-6 read from a checkout of 292057d: power 220.3 mW over 2111 to 3929 ns; VDD 5.04% VSS 4.82% at the inbound header buffers over slice 0 pins (57.9 309.2); VDD_SW 2.43%; stack-up 5.04/2.75/4.82%"
+top-place-10,ppb_top,4b922d3,clock tree and hold repair,-195.2,-167381,-5.8,not run,not run,not measured,not measured,"ring6: the helper's hold repair stalled at -35.2 ps after 3310 buffers; ring7: direct hold repair on ring3b's tree reached TNS -5.8 ps (one scan input) at about 1800 buffers, stopped in the margin phase at 2677 buffers without a database"
+top-place-11,ppb_top,effd451,global route,-160.4,-155406,-32.5,0,not run,not measured,70919,"rtl7: current RTL synthesis to global route, setup repair off, 3458 hold buffers; global route 0 overflow in 224 s; setup gate not met so no detailed route"
