@@ -43,9 +43,9 @@ top-place-10, rtl-change-2).
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.6% in the routed top of top-route-6, 8.5% over the block | `scripts/check_targets.py` | 87920bf |
 | top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -283.2 ps at SS over 6,839 endpoints (ordering unit) and -84.5 ps at TT over 148 with the slice's typical view (-302.4 and -215.0 ps with its slow view derated 10%); after the tree, placement parasitics, before repair: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps with the gates copied (ring3b), -160.2 ps with no input port on a gate enable (rtl2b); old band routed: -534.8 ps | signoff-top-4, signoff-top-3, top-place-7, top-place-9, rtl-change-2, signoff-top-2 | 87920bf (layout), 292057d, 298857a, 1f67f68, 3994e0c, 6f0f7cb |
-| top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics at SS: -81.0 ps before repair (ring3b), -5.8 ps on one scan input after about 1,800 hold buffers (ring7); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, top-place-10, signoff-top-2 | 87920bf, 1f67f68, 4b922d3, 6f0f7cb |
+| top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics at SS: -81.0 ps before repair (ring3b), -5.8 ps on one scan input after about 1,800 hold buffers (ring7), -32.5 ps on scan inputs after 3,458 on the current RTL (rtl7); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, top-place-10, top-place-11, signoff-top-2 | 87920bf, 1f67f68, 4b922d3, effd451, 6f0f7cb |
 | top slew | 320 ps | 2,119 pins over at SS, worst 780.5 ps (1,416 pins, 754 ps in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
-| top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-route-6, signoff-top-3 | 87920bf |
+| top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 0 after 8 on the current RTL in top-place-11, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-place-11, top-route-6, signoff-top-3 | 87920bf, effd451 |
 | top layout against netlist | no short or open | 75 shorts, no open (546 shorts and 2 opens in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
@@ -148,10 +148,10 @@ Open (the misses stand in `signoff/pending` with their figures):
 
 - Neither level is signed off. The slice's `VDD` drop is 0.314% against 0.3% over the sustained window, at the
   inbound header buffers along its north edge (slice-irw-1).
-- The top has not been routed since top-route-6 (old tree, no hold repair, RTL before change 2). Its next layout
-  is the current RTL and flow through the tree with hold repair (started as rtl7), then detailed route; its
-  `drc`, and the port register skew and clock slew of `clocks`, have not been measured on the corrected
-  floorplan.
+- The top has not been routed since top-route-6 (old tree, no hold repair, RTL before change 2). The current RTL
+  and flow reach global route without overflow (rtl7, top-place-11), but setup after the tree (-160.4 ps) keeps
+  the gate for detailed routing shut. `drc` has not been run on the corrected floorplan; on top-route-6 the port
+  register skew is 123.2 ps at SS and the clock slew 207.2 ps at TT (signoff-top-4).
 - Setup after the tree is -160.2 ps (rtl2b). The worst classes left are in the ordering unit (advance to the
   ready FIFO's gate enables, enqueue to the flow table's), the slice outputs to the dispatch output registers
   (about 300 um), `srq_ready` and `tmd_ready` to their output registers, which are clocked about 90 ps early
