@@ -204,7 +204,13 @@ uses. The top's view at each corner is timed with the slice's view at the same
 corner.
 
 The corners are the kit's NLDM libraries at SS, TT and FF. The SRAM models
-have a typical view only, which serves at every corner.
+have a typical view only, which serves at every corner, so every figure that
+rests on them is an estimate.
+
+The hand-off is built from the best routed databases so far, the top of
+top-route-6 and the slice of slice-route-3. Neither level is signed off: the
+misses stand in the sign-off pending list, and the top's views carry its setup
+and hold misses.
 
 =========================  ==============  ===================================================
 Top file                   Corner or mode  Content
