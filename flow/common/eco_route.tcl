@@ -1,8 +1,32 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+
+set start [clock seconds]
+set routed_db $::env(RESULTS_DIR)/5_route.odb
+set spef_before $::env(OBJECTS_DIR)/5_route_eco_before.spef
+
+if {![env_var_exists_and_non_empty RCX_RULES]} {
+  error "eco route: the platform has no extraction rules (RCX_RULES)"
+}
+
+# extraction of the routed database
+if {[env_var_equals ECO_ROUTE_EXTRACT 1]} {
+  read_db $routed_db
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_before
+  exit
+}
+
+# extract_parasitics rewrites the wire of every net it extracts, and detailed_route
+# then reads the untouched nets as shorts to the rails, min-area and spacing
+# violations. The parasitics before repair are therefore extracted in a session of
+# their own, and the database is written before the last extraction.
+file delete $spef_before
+exec env ECO_ROUTE_EXTRACT=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+  -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-set routed_db $::env(RESULTS_DIR)/5_route.odb
 read_db $routed_db
 set block [ord::get_db_block]
 
@@ -20,14 +44,7 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 set_propagated_clock [all_clocks]
 
 # extracted parasitics, read for each corner
-if {![env_var_exists_and_non_empty RCX_RULES]} {
-  error "eco route: the platform has no extraction rules (RCX_RULES)"
-}
-define_process_corner -ext_model_index 0 X
-
-proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc eco_read_spef {spef} {
   if {[env_var_exists_and_non_empty CORNERS]} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
@@ -71,7 +88,7 @@ foreach category [$block getMarkerCategories] {
 if {$markers_before < 0} {
   error "eco route: the database holds no router markers (category DRC)"
 }
-eco_extract $::env(OBJECTS_DIR)/5_route_eco.spef
+eco_read_spef $spef_before
 lassign [eco_timing "before"] setup_before hold_before
 
 remove_fillers
@@ -209,13 +226,18 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 check_placement -verbose
 global_connect
 
-eco_extract $::env(OBJECTS_DIR)/5_route_eco.spef
-lassign [eco_timing "after"] setup_after hold_after
-utl::report [format "eco route: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d added, %d resized, router markers %d -> %d" \
-  $setup_before $setup_after $hold_before $hold_after $added $resized $markers_before $markers_after]
 if {$markers_after > $markers_before} {
   error "eco route: [expr {$markers_after - $markers_before}] router violations more than the routed database had"
 }
-
 file copy -force $routed_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 write_db $routed_db
+
+# timing after, from the written wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_route_eco.spef
+eco_read_spef $::env(OBJECTS_DIR)/5_route_eco.spef
+lassign [eco_timing "after"] setup_after hold_after
+utl::report [format "eco route: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d added, %d resized, router markers %d -> %d, %.1f min" \
+  $setup_before $setup_after $hold_before $hold_after $added $resized $markers_before $markers_after \
+  [expr {([clock seconds] - $start) / 60.0}]]
