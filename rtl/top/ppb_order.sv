@@ -34,6 +34,8 @@ module ppb_order
 
   localparam int WORD_W = TAG_W + LEN_W + FLOW_W;
 
+  logic              e1_valid;
+  logic [FLOW_W-1:0] e1_flow;
   logic              e2_valid;
   logic [TAG_W-1:0]  e1_tag;
   logic [TAG_W-1:0]  e2_tag;
@@ -59,6 +61,8 @@ module ppb_order
 
   logic              read_valid;
   logic [TAG_W-1:0]  read_tag;
+  logic              a2_valid;
+  logic [FLOW_W-1:0] a2_flow;
   logic [TAG_W-1:0]  a2_head;
   logic [WORD_W-1:0] a2_word;
 
@@ -80,6 +84,8 @@ module ppb_order
     .enq_slot  (enq_slot),
     .enq_flow  (enq_flow),
     .enq_len   (enq_len),
+    .e1_valid  (e1_valid),
+    .e1_flow   (e1_flow),
     .e1_tag    (e1_tag),
     .e2_valid  (e2_valid),
     .e2_tag    (e2_tag),
@@ -93,11 +99,15 @@ module ppb_order
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
+    .e1_valid        (e1_valid),
+    .e1_flow         (e1_flow),
     .e2_valid        (e2_valid),
     .e2_flow         (e2_flow),
     .e2_tag          (e2_tag),
     .e2_len          (e2_len),
     .e2_empty        (e2_empty),
+    .a2_valid        (a2_valid),
+    .a2_flow         (a2_flow),
     .a3_valid        (a3_valid),
     .a3_flow         (a3_flow),
     .a3_successor    (a3_successor),
@@ -192,6 +202,8 @@ module ppb_order
     .pop_pending_len (pop_pending_len),
     .read_valid      (read_valid),
     .read_tag        (read_tag),
+    .a2_valid        (a2_valid),
+    .a2_flow         (a2_flow),
     .a2_head         (a2_head),
     .a2_word         (a2_word),
     .a3_valid        (a3_valid),

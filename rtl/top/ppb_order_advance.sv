@@ -18,6 +18,8 @@ module ppb_order_advance
 
   output logic              read_valid,
   output logic [TAG_W-1:0]  read_tag,
+  output logic              a2_valid,
+  output logic [FLOW_W-1:0] a2_flow,
   output logic [TAG_W-1:0]  a2_head,
   input  logic [WORD_W-1:0] a2_word,
 
@@ -47,8 +49,6 @@ module ppb_order_advance
   logic [TAG_W-1:0]  a1_head;
   logic [LEN_W-1:0]  a1_len;
 
-  logic              a2_valid;
-  logic [FLOW_W-1:0] a2_flow;
   logic [LEN_W-1:0]  a2_len;
 
   logic [WORD_W-1:0] a3_word;

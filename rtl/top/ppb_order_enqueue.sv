@@ -11,6 +11,8 @@ module ppb_order_enqueue
   input  logic [FLOW_W-1:0] enq_flow,
   input  logic [LEN_W-1:0]  enq_len,
 
+  output logic              e1_valid,
+  output logic [FLOW_W-1:0] e1_flow,
   output logic [TAG_W-1:0]  e1_tag,
   output logic              e2_valid,
   output logic [TAG_W-1:0]  e2_tag,
@@ -20,8 +22,6 @@ module ppb_order_enqueue
 );
 
   logic              accept;
-  logic              e1_valid;
-  logic [FLOW_W-1:0] e1_flow;
   logic [LEN_W-1:0]  e1_len;
   logic              e3_valid;
   logic [FLOW_W-1:0] e3_flow;

@@ -5,12 +5,16 @@ module ppb_order_flows
   input  logic              rst,
   input  logic              scan_en,
 
+  input  logic              e1_valid,
+  input  logic [FLOW_W-1:0] e1_flow,
   input  logic              e2_valid,
   input  logic [FLOW_W-1:0] e2_flow,
   input  logic [TAG_W-1:0]  e2_tag,
   input  logic [LEN_W-1:0]  e2_len,
   output logic              e2_empty,
 
+  input  logic              a2_valid,
+  input  logic [FLOW_W-1:0] a2_flow,
   input  logic              a3_valid,
   input  logic [FLOW_W-1:0] a3_flow,
   output logic              a3_successor,
@@ -35,6 +39,7 @@ module ppb_order_flows
   logic [FLOWS-1:0]   e2_write;
   logic [FLOWS-1:0]   a3_write;
   logic [FLOWS-1:0]   head_write;
+  logic [FLOWS-1:0]   row_write;
   logic [FLOWS-1:0]   count_clk;
   logic [FLOWS-1:0]   head_clk;
 
@@ -75,6 +80,15 @@ module ppb_order_flows
   assign e2_count_next = rst ? '0 : same_flow ? e2_count : e2_count + COUNT_W'(1);
   assign a3_count_next = rst ? '0 : a3_count - COUNT_W'(1);
 
+  // registered row decode
+  // row_write[f] equals e2_write[f] || a3_write[f], decoded a cycle ahead from
+  // the E1 and A2 registers, so that the row gates take only flops.
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FLOWS; f++) begin
+      row_write[f] <= !rst && ((e1_valid && e1_flow == FLOW_W'(f)) || (a2_valid && a2_flow == FLOW_W'(f)));
+    end
+  end
+
   // count rows
   // Every row is clocked in reset and then loads zero from both ports. The
   // advance write is masked when the enqueue takes the row.
@@ -83,7 +97,7 @@ module ppb_order_flows
 
     ppb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rst || e2_write[f] || a3_write[f]),
+      .enable    (rst || row_write[f]),
       .scan_en   (scan_en),
       .gated_clk (count_clk[f])
     );
@@ -105,12 +119,14 @@ module ppb_order_flows
     end
   end
 
+  // A head row is loaded on every row write while it holds no pending head,
+  // and only pending_valid takes e2_empty. The row is unread until then.
   for (genvar f = 0; f < FLOWS; f++) begin : g_head
     logic [HEAD_W-1:0] word;
 
     ppb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (head_write[f]),
+      .enable    (row_write[f] && !pending_valid[f]),
       .scan_en   (scan_en),
       .gated_clk (head_clk[f])
     );
@@ -133,6 +149,8 @@ module ppb_order_flows
         else $error("ppb_order: advance of flow %0d with a count of zero", a3_flow);
       assert (!(e2_valid && e2_empty && pending_valid[e2_flow]))
         else $error("ppb_order: empty flow %0d holds a pending head", e2_flow);
+      assert (row_write == (e2_write | a3_write))
+        else $error("ppb_order: registered row decode differs from the E2 and A3 writes");
     end
   end
 

@@ -30,16 +30,19 @@ module ppb_order_ready_fifo
   logic [1:0]         write_phase;
   logic [LEVEL_W-1:0] level;
 
+  logic [1:0]         early_pushes;
   logic [1:0]         pushes;
-  logic [PTR_W:0]     write_sum;
   logic [1:0]         enq_phase;
+  logic               room_two;
+  logic               room_three;
   logic [FLOW_W-1:0]  phase_word [3];
   logic [DEPTH-1:0]   write_hot;
   logic [DEPTH-1:0]   read_hot;
   logic [DEPTH-1:0]   entry_clk;
 
   // ports fill consecutive entries in the order wake, enqueue, advance
-  assign pushes    = 2'(wake_valid) + 2'(enq_valid) + 2'(advance_valid);
+  assign early_pushes = 2'(wake_valid) + 2'(enq_valid);
+  assign pushes       = early_pushes + 2'(advance_valid);
   assign enq_phase = (write_phase == 2'd2 && wake_valid) ? 2'd0 : write_phase + 2'(wake_valid);
 
   for (genvar j = 0; j < 3; j++) begin : g_phase
@@ -55,9 +58,12 @@ module ppb_order_ready_fifo
     assign write_hot[i] = write_ptr == PTR_W'(i);
     assign read_hot[i]  = read_ptr == PTR_W'(i);
 
-    assign write = (write_hot[i] && pushes != 2'd0)
-                || (write_hot[(i + DEPTH - 1) % DEPTH] && pushes >= 2'd2)
-                || (write_hot[(i + DEPTH - 2) % DEPTH] && pushes == 2'd3);
+    // The three entries from the write pointer on are loaded in every cycle
+    // in which they are free, and the pushes only move the pointer. This keeps
+    // advance_valid, which settles late, off the gate enables.
+    assign write = write_hot[i]
+                || (write_hot[(i + DEPTH - 1) % DEPTH] && room_two)
+                || (write_hot[(i + DEPTH - 2) % DEPTH] && room_three);
 
     ppb_clock_gate u_gate (
       .clk       (clk),
@@ -73,8 +79,30 @@ module ppb_order_ready_fifo
     assign entry[i] = word;
   end
 
+  // free entries after the write pointer
+  assign room_two   = level < LEVEL_W'(DEPTH - 1);
+  assign room_three = level < LEVEL_W'(DEPTH - 2);
+
   // pointers
-  assign write_sum = (PTR_W + 1)'(write_ptr) + (PTR_W + 1)'(pushes);
+  // Both sums are formed from the wake and enqueue pushes, and advance_valid
+  // picks one at the end because it is the last input to settle.
+  logic [PTR_W:0]     write_sum;
+  logic [PTR_W:0]     write_sum_advance;
+  logic [PTR_W-1:0]   write_ptr_next;
+  logic [PTR_W-1:0]   write_ptr_advance;
+  logic [1:0]         write_phase_next;
+  logic [1:0]         write_phase_advance;
+  logic [LEVEL_W-1:0] level_next;
+  logic [LEVEL_W-1:0] level_advance;
+
+  assign write_sum           = (PTR_W + 1)'(write_ptr) + (PTR_W + 1)'(early_pushes);
+  assign write_sum_advance   = write_sum + 1'b1;
+  assign write_ptr_next      = (write_sum >= (PTR_W + 1)'(DEPTH)) ? PTR_W'(write_sum - (PTR_W + 1)'(DEPTH)) : PTR_W'(write_sum);
+  assign write_ptr_advance   = (write_sum_advance >= (PTR_W + 1)'(DEPTH)) ? PTR_W'(write_sum_advance - (PTR_W + 1)'(DEPTH)) : PTR_W'(write_sum_advance);
+  assign write_phase_next    = 2'((3'(write_phase) + 3'(early_pushes)) % 3'd3);
+  assign write_phase_advance = 2'((3'(write_phase) + 3'(early_pushes) + 3'd1) % 3'd3);
+  assign level_next          = level + LEVEL_W'(early_pushes) - LEVEL_W'(pop);
+  assign level_advance       = level_next + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,9 +114,9 @@ module ppb_order_ready_fifo
       if (pop) begin
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      write_ptr   <= (write_sum >= (PTR_W + 1)'(DEPTH)) ? PTR_W'(write_sum - (PTR_W + 1)'(DEPTH)) : PTR_W'(write_sum);
-      write_phase <= 2'((3'(write_phase) + 3'(pushes)) % 3'd3);
-      level       <= level + LEVEL_W'(pushes) - LEVEL_W'(pop);
+      write_ptr   <= advance_valid ? write_ptr_advance : write_ptr_next;
+      write_phase <= advance_valid ? write_phase_advance : write_phase_next;
+      level       <= advance_valid ? level_advance : level_next;
     end
   end
 
