@@ -78,10 +78,13 @@ module ppb_search_req
   logic [ENTRY_W-1:0] head;
   logic               load;
 
+  // The entry at the write pointer is loaded in every cycle in which the
+  // queue has room, since it is free then, and req_push only moves the
+  // pointer. The push settles late in the ingress pop.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (req_push & (write_ptr == e)),
+      .enable    (req_room & (write_ptr == e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
     );

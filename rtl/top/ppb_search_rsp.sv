@@ -69,6 +69,7 @@ module ppb_search_rsp
   logic [CREDITS-1:0]              candidate;
   logic [CREDITS-1:0]              pick;
   logic [CREDITS-1:0]              place;
+  logic [CREDITS-1:0]              free;
   logic [CREDITS-1:0]              entry_clk;
   logic                            leave;
   logic [ENTRY_W-1:0]              picked;
@@ -110,17 +111,22 @@ module ppb_search_rsp
     logic found;
     found = 1'b0;
     for (int i = 0; i < CREDITS; i++) begin
-      place[i] = push & ~entry_valid[i] & ~found;
+      free[i] = ~entry_valid[i] & ~found;
       found = found | ~entry_valid[i];
     end
   end
 
+  assign place = push ? free : '0;
+
+  // Every arrival is written into the first free entry, and the drop rules
+  // only decide whether the entry becomes valid. This keeps slice_off, which
+  // comes a long way from the ring synchronizer, off the gate enables.
   for (genvar e = 0; e < CREDITS; e++) begin : g_entry
     logic [ENTRY_W-1:0] word;
 
     ppb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (place[e]),
+      .enable    (arrival_valid & free[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
     );
