@@ -28,6 +28,9 @@ Storage
    * - flow counts
      - 128 x 11 flops
      - headers of the flow between their enqueue decision (E2) and their advance decision (A3)
+   * - row decode
+     - 128 flops
+     - per flow: an E2 or A3 write of the flow's count in the next cycle, registered from E1 and A2
    * - done bits
      - 4 x ``CONTEXTS`` flops
      - the response of the tag's header has arrived and the header is not yet dispatched
@@ -47,6 +50,10 @@ Storage
 Unused bits of the table words are written with the write mask cleared. The tables hold no reset state. Every table entry is qualified by the flow counts, the pending valid bits or the done and waiting bits, which are cleared by reset.
 
 A flow is in exactly one of these conditions: empty (count 0 and no pending head, while its next header may be in E1 or E2), parked behind an unresolved head whose waiting bit is set, or in the ready path (one push register, the ready-flow FIFO, or one of the advance stages A1 to A3). A flow enters the ready path at most once at a time, so the FIFO never holds more than 128 entries. It has one entry more than that, which makes its depth a multiple of three. The pushes of one cycle then fall on entries of three different phases (entry number modulo 3), and each entry is written from its phase's word without a select of its own.
+
+The FIFO's entry at the write pointer is therefore always free, the next entry is free while the level is at most 127, and the one after it while the level is at most 126. These entries are loaded with their phase words in every cycle in which they are free, and a push only advances the write pointer, the phase and the level. The advance push, which comes from the done select in A3, reaches no clock-gate enable. It selects between two sums for each of the pointer, the phase and the level, both formed without it.
+
+The rows of the flow counts and the pending heads are clocked from a one-hot row decode that is registered from E1 and A2, so that it equals the E2 and A3 writes of the next cycle and the gates take only flops. A pending-head row is loaded on every such write while its valid bit is 0, because the row is not read until the bit is set, and only the valid bit depends on the empty test.
 
 Head advance
 ------------

@@ -501,6 +501,14 @@ queue, and the select of the hold multiplexer of their output register. The
 ``srq_*`` and ``tmd_*`` registers have no clock gate. They load only when a
 word is waiting and the port's valid is 0 or its ready is 1.
 
+Signals that settle late in the cycle inside the top are kept off clock-gate
+enables in the same way. The entry gates of the request queue, the response
+queue, the ready-flow FIFO and the flow counts and pending heads take only
+registers, or a decode of registers. A queue entry that is free is loaded in
+every cycle in which it may be written, and the late condition (the ingress
+pop, the drop rules, the advance push) only moves a pointer or sets a valid
+bit. Section Ordering pipeline (Storage) states the rules of the ordering unit.
+
 The budgets between the slice and the top come from the top's floorplan and
 are the project's own.
 
