@@ -279,8 +279,8 @@ Ordering
 
 The block keeps a linked list of tags for every flow, in the context table
 (one ``fakeram7_256x32`` per slice), the head and tail tables (one
-``fakeregfile_128x64`` each) and about 7,600 flops of pending heads, flow
-counts, done and waiting bits and the ready-flow FIFO.
+``fakeregfile_128x64`` each) and about 7,700 flops of pending heads, flow
+counts and their row decode, done and waiting bits and the ready-flow FIFO.
 
 The context entry of a tag holds its successor's tag and length, so an
 enqueue writes at most one context word (into the old tail's entry), and a
