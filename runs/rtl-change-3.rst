@@ -82,6 +82,9 @@ Verification
        mutants-2 and one new survivor, described below
    * - ``top-synth`` step, against the early views of a slice placed from the same checkout
      - pass in 666 s with the slice's placement, 58,837 cells and 412 clock gates
+   * - four-state reset simulation (``scripts/reset_four_state.py``) on the RTL's own synthesis
+     - pass in 228 s, no control output unknown after any of the three power-on reset cases, and the three
+       cases without a full reset show unknowns as expected
 
 The draw put six mutants on lines that this change wrote (the row decode, the phase sum with the advance
 push, a response queue gate enable and three ready FIFO gate enables), and five were caught. The new survivor
@@ -220,7 +223,7 @@ Not measured
 ------------
 
 Routing, sign-off timing with extracted parasitics, the fast corner, setup and hold repair after the tree,
-gate-level and final-netlist simulation, equivalence, the scan shift simulation, the four-state reset
-simulation, flat timing and power were not run on this change, and no early sign-off was run on its netlist.
+gate-level and final-netlist simulation, equivalence, the scan shift simulation, flat timing and power were
+not run on this change, and no early sign-off was run on its netlist.
 The figures come from a single placement and tree and carry the variation described in rtl-change-2.
 ``tmd_ready`` (-87.1 ps) and ``srq_ready`` (-71.3 ps) still miss at their output registers, which is open.
