@@ -82,6 +82,9 @@ Verification
        mutants-2 and one new survivor, described below
    * - ``top-synth`` step, against the early views of a slice placed from the same checkout
      - pass in 666 s with the slice's placement, 58,837 cells and 412 clock gates
+   * - ``early-top`` step, early sign-off on that synthesis
+     - pass (lock, exceptions, constrained, sdc), with the notes of a netlist run (scan outputs not yet
+       driven, no slice Liberty in this work folder)
    * - four-state reset simulation (``scripts/reset_four_state.py``) on the RTL's own synthesis
      - pass in 228 s, no control output unknown after any of the three power-on reset cases, and the three
        cases without a full reset show unknowns as expected
@@ -224,6 +227,6 @@ Not measured
 
 Routing, sign-off timing with extracted parasitics, the fast corner, setup and hold repair after the tree,
 gate-level and final-netlist simulation, equivalence, the scan shift simulation, flat timing and power were
-not run on this change, and no early sign-off was run on its netlist.
+not run on this change.
 The figures come from a single placement and tree and carry the variation described in rtl-change-2.
 ``tmd_ready`` (-87.1 ps) and ``srq_ready`` (-71.3 ps) still miss at their output registers, which is open.
