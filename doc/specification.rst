@@ -279,8 +279,8 @@ Ordering
 
 The block keeps a linked list of tags for every flow, in the context table
 (one ``fakeram7_256x32`` per slice), the head and tail tables (one
-``fakeregfile_128x64`` each) and about 7,600 flops of pending heads, flow
-counts, done and waiting bits and the ready-flow FIFO.
+``fakeregfile_128x64`` each) and about 7,700 flops of pending heads, flow
+counts and their row decode, done and waiting bits and the ready-flow FIFO.
 
 The context entry of a tag holds its successor's tag and length, so an
 enqueue writes at most one context word (into the old tail's entry), and a
@@ -500,6 +500,14 @@ then, and a header is taken by advancing the pointer. ``srq_ready`` and
 queue, and the select of the hold multiplexer of their output register. The
 ``srq_*`` and ``tmd_*`` registers have no clock gate. They load only when a
 word is waiting and the port's valid is 0 or its ready is 1.
+
+Signals that settle late in the cycle inside the top are kept off clock-gate
+enables in the same way. The entry gates of the request queue, the response
+queue, the ready-flow FIFO and the flow counts and pending heads take only
+registers, or a decode of registers. A queue entry that is free is loaded in
+every cycle in which it may be written, and the late condition (the ingress
+pop, the drop rules, the advance push) only moves a pointer or sets a valid
+bit. Section Ordering pipeline (Storage) states the rules of the ordering unit.
 
 The budgets between the slice and the top come from the top's floorplan and
 are the project's own.
