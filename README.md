@@ -23,18 +23,18 @@ workload's sustained window, as sign-off is now configured, its `VDD` drop is 0.
 (slice-irw-1), and that is its one open item. The top's first routed layout on the corrected floorplan
 (top-route-6, 422.01 um die) keeps 5,217 router violations, misses setup by 302.4 ps and hold by 326.7 ps (hold
 was not repaired), and drops 5.04% on `VDD` against 2.1% over the sustained window (signoff-top-4); its layout,
-timing, logic and LVS checks were run in parts, without `drc` (signoff-top-3). The RTL (RTL change 2), the clock
-tree and the hold repair have moved on since that route and are measured only up to the tree (top-place-9,
-top-place-10, rtl-change-2).
+timing, logic and LVS checks were run in parts, without `drc` (signoff-top-3). The RTL (RTL changes 2 and 3), the clock
+tree and the hold repair have moved on since that route and are measured only up to the tree or global route
+(top-place-9, top-place-10, top-place-11, rtl-change-2, rtl-change-3).
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000 | signoff-slice-2 (bench) | 61435d0 |
 | next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch) | signoff-slice-2 (bench) | 61435d0 |
-| testbench runs on the RTL | all pass | 12 of 12 | `make sim`, `make test` | 3994e0c |
+| testbench runs on the RTL | all pass | 12 of 12 | `make sim`, `make test` | eabb07b |
 | gate-level runs of the top, random and all-ones starts | all pass | every run on the synthesized and the routed final netlist (0 of 12 before the RTL change) | signoff-top-2, rtl-change-1 | 6f0f7cb, f965d17 |
 | coverage of lines and branches | 90% | top 99.9% and 99.6%, slice 100% and 100% | `make test` (coverage) | 9850809 |
-| mutants caught (all, control) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at the top; 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | effd451, 61435d0 |
+| mutants caught (all, control) | 85% of 30, 70% of 20 | 27 of 30 (one more equivalent) and 20 of 20 at the top, with one new survivor that no port stimulus can show (rtl-change-3); 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | eabb07b, 61435d0 |
 | slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
 | top cells of its own at synthesis | planned 15,000, corrected at RTL freeze to 50,000 logic cells (cell setting 100,000) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now; sign-off's size check passes | top-place-1, top-place-2, `signoff run --only size` | aec25b8, 724b72b, d9db933 |
 | slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
@@ -42,7 +42,7 @@ top-place-10, rtl-change-2).
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.6% in the routed top of top-route-6, 8.5% over the block | `scripts/check_targets.py` | 87920bf |
-| top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -283.2 ps at SS over 6,839 endpoints (ordering unit) and -84.5 ps at TT over 148 with the slice's typical view (-302.4 and -215.0 ps with its slow view derated 10%); after the tree, placement parasitics, before repair: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps with the gates copied (ring3b), -160.2 ps with no input port on a gate enable (rtl2b); old band routed: -534.8 ps | signoff-top-4, signoff-top-3, top-place-7, top-place-9, rtl-change-2, signoff-top-2 | 87920bf (layout), 292057d, 298857a, 1f67f68, 3994e0c, 6f0f7cb |
+| top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -283.2 ps at SS over 6,839 endpoints (ordering unit) and -84.5 ps at TT over 148 with the slice's typical view (-302.4 and -215.0 ps with its slow view derated 10%); after the tree, placement parasitics, before repair: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps with the gates copied (ring3b), -160.2 ps with no input port on a gate enable (rtl2b), -87.1 ps with no late signal on a gate enable (rtl3); old band routed: -534.8 ps | signoff-top-4, signoff-top-3, top-place-7, top-place-9, rtl-change-2, rtl-change-3, signoff-top-2 | 87920bf (layout), 292057d, 298857a, 1f67f68, 3994e0c, eabb07b, 6f0f7cb |
 | top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics at SS: -81.0 ps before repair (ring3b), -5.8 ps on one scan input after about 1,800 hold buffers (ring7), -32.5 ps on scan inputs after 3,458 on the current RTL (rtl7); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, top-place-10, top-place-11, signoff-top-2 | 87920bf, 1f67f68, 4b922d3, effd451, 6f0f7cb |
 | top slew | 320 ps | 2,119 pins over at SS, worst 780.5 ps (1,416 pins, 754 ps in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
 | top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 0 after 8 on the current RTL in top-place-11, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-place-11, top-route-6, signoff-top-3 | 87920bf, effd451 |
@@ -102,10 +102,11 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to effd451, as each row names. The RTL was frozen at 521e684
-(specification, section RTL freeze); the two changes since have their reasons in `runs/rtl-change-1.rst` (the
-slice reset flops cleared at once by `rst_n`) and `runs/rtl-change-2.rst` (no input port reaches a clock-gate
-enable). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add die-area goals of
+The figures above come from commits up to 8efc840, as each row names. The RTL was frozen at 521e684
+(specification, section RTL freeze); the three changes since have their reasons in `runs/rtl-change-1.rst` (the
+slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port reaches a clock-gate
+enable) and `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering unit and the
+search queues). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add die-area goals of
 127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
@@ -119,7 +120,7 @@ Closed:
   ordering pipeline (`make model`, no error found; each review fix switched off gives its counterexample).
 - The whole RTL at full size with `CONTEXTS` = 256. The testbench passes all twelve runs on it, and sign-off's
   lock, design, bench, mutants and coverage checks pass at both levels in CI. The top's size passes sign-off's
-  size check (57,631 cells; 57,253 at the synthesis of RTL change 2).
+  size check (57,631 cells; 58,837 at the synthesis of RTL change 3).
 - Constraints for `func`, `func_half` and `shift` at both levels, and the UPF for the two domains. `signoff run
   --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
 - The slice is routed to GDS with no marker and passed every check of its sign-off in both modes at SS, TT and
@@ -129,13 +130,15 @@ Closed:
   column channel during global placement, and global route without overflow (top-place-8, top-place-9).
 - The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
   buffered branches from the clock port, the SRAMs 60 ps ahead of the registers. Setup after the tree went from
-  -512.6 ps (top-place-7) to -195.2 ps before repair (ring3b) and -160.2 ps with RTL change 2 (rtl2b).
+  -512.6 ps (top-place-7) to -195.2 ps before repair (ring3b), -160.2 ps with RTL change 2 (rtl2b) and -87.1 ps
+  with RTL change 3 (rtl3).
 - Hold repair after the tree: called without the flow helper's TNS setting, which made it stall at -35.2 ps
   after 3,000 buffers (ring6), it brings hold from -81.0 ps to one scan input at -5.8 ps with about 1,800
   buffers (ring7, top-place-10).
-- RTL change 2: the ingress skid is a pointer FIFO written while `prs_ready` is 1, and the `srq_*` and `tmd_*`
-  output registers hold by their multiplexer, so no handshake input reaches a clock-gate enable; no latency
-  changes and every bench figure stands.
+- RTL changes 2 and 3: the ingress skid is a pointer FIFO written while `prs_ready` is 1, the `srq_*` and `tmd_*`
+  output registers hold by their multiplexer, the ready-flow FIFO and the search queues load their free entries
+  while they may be written, and the flow table's gates take a row decode registered a cycle early, so no
+  handshake input or late signal reaches a clock-gate enable; no latency changes and every bench figure stands.
 - Sign-off counts power over the workload's sustained window (the bench's `workload_start_ns` and
   `workload_end_ns`), times the slice at TT with its own typical view, and has a `func_half` configuration for
   the half-port profile's IR (`signoff/ppb_top_half.toml`).
@@ -152,11 +155,14 @@ Open (the misses stand in `signoff/pending` with their figures):
   and flow reach global route without overflow (rtl7, top-place-11), but setup after the tree (-160.4 ps) keeps
   the gate for detailed routing shut. `drc` has not been run on the corrected floorplan; on top-route-6 the port
   register skew is 123.2 ps at SS and the clock slew 207.2 ps at TT (signoff-top-4).
-- Setup after the tree is -160.2 ps (rtl2b). The worst classes left are in the ordering unit (advance to the
-  ready FIFO's gate enables, enqueue to the flow table's), the slice outputs to the dispatch output registers
-  (about 300 um), `srq_ready` and `tmd_ready` to their output registers, which are clocked about 90 ps early
-  as port registers are, and the ingress to the request queue's gate enables. The ordering unit's classes need
-  an RTL change within its 4-cycle bound.
+- Setup after the tree is -87.1 ps (rtl3, placement parasitics, before repair). The worst classes left are
+  `tmd_ready` and `srq_ready` to their output registers, which are clocked about 90 ps early as port registers
+  are, the advance stage to the flow-count rows (-69.3 ps, rows clocked 114 ps ahead of the launching register),
+  and the slice outputs to the dispatch output registers (about 300 um). The current RTL has not been through
+  global route since RTL change 3 (top-place-11 is of RTL change 2).
+- One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1): it rewrites the head entry of a
+  full FIFO with the head's own flow, so no port stimulus can show it; the record gives the argument and a
+  probe run, and no test was added.
 - One scan input (`u_order.u_flows.g_head[73].word[17]`) keeps -5.8 ps of hold after the repair; its gated clock
   comes about 130 ps after its launching flop's, and the repair does not buffer it.
 - Routing: 5,217 router violations after six passes on top-route-6, 3,304 of them M5 end-of-line keep-out at
