@@ -75,3 +75,5 @@ slice-irw-1,ppb_slice,61435d0,power and ir (func window),not measured,not measur
 signoff-top-4,ppb_top,87920bf,power and ir (sustained window),not measured,not measured,not measured,not run,not run,not measured,not measured,"top-route-6 read from a checkout of 292057d: power 220.3 mW over 2111 to 3929 ns; VDD 5.04% VSS 4.82% at the inbound header buffers over slice 0 pins (57.9 309.2); VDD_SW 2.43%; stack-up 5.04/2.75/4.82%"
 top-place-10,ppb_top,4b922d3,clock tree and hold repair,-195.2,-167381,-5.8,not run,not run,not measured,not measured,"ring6: the helper's hold repair stalled at -35.2 ps after 3310 buffers; ring7: direct hold repair on ring3b's tree reached TNS -5.8 ps (one scan input) at about 1800 buffers, stopped in the margin phase at 2677 buffers without a database"
 top-place-11,ppb_top,effd451,global route,-160.4,-155406,-32.5,0,not run,not measured,70919,"rtl7: current RTL synthesis to global route, setup repair off, 3458 hold buffers; global route 0 overflow in 224 s; setup gate not met so no detailed route"
+rtl2b,ppb_top,3994e0c,clock tree,-160.2,-155362,-73.5,not run,not run,11725,67461,"RTL change 2 (no input port on a clock-gate enable): synthesis to the tree, no repair after it; placed -56.3 ps"
+rtl3,ppb_top,eabb07b,clock tree,-87.1,-88040,-86.2,not run,not run,11683,67559,"RTL change 3 (no late signal on a clock-gate enable in the ordering unit and search queues): synthesis to the tree, no repair after it; placed TNS -161 ps"
