@@ -90,7 +90,9 @@ not reduce::
 The third pass began at 1,814, and the run was stopped after 49 minutes, 10% into that pass, because the next
 passes would have run far past the time set for a trial. No database was written. The database before the router (buffers
 placed, 16 wires removed, fillers out) has no M1 marker under ``drt::check_drc``, so the M1 and M2 markers come
-from the router's new wires against something it does not rip up.
+from the router's new wires against something it does not rip up. The router alone, started on that database
+with the stage's arguments, repeated the first pass exactly (685 at 30%, 1,830 after it). That run was meant to
+write the markers' report after its second pass, but it was stopped 30 minutes in, before the report.
 
 Open and unchecked
 ------------------
