@@ -102,7 +102,7 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to 8efc840, as each row names. The RTL was frozen at 521e684
+The figures above come from commits up to 8efc840, as each row names (records up to 73b9012). The RTL was frozen at 521e684
 (specification, section RTL freeze); the three changes since have their reasons in `runs/rtl-change-1.rst` (the
 slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port reaches a clock-gate
 enable) and `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering unit and the
@@ -170,8 +170,10 @@ Open (the misses stand in `signoff/pending` with their figures):
 - IR over the sustained window: the top drops 5.04% on `VDD` and 4.82% on `VSS` at the inbound header buffers
   above the pins of slice 0, against 2.1%; the stack-up misses 2.4% on every rail. In `func_half` the top drops
   2.71% and 2.94%.
-- The ECO stage on the routed database (`make top-eco-route`) does not converge in detailed route
-  (`runs/eco-route-1.rst`), so `top-final` does not depend on it.
+- The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
+  not depend on it. Extraction in the router's session had rewritten every wire (491,809 violations at 30% of the
+  first pass); with the extraction in a session of its own the first pass reads 685, but on the slice the route
+  still stops at 1,814 M1 and M2 spacing markers after two passes (`runs/eco-route-2.rst`).
 - Flat timing on top-route-6 fails with its setup and unrepaired hold.
 - Two mutants survive sign-off's bench, which may not reach inside the design; the own RTL simulation's probes
   catch both (`runs/mutants-2.rst`).
