@@ -103,6 +103,10 @@ export TOP_HOLD_BUFFER_PERCENT ?= 5
 # registers' tree afterwards (TOP_CLOCK_GATES_JOIN = 1, ring3).
 export TOP_CLOCK_GATES_JOIN ?= 0
 export TOP_SETUP_REPAIR ?= 1
+# Port registers moved to the register mean by delay buffers on their leaf
+# nets (flow/ppb_top/register_clocks.tcl): on rtl8's tree it cost 9 ps of
+# setup and 6 ps of hold, so it is off.
+export TOP_PORT_CLOCKS ?= 0
 # After the tree, repair over every one of about 3,000 failing endpoints (most
 # of them clock-gate enables) moved 10 ps in ten minutes, so repair works on
 # the worst 5% and leaves the rest to the ECO on the routed top.

@@ -32,6 +32,12 @@ slice_clocks_align $::env(SLICE_SLOW_LIB) {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R B
 # SRAM clocks, 60 ps ahead of the registers as the ideal latency before the tree had them
 source $::env(PROJECT_ROOT)/flow/ppb_top/sram_clocks_early.tcl
 sram_clocks_join_early $::top_sram_clocks 60
+
+# port registers at the register mean, scan-input hold buffers (register_clocks.tcl)
+source $::env(PROJECT_ROOT)/flow/ppb_top/register_clocks.tcl
+if {$::env(TOP_PORT_CLOCKS)} {
+  port_clocks_align {{BUFx2_ASAP7_75t_R 20}} 15 6
+}
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -57,10 +63,13 @@ if {![info exists ::env(TOP_SETUP_REPAIR)] || $::env(TOP_SETUP_REPAIR)} {
 # buffer cap ends a repair that stalls all the same, with an error (RSZ-0060)
 # that must not end the stage.
 if {![info exists ::env(TOP_HOLD_REPAIR)] || $::env(TOP_HOLD_REPAIR)} {
+  set scan_hold_cells {{HB4xp67_ASAP7_75t_R 36} {HB1xp67_ASAP7_75t_R 12}}
+  scan_hold_buffers $scan_hold_cells $::env(HOLD_SLACK_MARGIN) 5 pre
   if {[catch {repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -max_iterations 60 -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
     utl::warn FLW 2 "hold repair stopped: $message"
   }
+  scan_hold_buffers $scan_hold_cells 0 5 post
 }
 detailed_placement
 check_placement -verbose
