@@ -228,8 +228,9 @@ $(TOP_TYPICAL_LIB): $(TOP_RESULTS)/6_final.odb $(SLICE_TYPICAL_LIB) flow/ppb_top
 $(TOP_MODE_SDCS): $(TOP_VIEWS)/ppb_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(SLICE_FINAL_LIBS) flow/ppb_top/views.tcl constraints/ppb_top.sdc
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_sdc_$* VIEW_SDC_MODE=$*
 
-# top-final rewrites the routed top first, and the views follow it
-top-views: top-final $(TOP_VIEW_LIBS) $(TOP_VIEWS)/ppb_top.lef $(TOP_TYPICAL_LIB) $(TOP_MODE_SDCS)
+# The views follow the routed top as it stands (a missing one is made by top-final's stages), so that
+# `make all` and `make signoff` on a routed build do not route it again.
+top-views: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_LIBS) $(TOP_VIEWS)/ppb_top.lef $(TOP_TYPICAL_LIB) $(TOP_MODE_SDCS)
 
 # hand-off of both levels, copied from the routed databases' results and the views
 HANDOFF := $(BUILD)/handoff
