@@ -78,3 +78,4 @@ top-place-11,ppb_top,effd451,global route,-160.4,-155406,-32.5,0,not run,not mea
 rtl2b,ppb_top,3994e0c,clock tree,-160.2,-155362,-73.5,not run,not run,11725,67461,"RTL change 2 (no input port on a clock-gate enable): synthesis to the tree, no repair after it; placed -56.3 ps"
 rtl3,ppb_top,eabb07b,clock tree,-87.1,-88040,-86.2,not run,not run,11683,67559,"RTL change 3 (no late signal on a clock-gate enable in the ordering unit and search queues): synthesis to the tree, no repair after it; placed TNS -161 ps"
 eco-route-2,ppb_slice,50c39ab,ECO route (stopped),+81.0,0,+4.4,not run,1814,not measured,not measured,"before repair (extracted, flow mode); copy of the routed slice of slice-route-3 with HOLD_SLACK_MARGIN = 8 on 4 threads; 13 hold buffers; parasitics extracted in a session of their own (in-session extraction had rewritten every wire: 491809 violations at 30% of the first pass, now 685); 1830 violations after the first pass (21 min) and 1814 after the second (21 min), all but one M1 and M2 metal spacing; stopped in the third pass after 49 min; no database written"
+clk1,ppb_top,4b04fb7,global route,-260.8,-413435,-35.0,0,not run,not read,71316,"RTL change 3 from rtl8's placement; delay cells on 1,852 scan inputs ahead of hold repair (1,895 buffers, repair ended at -15.2 ps with placement parasitics); figures with global-route parasitics at SS (placement parasitics: -87.1 ps setup); 0 overflow after 15 extra rounds"
