@@ -176,6 +176,19 @@ pdngen -ripup
 pdngen
 source $::env(POST_PDN_TCL)
 
+# SRAM clocks below a clock gate
+# The tree script took any buffered clock net, and joined the tail table to one
+# below a clock gate in clk1. Such a pin is joined again, with the tree timed.
+source $::env(PROJECT_ROOT)/flow/ppb_top/sram_clocks_early.tcl
+set gated_srams [sram_clocks_gated]
+if {[llength $gated_srams]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(LAYER_PARASITICS_FILE)
+  sram_clocks_rejoin $gated_srams 60
+}
+
 # legal placement for the new cells
 if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -12,6 +12,48 @@ proc sram_clocks_arrival {pin} {
   return $late
 }
 
+# 1 where a clock net reaches the clock port through buffers alone. A net
+# below a clock gate pulses only while the gate is enabled: the tail table
+# joined one (clknet_0_u_order.u_flows.g_head[66].u_gate.gated_clk in clk1),
+# and the final netlist failed every bench run (signoff-top-5).
+proc sram_clocks_ungated {net} {
+  upvar #0 ::sram_clocks_ungated_nets known
+  set path {}
+  set result ""
+  while {$result eq ""} {
+    set name [$net getName]
+    if {[info exists known($name)]} {
+      set result $known($name)
+      break
+    }
+    lappend path $name
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set result [expr {[llength [$net getBTerms]] > 0}]
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      set result 0
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      set result 0
+      break
+    }
+  }
+  foreach name $path {
+    set known($name) $result
+  }
+  return $result
+}
+
 proc sram_clocks_join_early {held early_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,7 +83,8 @@ proc sram_clocks_join_early {held early_ps} {
   utl::report [format "clock tree: register mean %.1f ps over %d registers, SRAM target %.1f ps" \
     [expr {$total / $count}] $count $target]
 
-  # tree nets and the arrival at their drivers
+  # ungated tree nets and the arrival at their drivers
+  array unset ::sram_clocks_ungated_nets
   set candidates {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -52,7 +95,7 @@ proc sram_clocks_join_early {held early_ps} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || ![sram_clocks_ungated $net]} {
         continue
       }
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -90,4 +133,34 @@ proc sram_clocks_join_early {held early_ps} {
     utl::report [format "clock tree: %s %s on %s, driver at %.1f ps (target %.1f), %.1f um away" \
       $name $pin_name [$net getName] $arrival $target $distance]
   }
+}
+
+# SRAM clock pins that a tree database left on a net below a clock gate
+proc sram_clocks_gated {} {
+  array unset ::sram_clocks_ungated_nets
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![regexp {^(fakeram|fakeregfile)} [$master getName]]} {
+      continue
+    }
+    foreach pin_name {clk rclk wclk} {
+      set pin [$inst findITerm $pin_name]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [sram_clocks_ungated [$pin getNet]]} {
+        continue
+      }
+      utl::report "clock tree: [$inst getName] $pin_name is on [[$pin getNet] getName], below a clock gate"
+      lappend found [list [$inst getName] $pin_name]
+    }
+  }
+  return $found
+}
+
+proc sram_clocks_rejoin {held early_ps} {
+  set block [ord::get_db_block]
+  foreach entry $held {
+    lassign $entry name pin_name
+    [[$block findInst $name] findITerm $pin_name] disconnect
+  }
+  sram_clocks_join_early $held $early_ps
 }
