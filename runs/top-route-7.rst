@@ -53,3 +53,25 @@ count after the last pass, by layer::
 As in top-route-6, most markers are M5 end-of-line keep-out where the top's wires end at the slices' M5 pins
 along their north edges (3,490 of the 3,505 lie at y = 150 to 160 um or 300 to 310 um), and shorts on M3 (497). The wire is 1,180,957 um with 1,052,311 vias. Fill and
 GDS took about 3 minutes.
+
+Functional failure of this netlist
+----------------------------------
+
+Sign-off of this route (first attempt at commit 80ed8b4, stopped) found the final netlist wrong. The equivalence
+check reported the tail table's clocks::
+
+   FAIL  equiv   5 of 6 items passed
+         fail macros: 2 of 1892 macro inputs differ from the synthesised netlist:
+         u_order.u_enqueue.u_tail.u_macro/rclk, u_order.u_enqueue.u_tail.u_macro/wclk
+
+and every gate-level bench run on the final netlist failed (for example ``flow 5: header 47 left ahead of header
+1`` in single_flow, ``slot 0 of slice 0 given to header 1152 while header 928 awaits its response`` in workload).
+The final-netlist simulation saw an unknown on ``scan_out[39]`` from cycle 1,175. The tree script had joined the
+tail table's two clock pins to ``clknet_0_u_order.u_flows.g_head[66].u_gate.gated_clk``, a net below a clock gate,
+because it took any buffered clock net as a candidate::
+
+   clock tree: u_order.u_enqueue.u_tail.u_macro rclk on clknet_0_u_order.u_flows.g_head\[66\].u_gate.gated_clk,
+   driver at 538.2 ps (target 527.7), 4.9 um away
+
+Commit dfa88fc keeps the SRAM joins on nets that reach the clock port through buffers alone, and the tree ECO
+moves a pin that a tree database left below a gate. This route is superseded by top-route-8.
