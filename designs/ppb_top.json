@@ -4,6 +4,7 @@
     "rtl/ppb_pkg.sv",
     "rtl/lib/ppb_clamp.sv",
     "rtl/lib/ppb_clock_gate.sv",
+    "rtl/lib/ppb_late_select.sv",
     "rtl/lib/ppb_regfile_128x64.sv",
     "rtl/lib/ppb_reset_sync.sv",
     "rtl/lib/ppb_sram_256x32.sv",

@@ -95,12 +95,10 @@ module ppb_dispatch_out
   logic [DEPTH-1:0]    entry_clk;
   logic [WORD_W-1:0]   entry [DEPTH];
   logic                avail;
-  logic                stall;
-  logic                take;
+  logic                out_free;
 
   assign avail = arrive | (count != '0);
-  assign stall = tmd_valid & ~tmd_ready;
-  assign take = avail & ~stall;
+  assign out_free = tmd_ready | ~tmd_valid;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
@@ -121,26 +119,28 @@ module ppb_dispatch_out
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count     <= '0;
       write_ptr <= '0;
-      read_ptr  <= '0;
-    end else begin
-      count <= count + (PTR_W+1)'(arrive) - (PTR_W+1)'(take);
-      if (arrive) begin
-        write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
-      end
-      if (take) begin
-        read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
-      end
+    end else if (arrive) begin
+      write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
     end
   end
 
   // tmd output
-  // The word is chosen by the FIFO count alone, and the register has no clock
-  // gate and holds through its multiplexer, so that tmd_ready reaches only
-  // that select, the valid flop and the pointers.
+  // Every next state is computed from registers for both outcomes of
+  // tmd_ready, and out_free picks one in front of the flops, so that tmd_ready
+  // passes one gate, the select's buffer tree and the multiplexer.
   logic [DEPTH-1:0]  read_hot;
   logic [WORD_W-1:0] tmd_word;
+  logic [WORD_W-1:0] tmd_held;
+  logic [WORD_W-1:0] tmd_go;
+  logic [WORD_W-1:0] tmd_next;
+  logic [PTR_W-1:0]  read_step;
+  logic [PTR_W:0]    count_go;
+  logic [PTR_W:0]    count_stay;
+  logic [PTR_W-1:0]  read_go;
+  logic [PTR_W:0]    count_next;
+  logic [PTR_W-1:0]  read_next;
+  logic              valid_next;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_read
     assign read_hot[e] = (count != '0) & (read_ptr == e);
@@ -153,30 +153,71 @@ module ppb_dispatch_out
     end
   end
 
+  assign tmd_held = {tmd_hdr, tmd_port, tmd_flow, tmd_len};
+  assign tmd_go = avail ? tmd_word : tmd_held;
+
+  ppb_late_select #(
+    .WIDTH (WORD_W)
+  ) u_word_select (
+    .select    (out_free),
+    .data_one  (tmd_go),
+    .data_zero (tmd_held),
+    .data_out  (tmd_next)
+  );
+
+  always_ff @(posedge clk) begin
+    {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= tmd_next;
+  end
+
+  // valid, count and read pointer
+  assign read_step = (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
+  assign count_stay = count + (PTR_W+1)'(arrive);
+  assign count_go = count_stay - (PTR_W+1)'(avail);
+  assign read_go = avail ? read_step : read_ptr;
+
+  ppb_late_select #(
+    .WIDTH (PTR_W + PTR_W + 2)
+  ) u_state_select (
+    .select    (out_free),
+    .data_one  ({avail, count_go, read_go}),
+    .data_zero ({1'b1, count_stay, read_ptr}),
+    .data_out  ({valid_next, count_next, read_next})
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tmd_valid <= 1'b0;
+      count     <= '0;
+      read_ptr  <= '0;
     end else begin
-      tmd_valid <= avail | stall;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      {tmd_hdr, tmd_port, tmd_flow, tmd_len} <= tmd_word;
+      tmd_valid <= valid_next;
+      count     <= count_next;
+      read_ptr  <= read_next;
     end
   end
 
   // reservations
   // The ordering unit's pops are not seen here, so a header is counted from its
   // dsp_next, and room is left for the POP_TO_DISPATCH - 1 pops that may not
-  // have shown yet plus the pop of this cycle.
+  // have shown yet plus the pop of this cycle. Both counts and both room tests
+  // are formed ahead of tmd_ready, which only picks one of them.
+  logic [PTR_W+1:0] held_stay;
+  logic [PTR_W+1:0] held_leave;
   logic [PTR_W+1:0] held;
   logic [PTR_W+1:0] held_next;
-  logic             leave;
+  logic             room_next;
 
-  assign leave = tmd_valid & tmd_ready;
-  assign held_next = held + (PTR_W+2)'(|dsp_next) - (PTR_W+2)'(leave);
+  assign held_stay = held + (PTR_W+2)'(|dsp_next);
+  assign held_leave = held_stay - (PTR_W+2)'(tmd_valid);
+
+  ppb_late_select #(
+    .WIDTH (PTR_W + 3)
+  ) u_held_select (
+    .select    (tmd_ready),
+    .data_one  ({held_leave, held_leave <= ROOM_LIMIT}),
+    .data_zero ({held_stay, held_stay <= ROOM_LIMIT}),
+    .data_out  ({held_next, room_next})
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,14 +225,14 @@ module ppb_dispatch_out
       out_room <= 1'b0;
     end else begin
       held     <= held_next;
-      out_room <= held_next <= ROOM_LIMIT;
+      out_room <= room_next;
     end
   end
 
   // output checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(arrive && count == FULL && !take))
+      assert (!(arrive && count == FULL && !out_free))
         else $error("output fifo overflow");
       assert (!(arrive && !out_valid[arrive_slice]))
         else $error("slice %0d gave no header in its dispatch slot", arrive_slice);

@@ -76,7 +76,6 @@ module ppb_search_req
   logic [ENTRY_W-1:0] entry [DEPTH];
   logic [DEPTH-1:0]   read_hot;
   logic [ENTRY_W-1:0] head;
-  logic               load;
 
   // The entry at the write pointer is loaded in every cycle in which the
   // queue has room, since it is free then, and req_push only moves the
@@ -110,45 +109,76 @@ module ppb_search_req
   end
   assign req_room = count != FULL;
 
-  // The output register has no clock gate and holds through its multiplexer,
-  // so that srq_ready reaches only that select, the valid flop and the
-  // pointers.
-  logic avail;
-  logic stall;
+  // request output
+  // Every next state is computed from registers for both outcomes of
+  // srq_ready, and srq_free picks one in front of the flops, so that srq_ready
+  // passes one gate, the select's buffer tree and the multiplexer.
+  localparam int OUT_W = SEARCH_TAG_W + KEY_W;
+
+  logic             avail;
+  logic             srq_free;
+  logic [OUT_W-1:0] srq_held;
+  logic [OUT_W-1:0] srq_go;
+  logic [OUT_W-1:0] srq_next;
+  logic [PTR_W-1:0] read_step;
+  logic [PTR_W:0]   count_stay;
+  logic [PTR_W:0]   count_go;
+  logic [PTR_W-1:0] read_go;
+  logic [PTR_W:0]   count_next;
+  logic [PTR_W-1:0] read_next;
+  logic             valid_next;
 
   assign avail = send_open & (count != '0);
-  assign stall = srq_valid & ~srq_ready;
-  assign load = avail & ~stall;
+  assign srq_free = srq_ready | ~srq_valid;
+
+  assign srq_held = {srq_tag, srq_key};
+  assign srq_go = avail ? {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W], head[KEY_W-1:0]} : srq_held;
+
+  ppb_late_select #(
+    .WIDTH (OUT_W)
+  ) u_word_select (
+    .select    (srq_free),
+    .data_one  (srq_go),
+    .data_zero (srq_held),
+    .data_out  (srq_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count     <= '0;
-      write_ptr <= '0;
-      read_ptr  <= '0;
-    end else begin
-      count <= count + (PTR_W+1)'(req_push) - (PTR_W+1)'(load);
-      if (req_push) begin
-        write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
-      end
-      if (load) begin
-        read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
-      end
-    end
+    {srq_tag, srq_key} <= srq_next;
   end
 
-  // request output
+  // valid, count and pointers
+  assign read_step = (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
+  assign count_stay = count + (PTR_W+1)'(req_push);
+  assign count_go = count_stay - (PTR_W+1)'(avail);
+  assign read_go = avail ? read_step : read_ptr;
+
+  ppb_late_select #(
+    .WIDTH (PTR_W + PTR_W + 2)
+  ) u_state_select (
+    .select    (srq_free),
+    .data_one  ({avail, count_go, read_go}),
+    .data_zero ({1'b1, count_stay, read_ptr}),
+    .data_out  ({valid_next, count_next, read_next})
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       srq_valid <= 1'b0;
+      count     <= '0;
+      read_ptr  <= '0;
     end else begin
-      srq_valid <= avail | stall;
+      srq_valid <= valid_next;
+      count     <= count_next;
+      read_ptr  <= read_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      srq_tag <= {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W]};
-      srq_key <= head[KEY_W-1:0];
+    if (rst) begin
+      write_ptr <= '0;
+    end else if (req_push) begin
+      write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
     end
   end
 
