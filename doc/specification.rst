@@ -215,8 +215,8 @@ Top units and data flow
        the tag and key to the request queue, and the flow, tag and length to
        the enqueue pipeline. It counts ``HDR_IN``.
    * - ``ppb_search_req``
-     - Request queue of four entries, the ``srq_*`` register, the
-       quiet-period gate and the epoch flop.
+     - Request queue of four entries, the ``srq_*`` register and its
+       ``srq_ready`` select, the quiet-period gate and the epoch flop.
    * - ``ppb_search_rsp``
      - Response register, response queue of ``CREDITS`` = 8 entries, credit
        grant and return, the drop rules, and the scheduling of every slice's
@@ -229,7 +229,7 @@ Top units and data flow
      - 4:1 multiplexer of the slice outputs (through the clamps for slices 2
        and 3), a delay line of ``SLICE_LATENCY`` cycles for the flow and
        length, the output FIFO of 11 entries with reservations, the ``tmd_*``
-       register, and the ``HDR_OUT`` counts.
+       register and its ``tmd_ready`` select, and the ``HDR_OUT`` counts.
    * - ``ppb_ring_station``
      - Frame handling, ``SLICE_CTRL``, the counter snapshot handshake and
        ``SLICE_STATUS``.
@@ -495,11 +495,21 @@ ahead of its registers and its enable needs more setup than a flop's data
 input. ``prs_valid`` reaches only the skid's count, its write pointer and
 ``prs_ready``. The skid writes the parser's word into the entry at its write
 pointer in every cycle in which ``prs_ready`` is 1, since that entry is free
-then, and a header is taken by advancing the pointer. ``srq_ready`` and
-``tmd_ready`` reach the valid flop, the count and the read pointer of their
-queue, and the select of the hold multiplexer of their output register. The
-``srq_*`` and ``tmd_*`` registers have no clock gate. They load only when a
-word is waiting and the port's valid is 0 or its ready is 1.
+then, and a header is taken by advancing the pointer.
+
+The ``srq_*`` and ``tmd_*`` output stages form each next state from registers
+for both values of the port's ready, and the ready only picks one of them in
+front of the flops. This holds for the output word, the valid flop, and the
+count and read pointer of the queue, and for ``tmd_ready`` also for the
+reservation count and ``out_room``. The select of the word, the valid flop
+and the queue is the ready ORed with the inverted valid, and it drives one
+2:1 multiplexer per flop. The multiplexers sit in a module of their own
+(``ppb_late_select``), which synthesis keeps, because it would otherwise merge
+them into the register enable and the logic ahead of it. A ready input
+therefore passes one OR gate, the select's buffer tree and the multiplexer.
+The ``srq_*`` and ``tmd_*`` registers have no clock gate. They load only when
+a word is waiting and the port's valid is 0 or its ready is 1, and hold
+otherwise.
 
 Signals that settle late in the cycle inside the top are kept off clock-gate
 enables in the same way. The entry gates of the request queue, the response
