@@ -818,7 +818,9 @@ module ppb_tb;
         end
         last_progress = cycle;
       end else begin
-        srs_valid <= 1'b0;
+        // An engine that has not yet seen a core reset can still answer. Responses are sent from rst_n
+        // falling to the end of cycle 1, and none of them may earn a credit.
+        srs_valid <= !rst_n || since_release == 1;
         srs_tag <= 18'(rnd());
         srs_action <= random_action();
       end
