@@ -95,10 +95,8 @@ module ppb_dispatch_out
   logic [DEPTH-1:0]    entry_clk;
   logic [WORD_W-1:0]   entry [DEPTH];
   logic                avail;
-  logic                out_free;
 
   assign avail = arrive | (count != '0);
-  assign out_free = tmd_ready | ~tmd_valid;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ppb_clock_gate u_gate (
@@ -126,13 +124,14 @@ module ppb_dispatch_out
   end
 
   // tmd output
-  // Every next state is computed from registers for both outcomes of
-  // tmd_ready, and out_free picks one in front of the flops, so that tmd_ready
-  // passes one gate, the select's buffer tree and the multiplexer.
+  // Every next state is computed from registers for both values of tmd_ready,
+  // which picks one in front of the flops. It passes only its buffer tree and
+  // the multiplexer.
   logic [DEPTH-1:0]  read_hot;
   logic [WORD_W-1:0] tmd_word;
   logic [WORD_W-1:0] tmd_held;
   logic [WORD_W-1:0] tmd_go;
+  logic [WORD_W-1:0] tmd_stay;
   logic [WORD_W-1:0] tmd_next;
   logic [PTR_W-1:0]  read_step;
   logic [PTR_W:0]    count_go;
@@ -155,13 +154,14 @@ module ppb_dispatch_out
 
   assign tmd_held = {tmd_hdr, tmd_port, tmd_flow, tmd_len};
   assign tmd_go = avail ? tmd_word : tmd_held;
+  assign tmd_stay = tmd_valid ? tmd_held : tmd_go;
 
   ppb_late_select #(
     .WIDTH (WORD_W)
   ) u_word_select (
-    .select    (out_free),
+    .select    (tmd_ready),
     .data_one  (tmd_go),
-    .data_zero (tmd_held),
+    .data_zero (tmd_stay),
     .data_out  (tmd_next)
   );
 
@@ -178,9 +178,9 @@ module ppb_dispatch_out
   ppb_late_select #(
     .WIDTH (PTR_W + PTR_W + 2)
   ) u_state_select (
-    .select    (out_free),
+    .select    (tmd_ready),
     .data_one  ({avail, count_go, read_go}),
-    .data_zero ({1'b1, count_stay, read_ptr}),
+    .data_zero (tmd_valid ? {1'b1, count_stay, read_ptr} : {avail, count_go, read_go}),
     .data_out  ({valid_next, count_next, read_next})
   );
 
@@ -232,7 +232,7 @@ module ppb_dispatch_out
   // output checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(arrive && count == FULL && !out_free))
+      assert (!(arrive && count == FULL && tmd_valid && !tmd_ready))
         else $error("output fifo overflow");
       assert (!(arrive && !out_valid[arrive_slice]))
         else $error("slice %0d gave no header in its dispatch slot", arrive_slice);

@@ -110,15 +110,15 @@ module ppb_search_req
   assign req_room = count != FULL;
 
   // request output
-  // Every next state is computed from registers for both outcomes of
-  // srq_ready, and srq_free picks one in front of the flops, so that srq_ready
-  // passes one gate, the select's buffer tree and the multiplexer.
+  // Every next state is computed from registers for both values of srq_ready,
+  // which picks one in front of the flops. It passes only its buffer tree and
+  // the multiplexer.
   localparam int OUT_W = SEARCH_TAG_W + KEY_W;
 
   logic             avail;
-  logic             srq_free;
   logic [OUT_W-1:0] srq_held;
   logic [OUT_W-1:0] srq_go;
+  logic [OUT_W-1:0] srq_stay;
   logic [OUT_W-1:0] srq_next;
   logic [PTR_W-1:0] read_step;
   logic [PTR_W:0]   count_stay;
@@ -129,17 +129,17 @@ module ppb_search_req
   logic             valid_next;
 
   assign avail = send_open & (count != '0);
-  assign srq_free = srq_ready | ~srq_valid;
 
   assign srq_held = {srq_tag, srq_key};
   assign srq_go = avail ? {epoch, head[ENTRY_W-1 -: FLOW_W + 2 + SLOT_W], head[KEY_W-1:0]} : srq_held;
+  assign srq_stay = srq_valid ? srq_held : srq_go;
 
   ppb_late_select #(
     .WIDTH (OUT_W)
   ) u_word_select (
-    .select    (srq_free),
+    .select    (srq_ready),
     .data_one  (srq_go),
-    .data_zero (srq_held),
+    .data_zero (srq_stay),
     .data_out  (srq_next)
   );
 
@@ -156,9 +156,9 @@ module ppb_search_req
   ppb_late_select #(
     .WIDTH (PTR_W + PTR_W + 2)
   ) u_state_select (
-    .select    (srq_free),
+    .select    (srq_ready),
     .data_one  ({avail, count_go, read_go}),
-    .data_zero ({1'b1, count_stay, read_ptr}),
+    .data_zero (srq_valid ? {1'b1, count_stay, read_ptr} : {avail, count_go, read_go}),
     .data_out  ({valid_next, count_next, read_next})
   );
 
