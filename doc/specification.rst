@@ -501,12 +501,13 @@ The ``srq_*`` and ``tmd_*`` output stages form each next state from registers
 for both values of the port's ready, and the ready only picks one of them in
 front of the flops. This holds for the output word, the valid flop, and the
 count and read pointer of the queue, and for ``tmd_ready`` also for the
-reservation count and ``out_room``. The select of the word, the valid flop
-and the queue is the ready ORed with the inverted valid, and it drives one
-2:1 multiplexer per flop. The multiplexers sit in a module of their own
-(``ppb_late_select``), which synthesis keeps, because it would otherwise merge
-them into the register enable and the logic ahead of it. A ready input
-therefore passes one OR gate, the select's buffer tree and the multiplexer.
+reservation count and ``out_room``. With the ready at 0 the stage holds if
+its valid is 1 and loads as for a ready of 1 if its valid is 0, and that
+choice is also made from registers. The ready drives one 2:1 multiplexer per
+flop. The multiplexers sit in a module of their own (``ppb_late_select``),
+which synthesis keeps, because it would otherwise merge them into the
+register enable and the logic ahead of it. A ready input therefore passes
+only its buffer tree and the multiplexer.
 The ``srq_*`` and ``tmd_*`` registers have no clock gate. They load only when
 a word is waiting and the port's valid is 0 or its ready is 1, and hold
 otherwise.
