@@ -80,3 +80,4 @@ rtl3,ppb_top,eabb07b,clock tree,-87.1,-88040,-86.2,not run,not run,11683,67559,"
 eco-route-2,ppb_slice,50c39ab,ECO route (stopped),+81.0,0,+4.4,not run,1814,not measured,not measured,"before repair (extracted, flow mode); copy of the routed slice of slice-route-3 with HOLD_SLACK_MARGIN = 8 on 4 threads; 13 hold buffers; parasitics extracted in a session of their own (in-session extraction had rewritten every wire: 491809 violations at 30% of the first pass, now 685); 1830 violations after the first pass (21 min) and 1814 after the second (21 min), all but one M1 and M2 metal spacing; stopped in the third pass after 49 min; no database written"
 clk1,ppb_top,4b04fb7,global route,-260.8,-413435,-35.0,0,not run,not read,71316,"RTL change 3 from rtl8's placement; delay cells on 1,852 scan inputs ahead of hold repair (1,895 buffers, repair ended at -15.2 ps with placement parasitics); figures with global-route parasitics at SS (placement parasitics: -87.1 ps setup); 0 overflow after 15 extra rounds"
 top-route-7,ppb_top,4b04fb7,detailed route,not read,not read,not read,0,4934,not read,not read,"clk1's global route detail-routed on 11 threads in 4,833 s (six passes: 61,832 -> 4,934 router violations; 3,505 M5 end-of-line keep-out at the slices' pin edges, 649 shorts); its netlist clocks the tail table from a gated net (equivalence and every gate-level bench run fail), superseded by top-route-8"
+clk2,ppb_top,4b04fb7,global route (stopped),-36.1,-36089,not read,0,not run,not read,not read,"clk1's tree with repair at global route (SKIP_INCREMENTAL_REPAIR=0): 516 slew buffers, then setup repair over 206 of 4,130 failing endpoints from -260.8 ps (TNS -385,400 ps), stopped after 1,280 iterations (1,014 resized, 133 buffers); no database written"
