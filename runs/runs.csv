@@ -81,4 +81,4 @@ eco-route-2,ppb_slice,50c39ab,ECO route (stopped),+81.0,0,+4.4,not run,1814,not 
 clk1,ppb_top,4b04fb7,global route,-260.8,-413435,-35.0,0,not run,not read,71316,"RTL change 3 from rtl8's placement; delay cells on 1,852 scan inputs ahead of hold repair (1,895 buffers, repair ended at -15.2 ps with placement parasitics); figures with global-route parasitics at SS (placement parasitics: -87.1 ps setup); 0 overflow after 15 extra rounds"
 top-route-7,ppb_top,4b04fb7,detailed route,not read,not read,not read,0,4934,not read,not read,"clk1's global route detail-routed on 11 threads in 4,833 s (six passes: 61,832 -> 4,934 router violations; 3,505 M5 end-of-line keep-out at the slices' pin edges, 649 shorts); its netlist clocks the tail table from a gated net (equivalence and every gate-level bench run fail), superseded by top-route-8"
 clk2,ppb_top,4b04fb7,global route (stopped),-36.1,-36089,not read,0,not run,not read,not read,"clk1's tree with repair at global route (SKIP_INCREMENTAL_REPAIR=0): 516 slew buffers, then setup repair over 206 of 4,130 failing endpoints from -260.8 ps (TNS -385,400 ps), stopped after 1,280 iterations (1,014 resized, 133 buffers); no database written"
-top-route-8,ppb_top,dfa88fc,detailed route,see signoff-top-5,see signoff-top-5,see signoff-top-5,0,5002,not read,not read,"clk1's tree with the tail table joined again to the ungated tree, global route (0 overflow, 11 min), detailed route on 13 threads in 3,945 s (61,773 -> 5,002 router violations: 3,502 M5 end-of-line keep-out at the slices' pin edges, 722 shorts)"
+top-route-8,ppb_top,dfa88fc,detailed route,see signoff-top-5,see signoff-top-5,see signoff-top-5,0,5002,not read,not read,"clk1's tree with the tail table joined again to the ungated tree, global route (0 overflow, 11 min), detailed route on 13 threads in 3,945 s (61,773 -> 5,002 router violations: 3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts)"
