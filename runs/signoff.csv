@@ -10,7 +10,7 @@ ppb_slice,excepted_endpoints,0
 ppb_slice,exceptions,2
 ppb_slice,hold_slack_ns,0.00457
 ppb_slice,period_ns,0.909
-ppb_slice,power_mw,36.227
+ppb_slice,power_mw,38.6355
 ppb_slice,setup_slack_ns,0.086375
 ppb_slice,synth_cells,23436
 ppb_slice,timed_endpoints,25074
