@@ -597,8 +597,8 @@ Measured static drop at the workload's power, from sign-off's ``ir`` check and
 the stack-up of both levels (``scripts/ir_stackup.py``). The activity is that
 of the workload run between the bench's ``workload_start_ns`` and
 ``workload_end_ns`` figures, so that reset and the quiet period before traffic
-do not dilute it. The top's figures are those of its first routed layout on
-the corrected floorplan, which is not signed off, and the SRAM power rests on
+do not dilute it. The top's figures are those of the routed layout of the
+release candidate, which is not signed off, and the SRAM power rests on
 typical views only, so every figure here is an estimate.
 
 .. list-table::
@@ -612,40 +612,42 @@ typical views only, so every figure here is an estimate.
      - Run
    * - ``VDD``
      - top cells in the band's south rows over the pins of slice 0
-       (57.9, 309.2 um)
-     - 35.3 mV (5.04%)
+       (10.1, 309.2 um)
+     - 28.6 mV (4.09%)
      - 2.2 mV (0.31%)
-     - 5.04%
-     - signoff-top-4, slice-irw-1
+     - 4.09%
+     - signoff-top-5, signoff-slice-4
    * - ``VDD_SW``
      - pins of slice 3
-     - 17.0 mV (2.43%)
+     - 18.2 mV (2.59%)
      - 2.2 mV (0.31%)
-     - 2.75%
-     - signoff-top-4, slice-irw-1
+     - 2.91%
+     - signoff-top-5, signoff-slice-4
    * - ``VSS``
      - top cells in the band's south rows over the pins of slice 0
-       (57.5, 309.4 um)
-     - 33.7 mV (4.82%)
+       (80.9, 309.4 um)
+     - 24.8 mV (3.54%)
      - 2.0 mV (0.28%)
-     - 4.82%
-     - signoff-top-4, slice-irw-1
+     - 3.54%
+     - signoff-top-5, signoff-slice-4
 
-The top's layout is that of top-route-6 (commit 87920bf) at 220.3 mW, the
-slice's that of slice-route-3 at 38.6 mW. Every rail of the top is over its
-2.1% share and the 2.4% of both levels, and the slice's ``VDD`` is over its
-0.3% share. ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map the top's
-drop (``scripts/drop_map.py``). Both rails peak in the same place, where the
-inbound header repeaters and hold buffers of slices 0 and 1 stand in the band's
-south rows above the slice pins and switch with every header. ``VDD_SW`` feeds
-no cell of the top's own, only the two slices' pins. Averaged over the whole
-workload run, the same layout read 2.70%, 2.43% and 3.01% (signoff-top-3).
+The top's layout is that of top-route-8 (commit dfa88fc), the slice's that of
+slice-route-3 at 38.6 mW. Every rail of the top is over its 2.1% share and the
+2.4% of both levels, and the slice's ``VDD`` is over its 0.3% share. Both
+rails of the top peak at placement buffers (place22423, place21988) in the
+band's south rows above the pins of slice 0, where the inbound header
+repeaters stood at the peak of top-route-6. ``VDD_SW`` feeds no cell of the top's own, only the two slices' pins.
+The first routed layout of the corrected floorplan (top-route-6) read 5.04%,
+2.43% and 4.82% over the same window (signoff-top-4), and
+``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map its drop
+(``scripts/drop_map.py``).
 
 In ``func_half`` (``VDD_SW`` off, slices 0 and 1 and the top at full rate on
 ``VDD``), taken over the half run's stretch with the rail off
 (``signoff/ppb_top_half.toml``, ir-half-1), the top drops 2.71% on ``VDD`` and
-2.94% on ``VSS`` on the same layout, and ``VDD_SW`` carries no current. The
-worst case is therefore ``VDD`` in ``func``.
+2.94% on ``VSS`` on the layout of top-route-6, and ``VDD_SW`` carries no
+current; it was not run on top-route-8. The worst case is ``VDD`` in
+``func``.
 
 Latency
 =======

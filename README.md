@@ -10,56 +10,59 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 ![routed slice](runs/ppb_slice_routed.png)
 
 *The routed slice (run slice-route-3): four header banks in two mirrored columns facing the logic spine, the
-action store above them on the east edge, all pins on the north edge. The placed slice, and the placed and routed
-top on the corrected floorplan (top-route-6), are in `runs/ppb_slice_placed.png`, `runs/ppb_top_placed.png` and
-`runs/ppb_top_routed.png`; `runs/ppb_top_units.png` shows a placed top by unit (top-place-9).*
+action store above them on the east edge, all pins on the north edge. The placed slice and the placed top of
+top-place-8 are in `runs/ppb_slice_placed.png` and `runs/ppb_top_placed.png`; `runs/ppb_top_units.png` shows a
+placed top by unit (top-place-9).*
+
+![routed top](runs/ppb_top_routed.png)
+
+*The routed top of release 1.0 (top-route-8): the band with the top's logic and SRAMs across the north,
+the four slices below it, the row channel between the slice pairs and the column channel between the east and
+west slices.*
 
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
-`runs/`), at the commit given. Neither level is signed off. The slice passed every check (SIGNOFF PASS in
-signoff-slice-2 and signoff-slice-3) while its power was averaged over the whole workload run; taken over the
-workload's sustained window, as sign-off is now configured, its `VDD` drop is 0.314% against its 0.3% share
-(slice-irw-1), and that is its one open item. The top's first routed layout on the corrected floorplan
-(top-route-6, 422.01 um die) keeps 5,217 router violations, misses setup by 302.4 ps and hold by 326.7 ps (hold
-was not repaired), and drops 5.04% on `VDD` against 2.1% over the sustained window (signoff-top-4); its layout,
-timing, logic and LVS checks were run in parts, without `drc` (signoff-top-3). The RTL (RTL changes 2 and 3), the clock
-tree and the hold repair have moved on since that route and are measured only up to the tree or global route
-(top-place-9, top-place-10, top-place-11, rtl-change-2, rtl-change-3).
+`runs/`), at the commit given. Neither level is signed off. The release candidate (commit dfa88fc) was run
+through `signoff run --release` at both levels (signoff-slice-4, signoff-top-5); the top's run had not ended at
+landing. The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
+(top-route-8) misses setup by 328.0 ps at SS in the ordering unit, hold by 43.8 ps at FF, the slew limit at
+1,450 pins and the IR share on every rail (`VDD` 4.09%), and keeps 5,002 router violations and 67 LVS shorts.
+Its final netlist proves equal to the synthesised one and passes the bench from every start.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000 | signoff-slice-2 (bench) | 61435d0 |
 | next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch) | signoff-slice-2 (bench) | 61435d0 |
-| testbench runs on the RTL | all pass | 12 of 12 | `make sim`, `make test` | eabb07b |
-| gate-level runs of the top, random and all-ones starts | all pass | every run on the synthesized and the routed final netlist (0 of 12 before the RTL change) | signoff-top-2, rtl-change-1 | 6f0f7cb, f965d17 |
+| testbench runs on the RTL | all pass | 12 of 12 (also with RTL change 4) | `make sim`, `make test`, rtl-change-4 | eabb07b, 2b89a0c |
+| gate-level runs of the top, random and all-ones starts | all pass | sign-off `gatesim` 24 of 24 on the synthesized and the routed netlist of top-route-8; every run failed on top-route-7, whose tail table was clocked from a gated net | signoff-top-5, top-route-7 | dfa88fc, 4b04fb7 |
 | coverage of lines and branches | 90% | top 99.9% and 99.6%, slice 100% and 100% | `make test` (coverage) | 9850809 |
-| mutants caught (all, control) | 85% of 30, 70% of 20 | 27 of 30 (one more equivalent) and 20 of 20 at the top, with one new survivor that no port stimulus can show (rtl-change-3); 86.7% and 90.0% at the slice | `make test`, signoff-slice-2 | eabb07b, 61435d0 |
+| mutants caught (all, control) | 85% of 30, 70% of 20 | 27 of 30 (one more equivalent) and 20 of 20 at the top, with one survivor that no port stimulus can show (rtl-change-3), the same with RTL change 4; 86.7% and 90.0% at the slice | `make test`, rtl-change-4, signoff-slice-2 | eabb07b, 2b89a0c, 61435d0 |
 | slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
 | top cells of its own at synthesis | planned 15,000, corrected at RTL freeze to 50,000 logic cells (cell setting 100,000) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now; sign-off's size check passes | top-place-1, top-place-2, `signoff run --only size` | aec25b8, 724b72b, d9db933 |
 | slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
 | slice setup WNS, SS, `func` | not negative | +86.4 ps | signoff-slice-2 | 61435d0 |
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
-| SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.6% in the routed top of top-route-6, 8.5% over the block | `scripts/check_targets.py` | 87920bf |
-| top setup WNS, SS, `func` | not negative | routed on the corrected floorplan: -283.2 ps at SS over 6,839 endpoints (ordering unit) and -84.5 ps at TT over 148 with the slice's typical view (-302.4 and -215.0 ps with its slow view derated 10%); after the tree, placement parasitics, before repair: -512.6 ps (top-place-7, clock gates 327 ps ahead of their registers), -195.2 ps with the gates copied (ring3b), -160.2 ps with no input port on a gate enable (rtl2b), -87.1 ps with no late signal on a gate enable (rtl3); old band routed: -534.8 ps | signoff-top-4, signoff-top-3, top-place-7, top-place-9, rtl-change-2, rtl-change-3, signoff-top-2 | 87920bf (layout), 292057d, 298857a, 1f67f68, 3994e0c, eabb07b, 6f0f7cb |
-| top hold WNS, SS and FF | not negative | routed, hold not repaired: -326.7 ps at SS, -287.9 ps at FF (2,707 endpoints); after the copied gates' tree, placement parasitics at SS: -81.0 ps before repair (ring3b), -5.8 ps on one scan input after about 1,800 hold buffers (ring7), -32.5 ps on scan inputs after 3,458 on the current RTL (rtl7); old band routed after 9,251 hold buffers: -124.6 / -81.7 ps | signoff-top-3, top-place-9, top-place-10, top-place-11, signoff-top-2 | 87920bf, 1f67f68, 4b922d3, effd451, 6f0f7cb |
-| top slew | 320 ps | 2,119 pins over at SS, worst 780.5 ps (1,416 pins, 754 ps in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
-| top routing and DRC | no overflow, no marker | corrected floorplan: global route without overflow (0 after 13 rounds in top-place-8, 0 after 8 on the current RTL in top-place-11, 116 in top-place-7, 275,751 in the old band); 5,217 router violations after six passes (3,304 of them M5 end-of-line keep-out at the slices' pin edges, 1,008 shorts); sign-off `routing` and `drc` see signoff-top-3 | top-place-8, top-place-11, top-route-6, signoff-top-3 | 87920bf, effd451 |
-| top layout against netlist | no short or open | 75 shorts, no open (546 shorts and 2 opens in the old band) | signoff-top-3, signoff-top-2 | 87920bf, 6f0f7cb |
-| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
-| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-6 | `scripts/check_targets.py` | 87920bf |
+| SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
+| top setup WNS, SS, `func` | not negative | routed (top-route-8, release 1.0): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed) | signoff-top-5, top-place-12, top-place-13, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
+| top hold WNS, SS and FF | not negative | routed (top-route-8): -39.0 ps at SS (107 endpoints) and -43.8 ps at FF (568); after the tree with placement parasitics: -15.2 ps after 1,852 delay cells on scan inputs and 1,895 hold buffers (clk1), where repair alone had stalled at -22.7 ps (rtl8) and -32.5 ps (rtl7) | signoff-top-5, top-place-12, top-place-11 | dfa88fc, 4b04fb7, effd451 |
+| top slew | 320 ps | 1,450 pins over at SS, worst 882.3 ps, and 2 outputs over 46.08 fF (top-route-8); 2,119 pins on top-route-6 | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
+| top routing and DRC | no overflow, no marker | global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | top-route-8, signoff-top-5 | dfa88fc |
+| top layout against netlist | no short or open | 67 shorts, no open (75 on top-route-6, 546 shorts and 2 opens in the old band) | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
+| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
+| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
 | static IR, slice share | 0.3% at the workload's power | 0.314% on `VDD` over the workload's sustained window (0.286% averaged over the whole run) | slice-irw-1, signoff-slice-2 | 343acc7, 61435d0 |
-| static IR, top share, per rail | 2.1% at the workload's power | routed, sustained window: VDD 5.04%, VDD_SW 2.43%, VSS 4.82% (2.70%, 2.43% and 3.01% over the whole run); stack-up of both levels 5.04%, 2.75% and 4.82% against 2.4%; `func_half`: VDD 2.71%, VSS 2.94% (VDD 11.29% in the old band) | signoff-top-4, ir-half-1, `scripts/ir_stackup.py` | 87920bf (layout), 292057d, 2847400 |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-6 (16,360 of 16,381 flops on chains, 21 excluded) | `scripts/scan_shift.py` | 87920bf |
-| no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-6 | `scripts/reset_four_state.py` | 87920bf |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-6 with the routed slice, both trees kept and nothing forced, from an all-ones start (seed 1; random starts on top-route-4 only); scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` | 87920bf |
-| flat timing across both levels | not negative | on the routed top of top-route-6 (hold not repaired) and the routed slice with their extracted parasitics: func setup -283.2 ps at SS over 6,656 endpoints, hold -326.7 ps at SS and -287.9 ps at FF | `scripts/flat_timing.py` | 87920bf |
-| slice clocks against the top's registers | within 30 ps | slices on branches of their own from the clock port: -7.6 to +11.5 ps at SS after the tree (placement parasitics; 100 to 107 ps in the old band) | top-place-9 | 1f67f68 |
-| every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-6 (279 reached a buffer first in the old band) | `scripts/clamp_list.py` | 87920bf |
-| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | four patterns pass on the routed top of top-route-6 (and of top-route-4); 25,887 chain flops launch no transition in them | `scripts/capture_sim.py` (capture-2, capture-1) | 87920bf, 745dd7f |
-| hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases: 10.5 minutes on the slice of slice-route-3 and the top of top-route-6 (neither signed off); the slice's typical view lies between its slow and fast ones in every table value | `make handoff` | f87f879 |
-| landing checks (CI) | about 20 minutes | 12.4 minutes on a clean clone of effd451 (11 of 11 steps); 17.4 to 22 minutes before | `bash .ci/run` | effd451, a953645 |
+| static IR, top share, per rail | 2.1% at the workload's power | routed top-route-8, sustained window: VDD 4.09%, VDD_SW 2.59%, VSS 3.54% (5.04%, 2.43% and 4.82% on top-route-6); stack-up of both levels 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | dfa88fc, 2847400 |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-8 (16,490 of 16,511 flops on chains, 21 excluded) | `scripts/scan_shift.py` | dfa88fc |
+| no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-8 | `scripts/reset_four_state.py` | dfa88fc |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-8 with the routed slice, both trees kept and nothing forced, from random and all-ones starts; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-5) | dfa88fc |
+| flat timing across both levels | not negative | on the routed top of top-route-8 and the routed slice with their extracted parasitics: func setup -328.0 ps at SS over 4,559 endpoints, hold -49.1 ps at SS and -43.8 ps at FF | `scripts/flat_timing.py` | dfa88fc |
+| slice clocks against the top's registers | within 30 ps | -10.9 to +11.7 ps at SS and -27.6 to +16.3 ps at FF on the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
+| every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-8 | `scripts/clamp_list.py` | dfa88fc |
+| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-8; 22,964 chain flops never change in them and 88 (behind SRAM outputs) stay unknown | `scripts/capture_sim.py` (signoff-top-5) | dfa88fc |
+| hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
+| landing checks (CI) | about 20 minutes | 11 of 11 steps on a clean clone of 21f075a in 24 minutes beside a detailed route (12.4 minutes unloaded on effd451) | `bash .ci/run` | 21f075a, effd451 |
 
 ## Build and test
 
@@ -102,12 +105,20 @@ checkout.
 
 ## Status
 
-The figures above come from commits up to 8efc840, as each row names (records up to 73b9012). The RTL was frozen at 521e684
-(specification, section RTL freeze); the three changes since have their reasons in `runs/rtl-change-1.rst` (the
-slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port reaches a clock-gate
-enable) and `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering unit and the
-search queues). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add die-area goals of
-127,000 um2 (top) and 21,000 um2 (slice).
+Release 1.0 is not tagged. Its candidate is commit dfa88fc: the slice's release run there fails only on `ir`
+(signoff-slice-4), and the top's recorded and release runs (signoff-top-5) had not finished `drc` when these
+figures were written, so neither wrote its verdict or the top's record. Neither level is signed off, and every
+check that has failed stands in `signoff/pending` with its figures and cause. The routed top of the candidate is
+top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4 (`runs/rtl-change-4.rst`),
+measured after the tree but not routed, and by records. The figures above come from commits up to dfa88fc, as
+each row names.
+
+The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
+`runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
+reaches a clock-gate enable), `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering
+unit and the search queues) and `runs/rtl-change-4.rst` (the ready inputs are the last select before the port
+registers; after v1.0). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
+die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
 
@@ -119,64 +130,47 @@ Closed:
 - The Python reference model and its rewrite vectors, and the Murphi models of the search protocol and of the
   ordering pipeline (`make model`, no error found; each review fix switched off gives its counterexample).
 - The whole RTL at full size with `CONTEXTS` = 256. The testbench passes all twelve runs on it, and sign-off's
-  lock, design, bench, mutants and coverage checks pass at both levels in CI. The top's size passes sign-off's
-  size check (57,631 cells; 58,837 at the synthesis of RTL change 3).
+  lock, design, bench, mutants and coverage checks pass at both levels in CI.
 - Constraints for `func`, `func_half` and `shift` at both levels, and the UPF for the two domains. `signoff run
   --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
-- The slice is routed to GDS with no marker and passed every check of its sign-off in both modes at SS, TT and
-  FF (signoff-slice-2, signoff-slice-3), with its power averaged over the whole workload run.
-- The corrected top floorplan: a 113.67 um band at 33.7% of its rows, SRAM pairs under the bump columns, the
-  clamps of slices 2 and 3 beside their pins, a grid in one piece on every rail, the ring station held above the
-  column channel during global placement, and global route without overflow (top-place-8, top-place-9).
+- The slice is routed to GDS with no marker and passes every check but `ir` (signoff-slice-4).
+- The corrected top floorplan with global route free of overflow on every placement since top-place-8, and the
+  top routed to GDS on it (top-route-8).
 - The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
-  buffered branches from the clock port, the SRAMs 60 ps ahead of the registers. Setup after the tree went from
-  -512.6 ps (top-place-7) to -195.2 ps before repair (ring3b), -160.2 ps with RTL change 2 (rtl2b) and -87.1 ps
-  with RTL change 3 (rtl3).
-- Hold repair after the tree: called without the flow helper's TNS setting, which made it stall at -35.2 ps
-  after 3,000 buffers (ring6), it brings hold from -81.0 ps to one scan input at -5.8 ps with about 1,800
-  buffers (ring7, top-place-10).
-- RTL changes 2 and 3: the ingress skid is a pointer FIFO written while `prs_ready` is 1, the `srq_*` and `tmd_*`
-  output registers hold by their multiplexer, the ready-flow FIFO and the search queues load their free entries
-  while they may be written, and the flow table's gates take a row decode registered a cycle early, so no
-  handshake input or late signal reaches a clock-gate enable; no latency changes and every bench figure stands.
-- Sign-off counts power over the workload's sustained window (the bench's `workload_start_ns` and
-  `workload_end_ns`), times the slice at TT with its own typical view, and has a `func_half` configuration for
-  the half-port profile's IR (`signoff/ppb_top_half.toml`).
+  buffered branches from the clock port, the SRAMs 60 ps ahead of the registers on the ungated tree.
+- Hold repair after the tree ends without a stall: delay cells go in front of scan inputs first (1,852 cells),
+  and repair leaves -15.2 ps with placement parasitics (top-place-12).
+- On the routed top of v1.0 (top-route-8): the final netlist is proved equal to the synthesised one, and the
+  final-netlist simulation, scan shift, four-state reset and at-speed capture pass.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
-  levels, with the UPF; the integration notes list the files.
-- On the routed top of top-route-6: physical targets, scan shift (49 of 49 chains), four-state reset, the clamp
-  list (556 of 556), the final-netlist simulation and the at-speed capture simulation pass.
+  levels, with the UPF, from the routed databases as they stand; the integration notes list the files.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
 - Neither level is signed off. The slice's `VDD` drop is 0.314% against 0.3% over the sustained window, at the
-  inbound header buffers along its north edge (slice-irw-1).
-- The top has not been routed since top-route-6 (old tree, no hold repair, RTL before change 2). The current RTL
-  and flow reach global route without overflow (rtl7, top-place-11), but setup after the tree (-160.4 ps) keeps
-  the gate for detailed routing shut. `drc` has not been run on the corrected floorplan; on top-route-6 the port
-  register skew is 123.2 ps at SS and the clock slew 207.2 ps at TT (signoff-top-4).
-- Setup after the tree is -87.1 ps (rtl3, placement parasitics, before repair). The worst classes left are
-  `tmd_ready` and `srq_ready` to their output registers, which are clocked about 90 ps early as port registers
-  are, the advance stage to the flow-count rows (-69.3 ps, rows clocked 114 ps ahead of the launching register),
-  and the slice outputs to the dispatch output registers (about 300 um). The current RTL has not been through
-  global route since RTL change 3 (top-place-11 is of RTL change 2).
-- One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1): it rewrites the head entry of a
-  full FIFO with the head's own flow, so no port stimulus can show it; the record gives the argument and a
-  probe run, and no test was added.
-- One scan input (`u_order.u_flows.g_head[73].word[17]`) keeps -5.8 ps of hold after the repair; its gated clock
-  comes about 130 ps after its launching flop's, and the repair does not buffer it.
-- Routing: 5,217 router violations after six passes on top-route-6, 3,304 of them M5 end-of-line keep-out at
-  the slices' M5 pins along their north edges, and 1,008 shorts, most against the `VDD` rails in the band.
-- IR over the sustained window: the top drops 5.04% on `VDD` and 4.82% on `VSS` at the inbound header buffers
-  above the pins of slice 0, against 2.1%; the stack-up misses 2.4% on every rail. In `func_half` the top drops
-  2.71% and 2.94%.
+  inbound header buffers along its north edge (slice-irw-1, signoff-slice-4).
+- Top setup: -328.0 ps at SS on the routed top, in the ordering unit (`u_advance.a3_word` to the tags unit's
+  waiting bits). Global route reads this placement about 200 ps worse than placement parasitics do, so the
+  setup gate after the tree was read too kindly; repair at global route took it to -36.1 ps in a trial that was
+  stopped (top-place-13) and is not yet in the flow. RTL change 4 (on main after v1.0) shortens the `tmd_ready`
+  and `srq_ready` paths, measured after the tree only.
+- Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
+- Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
+- Clocks: port register skew 55.6 ps at SS against 45.5 ps (10 of 1,469 port registers, 123.2 ps and 355 on
+  top-route-6), and clock slew 341.9 ps at TT on the 8 clock pins of the ring reset synchronizers.
+- Routing: 5,002 router violations after six passes, 3,502 of them M5 end-of-line keep-out at the slices' M5 pins
+  along their north edges, and shorts on M3 against the `VDD` rails; 67 LVS shorts. `drc` has not been read on top-route-8.
+- IR over the sustained window: `VDD` 4.09%, `VDD_SW` 2.59% and `VSS` 3.54% against 2.1%, at placement buffers
+  in the band's south rows above the pins of slice 0; the stack-up of both levels reads 4.09%, 2.91% and 3.54% against 2.4%; `func_half` was not analysed on this route (2.71% and 2.94% on
+  top-route-6).
+- The tail table's clocks stand 2.2 ps after the register mean at FF, where the SRAMs must be early (targets).
 - The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
-  not depend on it. Extraction in the router's session had rewritten every wire (491,809 violations at 30% of the
-  first pass); with the extraction in a session of its own the first pass reads 685, but on the slice the route
-  still stops at 1,814 M1 and M2 spacing markers after two passes (`runs/eco-route-2.rst`).
-- Flat timing on top-route-6 fails with its setup and unrepaired hold.
-- Two mutants survive sign-off's bench, which may not reach inside the design; the own RTL simulation's probes
-  catch both (`runs/mutants-2.rst`).
-- One branch of the ready FIFO, for a response already done at the enqueue's last stage, is not reached from the
-  ports; the Murphi model of the pipeline covers that alignment.
-- Release 1.0 is not tagged: no routed top of the current RTL exists, and the top is not signed off.
+  not depend on it; on the slice the route stops at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
+- Flat timing on top-route-8 fails with the top's setup and hold.
+- One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
+  (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
+  (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
+- The release runs were made on the build of dfa88fc, whose routed stages came from variant runs (clk1's tree,
+  the tree ECO, route as clk3); a clean checkout rebuilds every stage with `make`, which takes about five hours
+  and was not run for this candidate. The top's recorded run lost one router-rule item to memory (signoff-top-5).
+- Release 1.0 is not tagged, because the top's release run had not finished when these figures were written.
