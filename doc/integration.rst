@@ -131,9 +131,10 @@ Clocks and reset sequencing
 other. Both clocks must run while either reset is asserted.
 
 The block's tree is built inside it, and the port budgets count from the
-tree's mean arrival. On the routed top of top-route-6 at SS, ``clk`` reaches
-the top's registers 447 to 664 ps after the port (mean 541 ps) and the
-slices' registers within 22 ps of that mean; at FF the mean is 325 ps. These
+tree's mean arrival. On the routed top of top-route-8 at SS, ``clk`` reaches
+the top's registers at a mean of 564.4 ps after the port and the slices'
+registers within 12 ps of that mean; at FF the mean is 327.8 ps and the
+slices stand within 28 ps (``scripts/check_targets.py`` at dfa88fc). These
 are the figures of a layout that is not signed off; the chip's clock
 distribution must allow for an insertion of that size at the ``clk`` port.
 
@@ -207,8 +208,8 @@ The corners are the kit's NLDM libraries at SS, TT and FF. The SRAM models
 have a typical view only, which serves at every corner, so every figure that
 rests on them is an estimate.
 
-The hand-off is built from the best routed databases so far, the top of
-top-route-6 and the slice of slice-route-3. Neither level is signed off: the
+The hand-off is built from the routed databases of the release candidate
+dfa88fc, the top of top-route-8 and the slice of slice-route-3. Neither level is signed off: the
 misses stand in the sign-off pending list, and the top's views carry its setup
 and hold misses.
 
