@@ -82,3 +82,5 @@ clk1,ppb_top,4b04fb7,global route,-260.8,-413435,-35.0,0,not run,not read,71316,
 top-route-7,ppb_top,4b04fb7,detailed route,not read,not read,not read,0,4934,not read,not read,"clk1's global route detail-routed on 11 threads in 4,833 s (six passes: 61,832 -> 4,934 router violations; 3,505 M5 end-of-line keep-out at the slices' pin edges, 649 shorts); its netlist clocks the tail table from a gated net (equivalence and every gate-level bench run fail), superseded by top-route-8"
 clk2,ppb_top,4b04fb7,global route (stopped),-36.1,-36089,not read,0,not run,not read,not read,"clk1's tree with repair at global route (SKIP_INCREMENTAL_REPAIR=0): 516 slew buffers, then setup repair over 206 of 4,130 failing endpoints from -260.8 ps (TNS -385,400 ps), stopped after 1,280 iterations (1,014 resized, 133 buffers); no database written"
 top-route-8,ppb_top,dfa88fc,detailed route,see signoff-top-5,see signoff-top-5,see signoff-top-5,0,5002,not read,not read,"clk1's tree with the tail table joined again to the ungated tree, global route (0 overflow, 11 min), detailed route on 13 threads in 3,945 s (61,773 -> 5,002 router violations: 3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts)"
+signoff-slice-4,ppb_slice,dfa88fc,sign-off (release candidate),+86.4,0,+4.6,not run,0,not read,23436,"slice-route-3: recorded run SIGNOFF OPEN (ir), release run SIGNOFF FAIL on ir alone (VDD 0.314% against 0.3% over the sustained window, 38.635 mW)"
+signoff-top-5,ppb_top,dfa88fc,sign-off (release candidate; not finished),-328.0,-525900,-43.8,0,not finished,not read,71306,"top-route-8: equiv and gatesim pass; setup -328.0 ps SS and -32.0 ps TT, hold -39.0 ps SS and -43.8 ps FF; slew 1,450 pins; port skew 55.6 ps; IR VDD 4.09% VDD_SW 2.59% VSS 3.54%; lvs 67 shorts; drc not finished at landing, so no verdict"
