@@ -57,10 +57,19 @@ holds every check that had ended.
      - pass
      -
      - pass
-   * - drc, mutants, goals, record
-     - not finished at landing
+   * - drc (recorded run)
+     - open
+     - 48 markers outside the stock classes on 267 of 1,333 windows: 34 M4.S.2, 6 M5.S.2, 2 M6.S.2, 5 V4 and
+       1 V5 spacing, the printed ones near (35 to 40, 339 to 358 um); 323,322 markers in the 19 stock classes not judged
+     - 26,608 markers (top-route-4)
+   * - mutants, goals (recorded run)
+     - pass
      -
-     -
+     - pass
+   * - levels (recorded run)
+     - fail
+     - the slice's report says FAIL (its release run, on ``ir``)
+     - 
 
 The worst setup path runs from ``u_order.u_advance.a3_word[4]`` to ``u_order.u_tags.waiting[3][248]``, the
 class that global route first showed (top-place-12): long wires in the ordering unit that placement did not

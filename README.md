@@ -159,7 +159,8 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Clocks: port register skew 55.6 ps at SS against 45.5 ps (10 of 1,469 port registers, 123.2 ps and 355 on
   top-route-6), and clock slew 341.9 ps at TT on the 8 clock pins of the ring reset synchronizers.
 - Routing: 5,002 router violations after six passes, 3,502 of them M5 end-of-line keep-out at the slices' M5 pins
-  along their north edges, and shorts on M3 against the `VDD` rails; 67 LVS shorts. `drc` has not been read on top-route-8.
+  along their north edges, and shorts on M3 against the `VDD` rails; 67 LVS shorts; `drc` finds 48 markers outside the stock classes (M4 to M6 and V4, V5 spacing) on the 267 of
+  1,333 windows that it drew.
 - IR over the sustained window: `VDD` 4.09%, `VDD_SW` 2.59% and `VSS` 3.54% against 2.1%, at placement buffers
   in the band's south rows above the pins of slice 0; the stack-up of both levels reads 4.09%, 2.91% and 3.54% against 2.4%; `func_half` was not analysed on this route (2.71% and 2.94% on
   top-route-6).
@@ -173,4 +174,3 @@ Open (the misses stand in `signoff/pending` with their figures):
 - The release runs were made on the build of dfa88fc, whose routed stages came from variant runs (clk1's tree,
   the tree ECO, route as clk3); a clean checkout rebuilds every stage with `make`, which takes about five hours
   and was not run for this candidate. The top's recorded run lost one router-rule item to memory (signoff-top-5).
-- Release 1.0 is not tagged, because the top's release run had not finished when these figures were written.
