@@ -208,7 +208,7 @@ The corners are the kit's NLDM libraries at SS, TT and FF. The SRAM models
 have a typical view only, which serves at every corner, so every figure that
 rests on them is an estimate.
 
-The hand-off is built from the routed databases of the release candidate
+The hand-off is built from the routed databases of release 1.0
 dfa88fc, the top of top-route-8 and the slice of slice-route-3. Neither level is signed off: the
 misses stand in the sign-off pending list, and the top's views carry its setup
 and hold misses.

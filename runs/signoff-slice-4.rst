@@ -1,8 +1,8 @@
 Release sign-off of the slice
 =============================
 
-The routed slice of slice-route-3 (unchanged since signoff-slice-3) was signed off at commit dfa88fc, the release
-candidate, in two whole runs on two jobs each: ``scripts/run_signoff.sh`` with ``SIGNOFF_STEPS=slice`` and
+The routed slice of slice-route-3 (unchanged since signoff-slice-3) was signed off at commit dfa88fc, release
+1.0, in two whole runs on two jobs each: ``scripts/run_signoff.sh`` with ``SIGNOFF_STEPS=slice`` and
 ``RECORD=1`` (``signoff run signoff/ppb_slice.toml --record``), then ``signoff run signoff/ppb_slice.toml
 --release``.
 

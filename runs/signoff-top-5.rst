@@ -1,15 +1,20 @@
-Release sign-off of the top (not finished)
-==========================================
+Release sign-off of the top
+===========================
 
 The routed top of top-route-8 (RTL change 3, flow at commit dfa88fc, copied to the ``base`` variant) was signed
-off at commit dfa88fc, the release candidate, in two whole runs side by side on four jobs each:
+off at commit dfa88fc, release 1.0, in two whole runs side by side on four jobs each:
 ``scripts/run_signoff.sh`` with ``SIGNOFF_STEPS=top`` and ``RECORD=1`` (``signoff run signoff/ppb_top.toml
 --record``), and ``signoff run signoff/ppb_top.toml --release`` in a folder of its own. The pending list was read
 as it stood at dfa88fc, with the rows of top-route-6, so "open" below means that a check failed and a row covered
-it; the rows were rewritten with this run's figures afterwards. Neither run had finished at landing: ``drc``
-had read about 80 (release run) and 110 (recorded run) of its 267 windows after 40 minutes, so neither run
-printed its verdict, and the recorded run did not write the top's figures to ``runs/signoff.csv``. The table
-holds every check that had ended.
+it; the rows were rewritten with this run's figures afterwards. The verdicts::
+
+   recorded run  SIGNOFF FAIL ppb_top (not signed off): 21 passed; failed: levels; open: routing, ir, drc, lvs,
+                 slack, clocks, electrical  (3,900 s for drc, the last check)
+   release run   SIGNOFF FAIL ppb_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks,
+                 electrical, levels
+
+The release run's record check passed, because the recorded run had written the top's figures to
+``runs/signoff.csv`` minutes before it. The top's power over the sustained window is 232.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +52,7 @@ holds every check that had ended.
      - 604 shorts traced; 26 of 30 rule items fail with the router's markers (3,502 M5 end-of-line keep-out at
        the slices' pin edges)
      - 766 shorts, 5,211 markers
-   * - clocks (recorded run; the release run's was not printed at landing)
+   * - clocks
      - open
      - port register skew 55.6 ps at SS (10 of 1,469 over 45.5 ps), 53.0 ps at TT, 50.1 ps at FF, at
        ``u_order.u_flows.g_head[49].word[7]``; clock slew 341.9 ps at TT on 8 of 16,511 pins, the ring reset

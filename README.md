@@ -16,16 +16,15 @@ placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of the release candidate (top-route-8): the band with the top's logic and SRAMs across the north,
+*The routed top of release 1.0 (top-route-8): the band with the top's logic and SRAMs across the north,
 the four slices below it, the row channel between the slice pairs and the column channel between the east and
 west slices.*
 
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
-`runs/`), at the commit given. Neither level is signed off. The release candidate (commit dfa88fc) was run
-through `signoff run --release` at both levels (signoff-slice-4, signoff-top-5); the top's run had not ended at
-landing. The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
+`runs/`), at the commit given. Neither level is signed off. Release 1.0 (commit dfa88fc) was run through
+`signoff run --release` at both levels, and both runs fail (signoff-slice-4, signoff-top-5). The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
 (top-route-8) misses setup by 328.0 ps at SS in the ordering unit, hold by 43.8 ps at FF, the slew limit at
 1,450 pins and the IR share on every rail (`VDD` 4.09%), and keeps 5,002 router violations and 67 LVS shorts.
 Its final netlist proves equal to the synthesised one and passes the bench from every start.
@@ -45,7 +44,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
-| top setup WNS, SS, `func` | not negative | routed (top-route-8, release candidate): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed) | signoff-top-5, top-place-12, top-place-13, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
+| top setup WNS, SS, `func` | not negative | routed (top-route-8, release 1.0): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed) | signoff-top-5, top-place-12, top-place-13, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
 | top hold WNS, SS and FF | not negative | routed (top-route-8): -39.0 ps at SS (107 endpoints) and -43.8 ps at FF (568); after the tree with placement parasitics: -15.2 ps after 1,852 delay cells on scan inputs and 1,895 hold buffers (clk1), where repair alone had stalled at -22.7 ps (rtl8) and -32.5 ps (rtl7) | signoff-top-5, top-place-12, top-place-11 | dfa88fc, 4b04fb7, effd451 |
 | top slew | 320 ps | 1,450 pins over at SS, worst 882.3 ps, and 2 outputs over 46.08 fF (top-route-8); 2,119 pins on top-route-6 | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
 | top routing and DRC | no overflow, no marker | global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | top-route-8, signoff-top-5 | dfa88fc |
@@ -105,19 +104,20 @@ checkout.
 
 ## Status
 
-Release 1.0 is not tagged. Its candidate is commit dfa88fc: the slice's release run there fails only on `ir`
-(signoff-slice-4), and the top's recorded and release runs (signoff-top-5) had not finished `drc` when these
-figures were written, so neither wrote its verdict or the top's record. Neither level is signed off, and every
-check that has failed stands in `signoff/pending` with its figures and cause. The routed top of the candidate is
-top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4 (`runs/rtl-change-4.rst`),
-measured after the tree but not routed, and by records. The figures above come from the commits that
+Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
+the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, slack, clocks, electrical and levels
+(signoff-top-5), and its recorded runs end SIGNOFF OPEN (slice) and SIGNOFF FAIL on levels (top). Every miss
+stands in `signoff/pending` with its figures and cause; the rows were rewritten with the figures of these runs
+after the tag. The routed top of the
+release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
+(`runs/rtl-change-4.rst`), measured after the tree but not routed. The figures above come from the commits that
 each row names, up to 21f075a.
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
 reaches a clock-gate enable), `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering
 unit and the search queues) and `runs/rtl-change-4.rst` (the ready inputs are the last select before the port
-registers; after the release candidate). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
+registers; after release 1.0). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
 die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
@@ -140,7 +140,7 @@ Closed:
   buffered branches from the clock port, the SRAMs 60 ps ahead of the registers on the ungated tree.
 - Hold repair after the tree ends without a stall: delay cells go in front of scan inputs first (1,852 cells),
   and repair leaves -15.2 ps with placement parasitics (top-place-12).
-- On the routed top of the release candidate (top-route-8): the final netlist is proved equal to the synthesised one, and the
+- On the routed top of release 1.0 (top-route-8): the final netlist is proved equal to the synthesised one, and the
   final-netlist simulation, scan shift, four-state reset and at-speed capture pass.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
   levels, with the UPF, from the routed databases as they stand; the integration notes list the files.
@@ -152,7 +152,7 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Top setup: -328.0 ps at SS on the routed top, in the ordering unit (`u_advance.a3_word` to the tags unit's
   waiting bits). Global route reads this placement about 200 ps worse than placement parasitics do, so the
   setup gate after the tree was read too kindly; repair at global route took it to -36.1 ps in a trial that was
-  stopped (top-place-13) and is not yet in the flow. RTL change 4 (on main after the candidate) shortens the `tmd_ready`
+  stopped (top-place-13) and is not yet in the flow. RTL change 4 (on main after release 1.0) shortens the `tmd_ready`
   and `srq_ready` paths, measured after the tree only.
 - Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
 - Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
@@ -173,4 +173,4 @@ Open (the misses stand in `signoff/pending` with their figures):
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
 - The release runs were made on the build of dfa88fc, whose routed stages came from variant runs (clk1's tree,
   the tree ECO, route as clk3); a clean checkout rebuilds every stage with `make`, which takes about five hours
-  and was not run for this candidate. The top's recorded run lost one router-rule item to memory (signoff-top-5).
+  and was not run for this release. The top's recorded run lost one router-rule item to memory (signoff-top-5).
