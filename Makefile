@@ -190,6 +190,7 @@ top-eco: top-cts slice-views-final
 # slice's views, since their timestamps are newer than the top's synthesis
 top-grt: top-eco
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
 top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

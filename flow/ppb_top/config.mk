@@ -102,7 +102,9 @@ export TOP_HOLD_BUFFER_PERCENT ?= 5
 # with the tree built on the clock roots and the gates moved onto the
 # registers' tree afterwards (TOP_CLOCK_GATES_JOIN = 1, ring3).
 export TOP_CLOCK_GATES_JOIN ?= 0
-export TOP_SETUP_REPAIR ?= 1
+# Setup is repaired at global route, whose parasitics see the ordering unit's
+# long wires (placement parasitics read them about 200 ps short).
+export TOP_SETUP_REPAIR ?= 0
 # Port registers moved to the register mean by delay buffers on their leaf
 # nets (flow/ppb_top/register_clocks.tcl): on rtl8's tree it cost 9 ps of
 # setup and 6 ps of hold, so it is off.
@@ -117,6 +119,10 @@ export TNS_END_PERCENT = 5
 # band along the north edge is open on M5 and M6, and the tree's nets lose
 # their double spacing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# Setup and hold are repaired with global-route parasitics in a step of its
+# own after global route (flow/ppb_top/grt_repair.tcl), which saves the
+# routed database first. The flow's own repair there runs inside the global
+# route session and writes nothing until it ends (two hours in top-place-13).
 export SKIP_INCREMENTAL_REPAIR = 1
 # Global route runs its full rounds: the taller band and the slice abstract
 # without its M6 obstruction (flow/ppb_top/slice_abstract.tcl) took a trial

@@ -189,6 +189,18 @@ if {[llength $gated_srams]} {
   sram_clocks_rejoin $gated_srams 60
 }
 
+# core reset tree, rebuilt for timing (reset_tree.tcl)
+source $::env(PROJECT_ROOT)/flow/ppb_top/reset_tree.tcl
+if {[odb::dbBoolProperty_find $block reset_tree_rebuilt] eq "NULL"} {
+  if {![llength $gated_srams]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(LAYER_PARASITICS_FILE)
+  }
+  reset_tree_rebuffer
+}
+
 # legal placement for the new cells
 if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

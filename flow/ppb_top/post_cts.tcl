@@ -38,6 +38,8 @@ source $::env(PROJECT_ROOT)/flow/ppb_top/register_clocks.tcl
 if {$::env(TOP_PORT_CLOCKS)} {
   port_clocks_align {{BUFx2_ASAP7_75t_R 20}} 15 6
 }
+source $::env(PROJECT_ROOT)/flow/ppb_top/reset_tree.tcl
+reset_tree_rebuffer
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

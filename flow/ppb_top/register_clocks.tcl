@@ -38,8 +38,12 @@ proc scan_hold_buffers {cells margin_ps max_rounds label} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set total 0
+  set parasitics -placement
+  if {[info exists ::scan_hold_parasitics]} {
+    set parasitics $::scan_hold_parasitics
+  }
   for {set round 0} {$round < $max_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     set missing {}
     set worst 1e9
     foreach inst [$block getInsts] {
