@@ -124,6 +124,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # routed database first. The flow's own repair there runs inside the global
 # route session and writes nothing until it ends (two hours in top-place-13).
 export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_GRT_SETUP_PASSES ?= 0
 # Global route runs its full rounds: the taller band and the slice abstract
 # without its M6 obstruction (flow/ppb_top/slice_abstract.tcl) took a trial
 # on the placed top from 195,245 overflows to 5,989 after three rounds.
