@@ -84,3 +84,4 @@ clk2,ppb_top,4b04fb7,global route (stopped),-36.1,-36089,not read,0,not run,not 
 top-route-8,ppb_top,dfa88fc,detailed route,see signoff-top-5,see signoff-top-5,see signoff-top-5,0,5002,not read,not read,"clk1's tree with the tail table joined again to the ungated tree, global route (0 overflow, 11 min), detailed route on 13 threads in 3,945 s (61,773 -> 5,002 router violations: 3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts)"
 signoff-slice-4,ppb_slice,dfa88fc,sign-off (release candidate),+86.4,0,+4.6,not run,0,not read,23436,"slice-route-3: recorded run SIGNOFF OPEN (ir), release run SIGNOFF FAIL on ir alone (VDD 0.314% against 0.3% over the sustained window, 38.635 mW)"
 signoff-top-5,ppb_top,dfa88fc,sign-off (release candidate; not finished),-328.0,-525900,-43.8,0,not finished,not read,71306,"top-route-8: equiv and gatesim pass; setup -328.0 ps SS and -32.0 ps TT, hold -39.0 ps SS and -43.8 ps FF; slew 1,450 pins; port skew 55.6 ps; IR VDD 4.09% VDD_SW 2.59% VSS 3.54%; lvs 67 shorts; drc not finished at landing, so no verdict"
+top-place-14,ppb_top,3f27576,global route (repair at global route),-162.1,-139550,-30.0,0,not run,not read,not read,"r11: RTL change 4 (rtl10's placement), tree with scan-input delay cells (2,057) and 3,031 hold buffers (-104.1 ps setup after it), core reset tree rebuilt (-60.2 ps), global route 0 overflow in 18 min; repair at global route from -305.9 / -98.6 ps: 439 slew buffers (-162.1 ps), 581 scan-input delay cells and 490 hold buffers (-30.0 ps hold); setup repair at global route stopped twice without a database (unbounded: -77.8 ps after 1,030 iterations; five passes an endpoint, r11b: -125.9 ps after 435)"
