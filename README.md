@@ -44,8 +44,8 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
-| top setup WNS, SS, `func` | not negative | routed (top-route-8, release 1.0): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed) | signoff-top-5, top-place-12, top-place-13, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
-| top hold WNS, SS and FF | not negative | routed (top-route-8): -39.0 ps at SS (107 endpoints) and -43.8 ps at FF (568); after the tree with placement parasitics: -15.2 ps after 1,852 delay cells on scan inputs and 1,895 hold buffers (clk1), where repair alone had stalled at -22.7 ps (rtl8) and -32.5 ps (rtl7) | signoff-top-5, top-place-12, top-place-11 | dfa88fc, 4b04fb7, effd451 |
+| top setup WNS, SS, `func` | not negative | routed (top-route-8, release 1.0): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed); RTL change 4 with the core reset tree rebuilt: -60.2 ps after the tree, -305.9 ps at global route and -162.1 ps after the repair stage there (slew buffers only, setup repair off), with -77.8 ps reached by an unbounded setup repair that was stopped | signoff-top-5, top-place-12, top-place-13, top-place-14, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 3f27576, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
+| top hold WNS, SS and FF | not negative | routed (top-route-8): -39.0 ps at SS (107 endpoints) and -43.8 ps at FF (568); after the tree with placement parasitics: -15.2 ps after 1,852 delay cells on scan inputs and 1,895 hold buffers (clk1), where repair alone had stalled at -22.7 ps (rtl8) and -32.5 ps (rtl7); at global route with its parasitics (RTL change 4): -98.6 ps before and -30.0 ps after 581 scan-input delay cells and 490 hold buffers | signoff-top-5, top-place-12, top-place-11, top-place-14 | dfa88fc, 4b04fb7, effd451, 3f27576 |
 | top slew | 320 ps | 1,450 pins over at SS, worst 882.3 ps, and 2 outputs over 46.08 fF (top-route-8); 2,119 pins on top-route-6 | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
 | top routing and DRC | no overflow, no marker | global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | top-route-8, signoff-top-5 | dfa88fc |
 | top layout against netlist | no short or open | 67 shorts, no open (75 on top-route-6, 546 shorts and 2 opens in the old band) | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
@@ -77,7 +77,8 @@ for the Murphi models.
 | `make vectors` | the rewrite vectors from the reference model |
 | `make slice-place`, `make slice-final`, `make slice-views-final` | the slice to placement, to GDS, and the routed slice's views that the top is built against (LEF, slow and fast Liberty, GDS) |
 | `make top-place`, `make top-cts` | top synthesis, placement and clock tree against the slice's views from global route |
-| `make top-eco` | the ECO stage on the top's tree database: slice reset flops, clock ports, macros on the tracks, power grid |
+| `make top-eco` | the ECO stage on the top's tree database: slice reset flops, clock ports, macros on the tracks, power grid, core reset tree |
+| `make top-grt` | global route, then the repair stage with global-route parasitics (`flow/ppb_top/grt_repair.tcl`: slew, capacitance, scan-input hold and hold; setup repair off) |
 | `make top-final`, `make top-views` | top global and detailed route (six passes) and GDS against the routed slice's views, and the top's hand-off views |
 | `make handoff` | the hand-off files of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF) in `build/handoff/`, from the routed databases as they stand |
 | `make` | every level to GDS and the hand-off views |
@@ -110,8 +111,9 @@ the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, sla
 stands in `signoff/pending` with its figures and cause; the rows were rewritten with the figures of these runs
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
-(`runs/rtl-change-4.rst`), measured after the tree but not routed. The figures above come from the commits that
-each row names, up to 21f075a.
+(`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
+(top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
+each row names, up to 3f27576.
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -154,7 +156,13 @@ Open (the misses stand in `signoff/pending` with their figures):
   setup gate after the tree was read too kindly; repair at global route took it to -36.1 ps in a trial that was
   stopped (top-place-13) and is not yet in the flow. RTL change 4 (on main after release 1.0) shortens the `tmd_ready`
   and `srq_ready` paths, measured after the tree only.
+  On main, the core reset synchronizer's net is rebuilt timing-driven after the tree (it had been buffered as a
+  600 ps chain into the flow-count clock-gate enables), and a repair stage after global route sees the ordering
+  unit's wires. Setup repair there is not yet bounded in time (top-place-14: unbounded it reached -77.8 ps in
+  five minutes and then ran 80 minutes without moving the worst endpoint), so it is off and the stage leaves
+  -162.1 ps at global route.
 - Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
+  The repair stage at global route takes RTL change 4's placement from -98.6 to -30.0 ps there (top-place-14).
 - Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
 - Clocks: port register skew 55.6 ps at SS against 45.5 ps (10 of 1,469 port registers, 123.2 ps and 355 on
   top-route-6), and clock slew 341.9 ps at TT on the 8 clock pins of the ring reset synchronizers.
