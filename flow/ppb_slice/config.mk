@@ -42,6 +42,7 @@ export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/die_area.tcl
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW_DIR)/pdn_band.tcl
 export SLICE_STRAP_PITCH = 5.4
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
