@@ -113,7 +113,7 @@ after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
 (`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
 (top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
-each row names, up to 3f27576.
+each row names, up to f449214 (slice-route-4).
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -149,8 +149,11 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- Neither level is signed off. The slice's `VDD` drop is 0.314% against 0.3% over the sustained window, at the
-  inbound header buffers along its north edge (slice-irw-1, signoff-slice-4).
+- Neither level is signed off. On main the slice's port buffers are staggered over three rows and its grid has a
+  second M5 strap pair midway (slice-route-4), which takes its drop over the sustained window from 0.314% to
+  0.207% on `VDD` and 0.215% on `VSS`. Its sign-off on the rebuilt slice now fails on `electrical` alone: 11 pins
+  at FF up to 322 ps against the 320 ps slew limit, the loads of one placement buffer's net of fanout 92. The
+  top is still built against the views of slice-route-3.
 - Top setup: -328.0 ps at SS on the routed top, in the ordering unit (`u_advance.a3_word` to the tags unit's
   waiting bits). Global route reads this placement about 200 ps worse than placement parasitics do, so the
   setup gate after the tree was read too kindly; repair at global route took it to -36.1 ps in a trial that was
