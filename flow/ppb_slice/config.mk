@@ -55,7 +55,7 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = {clk 8 0}
 export SCAN_MAX_LENGTH = 800
 export SCAN_AVOID_END = *.meta*
-export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 
 # repair
@@ -63,6 +63,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 # 320 ps limit, so repair aims below the limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+export SLICE_MAX_FANOUT = 32
 
 # placement
 export PLACE_DENSITY = 0.60
