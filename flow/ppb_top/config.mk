@@ -56,6 +56,7 @@ export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 # The slice reset flops clear asynchronously and have no scan twin, as the reset synchronizers.
 export SCAN_INSERT_TCL = $(PROJECT_ROOT)/flow/common/scan_insert.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export TOP_MAX_FANOUT ?= 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/post_global_place.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
