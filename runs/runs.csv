@@ -86,3 +86,4 @@ signoff-slice-4,ppb_slice,dfa88fc,sign-off (release candidate),+86.4,0,+4.6,not 
 signoff-top-5,ppb_top,dfa88fc,sign-off (release candidate; not finished),-328.0,-525900,-43.8,0,not finished,not read,71306,"top-route-8: equiv and gatesim pass; setup -328.0 ps SS and -32.0 ps TT, hold -39.0 ps SS and -43.8 ps FF; slew 1,450 pins; port skew 55.6 ps; IR VDD 4.09% VDD_SW 2.59% VSS 3.54%; lvs 67 shorts; drc not finished at landing, so no verdict"
 top-place-14,ppb_top,3f27576,global route (repair at global route),-162.1,-139550,-30.0,0,not run,not read,not read,"r11: RTL change 4 (rtl10's placement), tree with scan-input delay cells (2,057) and 3,031 hold buffers (-104.1 ps setup after it), core reset tree rebuilt (-60.2 ps), global route 0 overflow in 18 min; repair at global route from -305.9 / -98.6 ps: 439 slew buffers (-162.1 ps), 581 scan-input delay cells and 490 hold buffers (-30.0 ps hold); setup repair at global route stopped twice without a database (unbounded: -77.8 ps after 1,030 iterations; five passes an endpoint, r11b: -125.9 ps after 435)"
 slice-route-4,ppb_slice,f449214,detailed route and sign-off (not recorded),+98.0,0,+10.9,0,0,not read,not read,"staggered port buffers and a second M5 strap pair midway: VDD 0.207% and VSS 0.215% at clkbuf_leaf_58_clk (from 0.314% and 0.281%); whole sign-off SIGNOFF FAIL on electrical alone (11 pins at FF up to 322 ps against 320 ps on one net of fanout 92) besides the stale ir row; rebuilt from a clean build folder at 4 and 8 threads with the same slew pins"
+slice-route-5,ppb_slice,f1146b8,detailed route and sign-off (recorded),+82.95,0,+8.3,0,0,20788,not read,"fanout bound of 32 for repair (844 buffers on 165 nets in global placement); whole sign-off SIGNOFF PASS ppb_slice (28 passed), slew at FF 203.1 ps (was 322.0), VDD 0.199% and VSS 0.199%, 38.89 mW; 0 router markers after eight passes in 129 min on 8 threads; built from synthesis at 4 and 8 threads"

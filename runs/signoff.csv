@@ -3,18 +3,18 @@ ppb_slice,bench_head_advance_cycles,4
 ppb_slice,bench_headers_per_kcycle,1000
 ppb_slice,bench_workload_end_ns,3929
 ppb_slice,bench_workload_start_ns,2111
-ppb_slice,cell_area_um2,4262.61
+ppb_slice,cell_area_um2,4260
 ppb_slice,core_area_um2,20169.7
 ppb_slice,die_area_um2,20787.9
 ppb_slice,excepted_endpoints,0
 ppb_slice,exceptions,2
-ppb_slice,hold_slack_ns,0.00457
+ppb_slice,hold_slack_ns,0.008333
 ppb_slice,period_ns,0.909
-ppb_slice,power_mw,38.6355
-ppb_slice,setup_slack_ns,0.086375
+ppb_slice,power_mw,38.8928
+ppb_slice,setup_slack_ns,0.08295
 ppb_slice,synth_cells,23436
 ppb_slice,timed_endpoints,25074
-ppb_slice,wire_length_um,296672
+ppb_slice,wire_length_um,325188
 ppb_top,bench_head_advance_cycles,4
 ppb_top,bench_headers_per_kcycle,1000
 ppb_top,bench_workload_end_ns,3929
