@@ -633,7 +633,10 @@ typical views only, so every figure here is an estimate.
 
 The top's layout is that of top-route-8 (commit dfa88fc), the slice's that of
 slice-route-3 at 38.6 mW. Every rail of the top is over its 2.1% share and the
-2.4% of both levels, and the slice's ``VDD`` is over its 0.3% share. Both
+2.4% of both levels, and the slice's ``VDD`` is over its 0.3% share. On
+main, the slice of slice-route-5 drops 0.199% on ``VDD`` and ``VSS`` at
+38.9 mW. The top has not been routed on it, so the stack-up was not run
+again. Both
 rails of the top peak at placement buffers (place22423, place21988) in the
 band's south rows above the pins of slice 0, where the inbound header
 repeaters stood at the peak of top-route-6. ``VDD_SW`` feeds no cell of the top's own, only the two slices' pins.
@@ -1185,6 +1188,12 @@ The following has been run on the RTL as built.
      - 0.314% on ``VDD`` against 0.3% at 38.6 mW, at the inbound header
        buffers along the north edge, so the slice is no longer signed off on
        IR. The figures above averaged the whole run.
+   * - slice IR and slew (runs slice-route-4 and slice-route-5)
+     - Port buffers staggered over three rows and a second M5 strap pair
+       midway took ``VDD`` to 0.207%. Repair then kept every buffered net at
+       or under 32 loads, which cleared the last slew miss at FF (322.0 to
+       203.1 ps). SIGNOFF PASS: setup +82.95 ps at SS, hold +8.3 ps at FF,
+       0.199% on ``VDD`` and ``VSS`` at 38.9 mW.
    * - top to GDS and its whole sign-off (runs top-route-4 and
        signoff-top-2)
      - The top is detail-routed, with every signal net connected and

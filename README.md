@@ -9,7 +9,7 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 
 ![routed slice](runs/ppb_slice_routed.png)
 
-*The routed slice (run slice-route-3): four header banks in two mirrored columns facing the logic spine, the
+*The routed slice (run slice-route-5, signed off): four header banks in two mirrored columns facing the logic spine, the
 action store above them on the east edge, all pins on the north edge. The placed slice and the placed top of
 top-place-8 are in `runs/ppb_slice_placed.png` and `runs/ppb_top_placed.png`; `runs/ppb_top_units.png` shows a
 placed top by unit (top-place-9).*
@@ -23,7 +23,8 @@ west slices.*
 ## Targets and results
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
-`runs/`), at the commit given. Neither level is signed off. Release 1.0 (commit dfa88fc) was run through
+`runs/`), at the commit given. The slice is signed off on main: its whole sign-off on slice-route-5 ends SIGNOFF PASS
+(28 passed). The top is not signed off. Release 1.0 (commit dfa88fc) was run through
 `signoff run --release` at both levels, and both runs fail (signoff-slice-4, signoff-top-5). The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
 (top-route-8) misses setup by 328.0 ps at SS in the ordering unit, hold by 43.8 ps at FF, the slew limit at
 1,450 pins and the IR share on every rail (`VDD` 4.09%), and keeps 5,002 router violations and 67 LVS shorts.
@@ -40,9 +41,10 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
 | top cells of its own at synthesis | planned 15,000, corrected at RTL freeze to 50,000 logic cells (cell setting 100,000) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now; sign-off's size check passes | top-place-1, top-place-2, `signoff run --only size` | aec25b8, 724b72b, d9db933 |
 | slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
-| slice setup WNS, SS, `func` | not negative | +86.4 ps | signoff-slice-2 | 61435d0 |
-| slice hold WNS, FF | not negative | +4.6 ps | signoff-slice-2 | 61435d0 |
-| slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes | signoff-slice-2 | 61435d0 |
+| slice setup WNS, SS, `func` | not negative | +82.95 ps | slice-route-5 (sign-off, recorded) | f1146b8 |
+| slice hold WNS, FF | not negative | +8.3 ps | slice-route-5 (sign-off, recorded) | f1146b8 |
+| slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
+| slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open | slice-route-5 (sign-off) | f1146b8 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
 | top setup WNS, SS, `func` | not negative | routed (top-route-8, release 1.0): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed); RTL change 4 with the core reset tree rebuilt: -60.2 ps after the tree, -305.9 ps at global route and -162.1 ps after the repair stage there (slew buffers only, setup repair off), with -77.8 ps reached by an unbounded setup repair that was stopped | signoff-top-5, top-place-12, top-place-13, top-place-14, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 3f27576, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
 | top hold WNS, SS and FF | not negative | routed (top-route-8): -39.0 ps at SS (107 endpoints) and -43.8 ps at FF (568); after the tree with placement parasitics: -15.2 ps after 1,852 delay cells on scan inputs and 1,895 hold buffers (clk1), where repair alone had stalled at -22.7 ps (rtl8) and -32.5 ps (rtl7); at global route with its parasitics (RTL change 4): -98.6 ps before and -30.0 ps after 581 scan-input delay cells and 490 hold buffers | signoff-top-5, top-place-12, top-place-11, top-place-14 | dfa88fc, 4b04fb7, effd451, 3f27576 |
@@ -51,7 +53,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | top layout against netlist | no short or open | 67 shorts, no open (75 on top-route-6, 546 shorts and 2 opens in the old band) | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
-| static IR, slice share | 0.3% at the workload's power | 0.314% on `VDD` over the workload's sustained window (0.286% averaged over the whole run) | slice-irw-1, signoff-slice-2 | 343acc7, 61435d0 |
+| static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
 | static IR, top share, per rail | 2.1% at the workload's power | routed top-route-8, sustained window: VDD 4.09%, VDD_SW 2.59%, VSS 3.54% (5.04%, 2.43% and 4.82% on top-route-6); stack-up of both levels 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | dfa88fc, 2847400 |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-8 (16,490 of 16,511 flops on chains, 21 excluded) | `scripts/scan_shift.py` | dfa88fc |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-8 | `scripts/reset_four_state.py` | dfa88fc |
@@ -113,7 +115,7 @@ after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
 (`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
 (top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
-each row names, up to f449214 (slice-route-4).
+each row names, up to f1146b8 (slice-route-5).
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -135,7 +137,9 @@ Closed:
   lock, design, bench, mutants and coverage checks pass at both levels in CI.
 - Constraints for `func`, `func_half` and `shift` at both levels, and the UPF for the two domains. `signoff run
   --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
-- The slice is routed to GDS with no marker and passes every check but `ir` (signoff-slice-4).
+- The slice is signed off on main: `signoff run signoff/ppb_slice.toml` on slice-route-5 ends SIGNOFF PASS (28
+  passed). Its port buffers are staggered over three rows, its grid has a second M5 strap pair midway
+  (slice-route-4), and repair keeps every buffered net at or under 32 loads (slice-route-5).
 - The corrected top floorplan with global route free of overflow on every placement since top-place-8, and the
   top routed to GDS on it (top-route-8).
 - The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
@@ -149,11 +153,8 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- Neither level is signed off. On main the slice's port buffers are staggered over three rows and its grid has a
-  second M5 strap pair midway (slice-route-4), which takes its drop over the sustained window from 0.314% to
-  0.207% on `VDD` and 0.215% on `VSS`. Its sign-off on the rebuilt slice now fails on `electrical` alone: 11 pins
-  at FF up to 322 ps against the 320 ps slew limit, the loads of one placement buffer's net of fanout 92. The
-  top is still built against the views of slice-route-3.
+- The top is not signed off, and it is still built against the views of slice-route-3; release 1.0 holds that
+  slice too, so its release runs fail at both levels.
 - Top setup: -328.0 ps at SS on the routed top, in the ordering unit (`u_advance.a3_word` to the tags unit's
   waiting bits). Global route reads this placement about 200 ps worse than placement parasitics do, so the
   setup gate after the tree was read too kindly; repair at global route took it to -36.1 ps in a trial that was
