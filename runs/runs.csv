@@ -87,3 +87,4 @@ signoff-top-5,ppb_top,dfa88fc,sign-off (release candidate; not finished),-328.0,
 top-place-14,ppb_top,3f27576,global route (repair at global route),-162.1,-139550,-30.0,0,not run,not read,not read,"r11: RTL change 4 (rtl10's placement), tree with scan-input delay cells (2,057) and 3,031 hold buffers (-104.1 ps setup after it), core reset tree rebuilt (-60.2 ps), global route 0 overflow in 18 min; repair at global route from -305.9 / -98.6 ps: 439 slew buffers (-162.1 ps), 581 scan-input delay cells and 490 hold buffers (-30.0 ps hold); setup repair at global route stopped twice without a database (unbounded: -77.8 ps after 1,030 iterations; five passes an endpoint, r11b: -125.9 ps after 435)"
 slice-route-4,ppb_slice,f449214,detailed route and sign-off (not recorded),+98.0,0,+10.9,0,0,not read,not read,"staggered port buffers and a second M5 strap pair midway: VDD 0.207% and VSS 0.215% at clkbuf_leaf_58_clk (from 0.314% and 0.281%); whole sign-off SIGNOFF FAIL on electrical alone (11 pins at FF up to 322 ps against 320 ps on one net of fanout 92) besides the stale ir row; rebuilt from a clean build folder at 4 and 8 threads with the same slew pins"
 slice-route-5,ppb_slice,f1146b8,detailed route and sign-off (recorded),+82.95,0,+8.3,0,0,20788,not read,"fanout bound of 32 for repair (844 buffers on 165 nets in global placement); whole sign-off SIGNOFF PASS ppb_slice (28 passed), slew at FF 203.1 ps (was 322.0), VDD 0.199% and VSS 0.199%, 38.89 mW; 0 router markers after eight passes in 129 min on 8 threads; built from synthesis at 4 and 8 threads"
+top-place-15,ppb_top,7a40df0,global route (repair at global route),-193.0,-180458,-15.1,0,not run,not read,not read,"RTL change 4 on the views of slice-route-5, from synthesis, four threads, two variants: a (committed flow) -72.6 ps after the tree, -352.4 ps before and -193.0 ps after repair_design at global route, hold -15.1 ps after the repair stage; b (TOP_MAX_FANOUT = 32) -157.7 ps after the tree with a third of the TNS, -340.8 and -193.0 ps at global route, not taken; worst class at global route: dispatch header bits from slice 2, one 350 um wire read at 180.0 ps by placement and 512.8 ps by global route"

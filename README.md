@@ -10,9 +10,9 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 ![routed slice](runs/ppb_slice_routed.png)
 
 *The routed slice (run slice-route-5, signed off): four header banks in two mirrored columns facing the logic spine, the
-action store above them on the east edge, all pins on the north edge. The placed slice and the placed top of
-top-place-8 are in `runs/ppb_slice_placed.png` and `runs/ppb_top_placed.png`; `runs/ppb_top_units.png` shows a
-placed top by unit (top-place-9).*
+action store above them on the east edge, all pins on the north edge. The placed top of top-place-15 is in
+`runs/ppb_top_placed.png`, an earlier placed slice in `runs/ppb_slice_placed.png`, and `runs/ppb_top_units.png`
+shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
@@ -115,7 +115,7 @@ after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
 (`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
 (top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
-each row names, up to f1146b8 (slice-route-5).
+each row names, up to 7a40df0 (slice-route-5 and top-place-15).
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -165,6 +165,13 @@ Open (the misses stand in `signoff/pending` with their figures):
   unit's wires. Setup repair there is not yet bounded in time (top-place-14: unbounded it reached -77.8 ps in
   five minutes and then ran 80 minutes without moving the worst endpoint), so it is off and the stage leaves
   -162.1 ps at global route.
+  On the views of the signed-off slice (top-place-15) the same flow reads -352.4 ps at global route and
+  -193.0 ps after `repair_design`, with -15.1 ps of hold after the stage. The worst endpoints there are the
+  dispatch header bits from slice 2, where one 350 um wire from the row channel reads 512.8 ps with
+  global-route parasitics against 180.0 ps at placement. A fanout bound of 32 for repair, tried beside it, was
+  not taken. The flow-count read of the ordering unit (a 128-flow select and zero test in one cycle) is the
+  candidate for an RTL change, and the tree leaves the gated registers of the ordering unit about 110 ps
+  before the ungated ones at SS.
 - Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
   The repair stage at global route takes RTL change 4's placement from -98.6 to -30.0 ps there (top-place-14).
 - Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
