@@ -93,8 +93,8 @@ layers global route gave this net, and why, was not read before landing.
 
 After the tree, the worst path of variant ``a`` shows a second cause. It runs from ``u_advance.a3_flow[1]``,
 clocked at 595.0 ps, to a flow-count word behind its clock gate, clocked at 483.6 ps. After 37.0 ps of
-reconvergence credit, 74 ps of skew stand against a path of 19 cells. The tree does not yet bring the gated
-registers of the ordering unit level with the ungated ones.
+reconvergence credit, 74 ps of skew stand against a path of 19 cells. Whether the tree leaves every gated
+register of the ordering unit early in the same way was not measured.
 
 The flow-count class is also deep in logic. In ``ppb_order_flows``, the count of the enqueued flow is selected
 from 128 flows and tested for zero in the same cycle, which is about 10 of the 13 gate levels from ``e2_flow``

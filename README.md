@@ -170,8 +170,8 @@ Open (the misses stand in `signoff/pending` with their figures):
   dispatch header bits from slice 2, where one 350 um wire from the row channel reads 512.8 ps with
   global-route parasitics against 180.0 ps at placement. A fanout bound of 32 for repair, tried beside it, was
   not taken. The flow-count read of the ordering unit (a 128-flow select and zero test in one cycle) is the
-  candidate for an RTL change, and the tree leaves the gated registers of the ordering unit about 110 ps
-  before the ungated ones at SS.
+  candidate for an RTL change. On the worst path after the tree, the flow-count register behind its clock gate
+  is clocked 111.4 ps before the advance register that launches the path (SS).
 - Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
   The repair stage at global route takes RTL change 4's placement from -98.6 to -30.0 ps there (top-place-14).
 - Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
