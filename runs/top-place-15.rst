@@ -60,8 +60,8 @@ before repair.
      - -193.0 ps, TNS -143,961 ps
    * - hold after the repair stage
      - -30.0 ps
-     - -15.1 ps (588 scan-input delay cells)
-     - __BHOLD__
+     - -15.1 ps (588 scan-input delay cells, 1,399 hold buffers)
+     - -73.0 ps (637 and 1,280), setup -182.0 ps
    * - failing endpoints, first three classes
      - not counted
      - flow counts 1,154, tags 1,033, context queues 923
