@@ -88,8 +88,11 @@ groups of slice 2, and placement parasitics read them far kinder. In variant ``a
 
 ``place21051`` drives a single load over 59.6 fF of wire, about 350 um, from the row channel to the band. The
 wire's delay is 180.0 ps with placement parasitics and 512.8 ps with global-route parasitics. Placement repair
-saw no slew or capacitance miss on it and left it unbuffered. The slices' crossings were planned on M7. Which
-layers global route gave this net, and why, was not read before landing.
+saw no slew or capacitance miss on it and left it unbuffered. Its driver stands in the row channel at
+(178.3, 163.4 um) and its load in the band at (227.7, 315.9 um). Global route did not cross slice 1 on M7 as
+planned. Its guides run 118 um east on M2 along the row channel to x = 298 um, past the slices' east edge, then
+146 um north on M3, and back west on M4 to M6, about 330 um on the two most resistive layers. Why global route
+finds no way up to M7 in the row channel was not read before landing.
 
 After the tree, the worst path of variant ``a`` shows a second cause. It runs from ``u_advance.a3_flow[1]``,
 clocked at 595.0 ps, to a flow-count word behind its clock gate, clocked at 483.6 ps. After 37.0 ps of

@@ -168,7 +168,8 @@ Open (the misses stand in `signoff/pending` with their figures):
   On the views of the signed-off slice (top-place-15) the same flow reads -352.4 ps at global route and
   -193.0 ps after `repair_design`, with -15.1 ps of hold after the stage. The worst endpoints there are the
   dispatch header bits from slice 2, where one 350 um wire from the row channel reads 512.8 ps with
-  global-route parasitics against 180.0 ps at placement. A fanout bound of 32 for repair, tried beside it, was
+  global-route parasitics against 180.0 ps at placement. Global route runs it along the row channel on M2 and
+  up the east edge on M3, instead of over slice 1 on M7 as planned. A fanout bound of 32 for repair, tried beside it, was
   not taken. The flow-count read of the ordering unit (a 128-flow select and zero test in one cycle) is the
   candidate for an RTL change. On the worst path after the tree, the flow-count register behind its clock gate
   is clocked 111.4 ps before the advance register that launches the path (SS).
