@@ -33,6 +33,8 @@ module ppb_order_flows
   logic [FLOWS-1:0]   pending_valid;
   logic [HEAD_W-1:0]  pending_head [FLOWS];
 
+  logic [FLOWS-1:0]   e1_hot;
+  logic [FLOWS-1:0]   a2_hot;
   logic [FLOWS-1:0]   e2_hot;
   logic [FLOWS-1:0]   a3_hot;
   logic [FLOWS-1:0]   pop_hot;
@@ -43,6 +45,10 @@ module ppb_order_flows
   logic [FLOWS-1:0]   count_clk;
   logic [FLOWS-1:0]   head_clk;
 
+  logic [COUNT_W-1:0] e1_stored;
+  logic [COUNT_W-1:0] a2_stored;
+  logic [COUNT_W-1:0] e1_count;
+  logic [COUNT_W-1:0] a2_count;
   logic [COUNT_W-1:0] e2_count;
   logic [COUNT_W-1:0] a3_count;
   logic               same_flow;
@@ -52,6 +58,8 @@ module ppb_order_flows
 
   // flow decoders
   for (genvar f = 0; f < FLOWS; f++) begin : g_hot
+    assign e1_hot[f]     = e1_flow == FLOW_W'(f);
+    assign a2_hot[f]     = a2_flow == FLOW_W'(f);
     assign e2_hot[f]     = e2_flow == FLOW_W'(f);
     assign a3_hot[f]     = a3_flow == FLOW_W'(f);
     assign pop_hot[f]    = pop_flow == FLOW_W'(f);
@@ -62,14 +70,31 @@ module ppb_order_flows
 
   // count and pending reads
   always_comb begin
-    e2_count = '0;
-    a3_count = '0;
-    pop_head = '0;
+    e1_stored = '0;
+    a2_stored = '0;
+    pop_head  = '0;
     for (int f = 0; f < FLOWS; f++) begin
-      e2_count = e2_count | (e2_hot[f] ? count[f] : '0);
-      a3_count = a3_count | (a3_hot[f] ? count[f] : '0);
-      pop_head = pop_head | (pop_hot[f] ? pending_head[f] : '0);
+      e1_stored = e1_stored | (e1_hot[f] ? count[f] : '0);
+      a2_stored = a2_stored | (a2_hot[f] ? count[f] : '0);
+      pop_head  = pop_head | (pop_hot[f] ? pending_head[f] : '0);
     end
+  end
+
+  // The counts of E2 and A3 are read one stage early and registered, to keep the
+  // 128-way select out of their cycle. The writes of the read cycle land at the
+  // same edge, so they are forwarded, the enqueue ahead of the advance as in the rows.
+  assign e1_count = rst ? '0
+                  : e2_valid && e2_flow == e1_flow ? e2_count_next
+                  : a3_valid && a3_flow == e1_flow ? a3_count_next
+                  : e1_stored;
+  assign a2_count = rst ? '0
+                  : e2_valid && e2_flow == a2_flow ? e2_count_next
+                  : a3_valid && a3_flow == a2_flow ? a3_count_next
+                  : a2_stored;
+
+  always_ff @(posedge clk) begin
+    e2_count <= e1_count;
+    a3_count <= a2_count;
   end
 
   assign same_flow = a3_valid && a3_flow == e2_flow;
@@ -85,7 +110,7 @@ module ppb_order_flows
   // the E1 and A2 registers, so that the row gates take only flops.
   always_ff @(posedge clk) begin
     for (int f = 0; f < FLOWS; f++) begin
-      row_write[f] <= !rst && ((e1_valid && e1_flow == FLOW_W'(f)) || (a2_valid && a2_flow == FLOW_W'(f)));
+      row_write[f] <= !rst && ((e1_valid && e1_hot[f]) || (a2_valid && a2_hot[f]));
     end
   end
 
@@ -151,6 +176,10 @@ module ppb_order_flows
         else $error("ppb_order: empty flow %0d holds a pending head", e2_flow);
       assert (row_write == (e2_write | a3_write))
         else $error("ppb_order: registered row decode differs from the E2 and A3 writes");
+      assert (!(e2_valid && e2_count != count[e2_flow]))
+        else $error("ppb_order: registered count %0d of flow %0d at E2 differs from the row's %0d", e2_count, e2_flow, count[e2_flow]);
+      assert (!(a3_valid && a3_count != count[a3_flow]))
+        else $error("ppb_order: registered count %0d of flow %0d at A3 differs from the row's %0d", a3_count, a3_flow, count[a3_flow]);
     end
   end
 
