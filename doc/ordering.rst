@@ -31,6 +31,9 @@ Storage
    * - row decode
      - 128 flops
      - per flow: an E2 or A3 write of the flow's count in the next cycle, registered from E1 and A2
+   * - count reads
+     - 2 x 11 flops
+     - the counts of the flows in E2 and in A3, read in E1 and A2
    * - done bits
      - 4 x ``CONTEXTS`` flops
      - the response of the tag's header has arrived and the header is not yet dispatched
@@ -55,6 +58,8 @@ The FIFO's entry at the write pointer is therefore always free, the next entry i
 
 The rows of the flow counts and the pending heads are clocked from a one-hot row decode that is registered from E1 and A2, so that it equals the E2 and A3 writes of the next cycle and the gates take only flops. A pending-head row is loaded on every such write while its valid bit is 0, because the row is not read until the bit is set, and only the valid bit depends on the empty test.
 
+The counts that E2 and A3 use are read one stage earlier, the count of F in E1 and that of the advancing flow in A2, and are registered. The rows are written at the same edge by the E2 and A3 of the read cycle, so a read of a flow that one of them writes takes the written value instead of the row, the E2 value ahead of the A3 value as in the rows, and 0 in reset. Neither pipeline has a stall or an enable, and E2 and A3 hold exactly what E1 and A2 held one cycle earlier, which makes each registered count equal to its flow's row in E2 and A3. The empty test, the successor test and both count updates start at these flops, and the 128-flow select is made in the E1 and A2 cycle.
+
 Head advance
 ------------
 
@@ -71,7 +76,7 @@ A flow in the ready-flow FIFO is popped, its head is dispatched, and its next he
    * - A1 head
      - The head record H is the captured pending head or the head table read data. The context read of H is launched on the macro of H's slice, which writes no queued link in this cycle.
    * - A2 context
-     - The context word of H is taken, in priority order, from a link produced by an enqueue in this cycle (E2) for H, from the youngest queued link for H, or from the macro's read data, and is registered. ``dsp_next`` is the one-hot slice of H.
+     - The count of the flow is read. The context word of H is taken, in priority order, from a link produced by an enqueue in this cycle (E2) for H, from the youngest queued link for H, or from the macro's read data, and is registered. ``dsp_next`` is the one-hot slice of H.
    * - A3 select
      - ``dsp_valid``, ``dsp_slot`` and the dispatch meta leave from registers. The done bit of H is cleared and the flow count is decremented. If the count was 2 or more before the decrement, H has a successor M: the head table is written with M and its length, and the done bit of M or a response for M in this cycle pushes the flow on FIFO port 3. Otherwise the waiting bit of M is set. A count of 1 ends the advance with the flow empty.
 
@@ -109,7 +114,7 @@ Enqueue pipeline
    * - E0 accept
      - ``enq_valid`` is registered with the tag N, flow F and length L.
    * - E1 tail
-     - The tail table read of F is launched.
+     - The tail table read of F is launched, and the count of F is read.
    * - E2 link
      - The flow is empty if its count is 0, or if it is 1 and an advance of F is in A3 in this cycle. An empty flow takes N as its pending head, and N is tested against its done bit and a response for N in this cycle: if either is set F goes to the enqueue push register, otherwise the waiting bit of N is set. The done bit of N is read in E1 and registered together with a response for N in E1, so E2 only adds the compare with its own cycle's response. Nothing clears the done bit of a tag that is being enqueued, so the registered value is the bit as E2 would read it. A flow that is not empty gets a link word {N, L, F} in the link queue of the tail's slice, addressed by the tail's slot. The tail table is written with N and the count is incremented.
    * - E3 push
@@ -190,8 +195,8 @@ Every table is accessed at fixed stages. The tables below give, for each port, t
      - A0 (captured and cleared)
      - set in E2 for an empty flow. An empty flow is not in the ready path, so E2 and A0 never meet on one flow.
    * - flow counts
-     - E2 and A3
-     - +1 in E2, -1 in A3. When both meet on one flow the A3 decision uses the count before both updates and the E2 decision uses the count after the decrement (the advance goes first).
+     - E1 and A2, registered for E2 and A3
+     - +1 in E2, -1 in A3. When both meet on one flow the A3 decision uses the count before both updates and the E2 decision uses the count after the decrement (the advance goes first). A read in E1 or A2 of a flow written in the same cycle takes the written value.
    * - done bits
      - A3 (M), E2 (N), A3 assertion on H, R0 assertion on X
      - set in R0, cleared in A3 for H, cleared while ``slice_clear`` of the slice is 1. Reads in A3 and E2 also compare with the response of the same cycle.
@@ -270,6 +275,8 @@ The RTL reports with ``$error``:
      - linked list broken
    * - A3 of a flow whose count is 0, or E2 into an empty flow that holds a pending head
      - flow count out of step with the lists
+   * - a registered count in E2 or A3 that differs from the flow's row
+     - count read out of step with the rows
    * - ``done_valid`` for the tag in A3
      - response and dispatch of one slot in one cycle
 
