@@ -88,3 +88,4 @@ top-place-14,ppb_top,3f27576,global route (repair at global route),-162.1,-13955
 slice-route-4,ppb_slice,f449214,detailed route and sign-off (not recorded),+98.0,0,+10.9,0,0,not read,not read,"staggered port buffers and a second M5 strap pair midway: VDD 0.207% and VSS 0.215% at clkbuf_leaf_58_clk (from 0.314% and 0.281%); whole sign-off SIGNOFF FAIL on electrical alone (11 pins at FF up to 322 ps against 320 ps on one net of fanout 92) besides the stale ir row; rebuilt from a clean build folder at 4 and 8 threads with the same slew pins"
 slice-route-5,ppb_slice,f1146b8,detailed route and sign-off (recorded),+82.95,0,+8.3,0,0,20788,not read,"fanout bound of 32 for repair (844 buffers on 165 nets in global placement); whole sign-off SIGNOFF PASS ppb_slice (28 passed), slew at FF 203.1 ps (was 322.0), VDD 0.199% and VSS 0.199%, 38.89 mW; 0 router markers after eight passes in 129 min on 8 threads; built from synthesis at 4 and 8 threads"
 top-place-15,ppb_top,7a40df0,global route (repair at global route),-193.0,-180458,-15.1,0,not run,not read,not read,"RTL change 4 on the views of slice-route-5, from synthesis, four threads, two variants: a (committed flow) -72.6 ps after the tree, -352.4 ps before and -193.0 ps after repair_design at global route, hold -15.1 ps after the repair stage; b (TOP_MAX_FANOUT = 32) -157.7 ps after the tree with a third of the TNS, -340.8 and -193.0 ps at global route, not taken; worst class at global route: dispatch header bits from slice 2, one 350 um wire read at 180.0 ps by placement and 512.8 ps by global route"
+top-place-16,ppb_top,a327bbd,global route (repair at global route),-166.4,-166743,-22.8,0,not run,not read,not read,"RTL change 5 on the views of slice-route-5, from synthesis, four threads, committed flow: -109.0 ps after the tree (TNS -62,344 ps), -229.4 ps before and -166.4 ps after repair_design at global route (top-place-15 a: -352.4 and -193.0 ps); failing endpoints 2,467 against 3,647, flow-count class 1,230 to 46; worst class now the dispatch header bits from slice 2"
