@@ -63,7 +63,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-8 | `scripts/clamp_list.py` | dfa88fc |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-8; 22,964 chain flops never change in them and 88 (behind SRAM outputs) stay unknown | `scripts/capture_sim.py` (signoff-top-5) | dfa88fc |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 11 of 11 steps on a clean clone of 21f075a in 24 minutes beside a detailed route (12.4 minutes unloaded on effd451) | `bash .ci/run` | 21f075a, effd451 |
+| landing checks (CI) | about 20 minutes | 11 of 11 steps on a clean clone of a327bbd (RTL change 5), run at low priority beside a detailed route and a clock tree (its longer lane took 47 minutes); 12.4 minutes unloaded on effd451 | `bash .ci/run` | a327bbd, effd451 |
 
 ## Build and test
 
@@ -117,11 +117,12 @@ release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since 
 (top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
 each row names, up to 7a40df0 (slice-route-5 and top-place-15).
 
-The RTL was frozen at 521e684 (specification, section RTL freeze); the four changes since have their reasons in
+The RTL was frozen at 521e684 (specification, section RTL freeze); the five changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
 reaches a clock-gate enable), `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering
 unit and the search queues) and `runs/rtl-change-4.rst` (the ready inputs are the last select before the port
-registers; after release 1.0). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
+registers; after release 1.0) and `runs/rtl-change-5.rst` (the flow counts of E2 and A3 read one stage early and
+registered, which took the flow-count class at global route from 1,230 failing endpoints to 46 in top-place-16). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
 die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
@@ -170,9 +171,11 @@ Open (the misses stand in `signoff/pending` with their figures):
   dispatch header bits from slice 2, where one 350 um wire from the row channel reads 512.8 ps with
   global-route parasitics against 180.0 ps at placement. Global route runs it along the row channel on M2 and
   up the east edge on M3, instead of over slice 1 on M7 as planned. A fanout bound of 32 for repair, tried beside it, was
-  not taken. The flow-count read of the ordering unit (a 128-flow select and zero test in one cycle) is the
-  candidate for an RTL change. On the worst path after the tree, the flow-count register behind its clock gate
-  is clocked 111.4 ps before the advance register that launches the path (SS).
+  not taken. RTL change 5 registers the flow-count read of the ordering unit one stage early. On its top
+  (top-place-16, not routed) global route reads -229.4 ps before repair and -166.4 ps after `repair_design`,
+  with 2,467 failing endpoints against 3,647. The worst are now the dispatch header bits from slice 2, then the
+  context queues (-139.0 ps) and the tags unit (-102.9 ps). Below the root delay chain the registers' tree and
+  the clock gates' tree share no buffer, so the derates act on about 360 ps of each path's clock.
 - Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
   The repair stage at global route takes RTL change 4's placement from -98.6 to -30.0 ps there (top-place-14).
 - Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
