@@ -136,7 +136,9 @@ export TOP_GRT_SETUP_PASSES ?= 0
 # it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Resistance-aware routing moves the critical nets to the upper layers (M7 use 15.9% -> 20.1%). Global route
+# read the placement of top-place-16 at -229.4 ps before repair without it and -59.1 ps with it (top-place-17).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose -resistance_aware
 # Detailed route stopped twice on this top (DRT-0255): with the SRAMs off
 # the tracks at the tail table's pins, and with them on the tracks at the
 # ring_clk pin, which stood half outside the die (top-route-2). Both are
