@@ -81,9 +81,11 @@ reads 156.8 ps, and a buffer tree of 69 loads into 256 header flops::
      1   10.3   29.7  156.8  907.9 v place19718/Y (BUFx12f_ASAP7_75t_SL)
     69   45.6   57.3   46.0 1086.3 v place19033/Y (BUFx10_ASAP7_75t_L)
 
-The nets that the repair changes are routed again by the incremental global route, which the stage calls without
-the option. That these nets went back to the lower layers was not checked on their guides. The next step is to
-route them resistance-aware too, or to leave the crossing nets out of ``repair_design`` at this stage.
+The nets that the repair changes are routed again by the incremental global route. A second run of the repair
+stage on the same routed database, with ``grt::set_resistance_aware 1`` set before it, gave the same -100.2 ps,
+so the incremental route is not the cause on its own. The guides of the new buffers' nets were not read. Leaving
+the crossing nets out of ``repair_design`` at this stage, or sizing their repeaters in the row channel by hand, is
+the next thing to try.
 
 Not done
 --------

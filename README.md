@@ -178,8 +178,8 @@ Open (the misses stand in `signoff/pending` with their figures):
   the clock gates' tree share no buffer, so the derates act on about 360 ps of each path's clock.
   Global route without `-resistance_aware` put long critical nets on M2 and M3. With it (top-place-17, now in
   the flow) the same tree reads -59.1 ps before repair and hold -11.5 ps, with no overflow. `repair_design`
-  then leaves -100.2 ps on the crossing from slice 2's `out_valid`, whose new buffers are routed again by the
-  incremental global route, and the stage ends with hold at +9.5 ps.
+  then leaves -100.2 ps on the crossing from slice 2's `out_valid`, where its new buffers add a 156.8 ps wire
+  (the cause is not found), and the stage ends with hold at +9.5 ps.
 - Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
   The repair stage at global route takes RTL change 4's placement from -98.6 to -30.0 ps there (top-place-14).
 - Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
