@@ -16,9 +16,9 @@ shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of release 1.0 (top-route-8): the band with the top's logic and SRAMs across the north,
-the four slices below it, the row channel between the slice pairs and the column channel between the east and
-west slices.*
+*The routed top of top-route-9, the first on the signed-off slice: the band with the top's logic and SRAMs across
+the north, the four slices below it, the row channel between the slice pairs and the column channel between the
+east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and 1.*
 
 ## Targets and results
 
@@ -46,15 +46,15 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open | slice-route-5 (sign-off) | f1146b8 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
-| top setup WNS, SS, `func` | not negative | routed (top-route-8, release 1.0): -328.0 ps at SS over 4,598 endpoints (ordering unit, `u_advance.a3_word` to the tags unit) and -32.0 ps at TT; at global route, with its parasitics: -260.8 ps on the same placement that placement parasitics read at -87.1 ps, and -36.1 ps after 1,280 iterations of repair at global route (stopped); after the tree with placement parasitics: -195.2 ps (ring3b), -160.2 ps (RTL change 2), -87.1 ps (RTL change 3), -104.1 ps worst and TNS -53,631 against -88,040 ps (RTL change 4, not routed); RTL change 4 with the core reset tree rebuilt: -60.2 ps after the tree, -305.9 ps at global route and -162.1 ps after the repair stage there (slew buffers only, setup repair off), with -77.8 ps reached by an unbounded setup repair that was stopped | signoff-top-5, top-place-12, top-place-13, top-place-14, top-place-9, rtl-change-2, rtl-change-3, rtl-change-4 | dfa88fc, 4b04fb7, 3f27576, 1f67f68, 3994e0c, eabb07b, 7e10b82 |
-| top hold WNS, SS and FF | not negative | routed (top-route-8): -39.0 ps at SS (107 endpoints) and -43.8 ps at FF (568); after the tree with placement parasitics: -15.2 ps after 1,852 delay cells on scan inputs and 1,895 hold buffers (clk1), where repair alone had stalled at -22.7 ps (rtl8) and -32.5 ps (rtl7); at global route with its parasitics (RTL change 4): -98.6 ps before and -30.0 ps after 581 scan-input delay cells and 490 hold buffers | signoff-top-5, top-place-12, top-place-11, top-place-14 | dfa88fc, 4b04fb7, effd451, 3f27576 |
-| top slew | 320 ps | 1,450 pins over at SS, worst 882.3 ps, and 2 outputs over 46.08 fF (top-route-8); 2,119 pins on top-route-6 | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
+| top setup WNS, SS, `func` | not negative | routed on the signed-off slice (top-route-9, RTL change 4): -243.4 ps at SS over 4,125 endpoints (slice 2's isolation groups to the dispatch header bits across slice 1, then the tags unit), met at TT; release 1.0 (top-route-8): -328.0 ps; at global route with its parasitics after `repair_design`: -193.0 ps on RTL change 4 (top-place-15), -166.4 ps on RTL change 5 (top-place-16), and with resistance-aware global route -59.1 ps before and -100.2 ps after `repair_design` (top-place-17, not routed) | signoff-top-6, signoff-top-5, top-place-15, top-place-16, top-place-17 | 8faa99d, dfa88fc, 7a40df0, a327bbd |
+| top hold WNS, SS and FF | not negative | routed (top-route-9): met at SS and TT, -8.5 ps at FF over 21 endpoints in the ring counters; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF; +9.5 ps after the repair stage of top-place-17 with global-route parasitics | signoff-top-6, signoff-top-5, top-place-17 | 8faa99d, dfa88fc, a327bbd |
+| top slew | 320 ps | 582 pins over at SS, worst 614.1 ps, 333 at TT and 320 at FF (top-route-9); 1,450 pins at SS, worst 882.3 ps, on top-route-8 | signoff-top-6, signoff-top-5 | 8faa99d, dfa88fc |
 | top routing and DRC | no overflow, no marker | global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | top-route-8, signoff-top-5 | dfa88fc |
-| top layout against netlist | no short or open | 67 shorts, no open (75 on top-route-6, 546 shorts and 2 opens in the old band) | signoff-top-5, signoff-top-3 | dfa88fc, 87920bf |
+| top layout against netlist | no short or open | 49 shorts, no open (top-route-9); 67 on top-route-8 | signoff-top-6, signoff-top-5 | 8faa99d, dfa88fc |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | routed top-route-8, sustained window: VDD 4.09%, VDD_SW 2.59%, VSS 3.54% (5.04%, 2.43% and 4.82% on top-route-6); stack-up of both levels 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | dfa88fc, 2847400 |
+| static IR, top share, per rail | 2.1% at the workload's power | routed top-route-9, sustained window: VDD 3.64%, VSS 3.04%, VDD_SW within the share (top-route-8: 4.09%, 2.59%, 3.54%); stack-up of both levels on top-route-8 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-6, signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | 8faa99d, dfa88fc, 2847400 |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-8 (16,490 of 16,511 flops on chains, 21 excluded) | `scripts/scan_shift.py` | dfa88fc |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-8 | `scripts/reset_four_state.py` | dfa88fc |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-8 with the routed slice, both trees kept and nothing forced, from random and all-ones starts; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-5) | dfa88fc |
