@@ -41,6 +41,12 @@ checks ran beside it on four jobs (``scripts/run_signoff.sh`` with the top's ste
        last horizontal overflow (top-place-15); the rest are mostly M5 end-of-line keep-out at the slices' pin
        edges
      - 604 shorts traced, 26 of 30 items fail
+   * - clocks
+     - open
+     - port register skew 71.1 ps at SS (18 of 1,471 over 45.5 ps), 63.3 ps at TT, 58.4 ps at FF, at
+       ``u_order.u_flows.g_head[21].word[21]``; clock slew 173.0 ps at TT on 20 of 16,511 pins
+       (``u_order.u_flows.g_head[124].word[0]``)
+     - port skew 55.6 ps at SS; slew 341.9 ps on 8 pins
    * - ir
      - open
      - VDD 3.64% (25.5 mV at ``place23929``, 10.7 by 309.2 um), VSS 3.04% (21.3 mV at ``_90893_``, 134.7 by

@@ -154,47 +154,36 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not signed off, and it is still built against the views of slice-route-3; release 1.0 holds that
-  slice too, so its release runs fail at both levels.
-- Top setup: -328.0 ps at SS on the routed top, in the ordering unit (`u_advance.a3_word` to the tags unit's
-  waiting bits). Global route reads this placement about 200 ps worse than placement parasitics do, so the
-  setup gate after the tree was read too kindly; repair at global route took it to -36.1 ps in a trial that was
-  stopped (top-place-13) and is not yet in the flow. RTL change 4 (on main after release 1.0) shortens the `tmd_ready`
-  and `srq_ready` paths, measured after the tree only.
-  On main, the core reset synchronizer's net is rebuilt timing-driven after the tree (it had been buffered as a
-  600 ps chain into the flow-count clock-gate enables), and a repair stage after global route sees the ordering
-  unit's wires. Setup repair there is not yet bounded in time (top-place-14: unbounded it reached -77.8 ps in
-  five minutes and then ran 80 minutes without moving the worst endpoint), so it is off and the stage leaves
-  -162.1 ps at global route.
-  On the views of the signed-off slice (top-place-15) the same flow reads -352.4 ps at global route and
-  -193.0 ps after `repair_design`, with -15.1 ps of hold after the stage. The worst endpoints there are the
-  dispatch header bits from slice 2, where one 350 um wire from the row channel reads 512.8 ps with
-  global-route parasitics against 180.0 ps at placement. Global route runs it along the row channel on M2 and
-  up the east edge on M3, instead of over slice 1 on M7 as planned. A fanout bound of 32 for repair, tried beside it, was
-  not taken. RTL change 5 registers the flow-count read of the ordering unit one stage early. On its top
-  (top-place-16, not routed) global route reads -229.4 ps before repair and -166.4 ps after `repair_design`,
-  with 2,467 failing endpoints against 3,647. The worst are now the dispatch header bits from slice 2, then the
-  context queues (-139.0 ps) and the tags unit (-102.9 ps). Below the root delay chain the registers' tree and
-  the clock gates' tree share no buffer, so the derates act on about 360 ps of each path's clock.
-  Global route without `-resistance_aware` put long critical nets on M2 and M3. With it (top-place-17, now in
-  the flow) the same tree reads -59.1 ps before repair and hold -11.5 ps, with no overflow. `repair_design`
-  then leaves -100.2 ps on the crossing from slice 2's `out_valid`, where its new buffers add a 156.8 ps wire
-  (the cause is not found), and the stage ends with hold at +9.5 ps.
-- Top hold: -39.0 ps at SS and -43.8 ps at FF on the routed top, left by hold repair with placement parasitics.
-  The repair stage at global route takes RTL change 4's placement from -98.6 to -30.0 ps there (top-place-14).
-- Slew: 1,450 pins over 320 ps at SS (worst 882.3 ps) and two outputs over the capacitance limit.
-- Clocks: port register skew 55.6 ps at SS against 45.5 ps (10 of 1,469 port registers, 123.2 ps and 355 on
-  top-route-6), and clock slew 341.9 ps at TT on the 8 clock pins of the ring reset synchronizers.
-- Routing: 5,002 router violations after six passes, 3,502 of them M5 end-of-line keep-out at the slices' M5 pins
-  along their north edges, and shorts on M3 against the `VDD` rails; 67 LVS shorts; `drc` finds 48 markers outside the stock classes (M4 to M6 and V4, V5 spacing) on the 267 of
-  1,333 windows that it drew.
-- IR over the sustained window: `VDD` 4.09%, `VDD_SW` 2.59% and `VSS` 3.54% against 2.1%, at placement buffers
-  in the band's south rows above the pins of slice 0; the stack-up of both levels reads 4.09%, 2.91% and 3.54% against 2.4%; `func_half` was not analysed on this route (2.71% and 2.94% on
-  top-route-6).
+- The top is not signed off. Its latest route, top-route-9, is the first on the signed-off slice (RTL change 4,
+  signoff-top-6). Release 1.0 holds slice-route-3, so its release runs fail at both levels.
+- Top setup: -243.4 ps at SS on top-route-9 (4,125 endpoints), led by the crossing from slice 2's isolation
+  groups to the dispatch header bits, then the tags unit; met at TT. Release 1.0 read -328.0 ps.
+  At global route the flow read -193.0 ps after `repair_design` for that placement (top-place-15), where one
+  350 um wire from the row channel to `tmd_hdr[43]` ran on M2 and M3 and read 512.8 ps. RTL change 5 registers
+  the flow-count read one stage early and takes that class from 1,230 failing endpoints to 46 (top-place-16,
+  -166.4 ps after `repair_design`). Resistance-aware global route, now in the flow, reads the same tree at
+  -59.1 ps before repair with no overflow (top-place-17). `repair_design` then leaves -100.2 ps on the crossing
+  from slice 2's `out_valid`, where its new buffers add a 156.8 ps wire, and the cause is not found. Neither
+  run was detail-routed. Setup repair at global route is off, since it is not bounded in time (top-place-14).
+  Below the root delay chain the registers' tree and the clock gates' tree share no buffer, so the derates act
+  on about 360 ps of each path's clock.
+- Top hold: met at SS and TT on top-route-9, -8.5 ps at FF over 21 endpoints in the ring counters (-43.8 ps on
+  release 1.0). The repair stage of top-place-17 ends at +9.5 ps with global-route parasitics.
+- Slew: 582 pins over 320 ps at SS on top-route-9 (worst 614.1 ps), 320 at FF.
+- Clocks: port register skew 71.1 ps at SS against 45.5 ps (18 of 1,471 port registers) and clock slew 173.0 ps
+  at TT on 20 pins, both in the flow table's head words (top-route-9). Global-route parasitics spread that
+  table's clock arrivals from 478 to 716 ps at SS.
+- Routing: 8,269 router markers after six passes on top-route-9 (3,559 M5 end-of-line keep-out at the slices'
+  pin edges, 2,302 shorts on M2 to M4), and 8,238 violations traced by sign-off, 3,610 of them in a 40 by 20 um
+  window at the band's south edge over slice 1; 49 LVS shorts. `drc` on this route is given in signoff-top-6.
+- IR over the sustained window on top-route-9: `VDD` 3.64% and `VSS` 3.04% against 2.1%, `VDD_SW` within its
+  share. The stack-up of both levels (4.09%, 2.91% and 3.54% against 2.4%) and `func_half` (2.71% and 2.94%)
+  are from earlier routes.
 - The tail table's clocks stand 2.2 ps after the register mean at FF, where the SRAMs must be early (targets).
 - The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
   not depend on it; on the slice the route stops at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
-- Flat timing on top-route-8 fails with the top's setup and hold.
+- Flat timing across both levels fails with the top's setup and hold (top-route-8; top-route-9 is given in
+  signoff-top-6).
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
