@@ -6,6 +6,11 @@ through ``signoff run signoff/ppb_top.toml -j 10 --record`` at commit 8faa99d, t
 from, in a checkout of its own whose build folder held that top and the slice of slice-route-5. The project's own
 checks ran beside it on four jobs (``scripts/run_signoff.sh`` with the top's steps).
 
+The run had not ended when this record was written, 68 minutes in. ``drc`` was still running, and ``levels``,
+``goals`` and ``record`` come after it, so the run gave no verdict and ``runs/signoff.csv`` was not renewed. Of the
+own checks, at-speed capture, flat timing, the physical targets and the IR stack-up had not ended or not started.
+The table gives every check that had ended.
+
 .. list-table::
    :header-rows: 1
 

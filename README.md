@@ -115,7 +115,7 @@ after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
 (`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
 (top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
-each row names, up to 7a40df0 (slice-route-5 and top-place-15).
+each row names, up to a327bbd (top-place-16 and top-place-17) and 8faa99d (top-route-9, signoff-top-6).
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the five changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -175,15 +175,15 @@ Open (the misses stand in `signoff/pending` with their figures):
   table's clock arrivals from 478 to 716 ps at SS.
 - Routing: 8,269 router markers after six passes on top-route-9 (3,559 M5 end-of-line keep-out at the slices'
   pin edges, 2,302 shorts on M2 to M4), and 8,238 violations traced by sign-off, 3,610 of them in a 40 by 20 um
-  window at the band's south edge over slice 1; 49 LVS shorts. `drc` on this route is given in signoff-top-6.
+  window at the band's south edge over slice 1; 49 LVS shorts. `drc` on this route had not ended when these figures were committed (signoff-top-6).
 - IR over the sustained window on top-route-9: `VDD` 3.64% and `VSS` 3.04% against 2.1%, `VDD_SW` within its
   share. The stack-up of both levels (4.09%, 2.91% and 3.54% against 2.4%) and `func_half` (2.71% and 2.94%)
   are from earlier routes.
 - The tail table's clocks stand 2.2 ps after the register mean at FF, where the SRAMs must be early (targets).
 - The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
   not depend on it; on the slice the route stops at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
-- Flat timing across both levels fails with the top's setup and hold (top-route-8; top-route-9 is given in
-  signoff-top-6).
+- Flat timing across both levels fails with the top's setup and hold on top-route-8; on top-route-9 it had not
+  run when these figures were committed.
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
