@@ -7,7 +7,7 @@ from, in a checkout of its own whose build folder held that top and the slice of
 checks ran beside it on four jobs (``scripts/run_signoff.sh`` with the top's steps).
 
 The run had not ended when this record was written, 68 minutes in. ``drc`` was still running, and ``levels``,
-``goals`` and ``record`` come after it, so the run gave no verdict and ``runs/signoff.csv`` was not renewed. Of the
+``goals``, ``faults`` and ``record`` had not reported, so the run gave no verdict and ``runs/signoff.csv`` was not renewed. Of the
 own checks, at-speed capture, flat timing, the physical targets and the IR stack-up had not ended or not started.
 The table gives every check that had ended.
 
@@ -18,8 +18,8 @@ The table gives every check that had ended.
      - Result
      - Figures (top-route-9)
      - top-route-8 (signoff-top-5)
-   * - lock, size, placement, design, structure, bench, coverage, crossings, equiv, grid, macros, gatesim,
-       power, parasitics, corners
+   * - lock, size, placement, design, structure, bench, coverage, mutants, crossings, equiv, rtl, grid, macros,
+       gatesim, power, parasitics, corners, sdc, constrained, exceptions
      - pass
      - the final netlist proves equal to the synthesised one, and the bench passes on the final netlist from three
        random starts and from all ones (24 of 24)
