@@ -6,10 +6,14 @@ through ``signoff run signoff/ppb_top.toml -j 10 --record`` at commit 8faa99d, t
 from, in a checkout of its own whose build folder held that top and the slice of slice-route-5. The project's own
 checks ran beside it on four jobs (``scripts/run_signoff.sh`` with the top's steps).
 
-The run had not ended when this record was written, 68 minutes in. ``drc`` was still running, and ``levels``,
-``goals``, ``faults`` and ``record`` had not reported, so the run gave no verdict and ``runs/signoff.csv`` was not renewed. Of the
-own checks, at-speed capture, flat timing, the physical targets and the IR stack-up had not ended or not started.
-The table gives every check that had ended.
+The recorded run ended in 69 minutes, ``drc`` last (4,108 s)::
+
+   SIGNOFF OPEN ppb_top (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical,
+   levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+It renewed the top's figures in ``runs/signoff.csv`` (power 79.07 mW against 232.1 mW on top-route-8, which was
+not looked into). Of the own checks, at-speed capture, flat timing, the physical targets and the IR stack-up had
+not ended or not started when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +50,20 @@ The table gives every check that had ended.
        last horizontal overflow (top-place-15); the rest are mostly M5 end-of-line keep-out at the slices' pin
        edges
      - 604 shorts traced, 26 of 30 items fail
+   * - drc
+     - open
+     - 3 of 18 rule items pass; markers outside the stock classes in M3 to M6 spacing and bends, for example 142
+       of M4.S.2, 41 of M4.AUX.3 and 24 of M5.S.2, at (159 to 184, 311 to 316 um) and (160, 410 um)
+     - 48 markers on the 267 windows drawn
+   * - levels
+     - open
+     - "no run of its own has judged this GDS" for ``ppb_slice``, although the top holds the GDS of
+       slice-route-5, whose whole run passed in another build folder
+     - the top held the GDS of slice-route-3
+   * - goals
+     - pass
+     - 3 of 3
+     - not read
    * - clocks
      - open
      - port register skew 71.1 ps at SS (18 of 1,471 over 45.5 ps), 63.3 ps at TT, 58.4 ps at FF, at

@@ -175,7 +175,8 @@ Open (the misses stand in `signoff/pending` with their figures):
   table's clock arrivals from 478 to 716 ps at SS.
 - Routing: 8,269 router markers after six passes on top-route-9 (3,559 M5 end-of-line keep-out at the slices'
   pin edges, 2,302 shorts on M2 to M4), and 8,238 violations traced by sign-off, 3,610 of them in a 40 by 20 um
-  window at the band's south edge over slice 1; 49 LVS shorts. `drc` on this route had not ended when these figures were committed (signoff-top-6).
+  window at the band's south edge over slice 1; 49 LVS shorts; `drc` passes 3 of 18 rule items, with its markers in the same places. The recorded run ends
+  SIGNOFF OPEN (21 passed, signoff-top-6).
 - IR over the sustained window on top-route-9: `VDD` 3.64% and `VSS` 3.04% against 2.1%, `VDD_SW` within its
   share. The stack-up of both levels (4.09%, 2.91% and 3.54% against 2.4%) and `func_half` (2.71% and 2.94%)
   are from earlier routes.
