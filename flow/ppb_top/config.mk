@@ -125,7 +125,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # routed database first. The flow's own repair there runs inside the global
 # route session and writes nothing until it ends (two hours in top-place-13).
 export SKIP_INCREMENTAL_REPAIR = 1
-export TOP_GRT_SETUP_PASSES ?= 0
+# Setup repair there only removes buffers, sizes and swaps pins, and stops
+# after 500 iterations. Its full sequence was not bounded in time
+# (top-place-14), and this one stalled after about 490 (top-place-18).
+export TOP_GRT_SETUP_PASSES ?= 2
+export TOP_GRT_SETUP_SEQUENCE ?= unbuffer,sizeup,swap
+export TOP_GRT_SETUP_ITERATIONS ?= 500
 # Global route runs its full rounds: the taller band and the slice abstract
 # without its M6 obstruction (flow/ppb_top/slice_abstract.tcl) took a trial
 # on the placed top from 195,245 overflows to 5,989 after three rounds.

@@ -31,14 +31,14 @@ global_route -end_incremental
 grt_report "after repair_design"
 
 # setup over the worst TNS_END_PERCENT of the failing endpoints
-# Each endpoint gets at most TOP_GRT_SETUP_PASSES passes, none at 0. Unbounded,
-# the repair took r11 from -162.1 to -77.8 ps in 200 iterations and then ran
-# 80 minutes without moving it; with five passes (r11b) it stood at -125.9 ps
-# after 50 minutes, so neither fits the stage yet.
+# repair_design buffers the long crossings for slew and costs them up to 80 ps
+# (top-place-17). Buffer removal, sizing and pin swaps take most of it back
+# and more, and stall after about 490 iterations (top-place-18).
 if {$::env(TOP_GRT_SETUP_PASSES) > 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -max_passes $::env(TOP_GRT_SETUP_PASSES) -verbose
+    -max_passes $::env(TOP_GRT_SETUP_PASSES) -sequence $::env(TOP_GRT_SETUP_SEQUENCE) \
+    -max_iterations $::env(TOP_GRT_SETUP_ITERATIONS) -verbose
   detailed_placement
   global_route -end_incremental
   grt_report "after setup repair"

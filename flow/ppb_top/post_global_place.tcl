@@ -20,10 +20,12 @@ scan_stitch_chains $::env(SCAN_CHAINS) $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT
 # ring station above the column channel
 # Unfenced, the placer put the ring station's cells into the row channel beside the ring pins' route, where
 # global route then overflowed (top-place-7). For global placement the cells get an inclusive region (other cells
-# may stand in it too) in the band's first 34 um above the column channel, below the SRAMs, with its edges on the
-# row and site grid. It is made here, after the scan flops are swapped, since the floorplan step replaces cells
-# after the floorplan script (12 of 992 stayed in a group made there, trial ring2), and an empty region stops the
-# first placement (GPL-0304). The resizer's hook takes it off again (pre_resize.tcl).
+# may stand in it too) between 8 and 34 um up the band, 100 um wide over the column channel and below the SRAMs,
+# with its edges on the row and site grid. From the band's edge, the station packed 1,000 cells over slice 1's
+# western pins, where top-route-9 kept 3,600 of its 8,269 router markers. It is made here, after the scan flops
+# are swapped, since the floorplan step replaces cells after the floorplan script (12 of 992 stayed in a group
+# made there, trial ring2), and an empty region stops the first placement (GPL-0304). The resizer's hook takes it
+# off again (pre_resize.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
@@ -36,11 +38,11 @@ foreach row [$block getRows] {
         set band_row $row_y
     }
 }
-set ring_first_row [expr {$band_row + 2 * $row_height}]
+set ring_first_row [expr {$band_row + 30 * $row_height}]
 set ring_region [odb::dbRegion_create $block ring_station]
-odb::dbBox_create $ring_region [expr {round(floor(110.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
-    [expr {round($ring_first_row * $dbu)}] [expr {round(floor(190.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
-    [expr {round(($ring_first_row + 126 * $row_height) * $dbu)}]
+odb::dbBox_create $ring_region [expr {round(floor(100.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
+    [expr {round($ring_first_row * $dbu)}] [expr {round(floor(200.0 / $site_width + 1e-6) * $site_width * $dbu)}] \
+    [expr {round(($ring_first_row + 98 * $row_height) * $dbu)}]
 set ring_group [odb::dbGroup_create $ring_region ring_station]
 set ring_cells 0
 foreach inst [$block getInsts] {

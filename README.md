@@ -80,7 +80,7 @@ for the Murphi models.
 | `make slice-place`, `make slice-final`, `make slice-views-final` | the slice to placement, to GDS, and the routed slice's views that the top is built against (LEF, slow and fast Liberty, GDS) |
 | `make top-place`, `make top-cts` | top synthesis, placement and clock tree against the slice's views from global route |
 | `make top-eco` | the ECO stage on the top's tree database: slice reset flops, clock ports, macros on the tracks, power grid, core reset tree |
-| `make top-grt` | global route, then the repair stage with global-route parasitics (`flow/ppb_top/grt_repair.tcl`: slew, capacitance, scan-input hold and hold; setup repair off) |
+| `make top-grt` | global route, then the repair stage with global-route parasitics (`flow/ppb_top/grt_repair.tcl`: slew and capacitance, setup by buffer removal, sizing and pin swaps in at most 500 iterations, scan-input hold and hold) |
 | `make top-final`, `make top-views` | top global and detailed route (six passes) and GDS against the routed slice's views, and the top's hand-off views |
 | `make handoff` | the hand-off files of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF) in `build/handoff/`, from the routed databases as they stand |
 | `make` | every level to GDS and the hand-off views |
