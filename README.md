@@ -10,7 +10,7 @@ isolation clamps of slices 2 and 3, which sit on the switchable rail VDD_SW.
 ![routed slice](runs/ppb_slice_routed.png)
 
 *The routed slice (run slice-route-5, signed off): four header banks in two mirrored columns facing the logic spine, the
-action store above them on the east edge, all pins on the north edge. The placed top of top-place-15 is in
+action store above them on the east edge, all pins on the north edge. The placed top of top-place-19 is in
 `runs/ppb_top_placed.png`, an earlier placed slice in `runs/ppb_slice_placed.png`, and `runs/ppb_top_units.png`
 shows a placed top by unit (top-place-9).*
 
