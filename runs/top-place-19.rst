@@ -75,8 +75,9 @@ slice 1 go with it. Its guides in the 28 by 9 um window are no fewer (1,509 nets
 guides against 3,460), because other cells took the free rows. Only a detailed route can decide it.
 
 The placed picture (``runs/ppb_top_placed.png``) shows the station in the region's eastern half, x = 150 to 200 um,
-and the western half nearly empty, as in top-place-15 from x = 110 to 150 um: the placer keeps other cells out of
-the region, although it is inclusive. A region of 50 um over x = 150 to 200 um would free about 1,700 um2 of the
+and the western half nearly empty, as in top-place-15 from x = 110 to 150 um. Between 8 and 34 um up the band,
+x = 100 to 150 um holds no ring cell and 101 others (1% of its area), and x = 150 to 200 um holds 989 ring cells and
+1,444 others (36%), so other cells stay out of the region although it is inclusive. A region of 50 um over x = 150 to 200 um would free about 1,700 um2 of the
 band's south rows.
 
 Not done
