@@ -16,7 +16,7 @@ shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of top-route-9, the first on the signed-off slice: the band with the top's logic and SRAMs across
+*The routed top of top-route-10 (top-route-9 before it), the first on the signed-off slice: the band with the top's logic and SRAMs across
 the north, the four slices below it, the row channel between the slice pairs and the column channel between the
 east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and 1.*
 
@@ -106,6 +106,14 @@ checkout.
 | `runs/` | the table of runs, run records, pictures and report excerpts |
 
 ## Status
+
+The latest routed top is top-route-10 (RTL change 5 with resistance-aware global route, signoff-top-7 at 25c433d):
+setup -200.5 ps at SS over 2,424 endpoints, hold met in every mode and corner, 316 slew pins at SS, 8,085 router
+markers, 164 LVS shorts, VDD 3.67%, VDD_SW 2.61% and VSS 3.71%. Its level check passes with the slice's whole run
+in the same build folder, so the levels item is closed. The flow since eca98bb adds bounded setup repair at
+global route and moves the ring station off the slices' pin rows (top-place-19: 116 failing endpoints at global
+route), not yet routed. Where the rows below give older figures, `signoff/pending` and the run records carry the
+newer ones.
 
 Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
 the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, slack, clocks, electrical and levels
