@@ -143,11 +143,17 @@ KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$
 # Every stage of the top depends on these files, so rewriting them after an edit to the script would
 # start the top's layout again from synthesis. They are written again when they are missing or older
 # than the routed slice.
-$(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.lef $(SLICE_FINAL_VIEWS)/ppb_slice.gds &: $(SLICE_RESULTS)/6_final.odb scripts/gds_strip_library.py | flow/ppb_slice/views.tcl
+$(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds &: $(SLICE_RESULTS)/6_final.odb scripts/gds_strip_library.py | flow/ppb_slice/views.tcl
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_slow CORNERS=slow SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_fast CORNERS=fast SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 	$(PYTHON_EXE) scripts/gds_strip_library.py $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)/ppb_slice.gds \
 	  --top ppb_slice --library $(KIT_GDS)
+
+# The abstract: the slow session writes the whole-layer and the exact abstracts, and the pin band
+# of the exact one is put into the whole-layer one here, so that an edit to that step rewrites the
+# abstract alone (the same step as in the view script, on the same files).
+$(SLICE_FINAL_VIEWS)/ppb_slice.lef: $(SLICE_FINAL_LIBS) scripts/abstract_edge.py
+	python3 scripts/abstract_edge.py $(SLICE_RESULTS)/6_final_occupied.lef $(SLICE_RESULTS)/6_final_exact.lef $@ --layers M6
 
 # typical view and constraints of each mode, read by no stage of the top's layout
 $(SLICE_TYPICAL_LIB): $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl
@@ -156,7 +162,7 @@ $(SLICE_TYPICAL_LIB): $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl
 $(SLICE_MODE_SDCS): $(SLICE_FINAL_VIEWS)/ppb_slice_%.sdc: $(SLICE_RESULTS)/6_final.odb flow/ppb_slice/views.tcl constraints/ppb_slice.sdc
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_final_sdc_$* VIEW_SDC_MODE=$* SLICE_VIEW_SOURCE=6_final SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS)
 
-slice-views-final: $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds
+slice-views-final: $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/ppb_slice.gds $(SLICE_FINAL_VIEWS)/ppb_slice.lef
 
 slice-picture: slice-final
 	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_slice/picture.tcl RUN_LOG_NAME_STEM=picture_final SLICE_VIEW_SOURCE=6_final

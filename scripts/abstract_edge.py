@@ -9,6 +9,15 @@ band and, inside the band, puts in the obstructions of an exact abstract
 (write_abstract_lef -bloat_factor): every shape there stays obstructed and
 the pins can be reached from outside the block on their own layer.
 
+An exact shape on the pin's own track that runs into the pin is the block's
+wire of that pin's net. It is written as part of the pin, not as an
+obstruction: an obstruction over the pin's own metal is a shape of no net on
+the pin, and the top's router marks an end-of-line keep-out between it and
+every wire that lands on the pin. Any other exact shape is kept as an
+obstruction outside the pins' rectangles. The exact abstract's shapes are
+merged, so one of them can span the tracks of several pins; such a shape is
+not joined to a pin.
+
 usage: abstract_edge.py OCCUPIED_LEF EXACT_LEF OUT_LEF [--band UM] [--layers M6]
 """
 import argparse
@@ -16,6 +25,31 @@ import re
 import sys
 
 RECT = re.compile(r"^\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
+
+
+PIN_OWNER = {}
+
+
+def overlaps(a, b):
+    """True when two rectangles share some area."""
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def subtract(a, b):
+    """The parts of rectangle a outside rectangle b, as rectangles."""
+    if not overlaps(a, b):
+        return [a]
+    parts = []
+    if a[1] < b[1]:
+        parts.append((a[0], a[1], a[2], b[1]))
+    if b[3] < a[3]:
+        parts.append((a[0], b[3], a[2], a[3]))
+    low, high = max(a[1], b[1]), min(a[3], b[3])
+    if a[0] < b[0]:
+        parts.append((a[0], low, b[0], high))
+    if b[2] < a[2]:
+        parts.append((b[2], low, a[2], high))
+    return parts
 
 
 def fail(message):
@@ -54,6 +88,7 @@ def parse_macro(lines):
             rect = tuple(float(value) for value in match.groups())
             if section is not None and section[0] == "pin" and section[1] not in ("VDD", "VSS"):
                 pins.setdefault(layer, []).append(rect)
+                PIN_OWNER.setdefault((layer, rect), section[1])
         elif words[0] == "POLYGON":
             fail(f"polygon at line {index + 1}: not handled")
     if obs_start is None or obs_end is None:
@@ -79,6 +114,29 @@ def obstructions(lines, start, end):
         else:
             fail(f"unexpected obstruction line: {line.strip()}")
     return layers
+
+
+def join_pins(lines, joined):
+    """Add the joined shapes to the first port of their pins."""
+    out = []
+    pin = None
+    done = set()
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"] and len(words) == 2:
+            pin = words[1]
+        if words[:1] == ["END"] and len(words) == 1 and pin in joined and pin not in done:
+            # the first port's END: its shapes go in before it
+            indent = line[:len(line) - len(line.lstrip())]
+            for layer, shape in joined[pin]:
+                out.append(f"{indent}  LAYER {layer} ;")
+                out.append(f"{indent}    RECT  {shape[0]:g} {shape[1]:g} {shape[2]:g} {shape[3]:g} ;")
+            done.add(pin)
+        out.append(line)
+    missing = set(joined) - done
+    if missing:
+        fail(f"no port found for {len(missing)} pins with joined shapes, e.g. {sorted(missing)[0]}")
+    return out
 
 
 def main():
@@ -110,6 +168,7 @@ def main():
             fail(f"{layer}: no obstruction to open")
     out = occupied[:start + 1]
     opened = []
+    joined = {}
     for layer, rects in whole.items():
         out.append(f"    LAYER {layer} ;")
         if layer not in open_layers:
@@ -125,14 +184,28 @@ def main():
         if cut <= y1:
             fail(f"{layer}: band {args.band:g} um reaches below the obstruction")
         out.append(f"     RECT  {x1:g} {y1:g} {x2:g} {cut:g} ;")
+        band = [(sx1, max(sy1, cut), sx2, sy2) for sx1, sy1, sx2, sy2 in shapes.get(layer, []) if sy2 > cut]
+        layer_pins = pins.get(layer, [])
+        joined_here = 0
         kept = 0
-        for sx1, sy1, sx2, sy2 in shapes.get(layer, []):
-            if sy2 <= cut:
+        for shape in band:
+            own = [pin for pin in layer_pins
+                   if shape[0] == pin[0] and shape[2] == pin[2] and overlaps(shape, pin)]
+            if own:
+                # the block's wire on the pin's own track, running into the pin
+                joined.setdefault(PIN_OWNER[(layer, own[0])], []).append((layer, shape))
+                joined_here += 1
                 continue
-            out.append(f"     RECT  {sx1:g} {max(sy1, cut):g} {sx2:g} {sy2:g} ;")
-            kept += 1
-        opened.append(f"{layer} above {cut:g} um: {kept} obstructions kept, {len(pins.get(layer, []))} pins")
+            pieces = [shape]
+            for pin in layer_pins:
+                pieces = [part for piece in pieces for part in subtract(piece, pin)]
+            for piece in pieces:
+                out.append("     RECT  {:g} {:g} {:g} {:g} ;".format(*piece))
+                kept += 1
+        opened.append(f"{layer} above {cut:g} um: {kept} obstructions kept, "
+                      f"{joined_here} shapes joined to their pins, {len(pins.get(layer, []))} pins")
     out.extend(occupied[end:])
+    out = join_pins(out, joined)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     for line in opened:
