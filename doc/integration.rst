@@ -245,3 +245,10 @@ Slice file                 Corner or mode  Content
 
 The slice has no power intent of its own. Slices 2 and 3 form the switched
 domain of the top's UPF.
+
+The slice's abstract obstructs every layer it uses over the whole core, except
+a 1 um band below the pins on M5 and M6, where it carries the routed slice's
+own shapes. Within that band, the slice's wire that runs into a pin on the
+pin's own M5 track is written as part of the pin, so that a router sees metal
+of the pin's net there and not an obstruction over the pin
+(``scripts/abstract_edge.py``).
