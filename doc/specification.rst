@@ -611,46 +611,41 @@ typical views only, so every figure here is an estimate.
      - Both levels
      - Run
    * - ``VDD``
-     - top cells in the band's south rows over the pins of slice 0
-       (10.1, 309.2 um)
-     - 28.6 mV (4.09%)
-     - 2.2 mV (0.31%)
-     - 4.09%
-     - signoff-top-5, signoff-slice-4
+     - top cells in the band's south rows over the ``in_hdr`` pins of slice 0
+       (10.2, 309.2 um)
+     - 26.7 mV (3.82%)
+     - 1.4 mV (0.199%)
+     - 3.82%
+     - signoff-top-8, slice-route-5
    * - ``VDD_SW``
      - pins of slice 3
-     - 18.2 mV (2.59%)
-     - 2.2 mV (0.31%)
-     - 2.91%
-     - signoff-top-5, signoff-slice-4
+     - 18.3 mV (2.61%)
+     - 1.4 mV (0.199%)
+     - 2.81%
+     - signoff-top-8, slice-route-5
    * - ``VSS``
-     - top cells in the band's south rows over the pins of slice 0
-       (80.9, 309.4 um)
-     - 24.8 mV (3.54%)
-     - 2.0 mV (0.28%)
-     - 3.54%
-     - signoff-top-5, signoff-slice-4
+     - top cells in the band's south rows over slice 0 (80.6, 309.4 um)
+     - 25.7 mV (3.67%)
+     - 1.4 mV (0.199%)
+     - 3.67%
+     - signoff-top-8, slice-route-5
 
-The top's layout is that of top-route-8 (commit dfa88fc), the slice's that of
-slice-route-3 at 38.6 mW. Every rail of the top is over its 2.1% share and the
-2.4% of both levels, and the slice's ``VDD`` is over its 0.3% share. On
-main, the slice of slice-route-5 drops 0.199% on ``VDD`` and ``VSS`` at
-38.9 mW. The top has not been routed on it, so the stack-up was not run
-again. Both
-rails of the top peak at placement buffers (place22423, place21988) in the
-band's south rows above the pins of slice 0, where the inbound header
-repeaters stood at the peak of top-route-6. ``VDD_SW`` feeds no cell of the top's own, only the two slices' pins.
-The first routed layout of the corrected floorplan (top-route-6) read 5.04%,
-2.43% and 4.82% over the same window (signoff-top-4), and
-``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map its drop
-(``scripts/drop_map.py``).
+The top's layout is that of top-route-11 (sign-off at commit 96c8263), the
+slice's that of slice-route-5 at 38.9 mW. The stack-up of both levels
+(``scripts/ir_stackup.py``) adds the slice's drop where the slice's pins
+stand; on ``VDD`` and ``VSS`` the top's own peak, away from the slices' pins,
+is the worst place of both levels. Every rail of the top is over its 2.1%
+share and the 2.4% of both levels; the slice is within its 0.3% share.
+``VDD_SW`` feeds no cell of the top's own, only the two slices' pins.
+``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map the drop of
+top-route-11 (``scripts/drop_map.py``).
 
 In ``func_half`` (``VDD_SW`` off, slices 0 and 1 and the top at full rate on
 ``VDD``), taken over the half run's stretch with the rail off
-(``signoff/ppb_top_half.toml``, ir-half-1), the top drops 2.71% on ``VDD`` and
-2.94% on ``VSS`` on the layout of top-route-6, and ``VDD_SW`` carries no
-current; it was not run on top-route-8. The worst case is ``VDD`` in
-``func``.
+(``signoff/ppb_top_half.toml``), the top drops 2.55% on ``VDD`` and 2.78% on
+``VSS`` at 223.9 mW on the layout of top-route-11 (signoff-top-8; 2.71% and
+2.94% on top-route-6, ir-half-1), and ``VDD_SW`` carries no current. The
+worst case is ``VDD`` in ``func``.
 
 Latency
 =======

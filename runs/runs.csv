@@ -95,3 +95,4 @@ top-place-18,ppb_top,a327bbd,global route (repair at global route),-60.9,-6086,n
 top-place-19,ppb_top,eca98bb,global route (repair at global route),-95.1,-1822,+10.0,0,not run,not read,not read,"ring station region 8 um up the band and 100 um wide, so no ring cell stands in the rows above the slices' pins (153 in top-place-16); setup repair at global route by buffer removal, sizing and pin swaps bounded to 500 iterations: -83.7 ps after the tree, -98.6 ps before repair, -95.1 ps after the stage with TNS -1,822 ps over 116 endpoints (top-place-17: -100.2 ps, -48,128 ps, 1,717); hold +10.0 ps; 0 overflow; worst path the advance unit's pending length, launched 143 ps after its capture clock"
 top-route-10,ppb_top,25c433d,detailed route and sign-off (recorded),-200.5,-135800,+0.0 (met),0,8085,not read,not read,"repaired global-route database of top-place-17 (RTL change 5, resistance-aware global route, flow of 4b8ba6f) routed on ten threads in 3 h 12 min, 8,085 router markers after six passes; sign-off: setup -200.5 ps at SS over 2,424 endpoints, hold met everywhere, 316 slew pins at SS, 164 LVS shorts, VDD 3.67%, VDD_SW 2.61%, VSS 3.71%; levels passes with the slice run in the same folder; SIGNOFF FAIL on the stale levels pending row, 21 passed (signoff-top-7)"
 top-place-20,ppb_top,f38b938,global placement (stopped),not run,not run,not run,not run,not run,not read,not read,"ring station region narrowed to x = 150 to 200 um: GPL-0301 at once, the placer counts 1,230 of its 1,323 um2 as fixed instances for 325 um2 of ring cells; the region stays 100 um wide"
+top-route-11,ppb_top,96c8263,detailed route and sign-off (recorded),-166.1,-42040,-1.9,0,8227,not read,not read,"repaired global-route database of top-place-19 (RTL change 5, flow of eca98bb, bounded setup repair at global route, ring region up the band) routed on twelve threads in 3 h 25 min against the slice abstract with its pins joined (f38b938): 8,227 router markers (top-route-10: 8,085), the slices' M5 end-of-line class gone (3,686 to 0) and shorts 1,858 to 3,492 over the in_hdr pin fields; sign-off: setup -166.1 ps at SS over 1,280 endpoints, hold -1.9 ps at FF, 283 slew pins at SS, 170 LVS shorts, VDD 3.82%, VDD_SW 2.61%, VSS 3.67%; clocks pass; SIGNOFF FAIL on the stale clocks pending row, 22 passed (signoff-top-8)"

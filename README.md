@@ -16,7 +16,7 @@ shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of top-route-10 (top-route-9 before it), the first on the signed-off slice: the band with the top's logic and SRAMs across
+*The routed top of top-route-11 (top-route-10 before it), on the signed-off slice: the band with the top's logic and SRAMs across
 the north, the four slices below it, the row channel between the slice pairs and the column channel between the
 east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and 1.*
 
@@ -46,15 +46,15 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open | slice-route-5 (sign-off) | f1146b8 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
-| top setup WNS, SS, `func` | not negative | routed on the signed-off slice (top-route-9, RTL change 4): -243.4 ps at SS over 4,125 endpoints (slice 2's isolation groups to the dispatch header bits across slice 1, then the tags unit), met at TT; release 1.0 (top-route-8): -328.0 ps; at global route with its parasitics after `repair_design`: -193.0 ps on RTL change 4 (top-place-15), -166.4 ps on RTL change 5 (top-place-16), and with resistance-aware global route -59.1 ps before and -100.2 ps after `repair_design` (top-place-17, not routed) | signoff-top-6, signoff-top-5, top-place-15, top-place-16, top-place-17 | 8faa99d, dfa88fc, 7a40df0, a327bbd |
-| top hold WNS, SS and FF | not negative | routed (top-route-9): met at SS and TT, -8.5 ps at FF over 21 endpoints in the ring counters; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF; +9.5 ps after the repair stage of top-place-17 with global-route parasitics | signoff-top-6, signoff-top-5, top-place-17 | 8faa99d, dfa88fc, a327bbd |
-| top slew | 320 ps | 582 pins over at SS, worst 614.1 ps, 333 at TT and 320 at FF (top-route-9); 1,450 pins at SS, worst 882.3 ps, on top-route-8 | signoff-top-6, signoff-top-5 | 8faa99d, dfa88fc |
-| top routing and DRC | no overflow, no marker | global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | top-route-8, signoff-top-5 | dfa88fc |
-| top layout against netlist | no short or open | 49 shorts, no open (top-route-9); 67 on top-route-8 | signoff-top-6, signoff-top-5 | 8faa99d, dfa88fc |
+| top setup WNS, SS, `func` | not negative | top-route-11: -166.1 ps at SS over 1,280 endpoints (the advance unit's pending length, launched about 143 ps after its capture clock); top-route-10: -200.5 ps; routed on the signed-off slice (top-route-9, RTL change 4): -243.4 ps at SS over 4,125 endpoints (slice 2's isolation groups to the dispatch header bits across slice 1, then the tags unit), met at TT; release 1.0 (top-route-8): -328.0 ps; at global route with its parasitics after `repair_design`: -193.0 ps on RTL change 4 (top-place-15), -166.4 ps on RTL change 5 (top-place-16), and with resistance-aware global route -59.1 ps before and -100.2 ps after `repair_design` (top-place-17, not routed) | signoff-top-8, signoff-top-6, signoff-top-5, top-place-15, top-place-16, top-place-17 | 96c8263, 8faa99d, dfa88fc, 7a40df0, a327bbd |
+| top hold WNS, SS and FF | not negative | top-route-11: met at SS, -1.9 ps at FF on 6 endpoints; top-route-10: met everywhere; routed (top-route-9): met at SS and TT, -8.5 ps at FF over 21 endpoints in the ring counters; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF; +9.5 ps after the repair stage of top-place-17 with global-route parasitics | signoff-top-8, signoff-top-6, signoff-top-5, top-place-17 | 96c8263, 8faa99d, dfa88fc, a327bbd |
+| top slew | 320 ps | top-route-11: 283 pins over at SS, worst 568.3 ps, 115 at TT and 119 at FF; 582 pins over at SS, worst 614.1 ps, 333 at TT and 320 at FF (top-route-9); 1,450 pins at SS, worst 882.3 ps, on top-route-8 | signoff-top-8, signoff-top-6, signoff-top-5 | 96c8263, 8faa99d, dfa88fc |
+| top routing and DRC | no overflow, no marker | top-route-11: 8,227 router markers after six passes, 8,244 traced by sign-off, `drc` 3 of 18 rule items; global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | signoff-top-8, top-route-8, signoff-top-5 | 96c8263, dfa88fc |
+| top layout against netlist | no short or open | 170 shorts, no open (top-route-11); 49 shorts, no open (top-route-9); 67 on top-route-8 | signoff-top-8, signoff-top-6, signoff-top-5 | 96c8263, 8faa99d, dfa88fc |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | routed top-route-9, sustained window: VDD 3.64%, VSS 3.04%, VDD_SW within the share (top-route-8: 4.09%, 2.59%, 3.54%); stack-up of both levels on top-route-8 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-6, signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | 8faa99d, dfa88fc, 2847400 |
+| static IR, top share, per rail | 2.1% at the workload's power | top-route-11, sustained window: VDD 3.82%, VDD_SW 2.61%, VSS 3.67%; stack-up 3.82%, 2.81%, 3.67% against 2.4%; `func_half` VDD 2.55%, VSS 2.78%; routed top-route-9, sustained window: VDD 3.64%, VSS 3.04%, VDD_SW within the share (top-route-8: 4.09%, 2.59%, 3.54%); stack-up of both levels on top-route-8 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-8, signoff-top-6, signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | 96c8263, 8faa99d, dfa88fc, 2847400 |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-8 (16,490 of 16,511 flops on chains, 21 excluded) | `scripts/scan_shift.py` | dfa88fc |
 | no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-8 | `scripts/reset_four_state.py` | dfa88fc |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-8 with the routed slice, both trees kept and nothing forced, from random and all-ones starts; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-5) | dfa88fc |
@@ -107,13 +107,11 @@ checkout.
 
 ## Status
 
-The latest routed top is top-route-10 (RTL change 5 with resistance-aware global route, signoff-top-7 at 25c433d):
-setup -200.5 ps at SS over 2,424 endpoints, hold met in every mode and corner, 316 slew pins at SS, 8,085 router
-markers, 164 LVS shorts, VDD 3.67%, VDD_SW 2.61% and VSS 3.71%. Its level check passes with the slice's whole run
-in the same build folder, so the levels item is closed. The flow since eca98bb adds bounded setup repair at
-global route and moves the ring station off the slices' pin rows (top-place-19: 116 failing endpoints at global
-route), not yet routed. Where the rows below give older figures, `signoff/pending` and the run records carry the
-newer ones.
+The latest routed top is top-route-11 (top-place-19 with the bounded setup repair at global route, on the slice
+abstract whose pins carry the slice's own wire; signoff-top-8 at 96c8263): setup -166.1 ps at SS over 1,280
+endpoints, hold -1.9 ps at FF on 6 endpoints, 283 slew pins at SS, 8,227 router markers, 170 LVS shorts, VDD
+3.82%, VDD_SW 2.61% and VSS 3.67%. The levels and clocks items are closed. Where the rows below give older
+figures, `signoff/pending` and the run records carry the newer ones.
 
 Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
 the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, slack, clocks, electrical and levels
@@ -123,7 +121,7 @@ after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
 (`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
 (top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
-each row names, up to a327bbd (top-place-16 and top-place-17) and 8faa99d (top-route-9, signoff-top-6).
+each row names, up to 96c8263 (top-route-11, signoff-top-8).
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the five changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -162,40 +160,30 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not signed off. Its latest route, top-route-9, is the first on the signed-off slice (RTL change 4,
-  signoff-top-6). Release 1.0 holds slice-route-3, so its release runs fail at both levels.
-- Top setup: -243.4 ps at SS on top-route-9 (4,125 endpoints), led by the crossing from slice 2's isolation
-  groups to the dispatch header bits, then the tags unit; met at TT. Release 1.0 read -328.0 ps.
-  At global route the flow read -193.0 ps after `repair_design` for that placement (top-place-15), where one
-  350 um wire from the row channel to `tmd_hdr[43]` ran on M2 and M3 and read 512.8 ps. RTL change 5 registers
-  the flow-count read one stage early and takes that class from 1,230 failing endpoints to 46 (top-place-16,
-  -166.4 ps after `repair_design`). Resistance-aware global route, now in the flow, reads the same tree at
-  -59.1 ps before repair with no overflow (top-place-17). `repair_design` then leaves -100.2 ps on the crossing
-  from slice 2's `out_valid`, where its new buffers add a 156.8 ps wire, and the cause is not found. Neither
-  run was detail-routed. Setup repair at global route is off, since it is not bounded in time (top-place-14).
-  Below the root delay chain the registers' tree and the clock gates' tree share no buffer, so the derates act
-  on about 360 ps of each path's clock.
-- Top hold: met at SS and TT on top-route-9, -8.5 ps at FF over 21 endpoints in the ring counters (-43.8 ps on
-  release 1.0). The repair stage of top-place-17 ends at +9.5 ps with global-route parasitics.
-- Slew: 582 pins over 320 ps at SS on top-route-9 (worst 614.1 ps), 320 at FF.
-- Clocks: port register skew 71.1 ps at SS against 45.5 ps (18 of 1,471 port registers) and clock slew 173.0 ps
-  at TT on 20 pins, both in the flow table's head words (top-route-9). Global-route parasitics spread that
-  table's clock arrivals from 478 to 716 ps at SS.
-- Routing: 8,269 router markers after six passes on top-route-9 (3,559 M5 end-of-line keep-out at the slices'
-  pin edges, 2,302 shorts on M2 to M4), and 8,238 violations traced by sign-off, 3,610 of them in a 40 by 20 um
-  window at the band's south edge over slice 1; 49 LVS shorts; `drc` passes 3 of 18 rule items, with its markers in the same places. The recorded run ends
-  SIGNOFF OPEN (21 passed, signoff-top-6).
-- IR over the sustained window on top-route-9: `VDD` 3.64% and `VSS` 3.04% against 2.1%, `VDD_SW` within its
-  share. The stack-up of both levels (4.09%, 2.91% and 3.54% against 2.4%) and `func_half` (2.71% and 2.94%)
-  are from earlier routes.
-- The tail table's clocks stand 2.2 ps after the register mean at FF, where the SRAMs must be early (targets).
+- The top is not signed off. Its latest route is top-route-11 (signoff-top-8), on the signed-off slice.
+  Release 1.0 holds slice-route-3, so its release runs fail at both levels.
+- Top setup: -166.1 ps at SS over 1,280 endpoints on top-route-11, from `_91829_` to the advance unit's pending length. The crossing from slice 2 to the dispatch header bits led top-route-10 at -200.5 ps;
+  top-route-11 adds the bounded setup repair at global route, which left -95.1 ps with global-route parasitics
+  (top-place-19), where the worst path is launched 143 ps after its capture clock: the tree's spread, not logic.
+- Top hold: -1.9 ps at FF on 6 endpoints in the search response's arrival words, in every mode (top-route-11); met at SS.
+- Slew: 283 pins over 320 ps at SS (worst 568.3 ps), 115 at TT and 119 at FF (top-route-11).
+- Routing: 8,227 router markers after six passes on top-route-11 and 8,244 violations traced by sign-off. Of top-route-10's 8,085 router markers, 3,686 were end-of-line keep-outs between the slice
+  abstract's obstruction over each pin's lowest 0.044 um and the wires that land on it; the abstract now writes
+  that wire into the pin (f38b938). On top-route-11 that class is gone, but shorts rose from 1,858 to 3,492 and the total did not fall: the markers gather over the slices' `in_hdr` pin fields, whose first rows in the band are packed with the drivers of 262 pins in 55 um. The run changed the placement (top-place-19) and the abstract together, so it does not say how much each one caused. The largest remaining class is M3 shorts with the supply via
+  stacks in the flow table's rows (1,185 on top-route-11, most at x = 30 to 40 um, y = 310 to 350 um and x = 80 to 90 um,
+  y = 360 to 410 um).
+- LVS: 170 shorts, no open (top-route-11). `drc`: 3 of 18 rule items pass, with the markers in the same places.
+- IR over the sustained window: `VDD` 3.82%, `VDD_SW` 2.61% and `VSS` 3.67% against 2.1% on top-route-11, both rails peaking in the band's south rows over slice 0's `in_hdr` pins. The stack-up of both levels: 3.82%, 2.81% and 3.67% against 2.4%. `func_half`: `VDD` 2.55% and `VSS` 2.78% (top-route-11, 223.9 mW); the worst case is `VDD` in `func`.
+- Physical targets: the head and tail tables' clock pins stand 5.1 and 16.0 ps after the register mean at SS, where the SRAMs must be early; every other target passes.
+- The final-netlist simulation on top-route-11 had not ended when these figures were committed; its last result is
+  from top-route-8.
+- Flat timing across both levels: setup -166.1 ps at SS, hold -1.9 ps at FF in func and func_half and -1.3 ps in shift (top-route-11).
 - The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
   not depend on it; on the slice the route stops at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
-- Flat timing across both levels fails with the top's setup and hold on top-route-8; on top-route-9 it had not
-  run when these figures were committed.
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
 - The release runs were made on the build of dfa88fc, whose routed stages came from variant runs (clk1's tree,
   the tree ECO, route as clk3); a clean checkout rebuilds every stage with `make`, which takes about five hours
   and was not run for this release. The top's recorded run lost one router-rule item to memory (signoff-top-5).
+  `make signoff` has not been run from a clean checkout since.
