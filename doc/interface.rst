@@ -237,19 +237,23 @@ Port            Value
 ==============  ==================================================
 
 The block holds a header on ``tmd_*`` for as long as ``tmd_ready`` is low, and
-``tmd_ready`` can fall in any cycle without loss. Outside a core reset,
+``tmd_ready`` can fall in any cycle without loss. While ``tmd_ready`` is low,
+10 to 12 of the 12 output places fill when enough heads are resolved. Outside a core reset,
 ``tmd_hdr``, ``tmd_flow``, ``tmd_len`` and ``tmd_port`` hold their value while
 ``tmd_valid`` is 0.
 
 With ``srq_ready`` and ``tmd_ready`` held at 1, the parser presenting a header
 every cycle over the 128 flows, and every lookup answered after the tolerated
-round trip of 900 x ``CONTEXTS`` / 256 cycles, the block accepts one header
-and dispatches one header in every cycle of the steady state when all four
-slices are enabled. With only slices 0 and 1 enabled, as in the half-port
+round trip of 900 x ``CONTEXTS`` / 256 cycles (from the edge of the transfer on
+``srq_*`` to the edge at which the block samples the response), the block
+accepts one header and dispatches one header in every cycle of the steady state
+(from 900 x ``CONTEXTS`` / 256 + 400 cycles after the quiet period) when all
+four slices are enabled. With only slices 0 and 1 enabled, as in the half-port
 profile, it accepts one header every two cycles, which is what the profile
-needs. When every
-header of a flow is resolved, the next header of the flow leaves at most four
-cycles after the previous one while ``tmd_ready`` is 1.
+needs. When every header of a flow is resolved, its next head is eligible at
+most four cycles after the previous one was dispatched, and with no other flow
+ready and ``tmd_ready`` at 1 it leaves at most four cycles after the previous
+one.
 
 Action word
 ===========
@@ -338,10 +342,11 @@ Reset behaviour
 Cycle *n* after a reset is the period of ``clk`` that begins at the *n*\ th
 rising edge of ``clk`` after ``rst_n`` rises. An event "in cycle *n*" is
 sampled at the edge that ends cycle *n*. Both clocks must run while a reset is
-asserted.
+asserted. Between resets ``ring_clk`` may stop and restart. The station then
+waits, and traffic on ``clk`` is not affected.
 
-``rst_n`` and ``ring_rst_n`` may each be asserted at any time, for any time
-longer than the reset synchronizer's minimum pulse. The synchronized reset
+``rst_n`` and ``ring_rst_n`` may each be asserted at any time, for at least one
+cycle of its own clock. The synchronized reset
 follows the falling edge at once and is released at the second rising edge of
 its clock after the raw reset rises. The following is seen at the ports around
 a core reset.
@@ -365,7 +370,8 @@ a core reset.
        counted and their credits returned. The quiet period runs from here to
        cycle 1025. ``srq_valid`` stays 0 and every response is dropped, with
        its credit returned. Headers are accepted and their requests wait in
-       the request queue, so ``prs_ready`` falls once that queue is full.
+       the request queue, so ``prs_ready`` falls once that queue is full, after six
+       headers.
    * - cycle 3
      - ``prs_ready`` is 1. A header that the parser has presented since
        ``rst_n`` rose transfers at the end of cycle 3.
@@ -384,8 +390,8 @@ credit, so every lookup issued before the reset has been answered, and
 dropped, before a new request leaves.
 
 The epoch bit of ``srq_tag`` tells the requests of successive core resets
-apart. It is cleared only by a power-on reset, and inverted at every release
-of the core reset, the release of a power-on reset included, so requests after
+apart. It is cleared only by a power-on reset, and inverted at the edge that
+ends cycle 2 after every core reset, that of a power-on reset included, so requests after
 a power-on reset carry epoch 1 and every core reset alone inverts it. A
 response whose epoch differs from the current one is dropped and its credit
 returned.
@@ -514,7 +520,8 @@ read 0 and are ignored on writes.
      - ``PARKED[s]``
      - RO
      - 0 at a core reset or slice *s* reset
-     - [8:0] headers parked in slice *s*
+     - [8:0] headers steered to slice *s* and not yet dispatched from it
+       (``HDR_IN[s]`` - ``HDR_OUT[s]`` since the last core or slice *s* reset)
 
 The counters count on ``clk``. The station holds copies that are refreshed
 continuously, and every copy is taken from one snapshot of all counters in
@@ -524,7 +531,8 @@ and until the first refresh after it, at most 8 ``ring_clk`` cycles after its
 release, a counter read returns 0. Bits [7:0] of ``SLICE_STATUS`` are
 refreshed the same way. Bit 8 follows ``rst_n`` through a reset synchronizer
 on ``ring_clk``, and while the core is in reset the other copies keep their
-last snapshot.
+last snapshot. For 8 ``ring_clk`` cycles after ``rst_n`` rises, a read can
+still return the snapshot kept through the reset.
 
 A write to ``SLICE_CTRL`` reaches its ``clk`` copies at most three ``clk``
 edges after the ``ring_clk`` edge at which it is performed. The clamps follow
@@ -565,10 +573,11 @@ The done and waiting bits and the parked count of a slice are cleared while
 its slice reset is asserted. After power-up the slice takes headers from the
 cycle after its enable reaches ``clk``.
 
-Isolating or resetting a slice that still holds headers breaks the order of
-their flows, and a dispatched header that the clamps then hide holds its
-output FIFO entry for good, which stops dispatch. Only a core reset recovers
-from it. Setting the enable of a slice that is isolated or in reset has no
+Isolating or resetting a slice that still holds headers breaks the flows of
+those headers until a core reset, which alone recovers from it. Their headers
+can be lost, reordered or leave with wrong contents, and a header that the
+clamps hide leaves with its header bytes and port at 0. Other flows are not
+affected while the slice stays isolated or in reset. Setting the enable of a slice that is isolated or in reset has no
 effect until both are cleared, because such a slice never shows a free slot.
 
 Scan
@@ -604,7 +613,8 @@ order.
    * - An enqueue, a response and a dispatch of one flow, in any alignment of
        cycles, all three in one cycle included
      - The flow keeps its order, no header is lost or sent twice, and a
-       resolved next head leaves at most four cycles after its predecessor.
+       resolved next head is eligible at most four cycles after its
+       predecessor is dispatched.
        This also holds when a response arrives two cycles after its request,
        or lands in the cycle in which the flow's head advances.
    * - A header that enters an empty flow when its response arrives in the
