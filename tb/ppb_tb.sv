@@ -6,6 +6,8 @@ module ppb_tb;
 
   localparam int CONTEXTS = CONTEXTS_DEFAULT;
   localparam int WORKLOAD_TRIP = 900 * CONTEXTS / 256;
+  localparam int WINDOW_CYCLES = 2000;
+  localparam int ADVANCE_CYCLES = 4;
   localparam int RECORDS = 32768;
   localparam int VECTORS = 4096;
   localparam int QUIET_LAST_EDGE = QUIET_CYCLES + 2;
@@ -226,6 +228,8 @@ module ppb_tb;
   int measure_flow;
   longint measure_last;
   int measure_gap;
+  bit advance_stall;
+  longint ready_low_edge;
 
   // ring master
   bit ring_checking;
@@ -877,6 +881,10 @@ module ppb_tb;
             if (measure_last >= 0 && int'(cycle - measure_last) > measure_gap) begin
               measure_gap = int'(cycle - measure_last);
             end
+            if (advance_stall && measure_last < 0) begin
+              ready_low_edge = cycle + ADVANCE_CYCLES - 1;
+              advance_stall = 1'b0;
+            end
             measure_last = cycle;
           end
         end
@@ -887,7 +895,7 @@ module ppb_tb;
         tmd_len_held = tmd_len;
         tmd_port_held = tmd_port;
       end
-      tmd_ready <= chance(tmd_ready_rate);
+      tmd_ready <= chance(tmd_ready_rate) && cycle != ready_low_edge;
 
       // idle outputs hold
       if (reset_now || reset_prev) begin
@@ -1457,6 +1465,8 @@ module ppb_tb;
     measure_flow = -1;
     measure_last = -1;
     measure_gap = 0;
+    advance_stall = 1'b0;
+    ready_low_edge = -1;
     ring_checking = 1'b0;
     ring_since = 0;
     ring_expect_valid = 1'b0;
@@ -1492,10 +1502,15 @@ module ppb_tb;
   // runs
   task automatic run_workload();
     int window_start;
+    int trip;
     longint start_cycle;
     real start_ns;
-    trip_min = WORKLOAD_TRIP;
-    trip_max = WORKLOAD_TRIP;
+
+    // +workload_trip only for showing the limit fail by hand
+    trip = WORKLOAD_TRIP;
+    void'($value$plusargs("workload_trip=%d", trip));
+    trip_min = trip;
+    trip_max = trip;
     power_up(4'b1100);
     wait_quiet_end();
     traffic(1000000, 100);
@@ -1506,12 +1521,13 @@ module ppb_tb;
     window_start = out_total;
     start_cycle = cycle;
     start_ns = $realtime;
-    repeat (2000) @(posedge clk);
-    $display("FIGURE headers_per_kcycle %0d", (out_total - window_start) / 2);
+    repeat (WINDOW_CYCLES) @(posedge clk);
+    $display("FIGURE headers_per_kcycle %0d", (out_total - window_start) * 1000 / WINDOW_CYCLES);
     $display("FIGURE workload_start_ns %0d", int'(start_ns));
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    if (out_total - window_start < 1500) begin
-      fail($sformatf("sustained rate %0d headers per 1,000 cycles", (out_total - window_start) / 2));
+    if (out_total - window_start < WINDOW_CYCLES) begin
+      fail($sformatf("%0d headers in %0d cycles at a round trip of %0d, one a cycle required",
+                     out_total - window_start, WINDOW_CYCLES, trip));
     end
     prs_target = prs_issued;
     end_checks();
@@ -1519,6 +1535,10 @@ module ppb_tb;
 
   task automatic run_single_flow();
     int worst;
+
+    // +advance_stall only for showing the limit fail by hand: tmd_ready falls at the edge that the flow's
+    // second head is due, which makes that advance one cycle longer
+    advance_stall = $test$plusargs("advance_stall");
     power_up(4'b1100);
     flow_mode = FLOWS_ROUND_ROBIN;
     flow_base = 5;
@@ -1549,8 +1569,8 @@ module ppb_tb;
       measure_flow = -1;
     end
     $display("FIGURE head_advance_cycles %0d", worst);
-    if (worst > 12) begin
-      fail($sformatf("head advance took %0d cycles", worst));
+    if (worst > ADVANCE_CYCLES) begin
+      fail($sformatf("head advance took %0d cycles, at most %0d allowed", worst, ADVANCE_CYCLES));
     end
     end_checks();
   endtask
