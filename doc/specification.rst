@@ -1068,10 +1068,11 @@ for each of the following.
      - Full rate, all slices on, every header rewritten, round trip
        900 x ``CONTEXTS`` / 256. Prints ``FIGURE headers_per_kcycle``
        (dispatched headers per 1,000 cycles over 2,000 cycles of steady
-       state, goal at least 1,000) and gives the activity for power.
+       state, goal at least 1,000) and gives the activity for power. Fails
+       below 2,000 headers in the window.
    * - single_flow
      - One flow, all headers resolved. Prints ``FIGURE head_advance_cycles``
-       (largest spacing of its dispatches, goal at most 4).
+       (largest spacing of its dispatches, goal at most 4). Fails above 4.
    * - random
      - Random flows, lengths, offsets and round trips, random ``srq_ready``
        and ``tmd_ready``, round trips beyond the tolerated one, and a parser
@@ -1113,7 +1114,8 @@ Sign-off is the installed ``signoff`` command, configured for each level in
 ``signoff/``: ``ppb_slice`` in modes ``func`` and ``shift``, ``ppb_top`` in
 ``func``, ``func_half`` and ``shift``. The figures ``headers_per_kcycle``
 (at least 1,000) and ``head_advance_cycles`` (at most 4) are goals of the
-top's sign-off. The project's own scripts cover the rest.
+top's sign-off, and the workload and single_flow runs fail when either is
+missed. The project's own scripts cover the rest.
 
 * A scan shift simulation through every chain of the final netlists.
 * A four-state simulation (Icarus) in which no control output is unknown
