@@ -37,13 +37,13 @@ reason = "both resets are asynchronous and reach only the reset synchronizers, w
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.slice_ctrl", "u_ring.u_ctrl_sync.sync_out", "u_ring.u_counters.request", "u_ring.u_counters.acknowledge"]
-reason = "slice controls into clk, their clk copies back to the ring for SLICE_STATUS, and the counter snapshot's request and acknowledge, each through two flops"
+from = ["u_ring.slice_ctrl", "u_ring.u_counters.request", "u_ring.u_counters.acknowledge"]
+reason = "slice controls into clk, and the counter snapshot's request and acknowledge, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_counters.snapshot"]
-reason = "the clk snapshot holds still until its acknowledge has crossed to ring_clk, and the synchronized acknowledge enables the clock gate of the ring-side copies"
+reason = "the clk snapshot of the counters and of the slice controls' clk copies holds still until its acknowledge has crossed to ring_clk, and the synchronized acknowledge enables the clock gate of the ring-side copies"
 
 # scan flops and chains come from the flow's own script after synthesis
 [[inserted]]

@@ -1120,8 +1120,62 @@ module ppb_tb;
     end
   endtask
 
+  // SLICE_STATUS read in consecutive ring cycles
+  // Every answer is compared with the expected value under the mask, and the answers are printed in runs of equal
+  // values, so that a mask of 0 only prints them.
+  task automatic status_reads(input int count, input logic [31:0] expected, input logic [31:0] mask,
+                              input string when);
+    int first;
+    int wrong;
+    int first_wrong;
+    string seen;
+    logic [31:0] answer;
+    int repeats;
+
+    first = ring_answer_log.size();
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b0, 1'b0, 6'd0, ADDR_SLICE_STATUS, 32'd0};
+    repeat (count) @(posedge ring_clk);
+    #1;
+    ring_in_valid <= 1'b0;
+    repeat (2) @(posedge ring_clk);
+    if (ring_answer_log.size() != first + count) begin
+      fail($sformatf("%0d of %0d SLICE_STATUS reads %s answered", ring_answer_log.size() - first, count, when));
+      return;
+    end
+
+    wrong = 0;
+    first_wrong = -1;
+    seen = "";
+    repeats = 0;
+    for (int i = 0; i < count; i++) begin
+      answer = ring_answer_log[first + i];
+      if ((answer & mask) !== (expected & mask)) begin
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = i;
+        end
+      end
+      repeats++;
+      if (i == count - 1 || ring_answer_log[first + i + 1] !== answer) begin
+        seen = {seen, $sformatf(" %0h x%0d", answer[8:0], repeats)};
+        repeats = 0;
+      end
+    end
+    $display("INFO SLICE_STATUS %s:%s", when, seen);
+    if (wrong > 0) begin
+      fail($sformatf("SLICE_STATUS %h at read %0d of %0d %s, expected %h (%0d reads differ)",
+                     ring_answer_log[first + first_wrong], first_wrong + 1, count, when, expected & mask, wrong));
+    end
+  endtask
+
   // resets
-  task automatic power_on_reset();
+  // With core_hold above 0, the core reset outlasts the ring reset by that many ring cycles, and SLICE_STATUS is
+  // read in every cycle in between once the ring takes frames again. It reads only bit 8 until the core leaves
+  // reset, because the ring reset cleared the copies and no snapshot is taken in a core reset.
+  task automatic power_on_reset(input int core_hold = 0);
     @(negedge clk);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1133,11 +1187,19 @@ module ppb_tb;
     end
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    if (core_hold > 0) begin
+      ring_checking = 1'b1;
+      repeat (3) @(posedge ring_clk);
+      status_reads(core_hold - 6, 32'h0000_0100, 32'hffff_ffff, "in the core reset after the ring reset");
+    end
     @(negedge clk);
     epoch_known = 1'b0;
     rst_n = 1'b1;
     ring_checking = 1'b1;
     por_done = 1'b1;
+    if (core_hold > 0) begin
+      status_reads(8, 32'd0, 32'd0, "after the power-on reset");
+    end
     repeat (3) @(posedge ring_clk);
   endtask
 
@@ -1674,7 +1736,9 @@ module ppb_tb;
     rst_n = 1'b0;
     repeat (14) @(posedge ring_clk);
     ring_read(ADDR_SLICE_STATUS, value);
-    $display("INFO SLICE_STATUS in core reset %h", value);
+    if (value !== {23'd0, 1'b1, ring_shadow[7:0]}) begin
+      fail($sformatf("SLICE_STATUS %h in the core reset with SLICE_CTRL %h", value, ring_shadow));
+    end
     ring_read(ADDR_SLICE_CTRL, value);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1723,6 +1787,20 @@ module ppb_tb;
     repeat (900) @(posedge clk);
     prs_target = prs_issued;
     end_checks();
+
+    // SLICE_STATUS in every ring cycle of a 400 ns core reset at full rate
+    // It keeps the snapshot from before the reset, with bit 8 set from the second ring edge after rst_n falls, and
+    // shows SLICE_CTRL again after it.
+    traffic(2000000, 100);
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    status_reads(34, {23'd0, 1'b1, ring_shadow[7:0]}, 32'hffff_ffff, "in the core reset");
+    ring_read(ADDR_SLICE_CTRL, value);
+    @(negedge clk);
+    rst_n = 1'b1;
+    status_reads(8, {24'd0, ring_shadow[7:0]}, 32'hffff_feff, "after the core reset");
+    prs_target = prs_issued;
 
     // power-on reset returns the power controls to their reset value
     power_on_reset();
@@ -1838,6 +1916,10 @@ module ppb_tb;
     check_counters();
     hold_slices = 4'b0000;
     end_checks();
+
+    // power-on reset whose core reset outlasts the ring reset
+    power_on_reset(30);
+    check_status();
   endtask
 
   task automatic run_headers();

@@ -65,7 +65,7 @@ export SCAN_CHAINS = {clk 16 32} {ring_clk 1 48}
 # The ports fix 16 clk chains for the top's own flops, so each chain holds a sixteenth of them
 # (about 1,000).
 export SCAN_MAX_LENGTH = 1050
-SCAN_EXCLUDE ?= *u_request_sync.meta* *u_acknowledge_sync.meta* *u_status_sync.meta* *reset*sync.stage* slice_rst_n*
+SCAN_EXCLUDE ?= *u_request_sync.meta* *u_acknowledge_sync.meta* *reset*sync.stage* slice_rst_n*
 export SCAN_EXCLUDE
 export SCAN_AVOID_END = *u_ctrl_sync.meta*
 

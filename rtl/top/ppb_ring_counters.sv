@@ -7,16 +7,18 @@ module ppb_ring_counters
   input  logic [SLICES-1:0]        count_in,
   input  logic [SLICES-1:0]        count_out,
   input  logic [SLICES-1:0]        slice_clear,
+  input  logic [7:0]               ctrl,
 
   input  logic                     ring_clk,
   input  logic                     ring_rst,
   output logic [SLICES-1:0][31:0]  hdr_in_copy,
   output logic [SLICES-1:0][31:0]  hdr_out_copy,
   output logic [SLICES-1:0][8:0]   parked_copy,
+  output logic [7:0]               ctrl_copy,
   output logic                     copy_valid
 );
 
-  localparam int SNAP_W = SLICES * (32 + 32 + 9);
+  localparam int SNAP_W = SLICES * (32 + 32 + 9) + 8;
 
   // counters
   // The count pulses are registered first, because the output pulses come from the far slices and the
@@ -86,8 +88,10 @@ module ppb_ring_counters
     .gated_clk (snap_clk)
   );
 
+  // After a core reset ctrl leaves its reset value at the edge that releases request_sync, one edge before the
+  // first capture, so no snapshot holds the reset value.
   always_ff @(posedge snap_clk) begin
-    snapshot <= {hdr_in, hdr_out, parked};
+    snapshot <= {hdr_in, hdr_out, parked, ctrl};
   end
 
   // snapshot, ring side
@@ -137,7 +141,7 @@ module ppb_ring_counters
   );
 
   always_ff @(posedge copy_clk) begin
-    {hdr_in_copy, hdr_out_copy, parked_copy} <= snapshot;
+    {hdr_in_copy, hdr_out_copy, parked_copy, ctrl_copy} <= snapshot;
   end
 
 endmodule

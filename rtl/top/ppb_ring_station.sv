@@ -75,32 +75,15 @@ module ppb_ring_station
   assign iso_clk       = ctrl_clk[5:4];
   assign slice_rst_clk = ctrl_clk[7:6];
 
-  // status
-  logic [7:0] ctrl_seen;
-  logic [8:0] slice_status;
-
-  ppb_sync #(
-    .WIDTH (8)
-  ) u_status_sync (
-    .clk      (ring_clk),
-    .rst      (ring_rst),
-    .async_in (ctrl_clk),
-    .sync_out (ctrl_seen)
-  );
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      slice_status <= '0;
-    end else begin
-      slice_status <= {core_rst_ring, ctrl_seen};
-    end
-  end
-
-  // counters
+  // counters and status copies
+  // The clk copies of the controls travel in the counter snapshot, so SLICE_STATUS[7:0] is one clk cycle's
+  // value and keeps the last snapshot through a core reset instead of the copies' reset value.
   logic [SLICES-1:0][31:0] hdr_in_copy;
   logic [SLICES-1:0][31:0] hdr_out_copy;
   logic [SLICES-1:0][8:0]  parked_copy;
+  logic [7:0]              ctrl_copy;
   logic                    copy_valid;
+  logic                    core_rst_seen;
 
   ppb_ring_counters u_counters (
     .clk          (clk),
@@ -109,13 +92,23 @@ module ppb_ring_station
     .count_in     (count_in),
     .count_out    (count_out),
     .slice_clear  ({slice_rst_clk, 2'b00}),
+    .ctrl         (ctrl_clk),
     .ring_clk     (ring_clk),
     .ring_rst     (ring_rst),
     .hdr_in_copy  (hdr_in_copy),
     .hdr_out_copy (hdr_out_copy),
     .parked_copy  (parked_copy),
+    .ctrl_copy    (ctrl_copy),
     .copy_valid   (copy_valid)
   );
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      core_rst_seen <= 1'b0;
+    end else begin
+      core_rst_seen <= core_rst_ring;
+    end
+  end
 
   // register read
   logic [31:0] read_data;
@@ -133,7 +126,7 @@ module ppb_ring_station
         case (frame_addr)
           ADDR_RING_ID:      read_data = RING_ID;
           ADDR_SLICE_CTRL:   read_data = 32'(slice_ctrl);
-          ADDR_SLICE_STATUS: read_data = 32'(slice_status);
+          ADDR_SLICE_STATUS: read_data = 32'({core_rst_seen, copy_valid ? ctrl_copy : 8'h00});
           default:           read_data = '0;
         endcase
       end
