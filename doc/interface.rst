@@ -504,8 +504,9 @@ read 0 and are ignored on writes.
      - ``SLICE_STATUS``
      - RO
      - 0 at a ring reset
-     - The ``clk`` copies as last sampled: [3:0] slice enables, [5:4]
-       isolation enables, [7:6] slice resets, [8] core in reset
+     - The ``clk`` copies from the last counter snapshot, 0 until the first
+       one after a ring reset: [3:0] slice enables, [5:4] isolation enables,
+       [7:6] slice resets, [8] core in reset
    * - ``0x10`` + *s*
      - ``HDR_IN[s]``
      - RO
@@ -527,8 +528,10 @@ The counters count on ``clk``. The station holds copies that are refreshed
 continuously, and every copy is taken from one snapshot of all counters in
 one ``clk`` cycle. A read returns a snapshot taken at most 8 ``ring_clk``
 cycles before the station performs the read. A ring reset clears the copies,
-and until the first refresh after it, at most 8 ``ring_clk`` cycles after its
-release, a counter read returns 0. Bits [7:0] of ``SLICE_STATUS`` are
+and until the first refresh after it a counter read returns 0. The first
+refresh comes at most 8 ``ring_clk`` cycles after the ring reset is released,
+or, if the core is still in reset then, at most 8 ``ring_clk`` cycles after
+``rst_n`` rises. Bits [7:0] of ``SLICE_STATUS`` are
 refreshed the same way. Bit 8 follows ``rst_n`` through a reset synchronizer
 on ``ring_clk``, and while the core is in reset the other copies keep their
 last snapshot. For 8 ``ring_clk`` cycles after ``rst_n`` rises, a read can
@@ -657,7 +660,8 @@ order.
        counters of one snapshot were taken in one ``clk`` cycle.
    * - A ring frame during a core reset
      - The frame is handled. ``SLICE_CTRL`` can be written. Counter reads
-       return the last snapshot until the core leaves reset, and
+       and ``SLICE_STATUS`` [7:0] return the last snapshot until the core
+       leaves reset, or 0 if a ring reset has cleared the copies since, and
        ``SLICE_STATUS`` bit 8 is set.
    * - A core reset alone in mid-traffic
      - As in the reset table. Transfers on every port can start in the
