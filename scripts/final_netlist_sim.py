@@ -27,6 +27,9 @@ SELFTEST_CASES = ROOT / "tests" / "cases" / "final_selftest.txt"
 VECTORS = ROOT / "tests" / "cases" / "rewrite_vectors.hex"
 
 CLAMP_BITS = 278
+# Each start is run twice: with VDD_SW on at power-up, and in the half-port profile with VDD_SW off and clk
+# held until the resets have been low for 99 ns.
+RAIL_STARTS = [("", []), ("_vdd_sw_off", ["+rail_start=off", "+clock_start_ns=100"])]
 SLICE_INSTANCES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 KIT_BLACKBOXES = ["ICGx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R"]
 MACRO_BLACKBOXES = ["fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"]
@@ -422,7 +425,7 @@ def main(argv):
     parser.add_argument("--work", help="work folder, build/xsim/<label> by default")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--starts", default="random,ones",
-                        help="start values of the netlist flops, one main run each (random, ones, zeros or x)")
+                        help="start values of the netlist flops, two main runs each (random, ones, zeros or x)")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args(argv)
     starts = [name.strip() for name in args.starts.split(",") if name.strip()]
@@ -479,12 +482,14 @@ def main(argv):
 
         common = [f"+vectors={VECTORS}", f"+seed={args.seed}"]
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            main_runs = [pool.submit(simulate, image, work, f"main_{name}", common + [f"+start={name}"])
-                         for name in starts]
+            main_runs = [(f"flops starting {name}" + (", VDD_SW off at power-up" if suffix else ""),
+                          pool.submit(simulate, image, work, f"main_{name}{suffix}",
+                                      common + [f"+start={name}"] + rail))
+                         for name in starts for suffix, rail in RAIL_STARTS]
             tests = [(name, expected, pool.submit(simulate, image, work, f"selftest_{name}",
                                                   plusargs + common + [f"+start={starts[0]}"]))
                      for name, kind, plusargs, expected in cases if kind == "simulation"]
-            results = [future.result() for future in main_runs]
+            results = [(label, future.result()) for label, future in main_runs]
             selftests = [(name, expected, future.result()) for name, expected, future in tests]
     except CheckError as error:
         log(f"FINAL NETLIST SIMULATION FAIL: {error}")
@@ -498,8 +503,8 @@ def main(argv):
     for label, tree in (("top", top_tree), ("slice", slice_tree)):
         summary.append(f"clock tree kept in the {label}: " + ", ".join(f"{count} {kind}" for kind, count in tree.items()))
     summary.append(f"clamp structure: {clamp_bits} output bits of slices 2 and 3, each reaching only its own clamp gate")
-    for name, result in zip(starts, results):
-        summary.append(f"main run, flops starting {name}: {'pass' if result['passed'] else 'FAIL'} in "
+    for label, result in results:
+        summary.append(f"main run, {label}: {'pass' if result['passed'] else 'FAIL'} in "
                        f"{result['seconds']:.0f} s ({result['log']})")
         summary += [f"  {line}" for line in result["text"].splitlines() if line.startswith("INFO ")]
         summary += [f"  {failure}" for failure in result["failures"]]
@@ -515,7 +520,7 @@ def main(argv):
         seen = test["failures"][0] if test["failures"] else f"exit {test['code']}, no failure reported"
         summary.append(f"self-test {name}: {'failed as expected' if caught else 'NOT CAUGHT'} in "
                        f"{test['seconds']:.0f} s ({seen})")
-    passed = all(result["passed"] for result in results) and selftest_ok
+    passed = all(result["passed"] for _, result in results) and selftest_ok
     summary.append(f"{1 if passed else 0} passed, {0 if passed else 1} failed")
     summary.append(f"FINAL NETLIST SIMULATION {'PASS' if passed else 'FAIL'} in {time.monotonic() - start:.0f} s")
     (work / "summary.txt").write_text("\n".join(summary) + "\n")

@@ -24,6 +24,7 @@ CELL_LIBRARIES = [LIBRARY / name for name in (
 SLICE_MACROS = ["fakeram7_64x256", "fakeram_256x64"]
 TOP_MACROS = ["fakeram7_256x32", "fakeregfile_128x64"]
 CONTROLS = ["prs_ready", "srq_valid", "srs_credit", "tmd_valid", "ring_out_valid"]
+CLAMP_GATE = re.compile(r"^\\?u_clamp([23])\.g_bit\[(\d+)\]\.u_and$")
 
 
 # own synthesis
@@ -88,6 +89,29 @@ def count_state(netlists):
     return modules, flops
 
 
+# every clamp gate's output, by slice and bit
+def clamp_probes(modules, target):
+    gates = {2: {}, 3: {}}
+    for instance in modules["ppb_top"].instances:
+        match = CLAMP_GATE.match(instance.name)
+        if match:
+            if not (kit_base(instance.master) or "").startswith("AND2"):
+                raise CheckError("netlist", f"clamp gate {instance.name} is a {instance.master}")
+            gates[int(match.group(1))][int(match.group(2))] = instance.name.lstrip("\\")
+    width = len(gates[2])
+    for group, found in gates.items():
+        if not found or sorted(found) != list(range(width)):
+            raise CheckError("netlist", f"ppb_top holds {len(found)} clamp gates of slice {group}, bits "
+                                        f"{min(found, default=0)} to {max(found, default=-1)}, and "
+                                        f"{width} of slice 2")
+    lines = [f"localparam int CLAMP_BITS = {width};"]
+    for group, found in gates.items():
+        lines.append(f"wire [CLAMP_BITS-1:0] clamp{group}_y;")
+        lines += [f"assign clamp{group}_y[{bit}] = u_dut.\\{found[bit]} .Y;" for bit in range(width)]
+    target.write_text("\n".join(lines) + "\n")
+    return width
+
+
 def compile_bench(top, blocks, work, timeout):
     if shutil.which("iverilog") is None or shutil.which("vvp") is None:
         raise CheckError("tool", "iverilog and vvp are needed")
@@ -102,8 +126,8 @@ def compile_bench(top, blocks, work, timeout):
         used |= prepare_netlist(netlist, target)
         sources.append(str(target))
     sequential_wrappers(used, work / "cells_sim.v", cell_directions())
-    command = ["iverilog", "-g2012", "-o", str(work / "reset.vvp"), "-s", "reset_four_state_tb", str(BENCH),
-               str(work / "cells_sim.v")] + sources + [str(path) for path in models + SRAM_MODELS]
+    command = ["iverilog", "-g2012", "-I", str(work), "-o", str(work / "reset.vvp"), "-s", "reset_four_state_tb",
+               str(BENCH), str(work / "cells_sim.v")] + sources + [str(path) for path in models + SRAM_MODELS]
     if run(command, work / "compile.log", timeout) != 0:
         raise CheckError("simulation", f"iverilog failed, see {work / 'compile.log'}")
     stray_lines(work / "compile.log", COMPILE_NOTE)
@@ -112,13 +136,21 @@ def compile_bench(top, blocks, work, timeout):
 def simulate(work, case, timeout):
     log = work / f"sim_{case['name']}.log"
     command = ["vvp", "-n", str(work / "reset.vvp")]
-    command += [f"+{field}={case[field]}" for field in ("core_reset", "ring_reset", "reset_ns", "headers",
-                                                          "check_cycles")]
+    command += [f"+{field}={case[field]}" for field in ("core_reset", "ring_reset", "reset_ns", "clock_ns",
+                                                          "headers", "check_cycles")]
+    command.append(f"+vdd_sw_off={int(not case['vdd_sw'])}")
     status = run(command, log, timeout)
     outputs = {}
+    clamps = None
     verdict = None
     accepted = None
     for line in log.read_text().splitlines():
+        match = re.match(r"^clamps samples (\d+) unknown (\d+) high (\d+) first_unknown_ns (-?[\d.]+) "
+                         r"first_unknown_bit (-?\d+)$", line)
+        if match:
+            clamps = tuple(int(item) for item in match.group(1, 2, 3)) + (float(match.group(4)),
+                                                                          int(match.group(5)))
+            continue
         match = re.match(r"^headers (\d+) accepted (\d+)$", line)
         if match:
             accepted = int(match.group(2))
@@ -132,15 +164,19 @@ def simulate(work, case, timeout):
             verdict = line
     if status != 0 or verdict is None:
         raise CheckError("simulation", f"vvp ended without a verdict (status {status}), see {log}")
-    stray_lines(log, FINISH, re.compile(r"^(output \w+ samples|headers \d+ accepted|RESET (PASS|FAIL)$)"))
+    stray_lines(log, FINISH, re.compile(r"^(output \w+ samples|clamps samples|headers \d+ accepted|"
+                                        r"RESET (PASS|FAIL)$)"))
     if accepted is None:
         raise CheckError("simulation", f"the bench reported no header count, see {log}")
     if sorted(outputs) != sorted(CONTROLS):
         raise CheckError("simulation", f"the bench reported {sorted(outputs)}, see {log}")
+    if clamps is None:
+        raise CheckError("simulation", f"the bench reported no clamp samples, see {log}")
     passed = all(samples and not unknown and not high for samples, unknown, high, _, _ in outputs.values())
+    passed = passed and clamps[0] > 0 and not clamps[1] and not clamps[2]
     if passed != (verdict == "RESET PASS"):
         raise CheckError("simulation", f"the bench's verdict disagrees with its counts, see {log}")
-    return passed, outputs, accepted
+    return passed, outputs, clamps, accepted
 
 
 def timed(function, *args):
@@ -149,7 +185,9 @@ def timed(function, *args):
     return time.time() - start, result
 
 
-FIELDS = ["name", "core_reset", "ring_reset", "reset_ns", "headers", "check_cycles", "expected"]
+FIELDS = ["name", "core_reset", "ring_reset", "reset_ns", "clock_ns", "vdd_sw", "headers", "check_cycles",
+          "expected"]
+NUMBERS = ["core_reset", "ring_reset", "reset_ns", "clock_ns", "headers", "check_cycles"]
 
 
 def read_cases(path):
@@ -159,10 +197,13 @@ def read_cases(path):
         if not line:
             continue
         fields = line.split()
-        if len(fields) != len(FIELDS) or fields[-1] not in ("pass", "fail") \
-                or not all(item.isdigit() for item in fields[1:-1]):
+        case = dict(zip(FIELDS, fields))
+        if len(fields) != len(FIELDS) or case["expected"] not in ("pass", "fail") \
+                or case["vdd_sw"] not in ("on", "off") or not all(case[key].isdigit() for key in NUMBERS):
             raise CheckError("input", f"{path}:{number}: cannot read '{line}'")
-        case = dict(zip(FIELDS, [fields[0]] + [int(item) for item in fields[1:-1]] + [fields[-1] == "pass"]))
+        case.update({key: int(case[key]) for key in NUMBERS})
+        case["vdd_sw"] = case["vdd_sw"] == "on"
+        case["expected"] = case["expected"] == "pass"
         cases.append(case)
     if not any(case["expected"] for case in cases) or all(case["expected"] for case in cases):
         raise CheckError("input", f"{path} needs a passing case and a failing one")
@@ -200,24 +241,28 @@ def main():
             raise CheckError("netlist", f"{top} holds no module ppb_top")
         if "ppb_slice" not in modules:
             raise CheckError("netlist", "no netlist holds module ppb_slice")
+        clamp_bits = clamp_probes(modules, work / "clamp_probes.svh")
         compile_bench(top, blocks, work, args.timeout)
 
         print(f"netlists: {source}")
         print(f"state elements: {flops} flops and latches in ppb_top and one ppb_slice")
+        print(f"clamp outputs watched: {clamp_bits} of each of slices 2 and 3")
         misses = 0
         chosen = [case for case in cases if case["expected"] or not args.skip_self_test]
         with ThreadPoolExecutor(max_workers=THREADS) as pool:
             results = list(pool.map(lambda case: timed(simulate, work, case, args.timeout), chosen))
-        for case, (seconds, (passed, outputs, accepted)) in zip(chosen, results):
+        for case, (seconds, (passed, outputs, clamps, accepted)) in zip(chosen, results):
             if case["expected"] and accepted != case["headers"]:
                 raise CheckError("simulation", f"case {case['name']} took {accepted} of {case['headers']} headers")
             ok = passed == case["expected"]
             misses += not ok
             resets = " and ".join(name for name, field in (("rst_n", "core_reset"), ("ring_rst_n", "ring_reset"))
                                   if case[field]) or "no reset"
-            print(f"case {case['name']}: {resets} low for {case['reset_ns']} ns, {case['headers']} headers, "
-                  f"{case['check_cycles']} cycles checked, "
-                  f"{'no unknown control output' if passed else 'unknown control output seen'}, "
+            clock = f", clk from {case['clock_ns']} ns" if case["clock_ns"] else ""
+            rail = "on" if case["vdd_sw"] else "off, outputs of slices 2 and 3 unknown"
+            print(f"case {case['name']}: {resets} low for {case['reset_ns']} ns{clock}, VDD_SW {rail}, "
+                  f"{case['headers']} headers, {case['check_cycles']} cycles checked, "
+                  f"{'no unknown control or clamp output' if passed else 'unknown control or clamp output seen'}, "
                   f"expected {'pass' if case['expected'] else 'fail'}: {'ok' if ok else 'MISS'} "
                   f"({seconds:.0f} s)")
             for output in CONTROLS:
@@ -230,6 +275,14 @@ def main():
                 if first_high >= 0:
                     detail += f", first 1 in cycle {first_high}"
                 print(f"  {output:15s} {detail}")
+            samples, unknown, high, first_unknown, first_bit = clamps
+            detail = f"unknown in {unknown} of {samples} samples"
+            if unknown:
+                slice_number, bit = (2, first_bit) if first_bit < clamp_bits else (3, first_bit - clamp_bits)
+                detail += f", first at {first_unknown:.3f} ns (slice {slice_number} bit {bit})"
+            if high:
+                detail += f", 1 in {high} samples"
+            print(f"  {'clamp outputs':15s} {detail}")
     except CheckError as error:
         print(f"RESET FOUR-STATE FAIL in {error.stage}: {error}")
         return 1

@@ -111,6 +111,8 @@ module ppb_final_tb;
   // run control
   string vector_file;
   string isolation_mode;
+  string rail_start;
+  bit early_clamp_checks;
   int unsigned seed;
   longint unsigned prng;
   bit failed;
@@ -222,10 +224,14 @@ module ppb_final_tb;
   initial begin : core_clock
     real period_ns;
     real half_low;
+    real start_ns;
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
     half_low = $floor(period_ns * 500.0) / 1000.0;
+    start_ns = 0.0;
+    void'($value$plusargs("clock_start_ns=%f", start_ns));
     clk = 1'b0;
+    #(start_ns);
     forever begin
       #(half_low) clk = 1'b1;
       #(period_ns - half_low) clk = 1'b0;
@@ -545,6 +551,14 @@ module ppb_final_tb;
     end
   endtask
 
+  // clamps before the first clk edge
+  always #0.5 begin : clamps_early
+    if (early_clamp_checks && !checks_on) begin
+      check_clamp(2, clamp2_a, clamp2_b, clamp2_y);
+      check_clamp(3, clamp3_a, clamp3_b, clamp3_y);
+    end
+  end
+
   // ring outputs, sampled at falling edges for the same reason
   always @(negedge ring_clk) begin : ring_side
     if (ring_armed) begin
@@ -696,6 +710,36 @@ module ppb_final_tb;
     checks_on = 1'b1;
     repeat (3) @(negedge ring_clk);
     ring_armed = 1'b1;
+  endtask
+
+  // Power-up in the half-port profile: VDD_SW off and both resets low before clk starts. The resets are unknown
+  // for the first nanosecond, so that every flop with an asynchronous set sees them fall. From then on every
+  // clamp must hold 0, clk edge or not.
+  task automatic power_on_half();
+    rst_n = 1'bx;
+    ring_rst_n = 1'bx;
+    dut.u_slice2.supply_off = 1'b1;
+    dut.u_slice3.supply_off = 1'b1;
+    rail_off = 1'b1;
+    clamps_closed = 1'b1;
+    enter_phase(PHASE_OFF);
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.1;
+    early_clamp_checks = 1'b1;
+    wait (clk === 1'b1);
+    $display("INFO first clk edge at %0.3f ns, %0d clamp samples before it", $realtime, clamp_samples / 2);
+    repeat (4) @(negedge clk);
+    power_on_reset();
+    repeat (300) @(negedge clk);
+
+    enter_phase(PHASE_RAIL_ON);
+    set_rail(1'b0);
+    repeat (100) @(negedge clk);
+    clamps_closed = 1'b0;
+    enter_phase(PHASE_FULL);
+    power_up();
   endtask
 
   // Core reset alone, asserted inside a high phase of clk so that no transfer sampled at the falling edge before
@@ -853,6 +897,7 @@ module ppb_final_tb;
     outputs_armed = 1'b0;
     clamps_closed = 1'b0;
     rail_off = 1'b0;
+    early_clamp_checks = 1'b0;
     ring_armed = 1'b0;
     last_progress = 0;
     clamp_samples = 0;
@@ -939,17 +984,24 @@ module ppb_final_tb;
     void'($value$plusargs("first_accept_cycle=%d", first_accept_cycle));
     scan_probe_x = -1;
     void'($value$plusargs("scan_probe_x=%d", scan_probe_x));
+    rail_start = "on";
+    void'($value$plusargs("rail_start=%s", rail_start));
     prng = 64'h9e37_79b9_7f4a_7c15 ^ {32'd0, seed};
     load_vectors();
-    $display("INFO seed %0d, isolation %s, flops starting %s", seed, isolation_mode, start_mode);
-
-    repeat (4) @(negedge clk);
-    power_on_reset();
+    $display("INFO seed %0d, isolation %s, flops starting %s, VDD_SW %s at power-up", seed, isolation_mode,
+             start_mode, rail_start);
 
     // all four slices, lookups held back by the quiet period
-    power_up();
-    while (cycle < QUIET_CYCLES + 700) begin
-      @(negedge clk);
+    if (rail_start == "off") begin
+      power_on_half();
+      repeat (700) @(negedge clk);
+    end else begin
+      repeat (4) @(negedge clk);
+      power_on_reset();
+      power_up();
+      while (cycle < QUIET_CYCLES + 700) begin
+        @(negedge clk);
+      end
     end
     for (int s = 0; s < SLICES; s++) begin
       if (phase_dispatched[PHASE_FULL][s] == 0) begin

@@ -75,12 +75,68 @@ module reset_four_state_tb;
 
   // clocks
   // ring_clk starts off the clk grid, because the two clocks are asynchronous
-  always #0.4545 clk = ~clk;
+  int clock_ns;
+
+  initial begin
+    if (!$value$plusargs("clock_ns=%d", clock_ns)) clock_ns = 0;
+    #(clock_ns);
+    forever #0.4545 clk = ~clk;
+  end
 
   initial begin
     #2.3;
     forever #5.0 ring_clk = ~ring_clk;
   end
+
+  // switched rail
+  // With VDD_SW off every output of slices 2 and 3 is unknown from time 0.
+  int vdd_sw_off;
+
+  initial begin
+    if (!$value$plusargs("vdd_sw_off=%d", vdd_sw_off)) vdd_sw_off = 0;
+    if (vdd_sw_off) begin
+      force u_dut.u_slice2.free_valid = 1'bx;
+      force u_dut.u_slice2.free_slot = 'x;
+      force u_dut.u_slice2.out_valid = 1'bx;
+      force u_dut.u_slice2.out_hdr = 'x;
+      force u_dut.u_slice2.out_port = 'x;
+      force u_dut.u_slice2.scan_out = 'x;
+      force u_dut.u_slice3.free_valid = 1'bx;
+      force u_dut.u_slice3.free_slot = 'x;
+      force u_dut.u_slice3.out_valid = 1'bx;
+      force u_dut.u_slice3.out_hdr = 'x;
+      force u_dut.u_slice3.out_port = 'x;
+      force u_dut.u_slice3.scan_out = 'x;
+    end
+  end
+
+  // clamp outputs, taken from the top netlist
+  `include "clamp_probes.svh"
+
+  // No case enables slices 2 and 3, so each clamp output must be 0 from the moment rst_n is low.
+  // They are sampled every half nanosecond, because clk may not have started.
+  int  clamp_samples = 0;
+  int  clamp_unknown = 0;
+  int  clamp_high = 0;
+  real clamp_first_unknown = -1.0;
+  int  clamp_first_bit = -1;
+
+  task automatic sample_clamps();
+    logic [2*CLAMP_BITS-1:0] seen;
+    seen = {clamp3_y, clamp2_y};
+    clamp_samples++;
+    if ($isunknown(seen)) begin
+      if (clamp_unknown == 0) begin
+        clamp_first_unknown = $realtime;
+        for (int index = 0; index < 2 * CLAMP_BITS && clamp_first_bit < 0; index++) begin
+          if ($isunknown(seen[index])) clamp_first_bit = index;
+        end
+      end
+      clamp_unknown++;
+    end else if (seen != '0) begin
+      clamp_high++;
+    end
+  endtask
 
   // control outputs and their resets
   wire [CONTROLS-1:0] control = {ring_out_valid, tmd_valid, srs_credit, srq_valid, prs_ready};
@@ -119,6 +175,7 @@ module reset_four_state_tb;
   endtask
 
   always @(negedge clk) if (checking) sample();
+  always #0.5 if (checking) sample_clamps();
   always @(negedge ring_clk) if (checking) sample();
 
   // cycle n after the core reset begins at the nth rising edge after rst_n rises
@@ -173,6 +230,7 @@ module reset_four_state_tb;
     #0.1;
     checking = 1'b1;
     sample();
+    sample_clamps();
     #(reset_ns - 0.1);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -187,6 +245,10 @@ module reset_four_state_tb;
                first_high[index]);
       if (unknown[index] != 0 || high_in_reset[index] != 0 || samples[index] == 0) failed = 1;
     end
+    // bits 0 to CLAMP_BITS-1 are slice 2's, the rest slice 3's
+    $display("clamps samples %0d unknown %0d high %0d first_unknown_ns %0.3f first_unknown_bit %0d", clamp_samples,
+             clamp_unknown, clamp_high, clamp_first_unknown, clamp_first_bit);
+    if (clamp_unknown != 0 || clamp_high != 0 || clamp_samples == 0) failed = 1;
     if (failed) begin
       $display("RESET FAIL");
     end else begin
