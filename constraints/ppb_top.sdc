@@ -165,8 +165,8 @@ if {$mode eq "shift"} {
 }
 
 # resets
-# rst_n and ring_rst_n are asynchronous and reach only the reset synchronizers and the slice reset flops,
-# which they clear at once, and both release within one core cycle.
+# rst_n and ring_rst_n are asynchronous and reach only the reset synchronizers, the slice reset flops and the
+# clamps' isolation registers, which they clear or set at once, and both release within one core cycle.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

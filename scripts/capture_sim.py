@@ -24,13 +24,15 @@ CLOCK_GATE = re.compile(r"^ICG")
 MACRO = re.compile(r"^fake")
 
 # flops of the slice controls, and the probes shown in both capture cycles
-CONTROL_FLOPS = [r"u_ring\.u_ctrl_sync\.(meta|sync_out)\[[2-7]\]", r"u_clamp[23]\.g_group\[\d+\]\.u_isolate"]
+CONTROL_FLOPS = [r"u_ring\.u_ctrl_sync\.(meta|sync_out)\[[2-7]\]"]
+ISOLATION_FLOPS = r"u_clamp[23]\.g_group\[\d+\]\.u_isolate"
 SYNC = "u_ring.u_ctrl_sync"
 SLICES = {2: {"enable": 2, "isolate": 4, "reset": 6}, 3: {"enable": 3, "isolate": 5, "reset": 7}}
 
 # Loaded values of slices 2 and 3 in each profile, as Q. Enable and isolation give the synchronizer's second
 # and first stage, reset gives the second stage one edge before the load and at the load, and the last value
-# is the isolation registers. The clamps follow isolation one cycle late, and the slice reset one cycle later.
+# is the isolation registers, which are off the chains and take the isolation stage one edge before the load.
+# The clamps follow isolation one cycle late, and the slice reset one cycle later.
 PROFILES = {
     "on": {2: ((1, 1), (0, 0), (0, 0), 0), 3: ((1, 1), (0, 0), (0, 0), 0)},
     "off": {2: ((0, 0), (1, 1), (1, 1), 1), 3: ((0, 0), (1, 1), (1, 1), 1)},
@@ -421,8 +423,8 @@ def build_patterns(flat, chains, positions, profiles, seed, report):
                 else:
                     settings[0].append((second, 0, values[0], f"{signal} of slice {slice_number}"))
                     settings[0].append((first, 0, values[1], f"next {signal} of slice {slice_number}"))
-            for flop in find_flop(flat, re.escape(f"u_clamp{slice_number}.g_group[") + r"\d+\]\.u_isolate"):
-                settings[0].append((flop, 0, register, f"isolation register of slice {slice_number}"))
+                if signal == "isolate":
+                    settings[1].append((second, 1, register, f"isolation registers of slice {slice_number}"))
         for flop, offset, value, why in settings[0] + settings[1] + settings[2]:
             set_bit(flop, offset, 1 - value, why)
         patterns.append((name, stream))
@@ -743,16 +745,24 @@ def main_check(args, work, report, edit=None, skip_chain_check=False, simulate_p
                   f"{sum(cell.kind == 'gate' for cell in flat.cells)} clock gates, "
                   f"{sum(cell.kind == 'macro' for cell in flat.cells)} SRAMs")
 
-    # control flops on chains
+    # control flops on chains, isolation registers off them
     controls = [index for pattern in CONTROL_FLOPS for index in find_flop(flat, pattern)]
-    if len(controls) != 12 + 2 * 9:
-        raise CheckError("control", f"{len(controls)} control flops found, 30 expected")
+    if len(controls) != 12:
+        raise CheckError("control", f"{len(controls)} control flops found, 12 expected")
+    isolation = find_flop(flat, ISOLATION_FLOPS)
+    if len(isolation) != 2 * 9:
+        raise CheckError("control", f"{len(isolation)} isolation registers found, 18 expected")
     if not skip_chain_check:
         for index in controls:
             if index not in positions:
                 raise CheckError("control", f"control flop {flat.cells[index].name} is off its chain")
-            if roots[index][0] != "clk":
-                raise CheckError("control", f"control flop {flat.cells[index].name} is on {roots[index][0]}")
+    for index in controls + isolation:
+        if roots[index][0] != "clk":
+            raise CheckError("control", f"control flop {flat.cells[index].name} is on {roots[index][0]}")
+    for index in isolation:
+        if index in positions:
+            raise CheckError("control", f"isolation register {flat.cells[index].name} is on chain "
+                                        f"{positions[index][0]}, where rst_n cannot set it")
 
     probes = probe_nets(flat)
     report.append("sources of the controls of slices 2 and 3 (chain and position from scan_in):")

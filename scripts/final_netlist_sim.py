@@ -31,7 +31,7 @@ CLAMP_BITS = 278
 # held until the resets have been low for 99 ns.
 RAIL_STARTS = [("", []), ("_vdd_sw_off", ["+rail_start=off", "+clock_start_ns=100"])]
 SLICE_INSTANCES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
-KIT_BLACKBOXES = ["ICGx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R"]
+KIT_BLACKBOXES = ["ICGx1_ASAP7_75t_R", "DFFASRHQNx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R"]
 MACRO_BLACKBOXES = ["fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"]
 
 # port and width of the clamp bus, from its top bit down

@@ -31,6 +31,12 @@ to = ["slice_rst_n"]
 reason = "rst_n clears the four slice reset flops at once, as it sets the reset synchronizers; they are released by clk one cycle after the synchronized core reset"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clamp2.g_group*.u_isolate", "u_clamp3.g_group*.u_isolate"]
+reason = "rst_n sets the 18 isolation registers of the clamps at once, so the clamps of slices 2 and 3 close before clk runs; at the release their D is still the synchronized core reset, which holds for two more clk edges, so the set ends with no change of state"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "both resets are asynchronous and reach only the reset synchronizers, which assert at once and release after two edges"

@@ -54,6 +54,7 @@ export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 # The clk-side copies of slice_en, iso_en and slice_rst are scanned like other flops, so that
 # launch-off-capture can load them; the other synchronizers' first stages stay off the chains.
 # The slice reset flops clear asynchronously and have no scan twin, as the reset synchronizers.
+# So do the clamps' isolation registers, which rst_n sets.
 export SCAN_INSERT_TCL = $(PROJECT_ROOT)/flow/common/scan_insert.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export TOP_MAX_FANOUT ?= 0
@@ -65,7 +66,8 @@ export SCAN_CHAINS = {clk 16 32} {ring_clk 1 48}
 # The ports fix 16 clk chains for the top's own flops, so each chain holds a sixteenth of them
 # (about 1,000).
 export SCAN_MAX_LENGTH = 1050
-SCAN_EXCLUDE ?= *u_request_sync.meta* *u_acknowledge_sync.meta* *u_status_sync.meta* *reset*sync.stage* slice_rst_n*
+SCAN_EXCLUDE ?= *u_request_sync.meta* *u_acknowledge_sync.meta* *u_status_sync.meta* *reset*sync.stage* slice_rst_n* \
+    *u_isolate
 export SCAN_EXCLUDE
 export SCAN_AVOID_END = *u_ctrl_sync.meta*
 

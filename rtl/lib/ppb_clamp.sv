@@ -3,6 +3,7 @@ module ppb_clamp #(
   parameter int GROUP = 32
 ) (
   input  logic             clk,
+  input  logic             arst_n,
   input  logic             rst,
   input  logic             isolate,
   input  logic             scan_en,
@@ -20,12 +21,16 @@ module ppb_clamp #(
 
   // One isolation register per group of gates, so that no single net spans the whole bus. They are kit cells
   // kept by name, because synthesis merges equal inferred registers. Isolation takes one more cycle, which the
-  // power sequence allows, and a reset closes every clamp.
+  // power sequence allows. rst_n sets them at once, so the clamps are closed before the first clk edge, while
+  // an unpowered slice's outputs float. They leave the set through D, which holds the core reset for two more
+  // edges, and stay off the scan chains as the slice reset flops do.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    (* keep *) DFFHQNx1_ASAP7_75t_R u_isolate (
-      .CLK (clk),
-      .D   (isolate_next),
-      .QN  (pass_copy[g])
+    (* keep *) DFFASRHQNx1_ASAP7_75t_R u_isolate (
+      .CLK    (clk),
+      .D      (isolate_next),
+      .SETN   (arst_n),
+      .RESETN (1'b1),
+      .QN     (pass_copy[g])
     );
   end
 

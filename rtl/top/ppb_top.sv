@@ -262,6 +262,7 @@ module ppb_top
     .WIDTH (CLAMP_W)
   ) u_clamp2 (
     .clk      (clk),
+    .arst_n   (rst_n),
     .rst      (core_rst),
     .isolate  (iso_clk[0]),
     .scan_en  (scan_en),
@@ -275,6 +276,7 @@ module ppb_top
     .WIDTH (CLAMP_W)
   ) u_clamp3 (
     .clk      (clk),
+    .arst_n   (rst_n),
     .rst      (core_rst),
     .isolate  (iso_clk[1]),
     .scan_en  (scan_en),
