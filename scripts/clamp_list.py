@@ -307,30 +307,41 @@ def read_upf(path):
     if not strategies:
         raise CheckError("upf", f"{path} sets no isolation")
     rules = []
+    blocks = []
     for strategy in strategies:
         for key in ("-domain", "-elements", "-applies_to", "-clamp_value", "-isolation_signal",
                     "-isolation_sense", "-isolation_power_net", "-location"):
             if key not in strategy:
                 raise CheckError("upf", f"isolation {strategy['name']} has no {key}")
         if strategy["-applies_to"] != "outputs" or strategy["-clamp_value"] != "0" \
-                or strategy["-isolation_sense"] != "high" or strategy["-location"] != "parent":
-            raise CheckError("upf", f"isolation {strategy['name']} is not a clamp to 0 on outputs, sensed high, "
-                                    f"in the parent")
+                or strategy["-isolation_sense"] not in ("high", "low") or strategy["-location"] != "parent":
+            raise CheckError("upf", f"isolation {strategy['name']} is not a clamp to 0 on outputs in the parent")
         lib_cells = cells.get(strategy["name"])
         if not lib_cells:
             raise CheckError("upf", f"isolation {strategy['name']} names no interface cell")
         bases = {kit_base(cell) for cell in lib_cells}
         if not all(base and CLAMP_CELL.match(base) for base in bases):
             raise CheckError("upf", f"isolation {strategy['name']} uses {lib_cells}, not an AND2 clamp")
+
+        # an element is a block of the domain, one of its ports or one bit of a port
+        elements = []
         for element in strategy["-elements"].split():
-            if element not in domains.get(strategy["-domain"], []):
+            block, _, port = element.partition("/")
+            if block not in domains.get(strategy["-domain"], []):
                 raise CheckError("upf", f"{element} is not in domain {strategy['-domain']}")
-            signal = strategy["-isolation_signal"]
-            owner = signal.split("/")[0]
-            rules.append({"element": element, "strategy": strategy["name"], "signal": signal, "owner": owner,
-                          "power": strategy["-isolation_power_net"],
-                          "ground": strategy.get("-isolation_ground_net")})
-    return rules
+            elements.append((block, port))
+        blocks += [block for block in domains[strategy["-domain"]] if block not in blocks]
+        signal = strategy["-isolation_signal"]
+        rules.append({"strategy": strategy["name"], "elements": elements, "signal": signal,
+                      "sense": strategy["-isolation_sense"], "owner": re.split(r"[./]", signal)[0],
+                      "power": strategy["-isolation_power_net"], "ground": strategy.get("-isolation_ground_net")})
+    return rules, blocks
+
+
+def covering(rules, block, pin):
+    base = pin.split("[")[0]
+    return [rule for rule in rules if (block, "") in rule["elements"] or (block, pin) in rule["elements"]
+            or (block, base) in rule["elements"]]
 
 
 # checks
@@ -390,15 +401,14 @@ def evaluate(netlist, net, liberty, given, memo=None):
     return value
 
 
-def clamp_rows(netlist, rules, liberty, supplies):
+def clamp_rows(netlist, rules, blocks, liberty, supplies):
     rows, failures = [], []
     scan_enable = ("port", "scan_en")
     isolation_sources = {}
-    for rule in rules:
-        element = rule["element"]
+    enabled = {rule["strategy"]: set() for rule in rules}
+    for element in blocks:
         if element not in netlist.instances or not netlist.instances[element]["block"]:
             raise CheckError("clamp", f"no block instance {element} in the top")
-        owner = rule["owner"]
         outputs = [(pin, net) for pin, (direction, net, _) in netlist.instances[element]["pins"].items()
                    if direction == "output"]
         if not outputs:
@@ -409,6 +419,12 @@ def clamp_rows(netlist, rules, liberty, supplies):
                    "before": "", "after": "", "supply": "", "result": ""}
             rows.append(row)
             try:
+                found = covering(rules, element, pin)
+                if len(found) != 1:
+                    raise CheckError("upf", f"{where} is covered by {len(found)} isolation strategies"
+                                     + (" (" + ", ".join(rule["strategy"] for rule in found) + ")" if found else ""))
+                rule = found[0]
+                owner = rule["owner"]
                 if net is None:
                     raise CheckError("clamp", f"{where} is not connected")
                 if net in netlist.ports:
@@ -431,6 +447,8 @@ def clamp_rows(netlist, rules, liberty, supplies):
                         else:
                             others.append((instance, load_pin))
                 row["before"] = " ".join(before)
+                for instance, load_pin in clamps:
+                    enabled[rule["strategy"]].add((instance, "B" if load_pin == "A" else "A"))
                 if others:
                     instance, load_pin = others[0]
                     text = f"port {load_pin}" if instance is None else \
@@ -469,12 +487,32 @@ def clamp_rows(netlist, rules, liberty, supplies):
                         raise CheckError("clamp", f"enable of {clamp} is {1 - wanted} with scan_en {scan} and "
                                                   f"{register}.{register_pin} {stored}")
 
-                # isolation register loaded from the isolation signal
+                # isolation register loaded from the slice's isolation enable
                 data = netlist.instances[register]["pins"].get("D", (None, None, None))[1]
                 if data is None:
                     raise CheckError("clamp", f"{register} has no D")
                 behind, _ = sources(netlist, data, liberty)
                 isolation_sources.setdefault(owner, set()).add(tuple(sorted(behind)))
+
+                # the strategy's isolation signal is the gate's enable, active at its sense
+                signal = rule["signal"]
+                if signal not in netlist.drivers and signal not in netlist.loads:
+                    raise CheckError("upf", f"isolation signal {signal} of {rule['strategy']} is no net of the "
+                                            f"netlist")
+                if enable != signal:
+                    raise CheckError("upf", f"enable of {clamp} is net {enable}, not the isolation signal {signal} "
+                                            f"of {rule['strategy']}")
+                function = parse_function(liberty[kit_base(record["master"])]["functions"]["Y"])
+                active = 1 if rule["sense"] == "high" else 0
+                for data_value in (0, 1):
+                    values = {data_pin: data_value, enable_pin: active}
+                    if evaluate_function(function, values) != 0:
+                        raise CheckError("upf", f"{clamp} passes {data_value} while {signal} is {active}, the "
+                                                f"sense {rule['sense']} of {rule['strategy']}")
+                    values[enable_pin] = 1 - active
+                    if evaluate_function(function, values) != data_value:
+                        raise CheckError("upf", f"{clamp} does not pass {data_value} while {signal} is "
+                                                f"{1 - active}")
 
                 # always-on supply
                 if supplies:
@@ -509,6 +547,17 @@ def clamp_rows(netlist, rules, liberty, supplies):
                 row["result"] = str(error)
                 failures.append(str(error))
 
+    # an isolation signal enables the gates of its strategy and nothing else
+    for rule in rules:
+        others = [(instance, pin) for instance, pin in netlist.loads.get(rule["signal"], [])
+                  if (instance, pin) not in enabled[rule["strategy"]]]
+        if others:
+            instance, pin = others[0]
+            text = f"port {pin}" if instance is None else f"{instance} pin {pin}"
+            failures.append(f"isolation signal {rule['signal']} of {rule['strategy']} also reaches {text}, which "
+                            f"the strategy does not cover" + (f" ({len(others)} such loads)" if len(others) > 1
+                                                              else ""))
+
     # one isolation signal a slice, each its own
     for owner, found in isolation_sources.items():
         if len(found) != 1:
@@ -537,9 +586,9 @@ def check(design, blocks, upf, work, timeout, skip_supply=False):
         netlist, supplies = netlist_from_verilog(path, blocks)
     else:
         raise CheckError("input", f"{path} is neither an .odb nor a .v netlist")
-    rules = read_upf(upf)
+    rules, blocks = read_upf(upf)
     liberty = read_liberty()
-    rows, failures, owners = clamp_rows(netlist, rules, liberty, supplies)
+    rows, failures, owners = clamp_rows(netlist, rules, blocks, liberty, supplies)
     return rows, failures, owners, supplies
 
 
@@ -586,26 +635,36 @@ def summary(rows, failures, owners, supplies):
 # self-test on small netlists
 
 SELF_TEST = [
-    ("clamp_good.v", None, []),
-    ("clamp_unclamped.v", "clamp", ["u_slice3.out_port[1] reaches", "u_unclamped_use"]),
-    ("clamp_wrong_enable.v", "clamp", ["enable of u_clamp2.g_bit[1].u_and comes from u_clamp3.g_group[0].u_isolate"]),
-    ("clamp_missing.v", "clamp", ["u_slice2.scan_out[0] reaches the top port scan_out[0] unclamped"]),
+    ("clamp_good.v", "clamp_good.upf", None, []),
+    ("clamp_unclamped.v", "clamp_good.upf", "clamp", ["u_slice3.out_port[1] reaches", "u_unclamped_use"]),
+    ("clamp_wrong_enable.v", "clamp_good.upf", "clamp",
+     ["enable of u_clamp2.g_bit[1].u_and comes from u_clamp3.g_group[0].u_isolate"]),
+    ("clamp_missing.v", "clamp_good.upf", "clamp", ["u_slice2.scan_out[0] reaches the top port scan_out[0] unclamped"]),
+    ("clamp_good.v", "clamp_signal_missing.upf", "clamp",
+     ["isolation signal u_clamp2/isolate of iso_slice2_group0 is no net of the netlist"]),
+    ("clamp_good.v", "clamp_signal_other.upf", "clamp",
+     ["isolation signal u_clamp3.pass[0] of iso_slice2_group0 also reaches u_clamp3.g_bit[0].u_and pin B"]),
+    ("clamp_enable_buffered.v", "clamp_good.upf", "clamp",
+     ["enable of u_clamp3.g_bit[1].u_and is net enable_buffered, not the isolation signal u_clamp3.pass[0]"]),
+    ("clamp_good.v", "clamp_sense_high.upf", "clamp",
+     ["u_clamp2.g_bit[0].u_and passes 1 while u_clamp2.pass[0] is 1, the sense high of iso_slice2_group0"]),
+    ("clamp_good.v", "clamp_uncovered.upf", "clamp", ["u_slice3.out_port[1] is covered by 0 isolation strategies"]),
 ]
 
 
 def self_test(work, timeout):
     misses = 0
-    for case, expected, words in SELF_TEST:
+    for case, upf, expected, words in SELF_TEST:
+        name = Path(case).stem if upf == "clamp_good.upf" else Path(upf).stem
         try:
-            rows, failures, owners, _ = check(CASES / case, [], UPF, work / Path(case).stem, timeout,
-                                              skip_supply=True)
+            rows, failures, owners, _ = check(CASES / case, [], CASES / upf, work / name, timeout, skip_supply=True)
             outcome, message = (None, "passed") if not failures else ("clamp", "; ".join(failures))
         except CheckError as error:
             outcome, message = error.stage, str(error)
         ok = outcome == expected and all(word in message for word in words)
         misses += not ok
         wanted = "pass" if expected is None else f"fail in {expected}"
-        print(f"self-test {Path(case).stem}: {'ok' if ok else 'MISS'}, wanted {wanted}, got "
+        print(f"self-test {name}: {'ok' if ok else 'MISS'}, wanted {wanted}, got "
               f"{'pass' if outcome is None else 'fail in ' + outcome} ({message})")
     return misses == 0
 
@@ -646,7 +705,8 @@ def main():
     clamped = sum(row["result"] == "ok" for row in rows)
     print(f"clamp list: {clamped} passed, {len(rows) - clamped} failed")
     if failures:
-        print(f"CLAMP LIST FAIL: {len(failures)} of {len(rows)} slice outputs not clamped as the UPF asks")
+        print(f"CLAMP LIST FAIL: {len(rows) - clamped} of {len(rows)} slice outputs not clamped as the UPF asks, "
+              f"{len(failures)} failures in all")
         return 1
     print(f"CLAMP LIST PASS ({time.time() - start:.0f} s)")
     return 0

@@ -164,7 +164,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 
 # clamps
 # The isolation AND gates on the outputs of slices 2 and 3 must be there; repair may size and buffer them.
+# Their enable nets are kept from repair, because the UPF names each one as the isolation signal of its
+# gates. A buffered copy would enable part of a group under another name (top-route-8 split every group).
 set clamps 0
+set enables {}
 foreach name {u_slice2 u_slice3} {
     foreach iterm [[$block findInst $name] getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -174,6 +177,7 @@ foreach name {u_slice2 u_slice3} {
             set inst [$load getInst]
             if {[string match AND2x* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "A"} {
                 incr clamps
+                dict set enables [[$inst findITerm B] getNet] 1
             }
         }
     }
@@ -181,4 +185,11 @@ foreach name {u_slice2 u_slice3} {
 if {$clamps == 0} {
     error "floorplan: no clamp found on the outputs of u_slice2 and u_slice3"
 }
-puts "floorplan: $clamps clamp cells"
+foreach net [dict keys $enables] {
+    set net_name [string map {\\ {}} [$net getName]]
+    if {![regexp {^u_clamp[23]\.pass\[[0-9]+\]$} $net_name]} {
+        error "floorplan: clamp enable net $net_name is not one that the UPF names"
+    }
+    $net setDoNotTouch 1
+}
+puts "floorplan: $clamps clamp cells, [dict size $enables] enable nets kept from repair"
