@@ -96,3 +96,4 @@ top-place-19,ppb_top,eca98bb,global route (repair at global route),-95.1,-1822,+
 top-route-10,ppb_top,25c433d,detailed route and sign-off (recorded),-200.5,-135800,+0.0 (met),0,8085,not read,not read,"repaired global-route database of top-place-17 (RTL change 5, resistance-aware global route, flow of 4b8ba6f) routed on ten threads in 3 h 12 min, 8,085 router markers after six passes; sign-off: setup -200.5 ps at SS over 2,424 endpoints, hold met everywhere, 316 slew pins at SS, 164 LVS shorts, VDD 3.67%, VDD_SW 2.61%, VSS 3.71%; levels passes with the slice run in the same folder; SIGNOFF FAIL on the stale levels pending row, 21 passed (signoff-top-7)"
 top-place-20,ppb_top,f38b938,global placement (stopped),not run,not run,not run,not run,not run,not read,not read,"ring station region narrowed to x = 150 to 200 um: GPL-0301 at once, the placer counts 1,230 of its 1,323 um2 as fixed instances for 325 um2 of ring cells; the region stays 100 um wide"
 top-route-11,ppb_top,96c8263,detailed route and sign-off (recorded),-166.1,-42040,-1.9,0,8227,not read,not read,"repaired global-route database of top-place-19 (RTL change 5, flow of eca98bb, bounded setup repair at global route, ring region up the band) routed on twelve threads in 3 h 25 min against the slice abstract with its pins joined (f38b938): 8,227 router markers (top-route-10: 8,085), the slices' M5 end-of-line class gone (3,686 to 0) and shorts 1,858 to 3,492 over the in_hdr pin fields; sign-off: setup -166.1 ps at SS over 1,280 endpoints, hold -1.9 ps at FF, 283 slew pins at SS, 170 LVS shorts, VDD 3.82%, VDD_SW 2.61%, VSS 3.67%; clocks pass; SIGNOFF FAIL on the stale clocks pending row, 22 passed (signoff-top-8)"
+signoff-slice-5,ppb_slice,6ab4703,sign-off (recorded),+82.95,0,+8.3,0,0,20788,23436,"slice rebuilt from 718629f in an empty build folder on a fresh machine (THREADS=4, ROUTE_THREADS=8, 80 min, detailed route 61 min); whole sign-off SIGNOFF PASS ppb_slice (28 passed), every recorded figure equal to slice-route-5"
