@@ -141,17 +141,61 @@ and it has no unknown value to pass. The RTL slice also ties ``scan_out`` low, s
 through an open clamp before the first edge. The tests are therefore the own four-state and final-netlist
 scripts, as the change to the slice reset flops was tested at gate level.
 
+Flow trial to placement
+-----------------------
+
+The top was synthesized, floorplanned and placed with the committed flow at 3220dfa, in a work folder of its own
+and against views written here from the slice's global-route database of the slice build in progress (its
+``5_1_grt``, not a signed-off slice). It is a trial of the flow steps and not a run of the project's results.
+
+.. code-block:: none
+
+   floorplan: 556 clamp cells, 18 enable nets kept from repair
+   scan: 16494 flops swapped, 1202.4 um2 added
+   clamps: 556 clamps placed in the channel between the slice rows
+
+Synthesis maps each enable to an ``OR2x2_ASAP7_75t_SL`` driving the net ``u_clampS.pass[G]``, and the isolation
+registers keep their names with ``SETN`` on ``rst_n``. The scan swap finds no flop left without a twin. In the
+placed database the 18 nets are still marked and still drive their 32 (22) gates with no buffer, while repair
+after global placement inserted 131 buffers elsewhere. The clamp list of ``3_place.odb`` passes with 556 of 556,
+supplies checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable net, placed, SS, placement parasitics
+     - Spread of its pins (HPWL)
+     - Worst slew at its pins
+   * - ``u_clamp2.pass[0]``
+     - 76.9 um
+     - 171.5 ps
+   * - ``u_clamp3.pass[0]``
+     - 74.5 um
+     - 191.8 ps
+   * - ``u_clamp2.pass[8]``, ``u_clamp3.pass[8]``
+     - 30.0 um, 28.5 um
+     - 95.6 ps, 92.1 ps
+   * - the other 14
+     - 7.7 to 25.4 um
+     - 98.3 to 124.9 ps
+
+Group 0 reaches from the slice's ``scan_out`` pins to the east end of ``out_hdr``. The worst setup path through
+any clamp enable pin has +38.1 ps (to ``u_dispatch_out.tmd_hdr[146]``) with ideal clocks, against -67.6 ps for
+the whole top at this stage. No driver was resized. ``rst_n`` reaches the ``SETN`` pins of the 18 registers
+through its input buffer and five repair buffers in at most 502.0 ps, +391.2 ps against the 909 ps bound with
+the recovery time.
+
+The scan shift simulation of the placed trial with the slice's ``5_1_grt`` passes: 49 chains shifted over 1,072
+cycles, 16,494 of the top's 16,533 flops on chains and 39 excluded, 18 of them by ``*u_isolate`` (255 s).
+
 Not run
 -------
 
-No top layout exists on this machine, so the flow with this change was not run. Not measured or not checked:
+The top was not taken past placement. Not measured or not checked:
 
-- the do-not-touch marks in the floorplan step and their effect on repair. The enable net of group 0 runs from
-  the slice's ``scan_out`` pins to the east end of ``out_hdr``, about 77 um of the row channel by the slice's pin
-  plan, with 32 loads and no buffer. Its slew and the clamp paths' setup are not known.
-- the clamp list on a routed database (supplies of the clamps), and the UPF read by any power-aware tool;
-- the sign-off crossing entry, whose names match only in a final netlist, and the ``rst_n`` paths to the
-  isolation registers under the 909 ps bound;
+- the enable nets after the tree, the repair at global route and detailed route, and their slew with routed
+  parasitics;
+- the clamp list on a routed database, and the UPF read by any power-aware tool;
+- the sign-off crossing entry, whose names match only in a final netlist;
 - the at-speed capture script with the isolation registers off the chains, and its three self-test cases;
-- the scan shift simulation (18 fewer flops on the ``clk`` chains, 18 more excluded), gate-level simulation,
-  equivalence, and the four-state and final-netlist simulations of a routed top.
+- gate-level simulation, equivalence, and the four-state and final-netlist simulations of a routed top.
