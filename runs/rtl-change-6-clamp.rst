@@ -188,6 +188,21 @@ the recovery time.
 The scan shift simulation of the placed trial with the slice's ``5_1_grt`` passes: 49 chains shifted over 1,072
 cycles, 16,494 of the top's 16,533 flops on chains and 39 excluded, 18 of them by ``*u_isolate`` (255 s).
 
+The at-speed capture script passes on the placed trial with the slice's ``5_1_grt``: its three self-test cases
+fail as meant, each isolation register is found off the chains and loading from the isolation synchronizer, and
+the four patterns match the reference in the launch-cycle and capture-cycle controls (32 of 32 each) and in
+every known shifted-out bit (CAPTURE PASS, 2,218 s).
+
+The final-netlist simulation of the placed trial passes from the all-ones start, with ``VDD_SW`` on (548 s) and
+off at power-up (584 s, 198 clamp samples of each slice before the first edge). From the random start (seed 1)
+both runs, and four of the six self-tests, stop at cycle 1,138 of phase 0 with ``scan_out`` bit 40 unknown. The
+same placed trial built from the RTL of 718629f (old flow, old RTL, same slice views) fails the power-up with
+``VDD_SW`` off at 1.5 ns, as the RTL does, and passes the run with ``VDD_SW`` on. A probe shows that the flop
+behind bit 40, ``u_order.u_context.g_slice[1].u_queue.slot[2][0]``, turns unknown at 1,034 ns (cycle 1,137) in
+both builds. In the old build it is not the last flop of a chain, so no port shows it. The unknown comes in
+through the head and tail table reads of the ordering unit and has nothing to do with the clamps. It was not
+traced further, and it was not seen on the routed top of top-route-8.
+
 Not run
 -------
 
@@ -197,5 +212,4 @@ The top was not taken past placement. Not measured or not checked:
   parasitics;
 - the clamp list on a routed database, and the UPF read by any power-aware tool;
 - the sign-off crossing entry, whose names match only in a final netlist;
-- the at-speed capture script with the isolation registers off the chains, and its three self-test cases;
 - gate-level simulation, equivalence, and the four-state and final-netlist simulations of a routed top.
