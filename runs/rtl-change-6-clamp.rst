@@ -199,9 +199,9 @@ both runs, and four of the six self-tests, stop at cycle 1,138 of phase 0 with `
 same placed trial built from the RTL of 718629f (old flow, old RTL, same slice views) fails the power-up with
 ``VDD_SW`` off at 1.5 ns, as the RTL does, and passes the run with ``VDD_SW`` on. A probe shows that the flop
 behind bit 40, ``u_order.u_context.g_slice[1].u_queue.slot[2][0]``, turns unknown at 1,034 ns (cycle 1,137) in
-both builds. In the old build it is not the last flop of a chain, so no port shows it. The unknown comes in
-through the head and tail table reads of the ordering unit and has nothing to do with the clamps. It was not
-traced further, and it was not seen on the routed top of top-route-8.
+both builds. In the old build it is not the last flop of a chain, so no port shows it. Its input cone holds
+ordering-unit flops and the head and tail table reads, and no clamp or slice output. It was not traced further,
+and the final-netlist simulation of the routed top of top-route-8 did not show it.
 
 Not run
 -------
