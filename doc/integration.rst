@@ -103,7 +103,9 @@ reset of both slices, and software must know when ``VDD_SW`` is stable again
 before it clears a slice reset. After a power-on reset, slices 2 and 3 are
 disabled, isolated and in reset, so the block comes up in the half-port
 profile whether ``VDD_SW`` is on or not, and software runs the power-up
-sequence to reach the full profile. In the half-port profile the block takes
+sequence to reach the full profile. The clamps of slices 2 and 3 close as
+soon as ``rst_n`` is low, before ``clk`` runs, so ``VDD_SW`` can stay off from
+power-up. In the half-port profile the block takes
 one header every two cycles, which is the profile's rate.
 
 Scan and at-speed test
@@ -226,7 +228,7 @@ Top file                   Corner or mode  Content
 ``ppb_top_func.sdc``       func            all slices on, ``scan_en`` held low
 ``ppb_top_func_half.sdc``  func_half       slices 2 and 3 off with their clamps at 0
 ``ppb_top_shift.sdc``      shift           scan shift on a 10 ns ``clk``, ``scan_en`` high
-``upf/ppb_top.upf``                        power domains, supplies and power states
+``upf/ppb_top.upf``                        power domains, supplies, states, isolation
 =========================  ==============  ===================================================
 
 =========================  ==============  ===================================================

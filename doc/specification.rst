@@ -128,6 +128,10 @@ schemes below, and no other path crosses.
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous inputs
      - Reset synchronizer (``ppb_reset_sync``) in their own domain.
+       ``rst_n`` also clears the four slice reset flops and sets the 18
+       isolation registers of the clamps at once. ``clk`` releases them while
+       the synchronized core reset is still asserted, so the release changes
+       no state.
 
 Resets
 ======
@@ -135,8 +139,9 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-stage reset synchronizer,
 and every register behind the synchronizers uses a synchronous reset, because
-no ASAP7 scan flop has an asynchronous one. The slice reset flops are the one
-exception (see below). Datapath registers qualified by a
+no ASAP7 scan flop has an asynchronous one. The slice reset flops and the
+isolation registers of the clamps are the exceptions (see below and section
+Power intent). Datapath registers qualified by a
 valid bit have no reset.
 
 The power controls in ``SLICE_CTRL`` are cleared only by a power-on reset,
@@ -917,8 +922,12 @@ Every output of slices 2 and 3, the scan outputs included, passes a clamp to
 0 in the top, 278 AND gates per slice. The clamps are behind the wrapper
 ``ppb_clamp``, kept through optimization and placed in the row channel. The
 wrapper registers the ``clk`` copy of the slice's isolation enable once for
-every group of 32 gates (9 registers per slice), placed with their gates, and
-these registers reset to isolated with the core reset. The gates are held
+every group of 32 gates (9 registers per slice), placed with their gates.
+``rst_n`` sets these registers to isolated at once, so the clamps are closed
+from power-up before ``clk`` runs, and the core reset keeps loading isolated
+until two ``clk`` edges after ``rst_n`` rises. The UPF names the enable net
+of each group (``u_clamp2.pass[0]`` and so on, active low) as the isolation
+signal of its gates, and the flow keeps these 18 nets unbuffered. The gates are held
 transparent while ``scan_en`` is 1, so scan test is run with ``VDD_SW`` on.
 
 The registers are there because one synchronizer output driving all 278
@@ -972,8 +981,9 @@ too, except the following.
 
 * The first stages of the other synchronizers between ``clk`` and
   ``ring_clk``.
-* The reset synchronizers and the four slice reset flops, whose asynchronous
-  set or clear no ASAP7 scan flop offers. ``rst_n`` and ``ring_rst_n`` are
+* The reset synchronizers, the four slice reset flops and the 18 isolation
+  registers of the clamps, whose asynchronous set or clear no ASAP7 scan flop
+  offers. ``rst_n`` and ``ring_rst_n`` are
   held high during test.
 
 Scan insertion is the project's own odb script, because the flow's scan
@@ -1119,10 +1129,13 @@ missed. The project's own scripts cover the rest.
 
 * A scan shift simulation through every chain of the final netlists.
 * A four-state simulation (Icarus) in which no control output is unknown
-  after reset.
-* A final-netlist simulation with the outputs of slices 2 and 3 unknown, in
-  which slices 0 and 1 match the reference model, nothing unknown passes a
-  clamp, and slices 2 and 3 resume after power-up and reset.
+  after reset and no clamp output of slices 2 and 3 is unknown from the moment
+  ``rst_n`` is low, also with ``clk`` not yet running and ``VDD_SW`` off.
+* A final-netlist simulation with the outputs of slices 2 and 3 unknown,
+  started once with ``VDD_SW`` on and once in the half-port profile with
+  ``VDD_SW`` off and ``clk`` held for 100 ns, in which slices 0 and 1 match
+  the reference model, nothing unknown passes a clamp, and slices 2 and 3
+  resume after power-up and reset.
 * Flat timing across both levels, from each level's final netlist and
   parasitics.
 * A CI check of the placed design against the floorplan and scan targets:
