@@ -32,19 +32,19 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000 | signoff-slice-2 (bench) | 61435d0 |
-| next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch) | signoff-slice-2 (bench) | 61435d0 |
-| testbench runs on the RTL | all pass | 12 of 12 (also with RTL change 4) | `make sim`, `make test`, rtl-change-4 | eabb07b, 2b89a0c |
+| throughput, full rate, all slices on | 1,000 headers per 1,000 cycles | 1,000; the workload run fails below 2,000 headers in its 2,000-cycle window, and fails with 909 at a round trip of 1,100 | bench-limits-1, signoff-slice-5 (bench) | 9bf2295, 6ab4703 |
+| next resolved head eligible after a dispatch | at most 4 cycles | 4 (dispatch to dispatch); single_flow fails above 4, and fails with 5 when `tmd_ready` is low one cycle | bench-limits-1, signoff-slice-5 (bench) | 9bf2295, 6ab4703 |
+| testbench runs on the RTL | all pass | 12 of 12 with RTL change 6 (SLICE_STATUS read in every ring cycle of a core reset and of a power-on reset) | `make sim`, rtl-change-6 | c997063 |
 | gate-level runs of the top, random and all-ones starts | all pass | sign-off `gatesim` 24 of 24 on the synthesized and the routed netlist of top-route-8; every run failed on top-route-7, whose tail table was clocked from a gated net | signoff-top-5, top-route-7 | dfa88fc, 4b04fb7 |
 | coverage of lines and branches | 90% | top 99.9% and 99.6%, slice 100% and 100% | `make test` (coverage) | 9850809 |
-| mutants caught (all, control) | 85% of 30, 70% of 20 | 27 of 30 (one more equivalent) and 20 of 20 at the top, with one survivor that no port stimulus can show (rtl-change-3), the same with RTL change 4; 86.7% and 90.0% at the slice | `make test`, rtl-change-4, signoff-slice-2 | eabb07b, 2b89a0c, 61435d0 |
+| mutants caught (all, control) | 85% of 30, 70% of 20 | 27 of 30 (one more equivalent) and 20 of 20 at the top with RTL change 6, survivors the ready FIFO's `room_two` stuck at 1 (no port stimulus can show it, rtl-change-3), one clamp enable stuck open on a slice 2 scan output that the RTL slice ties low, and slice 2's action write enable stuck at 1; 86.7% and 90.0% at the slice | `make test` (CI), rtl-change-6, signoff-slice-2 | c997063, 61435d0 |
 | slice cells at first synthesis | planned 24,000 | 23,436 at `CONTEXTS` = 256 | signoff-slice-2 | 61435d0 |
 | top cells of its own at synthesis | planned 15,000, corrected at RTL freeze to 50,000 logic cells (cell setting 100,000) | 86,561 at first synthesis, 56,863 after the area rework, 57,631 now; sign-off's size check passes | top-place-1, top-place-2, `signoff run --only size` | aec25b8, 724b72b, d9db933 |
 | slice utilization | 53% | 55.7% placed with the repair cells (53.2% in slice-place-1) | signoff-slice-2 | 61435d0 |
-| slice setup WNS, SS, `func` | not negative | +82.95 ps | slice-route-5 (sign-off, recorded) | f1146b8 |
-| slice hold WNS, FF | not negative | +8.3 ps | slice-route-5 (sign-off, recorded) | f1146b8 |
+| slice setup WNS, SS, `func` | not negative | +82.95 ps, the same when rebuilt from an empty build folder | slice-route-5, signoff-slice-5 (sign-off, recorded) | f1146b8, 6ab4703 |
+| slice hold WNS, FF | not negative | +8.3 ps, the same when rebuilt | slice-route-5, signoff-slice-5 (sign-off, recorded) | f1146b8, 6ab4703 |
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
-| slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open | slice-route-5 (sign-off) | f1146b8 |
+| slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open, also when rebuilt | slice-route-5, signoff-slice-5 (sign-off) | f1146b8, 6ab4703 |
 | SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
 | top setup WNS, SS, `func` | not negative | top-route-11: -166.1 ps at SS over 1,280 endpoints (the advance unit's pending length, launched about 143 ps after its capture clock); top-route-10: -200.5 ps; routed on the signed-off slice (top-route-9, RTL change 4): -243.4 ps at SS over 4,125 endpoints (slice 2's isolation groups to the dispatch header bits across slice 1, then the tags unit), met at TT; release 1.0 (top-route-8): -328.0 ps; at global route with its parasitics after `repair_design`: -193.0 ps on RTL change 4 (top-place-15), -166.4 ps on RTL change 5 (top-place-16), and with resistance-aware global route -59.1 ps before and -100.2 ps after `repair_design` (top-place-17, not routed) | signoff-top-8, signoff-top-6, signoff-top-5, top-place-15, top-place-16, top-place-17 | 96c8263, 8faa99d, dfa88fc, 7a40df0, a327bbd |
 | top hold WNS, SS and FF | not negative | top-route-11: met at SS, -1.9 ps at FF on 6 endpoints; top-route-10: met everywhere; routed (top-route-9): met at SS and TT, -8.5 ps at FF over 21 endpoints in the ring counters; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF; +9.5 ps after the repair stage of top-place-17 with global-route parasitics | signoff-top-8, signoff-top-6, signoff-top-5, top-place-17 | 96c8263, 8faa99d, dfa88fc, a327bbd |
