@@ -367,3 +367,21 @@ The top was not taken past placement. Not measured or not checked:
 - the clamp list on a routed database, and the UPF read by any power-aware tool;
 - the sign-off crossing entry, whose names match only in a final netlist;
 - gate-level simulation, equivalence, and the four-state and final-netlist simulations of a routed top.
+
+Layout and sign-off of both parts
+---------------------------------
+
+After both parts were merged, the top was laid out from synthesis with the committed flow (top-route-12) and
+signed off (signoff-top-9). That run covers the items that the two parts left unrun above:
+
+- the crossing check judged both new entries and passed, 9 of 9 items;
+- gate-level simulation passed 24 of 24 on the synthesized and the routed netlist, and sign-off's equiv and rtl
+  checks passed;
+- the 18 clamp enable nets reached the routed netlist unbuffered, and the clamp list of the routed database
+  passes 556 of 556 against the UPF;
+- the four-state reset simulation (8 of 8 cases, ``half_clock_late`` among them), the final-netlist simulation
+  from the random and all-ones starts with ``VDD_SW`` on and off at power-up, the scan shift and the at-speed
+  capture pass on the routed top with the routed slice.
+
+The UPF has still not been read by a power-aware tool. The top's timing, routing, IR and clock misses of that run
+are those of the layout, not of this change, and stand in ``signoff/pending``.
