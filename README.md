@@ -16,7 +16,7 @@ shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of top-route-11 (top-route-10 before it), on the signed-off slice: the band with the top's logic and SRAMs across
+*The routed top of top-route-12 (RTL change 6, from synthesis), on the signed-off slice: the band with the top's logic and SRAMs across
 the north, the four slices below it, the row channel between the slice pairs and the column channel between the
 east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and 1.*
 
@@ -24,7 +24,9 @@ east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and
 
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
 `runs/`), at the commit given. The slice is signed off on main: its whole sign-off on slice-route-5 ends SIGNOFF PASS
-(28 passed). The top is not signed off. Release 1.0 (commit dfa88fc) was run through
+(28 passed), and so does the slice rebuilt from an empty build folder at 6ab4703 (signoff-slice-5), with the same
+figures. The top is not signed off. Its latest layout is top-route-12 (signoff-top-9), built from synthesis with the
+committed flow at 6ab4703. Release 1.0 (commit dfa88fc) was run through
 `signoff run --release` at both levels, and both runs fail (signoff-slice-4, signoff-top-5). The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
 (top-route-8) misses setup by 328.0 ps at SS in the ordering unit, hold by 43.8 ps at FF, the slew limit at
 1,450 pins and the IR share on every rail (`VDD` 4.09%), and keeps 5,002 router violations and 67 LVS shorts.
@@ -45,25 +47,25 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice hold WNS, FF | not negative | +8.3 ps, the same when rebuilt | slice-route-5, signoff-slice-5 (sign-off, recorded) | f1146b8, 6ab4703 |
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open, also when rebuilt | slice-route-5, signoff-slice-5 (sign-off) | f1146b8, 6ab4703 |
-| SLVT share of cells | at most 28% | 6.6% in the routed slice, 11.3% in the routed top of top-route-8, 8.4% over the block | `scripts/check_targets.py` (signoff-top-5) | dfa88fc |
-| top setup WNS, SS, `func` | not negative | top-route-11: -166.1 ps at SS over 1,280 endpoints (the advance unit's pending length, launched about 143 ps after its capture clock); top-route-10: -200.5 ps; routed on the signed-off slice (top-route-9, RTL change 4): -243.4 ps at SS over 4,125 endpoints (slice 2's isolation groups to the dispatch header bits across slice 1, then the tags unit), met at TT; release 1.0 (top-route-8): -328.0 ps; at global route with its parasitics after `repair_design`: -193.0 ps on RTL change 4 (top-place-15), -166.4 ps on RTL change 5 (top-place-16), and with resistance-aware global route -59.1 ps before and -100.2 ps after `repair_design` (top-place-17, not routed) | signoff-top-8, signoff-top-6, signoff-top-5, top-place-15, top-place-16, top-place-17 | 96c8263, 8faa99d, dfa88fc, 7a40df0, a327bbd |
-| top hold WNS, SS and FF | not negative | top-route-11: met at SS, -1.9 ps at FF on 6 endpoints; top-route-10: met everywhere; routed (top-route-9): met at SS and TT, -8.5 ps at FF over 21 endpoints in the ring counters; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF; +9.5 ps after the repair stage of top-place-17 with global-route parasitics | signoff-top-8, signoff-top-6, signoff-top-5, top-place-17 | 96c8263, 8faa99d, dfa88fc, a327bbd |
-| top slew | 320 ps | top-route-11: 283 pins over at SS, worst 568.3 ps, 115 at TT and 119 at FF; 582 pins over at SS, worst 614.1 ps, 333 at TT and 320 at FF (top-route-9); 1,450 pins at SS, worst 882.3 ps, on top-route-8 | signoff-top-8, signoff-top-6, signoff-top-5 | 96c8263, 8faa99d, dfa88fc |
-| top routing and DRC | no overflow, no marker | top-route-11: 8,227 router markers after six passes, 8,244 traced by sign-off, `drc` 3 of 18 rule items; global route without overflow on every placement since top-place-8 (0 after its extra rounds in 11 minutes for top-route-8); 5,002 router violations after six passes (3,502 M5 end-of-line keep-out at the slices' pin edges, 733 shorts) and 604 shorts traced by sign-off; `drc` see signoff-top-5 | signoff-top-8, top-route-8, signoff-top-5 | 96c8263, dfa88fc |
-| top layout against netlist | no short or open | 170 shorts, no open (top-route-11); 49 shorts, no open (top-route-9); 67 on top-route-8 | signoff-top-8, signoff-top-6, signoff-top-5 | 96c8263, 8faa99d, dfa88fc |
-| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
-| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
+| SLVT share of cells | at most 28% | 6.7% in the routed slice, 10.5% in the routed top of top-route-12, 8.2% over the block | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
+| top setup WNS, SS, `func` | not negative | top-route-12 (RTL change 6, from synthesis): -167.0 ps at SS over 514 endpoints, the ready FIFO's read pointer into the advance unit, -78.2 ps after the repair at global route; top-route-11: -166.1 ps over 1,280; top-route-10: -200.5 ps; release 1.0 (top-route-8): -328.0 ps | signoff-top-9, signoff-top-8, signoff-top-6, signoff-top-5 | 6ab4703, 96c8263, 8faa99d, dfa88fc |
+| top hold WNS, SS and FF | not negative | top-route-12: met in every mode and corner (flat timing +1.5 ps at FF); top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
+| top slew | 320 ps | top-route-12: 367 pins over at SS, worst 541.6 ps, 191 at TT and 188 at FF; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
+| top routing and DRC | no overflow, no marker | top-route-12: 0 overflow, 7,501 router markers after six passes, 7,505 traced by sign-off, `drc` 3 of 19 rule items; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
+| top layout against netlist | no short or open | 134 shorts, no open (top-route-12); 170 on top-route-11; 67 on top-route-8 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
+| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
+| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | top-route-11, sustained window: VDD 3.82%, VDD_SW 2.61%, VSS 3.67%; stack-up 3.82%, 2.81%, 3.67% against 2.4%; `func_half` VDD 2.55%, VSS 2.78%; routed top-route-9, sustained window: VDD 3.64%, VSS 3.04%, VDD_SW within the share (top-route-8: 4.09%, 2.59%, 3.54%); stack-up of both levels on top-route-8 4.09%, 2.91% and 3.54% against 2.4%; `func_half` on top-route-6 only: VDD 2.71%, VSS 2.94% | signoff-top-8, signoff-top-6, signoff-top-5, ir-half-1, `scripts/ir_stackup.py` | 96c8263, 8faa99d, dfa88fc, 2847400 |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-8 (16,490 of 16,511 flops on chains, 21 excluded) | `scripts/scan_shift.py` | dfa88fc |
-| no control output unknown after reset (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-8 | `scripts/reset_four_state.py` | dfa88fc |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-8 with the routed slice, both trees kept and nothing forced, from random and all-ones starts; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-5) | dfa88fc |
-| flat timing across both levels | not negative | on the routed top of top-route-8 and the routed slice with their extracted parasitics: func setup -328.0 ps at SS over 4,559 endpoints, hold -49.1 ps at SS and -43.8 ps at FF | `scripts/flat_timing.py` | dfa88fc |
-| slice clocks against the top's registers | within 30 ps | -10.9 to +11.7 ps at SS and -27.6 to +16.3 ps at FF on the routed top of top-route-8 | `scripts/check_targets.py` | dfa88fc |
-| every output of slices 2 and 3 clamped, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-8 | `scripts/clamp_list.py` | dfa88fc |
-| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-8; 22,964 chain flops never change in them and 88 (behind SRAM outputs) stay unknown | `scripts/capture_sim.py` (signoff-top-5) | dfa88fc |
+| static IR, top share, per rail | 2.1% at the workload's power | top-route-12, sustained window: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | 6ab4703, 96c8263, dfa88fc |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-12 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-9) | 6ab4703 |
+| no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-12, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-9) | 6ab4703 |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-12 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-9) | 6ab4703 |
+| flat timing across both levels | not negative | on the routed top of top-route-12 and the routed slice with their extracted parasitics: func setup -167.0 ps at SS over 513 endpoints, hold met (+1.5 ps at FF) | `scripts/flat_timing.py` (signoff-top-9) | 6ab4703 |
+| slice clocks against the top's registers | within 30 ps | -19.3 to -6.8 ps at SS and -18.1 to +1.2 ps at FF on the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
+| every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-12, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-9) | 6ab4703 |
+| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-12, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-9) | 6ab4703 |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 11 of 11 steps on a clean clone of a327bbd (RTL change 5), run at low priority beside a detailed route and a clock tree (its longer lane took 47 minutes); 12.4 minutes unloaded on effd451 | `bash .ci/run` | a327bbd, effd451 |
+| landing checks (CI) | about 20 minutes | 11 of 11 steps on a clean clone of c997063 (RTL change 6) in about 20 minutes, beside a detailed route | `bash .ci/run` | c997063 |
 
 ## Build and test
 
@@ -107,10 +109,11 @@ checkout.
 
 ## Status
 
-The latest routed top is top-route-11 (top-place-19 with the bounded setup repair at global route, on the slice
-abstract whose pins carry the slice's own wire; signoff-top-8 at 96c8263): setup -166.1 ps at SS over 1,280
-endpoints, hold -1.9 ps at FF on 6 endpoints, 283 slew pins at SS, 8,227 router markers, 170 LVS shorts, VDD
-3.82%, VDD_SW 2.61% and VSS 3.67%. The levels and clocks items are closed. Where the rows below give older
+The latest routed top is top-route-12: RTL change 6 laid out from synthesis with the committed flow of 6ab4703, on
+the slice rebuilt in the same build folder (signoff-slice-5). Its sign-off (signoff-top-9) gives setup -167.0 ps at
+SS over 514 endpoints, hold met, 367 slew pins at SS, 7,501 router markers, 134 LVS shorts, VDD 4.12%, VDD_SW 2.61%
+and VSS 3.33%, and ends SIGNOFF FAIL on `clocks`, which had passed on top-route-11 and now misses on two port
+registers and five clock pins. The levels item is closed. Where the rows below give older
 figures, `signoff/pending` and the run records carry the newer ones.
 
 Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
@@ -118,17 +121,19 @@ the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, sla
 (signoff-top-5), and its recorded runs end SIGNOFF OPEN (slice) and SIGNOFF FAIL on levels (top). Every miss
 stands in `signoff/pending` with its figures and cause; the rows were rewritten with the figures of these runs
 after the tag. The routed top of the
-release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL change 4
-(`runs/rtl-change-4.rst`), the core reset tree rebuilt after the tree and a repair stage at global route
-(top-place-14), measured at global route but not routed and not signed off. The figures above come from the commits that
-each row names, up to 96c8263 (top-route-11, signoff-top-8).
+release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
+flow changes that the run records give, up to top-route-12. The figures above come from the commits that
+each row names, up to c997063 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5).
 
-The RTL was frozen at 521e684 (specification, section RTL freeze); the five changes since have their reasons in
+The RTL was frozen at 521e684 (specification, section RTL freeze); the six changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
 reaches a clock-gate enable), `runs/rtl-change-3.rst` (no late signal reaches a clock-gate enable in the ordering
 unit and the search queues) and `runs/rtl-change-4.rst` (the ready inputs are the last select before the port
 registers; after release 1.0) and `runs/rtl-change-5.rst` (the flow counts of E2 and A3 read one stage early and
-registered, which took the flow-count class at global route from 1,230 failing endpoints to 46 in top-place-16). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
+registered, which took the flow-count class at global route from 1,230 failing endpoints to 46 in top-place-16) and
+`runs/rtl-change-6.rst` (`SLICE_STATUS` bits [7:0] taken from the counter snapshot, the clamps' isolation registers
+set at once by `rst_n`, and the UPF's isolation strategies on the clamps' enable nets; each for a test that failed
+before it). The locked limits at RTL freeze correct the top's cell setting to 100,000 and add
 die-area goals of 127,000 um2 (top) and 21,000 um2 (slice).
 
 Closed:
@@ -146,38 +151,46 @@ Closed:
   --early` ends with no failure (SIGNOFF PARTIAL) at both levels in CI.
 - The slice is signed off on main: `signoff run signoff/ppb_slice.toml` on slice-route-5 ends SIGNOFF PASS (28
   passed). Its port buffers are staggered over three rows, its grid has a second M5 strap pair midway
-  (slice-route-4), and repair keeps every buffered net at or under 32 loads (slice-route-5).
-- The corrected top floorplan with global route free of overflow on every placement since top-place-8, and the
-  top routed to GDS on it (top-route-8).
+  (slice-route-4), and repair keeps every buffered net at or under 32 loads (slice-route-5). Rebuilt from committed
+  files in an empty build folder, it signs off again with the same figures (signoff-slice-5).
+- The corrected top floorplan with global route free of overflow on every placement since top-place-8. The top
+  is built from synthesis to GDS by `make top-final` with the committed flow in 2 h 41 min (top-route-12).
 - The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
   buffered branches from the clock port, the SRAMs 60 ps ahead of the registers on the ungated tree.
-- Hold repair after the tree ends without a stall: delay cells go in front of scan inputs first (1,852 cells),
-  and repair leaves -15.2 ps with placement parasitics (top-place-12).
-- On the routed top of release 1.0 (top-route-8): the final netlist is proved equal to the synthesised one, and the
-  final-netlist simulation, scan shift, four-state reset and at-speed capture pass.
+- The bench fails below one header a cycle in the workload run and above four cycles of head advance in the
+  single_flow run, and each limit was seen to fail on a bad input (bench-limits-1).
+- `SLICE_STATUS` bits [7:0] come from the counter snapshot; the clamps of slices 2 and 3 close as soon as `rst_n`
+  is low, before `clk` runs; the UPF names the 18 enable nets of the clamps, which the flow keeps unbuffered
+  (RTL change 6). Sign-off's crossing check passes the new entries.
+- On the routed top of top-route-12 with the routed slice: sign-off's equiv, rtl and gatesim (24 of 24) checks
+  pass, and so do the final-netlist simulation with `VDD_SW` on and off at power-up, the scan shift, the four-state
+  reset, the at-speed capture and the clamp list against the UPF. Hold is met in every mode.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
   levels, with the UPF, from the routed databases as they stand; the integration notes list the files.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not signed off. Its latest route is top-route-11 (signoff-top-8), on the signed-off slice.
+- The top is not signed off. Its latest route is top-route-12 (signoff-top-9), on the signed-off slice.
   Release 1.0 holds slice-route-3, so its release runs fail at both levels.
-- Top setup: -166.1 ps at SS over 1,280 endpoints on top-route-11, from `_91829_` to the advance unit's pending length. The crossing from slice 2 to the dispatch header bits led top-route-10 at -200.5 ps;
-  top-route-11 adds the bounded setup repair at global route, which left -95.1 ps with global-route parasitics
-  (top-place-19), where the worst path is launched 143 ps after its capture clock: the tree's spread, not logic.
-- Top hold: -1.9 ps at FF on 6 endpoints in the search response's arrival words, in every mode (top-route-11); met at SS.
-- Slew: 283 pins over 320 ps at SS (worst 568.3 ps), 115 at TT and 119 at FF (top-route-11).
-- Routing: 8,227 router markers after six passes on top-route-11 and 8,244 violations traced by sign-off. Of top-route-10's 8,085 router markers, 3,686 were end-of-line keep-outs between the slice
-  abstract's obstruction over each pin's lowest 0.044 um and the wires that land on it; the abstract now writes
-  that wire into the pin (f38b938). On top-route-11 that class is gone, but shorts rose from 1,858 to 3,492 and the total did not fall: the markers gather over the slices' `in_hdr` pin fields, whose first rows in the band are packed with the drivers of 262 pins in 55 um. The run changed the placement (top-place-19) and the abstract together, so it does not say how much each one caused. The largest remaining class is M3 shorts with the supply via
-  stacks in the flow table's rows (1,185 on top-route-11, most at x = 30 to 40 um, y = 310 to 350 um and x = 80 to 90 um,
-  y = 360 to 410 um).
-- LVS: 170 shorts, no open (top-route-11). `drc`: 3 of 18 rule items pass, with the markers in the same places.
-- IR over the sustained window: `VDD` 3.82%, `VDD_SW` 2.61% and `VSS` 3.67% against 2.1% on top-route-11, both rails peaking in the band's south rows over slice 0's `in_hdr` pins. The stack-up of both levels: 3.82%, 2.81% and 3.67% against 2.4%. `func_half`: `VDD` 2.55% and `VSS` 2.78% (top-route-11, 223.9 mW); the worst case is `VDD` in `func`.
-- Physical targets: the head and tail tables' clock pins stand 5.1 and 16.0 ps after the register mean at SS, where the SRAMs must be early; every other target passes.
-- The final-netlist simulation on top-route-11 had not ended when these figures were committed; its last result is
-  from top-route-8.
-- Flat timing across both levels: setup -166.1 ps at SS, hold -1.9 ps at FF in func and func_half and -1.3 ps in shift (top-route-11).
+- Top setup: -167.0 ps at SS over 514 endpoints on top-route-12, from the ready FIFO's read pointer to the advance
+  unit's pending tag. The bounded setup repair at global route left -78.2 ps with global-route parasitics.
+- Clocks: port register skew 60.7 ps at SS against 45.5 ps on 2 port registers (`u_ingress.skid_count[0]`), and
+  clock slew 70.9 ps at TT against 60 ps on 5 clock pins (top-route-12). Both passed on top-route-11. Neither was
+  traced to its branch.
+- Slew: 367 pins over 320 ps at SS (worst 541.6 ps), 191 at TT and 188 at FF (top-route-12).
+- Routing: 7,501 router markers after six passes on top-route-12 and 7,505 violations traced by sign-off. They
+  gather over the slices' `in_hdr` pin fields (2,109 and 1,066 markers over the fields of slices 1 and 0), whose
+  first rows in the band are packed with the drivers of 262 pins in 55 um, and in the flow table's rows, where M3
+  meets the supply via stacks (1,197 shorts). A placement that holds those rows below full density was not run.
+- LVS: 134 shorts, no open (top-route-12). `drc`: 3 of 19 rule items pass, with the markers in the same places.
+- IR over the sustained window: `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33% against 2.1% on top-route-12, peaking
+  in the band's south rows over slice 0's `in_hdr` pins. The stack-up of both levels: 4.12%, 2.81% and 3.33%
+  against 2.4%.
+- Physical targets: the head and tail tables' clock pins stand 14.4 and 25.0 ps after the register mean at SS,
+  where the SRAMs must be early; every other target passes (top-route-12).
+- Flat timing across both levels: setup -167.0 ps at SS over 513 endpoints (top-route-12); hold is met.
+- The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
+  netlist.
 - The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
   not depend on it; on the slice the route stops at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
@@ -186,4 +199,6 @@ Open (the misses stand in `signoff/pending` with their figures):
 - The release runs were made on the build of dfa88fc, whose routed stages came from variant runs (clk1's tree,
   the tree ECO, route as clk3); a clean checkout rebuilds every stage with `make`, which takes about five hours
   and was not run for this release. The top's recorded run lost one router-rule item to memory (signoff-top-5).
-  `make signoff` has not been run from a clean checkout since.
+  Since then both levels were built from an empty build folder (`make slice-final slice-views-final`, then `make
+  top-final`) and signed off (signoff-slice-5, signoff-top-9), but `make signoff` has not been run as one command,
+  and the hand-off views of these layouts were not written.
