@@ -602,8 +602,8 @@ Measured static drop at the workload's power, from sign-off's ``ir`` check and
 the stack-up of both levels (``scripts/ir_stackup.py``). The activity is that
 of the workload run between the bench's ``workload_start_ns`` and
 ``workload_end_ns`` figures, so that reset and the quiet period before traffic
-do not dilute it. The top's figures are those of the routed layout of the
-release candidate, which is not signed off, and the SRAM power rests on
+do not dilute it. The top's figures are those of a routed layout that is
+not signed off, and the SRAM power rests on
 typical views only, so every figure here is an estimate.
 
 .. list-table::
@@ -617,38 +617,38 @@ typical views only, so every figure here is an estimate.
      - Run
    * - ``VDD``
      - top cells in the band's south rows over the ``in_hdr`` pins of slice 0
-       (10.2, 309.2 um)
-     - 26.7 mV (3.82%)
+       (10.0, 309.2 um)
+     - 28.8 mV (4.12%)
      - 1.4 mV (0.199%)
-     - 3.82%
-     - signoff-top-8, slice-route-5
+     - 4.12%
+     - signoff-top-9, signoff-slice-5
    * - ``VDD_SW``
      - pins of slice 3
      - 18.3 mV (2.61%)
      - 1.4 mV (0.199%)
      - 2.81%
-     - signoff-top-8, slice-route-5
+     - signoff-top-9, signoff-slice-5
    * - ``VSS``
-     - top cells in the band's south rows over slice 0 (80.6, 309.4 um)
-     - 25.7 mV (3.67%)
+     - top cells in the band's south rows over slice 0 (45.7, 309.4 um)
+     - 23.3 mV (3.33%)
      - 1.4 mV (0.199%)
-     - 3.67%
-     - signoff-top-8, slice-route-5
+     - 3.33%
+     - signoff-top-9, signoff-slice-5
 
-The top's layout is that of top-route-11 (sign-off at commit 96c8263), the
-slice's that of slice-route-5 at 38.9 mW. The stack-up of both levels
+The top's layout is that of top-route-12 (sign-off at commit 6ab4703), the
+slice's that of slice-route-5, rebuilt for signoff-slice-5, at 38.9 mW. The stack-up of both levels
 (``scripts/ir_stackup.py``) adds the slice's drop where the slice's pins
 stand; on ``VDD`` and ``VSS`` the top's own peak, away from the slices' pins,
 is the worst place of both levels. Every rail of the top is over its 2.1%
 share and the 2.4% of both levels; the slice is within its 0.3% share.
 ``VDD_SW`` feeds no cell of the top's own, only the two slices' pins.
 ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` map the drop of
-top-route-11 (``scripts/drop_map.py``).
+top-route-12 (``scripts/drop_map.py``).
 
 In ``func_half`` (``VDD_SW`` off, slices 0 and 1 and the top at full rate on
 ``VDD``), taken over the half run's stretch with the rail off
-(``signoff/ppb_top_half.toml``), the top drops 2.55% on ``VDD`` and 2.78% on
-``VSS`` at 223.9 mW on the layout of top-route-11 (signoff-top-8; 2.71% and
+(``signoff/ppb_top_half.toml``), the top drops 2.55% on ``VDD`` and 2.81% on
+``VSS`` at 223.6 mW on the layout of top-route-12 (signoff-top-9; 2.71% and
 2.94% on top-route-6, ir-half-1), and ``VDD_SW`` carries no current. The
 worst case is ``VDD`` in ``func``.
 

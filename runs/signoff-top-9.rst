@@ -81,6 +81,9 @@ Own checks
    * - IR stack-up (``scripts/ir_stackup.py``)
      - fail, VDD 4.12%, VDD_SW 2.81%, VSS 3.33% against 2.4%
 
+The ``func_half`` run (VDD_SW off over the half run's stretch, 223.6 mW) gives ``VDD`` 2.55% at the pins of slice 1
+and ``VSS`` 2.81% at the tail table, against 2.1% (2.55% and 2.78% on top-route-11).
+
 The random start of the final-netlist simulation, which stopped at cycle 1,138 on ``scan_out`` bit 40 in the
 placed trial of RTL change 6, passes on this routed top. The cause of that unknown in the placed trial was not
 traced.

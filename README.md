@@ -56,7 +56,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | top-route-12, sustained window: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | 6ab4703, 96c8263, dfa88fc |
+| static IR, top share, per rail | 2.1% at the workload's power | top-route-12, sustained window: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; `func_half` VDD 2.55%, VSS 2.81% at 223.6 mW; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | 6ab4703, 96c8263, dfa88fc |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-12 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-9) | 6ab4703 |
 | no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-12, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-9) | 6ab4703 |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-12 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-9) | 6ab4703 |
@@ -185,7 +185,7 @@ Open (the misses stand in `signoff/pending` with their figures):
 - LVS: 134 shorts, no open (top-route-12). `drc`: 3 of 19 rule items pass, with the markers in the same places.
 - IR over the sustained window: `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33% against 2.1% on top-route-12, peaking
   in the band's south rows over slice 0's `in_hdr` pins. The stack-up of both levels: 4.12%, 2.81% and 3.33%
-  against 2.4%.
+  against 2.4%. `func_half`: `VDD` 2.55% and `VSS` 2.81% at 223.6 mW; the worst case is `VDD` in `func`.
 - Physical targets: the head and tail tables' clock pins stand 14.4 and 25.0 ps after the register mean at SS,
   where the SRAMs must be early; every other target passes (top-route-12).
 - Flat timing across both levels: setup -167.0 ps at SS over 513 endpoints (top-route-12); hold is met.
