@@ -201,13 +201,22 @@ top-grt: top-eco
 top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold and setup repair on the routed top, rerouted in place. It is not yet
-# ahead of top-final, since its detailed route did not converge on the routed
-# slice (eco-route-1).
-top-eco-route: top-route
-	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+# The ECO on the routed top (flow/common/eco_route.tcl with flow/ppb_top/eco_clocks.tcl): clock
+# branches, hold, setup and slew repair, rerouted in place, once for each detailed route. A routed
+# top is taken as it stands, and only a missing one is routed by the stages named in top-route.
+TOP_ECO_HOLD_MARGIN ?= 2
+TOP_ECO_ROUTE_RUN = $(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
-top-final: top-route
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory top-route
+
+top-eco-route: $(TOP_RESULTS)/5_route.odb
+	if [ ! -f $(TOP_RESULTS)/5_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_route_pre_eco.odb -ot $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(TOP_ECO_ROUTE_RUN); \
+	fi
+
+top-final: top-eco-route
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 
 top-picture: top-final

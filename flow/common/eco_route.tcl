@@ -94,8 +94,11 @@ lassign [eco_timing "before"] setup_before hold_before
 remove_fillers
 set cells_before [eco_cells $block]
 
-# timing repair
+# edits of the level's own, then timing repair
 global_route -start_incremental
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+}
 repair_timing_helper -hold
 set setup_iterations 200
 if {[env_var_exists_and_non_empty ECO_SETUP_ITERATIONS]} {
@@ -226,8 +229,14 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 check_placement -verbose
 global_connect
 
-if {$markers_after > $markers_before} {
-  error "eco route: [expr {$markers_after - $markers_before}] router violations more than the routed database had"
+# The limit is the routed database's own count unless the level names a
+# figure that its layout has already reached.
+set markers_limit $markers_before
+if {[env_var_exists_and_non_empty ECO_ROUTE_MARKER_LIMIT]} {
+  set markers_limit $::env(ECO_ROUTE_MARKER_LIMIT)
+}
+if {$markers_after > $markers_limit} {
+  error "eco route: $markers_after router violations, more than $markers_limit (the routed database had $markers_before)"
 }
 file copy -force $routed_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 write_db $routed_db

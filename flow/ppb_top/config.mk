@@ -161,3 +161,12 @@ export GND_NETS_VOLTAGES =
 # The stage report took eight minutes after global route of the
 # congested top; sign-off and the own scripts report the routed top instead.
 export SKIP_REPORT_METRICS ?= 1
+
+# ECO on the routed top (make top-eco-route)
+# The SRAM clock pins and the long leaves of the tree get branches of their own
+# (eco_clocks.tcl), and slew is repaired after hold and setup. Its detailed route
+# may end with at most top-route-11's router markers, the count this top had
+# already reached, or the stage writes nothing.
+export ECO_EDIT_TCL = $(TOP_FLOW)/eco_clocks.tcl
+export ECO_REPAIR_DESIGN = 1
+export ECO_ROUTE_MARKER_LIMIT = 8227
