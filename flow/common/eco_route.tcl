@@ -194,6 +194,25 @@ if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
 }
 global_route -end_incremental {*}$incremental_args
 
+# In an ECO the router finds access points for the pins of unrouted nets
+# alone, and stops (DRT-1231) once its repair passes rip up a routed net whose
+# pin it never reached. On a top that keeps router markers anywhere, every net
+# is therefore routed again on its kept guides.
+if {[env_var_equals ECO_ROUTE_ALL_WIRES 1]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::report "eco route: wires of all $rerouted nets removed"
+}
+
 # PRE_DETAIL_ROUTE_TCL is not sourced. The top's routed database already
 # carries the slice abstract that it swaps in, and a second swap stops.
 set route_args {}
@@ -235,7 +254,9 @@ set markers_limit $markers_before
 if {[env_var_exists_and_non_empty ECO_ROUTE_MARKER_LIMIT]} {
   set markers_limit $::env(ECO_ROUTE_MARKER_LIMIT)
 }
+# A database over the limit is kept aside for reading, and the stage fails.
 if {$markers_after > $markers_limit} {
+  write_db $::env(RESULTS_DIR)/5_route_eco_over.odb
   error "eco route: $markers_after router violations, more than $markers_limit (the routed database had $markers_before)"
 }
 file copy -force $routed_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
