@@ -175,8 +175,9 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Top setup: -167.0 ps at SS over 514 endpoints on top-route-12, from the ready FIFO's read pointer to the advance
   unit's pending tag. The bounded setup repair at global route left -78.2 ps with global-route parasitics.
 - Clocks: port register skew 60.7 ps at SS against 45.5 ps on 2 port registers (`u_ingress.skid_count[0]`), and
-  clock slew 70.9 ps at TT against 60 ps on 5 clock pins (top-route-12). Both passed on top-route-11. Neither was
-  traced to its branch.
+  clock slew 70.9 ps at TT against 60 ps on 5 clock pins (top-route-12). Both passed on top-route-11. Both are traced (`runs/top-eco-1.rst`): the head and tail
+  tables' four clock pins load one upper tree net that also drives nine leaf buffers, and ten gated leaves of the
+  flow table are spread over up to 38 um. The ECO that gives them branches of their own has not yet been signed off.
 - Slew: 367 pins over 320 ps at SS (worst 541.6 ps), 191 at TT and 188 at FF (top-route-12).
 - Routing: 7,501 router markers after six passes on top-route-12 and 7,505 violations traced by sign-off. They
   gather over the slices' `in_hdr` pin fields (2,109 and 1,066 markers over the fields of slices 1 and 0), whose
@@ -191,8 +192,10 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Flat timing across both levels: setup -167.0 ps at SS over 513 endpoints (top-route-12); hold is met.
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
   netlist.
-- The ECO stage on the routed database (`make top-eco-route`) does not yet route to the end, so `top-final` does
-  not depend on it; on the slice the route stops at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
+- The ECO stage on the routed database (`make top-eco-route`) is part of `top-final`. Its first run on the top
+  stopped in detailed route on a pin of an untouched net (DRT-1231), so the stage now routes every net again on its
+  kept guides (top-eco-1). On the slice its route stopped at 1,814 M1 and M2 spacing markers
+  (`runs/eco-route-2.rst`).
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
