@@ -73,12 +73,12 @@ violations, then stopped ten minutes into the second::
 
    [ERROR DRT-1231] Pin u_order.u_flows.g_head\[28\].word\[4\]$_DFF_P_/SE does not have access point
 
-That net was not touched by the ECO. The router's pin access step had covered 5,526 pins, a small share of
-the top's, and its repair passes rip up routed nets beside markers, among them nets whose pins it
-never reached. With 7,501 markers spread over the top such a net can be met in any pass, so the stage now removes
-every signal wire after the incremental global route and routes the whole top again on its kept guides
-(``ECO_ROUTE_ALL_WIRES``, commit e531a69). Setup repair is bounded at 160 iterations, where the first run read
--42.6 ps.
+That net was not touched by the ECO, and why its pin had no access point in the second pass was not traced (the
+router's pin access step works on unique instance patterns, 5,526 pins in this run). Its repair passes rip up
+routed nets beside markers, and with 7,501 markers spread over the top such a net can be met in any pass. The stage
+therefore now removes every signal wire after the incremental global route and routes the whole top again on its
+kept guides (``ECO_ROUTE_ALL_WIRES``, commit e531a69), as a full route does. Setup repair is bounded at 160
+iterations, where the first run read -42.6 ps.
 
 Supply drop
 -----------

@@ -194,10 +194,10 @@ if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
 }
 global_route -end_incremental {*}$incremental_args
 
-# In an ECO the router finds access points for the pins of unrouted nets
-# alone, and stops (DRT-1231) once its repair passes rip up a routed net whose
-# pin it never reached. On a top that keeps router markers anywhere, every net
-# is therefore routed again on its kept guides.
+# The router's repair passes rip up routed nets beside its markers, and on the
+# top one such net that the ECO had not touched stopped it (DRT-1231, a pin
+# without access point). Where markers stand all over a level, every net is
+# routed again on its kept guides.
 if {[env_var_equals ECO_ROUTE_ALL_WIRES 1]} {
   set rerouted 0
   foreach net [$block getNets] {
