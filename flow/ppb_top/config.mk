@@ -162,7 +162,7 @@ export GND_NETS_VOLTAGES =
 # congested top; sign-off and the own scripts report the routed top instead.
 export SKIP_REPORT_METRICS ?= 1
 
-# ECO on the routed top (make top-eco-route)
+# ECO on the routed top (make top-eco-route), not yet part of top-final
 # The SRAM clock pins and the long leaves of the tree get branches of their own
 # (eco_clocks.tcl), and slew is repaired after hold and setup. Its detailed route
 # may end with at most top-route-11's router markers, the count this top had
