@@ -65,8 +65,9 @@ with a 2 ps margin, setup for 200 iterations, and slew, and reroutes the nets wh
 First run
 ---------
 
+The stage read the routed top as sign-off does, setup -167.0 ps and hold +1.5 ps, with the extracted parasitics.
 The first run (commit 4773362, twelve threads) added the 15 buffers above, then 6 hold buffers, and took setup from
--157.8 ps to -36.8 ps at SS in 200 iterations (27 minutes) with the extracted parasitics. Slew repair found 193
+-157.8 ps to -36.8 ps in 200 iterations (27 minutes), as the repair itself reads it. Slew repair found 193
 violations and inserted 150 buffers on 191 nets. In all 177 cells were added and 740 resized (703 of them a change
 of threshold voltage), and the wires of 3,529 nets were removed. Detailed route ended its first pass with 36,254
 violations, then stopped ten minutes into the second::
@@ -79,6 +80,55 @@ routed nets beside markers, and with 7,501 markers spread over the top such a ne
 therefore now removes every signal wire after the incremental global route and routes the whole top again on its
 kept guides (``ECO_ROUTE_ALL_WIRES``, commit e531a69), as a full route does. Setup repair is bounded at 160
 iterations, where the first run read -42.6 ps.
+
+Second run
+----------
+
+The second run (commit e531a69, fourteen threads) made the same 15 clock buffers and 6 hold buffers. Setup repair
+ended after 176 iterations at -41.5 ps in its own reading, with 922 cells resized (857 of them a change of threshold
+voltage), and slew repair inserted 149 buffers on 191 nets. In all 173 cells were added and 889 resized. Detailed
+placement moved one cell by 153.1 um, which was not identified. The wires of all 69,579 signal nets were removed,
+and detailed route took 1 h 27 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router markers after pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - top-route-12 (full route, twelve threads, 1 h 33 min)
+     - 69,643
+     - 29,255
+     - 27,801
+     - 11,672
+     - 8,541
+     - 7,501
+   * - second ECO run (fourteen threads, 1 h 27 min)
+     - 68,926
+     - 27,319
+     - 26,105
+     - 9,935
+     - 6,663
+     - 5,567
+
+Fill was placed, and the stage then stopped at its marker test without writing the database::
+
+   Error: eco_route.tcl, 260 missing operator at _@_
+   in expression "...ter > $markers_lim_db _@_$::env(RESULTS_DIR)/5_..."
+
+The stage's script had been edited while it ran, to correct a comment that shortened the file by 13 bytes.
+OpenROAD reads a script in pieces, so the rest of the file was read at the old offsets, 13 bytes late, and the
+test came out mangled. The router's report held 5,567 markers, under the limit of 8,227, so the test would have
+passed. No routed database, sign-off or own check of this ECO exists. The timing after the ECO, the clock figures,
+the slew count and the supply drop with the new buffers were never measured.
+
+A third run needs about 2 h 20 min before sign-off and did not fit in the time left. ``top-final`` does not take
+the stage until one of its runs writes a database (commit 4458370), so the committed flow still rebuilds
+top-route-12, whose figures stand in ``signoff/pending`` and the README.
 
 Supply drop
 -----------
