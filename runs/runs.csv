@@ -98,3 +98,5 @@ top-place-20,ppb_top,f38b938,global placement (stopped),not run,not run,not run,
 top-route-11,ppb_top,96c8263,detailed route and sign-off (recorded),-166.1,-42040,-1.9,0,8227,not read,not read,"repaired global-route database of top-place-19 (RTL change 5, flow of eca98bb, bounded setup repair at global route, ring region up the band) routed on twelve threads in 3 h 25 min against the slice abstract with its pins joined (f38b938): 8,227 router markers (top-route-10: 8,085), the slices' M5 end-of-line class gone (3,686 to 0) and shorts 1,858 to 3,492 over the in_hdr pin fields; sign-off: setup -166.1 ps at SS over 1,280 endpoints, hold -1.9 ps at FF, 283 slew pins at SS, 170 LVS shorts, VDD 3.82%, VDD_SW 2.61%, VSS 3.67%; clocks pass; SIGNOFF FAIL on the stale clocks pending row, 22 passed (signoff-top-8)"
 signoff-slice-5,ppb_slice,6ab4703,sign-off (recorded),+82.95,0,+8.3,0,0,20788,23436,"slice rebuilt from 718629f in an empty build folder on a fresh machine (THREADS=4, ROUTE_THREADS=8, 80 min, detailed route 61 min); whole sign-off SIGNOFF PASS ppb_slice (28 passed), every recorded figure equal to slice-route-5"
 top-route-12,ppb_top,6ab4703,synthesis to GDS and sign-off (recorded),-167.0,-8645,+1.5,0,7501,not read,not read,"RTL change 6 (SLICE_STATUS from the counter snapshot, clamp isolation registers set by rst_n, 18 clamp enable nets kept for the UPF) from synthesis with the committed flow (THREADS=8, ROUTE_THREADS=12) on the rebuilt slice of signoff-slice-5, 2 h 41 min: -80.2 ps after the tree, -79.1 and -78.2 ps before and after the repair at global route, 0 overflow; 7,501 router markers after six passes in 1 h 33 min; sign-off SIGNOFF FAIL on clocks (2 port registers 60.7 ps skew, 5 clock pins 70.9 ps slew at TT), open routing, ir, drc, lvs, slack, electrical, 22 passed; setup -167.0 ps over 514 endpoints, hold met, 367 slew pins at SS, 134 LVS shorts, VDD 4.12%, VSS 3.33% (signoff-top-9)"
+top-eco-1a,ppb_top,4773362,ECO on the routed top (stopped),not read,not read,not read,not read,not read,not read,not read,"ECO stage on top-route-12's routed database (twelve threads): 15 clock buffers (SRAM pins on shared tree nets, long gated leaves), 6 hold buffers, setup repair -157.8 to -36.8 ps in its own reading (200 iterations), 150 slew buffers; detailed route stopped in its second pass on DRT-1231 (a pin of an untouched scan-enable net); no database written"
+top-eco-1b,ppb_top,e531a69,ECO on the routed top (stopped),not read,not read,not read,not read,5567,not read,not read,"the same ECO with every signal net routed again on its kept guides (fourteen threads): setup repair -157.8 to -41.5 ps in its own reading (176 iterations), 173 cells added, 889 resized; 5,567 router markers after six passes in 1 h 27 min (top-route-12: 7,501); stopped at its marker test without writing the database, because its script was edited while it ran (top-eco-1)"
