@@ -140,3 +140,40 @@ to 60 um, y = 300 to 320 um holds 4,087 cells and 3.06 mW, mostly the ``in_hdr``
 0.65 mW, INVx4 0.54 mW) and the tree's buffers (0.47 mW). It lies 65 um from the nearest ``VDD`` bump column (x =
 75 um), with no bump column west of it. The placement of top-route-11 was not kept, so which cells added the 2.1 mV
 was not found. This ECO does not act on the drop.
+
+Estimate of the clock branches
+------------------------------
+
+Since no ECO database was written, the clock branches alone were tried once more on the routed top in a session
+of their own, with placement parasitics for every net before and after (``set_wire_rc -clock -layer M5``), not
+extracted ones. The figures are offsets from the register mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS before
+     - SS after
+     - TT before
+     - TT after
+   * - ``u_ingress.skid_count[0]``
+     - +52.5 ps
+     - -13.8 ps
+     - +34.7 ps
+     - -9.9 ps
+   * - head table ``rclk``
+     - +1.6 ps
+     - +3.1 ps
+     - +1.0 ps
+     - +0.9 ps
+   * - tail table ``rclk``
+     - +27.8 ps
+     - +1.1 ps
+     - +27.0 ps
+     - -0.9 ps
+
+The port register comes back among the others. The tables come to the register mean but not ahead of it, where
+the target wants them, and their own clock slew stays 100 ps at SS (73.5 ps at TT), because one BUFx12 drives all
+four of their pins from a net that reaches them no earlier than the other leaves. Each table needs a buffer of its
+own fed higher in the tree. The gated leaves read under 55 ps with placement parasitics, so this estimate says
+nothing about the leaf splits, which the stage picks from the extracted parasitics.

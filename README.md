@@ -123,7 +123,8 @@ stands in `signoff/pending` with its figures and cause; the rows were rewritten 
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
 flow changes that the run records give, up to top-route-12. The figures above come from the commits that
-each row names, up to 06293f1 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5).
+each row names, up to 06293f1 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5). The trace of
+top-route-12's clock misses and both ECO runs (top-eco-1) come from commits 4773362 and e531a69.
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the six changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -177,7 +178,8 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Clocks: port register skew 60.7 ps at SS against 45.5 ps on 2 port registers (`u_ingress.skid_count[0]`), and
   clock slew 70.9 ps at TT against 60 ps on 5 clock pins (top-route-12). Both passed on top-route-11. Both are traced (`runs/top-eco-1.rst`): the head and tail
   tables' four clock pins load one upper tree net that also drives nine leaf buffers, and ten gated leaves of the
-  flow table are spread over up to 38 um. The ECO that gives them branches of their own has not yet been signed off.
+  flow table are spread over up to 38 um. The ECO stage that gives them branches of their own ran twice on top-route-12 and wrote no
+  database either time, so no layout with the repair exists.
 - Slew: 367 pins over 320 ps at SS (worst 541.6 ps), 191 at TT and 188 at FF (top-route-12).
 - Routing: 7,501 router markers after six passes on top-route-12 and 7,505 violations traced by sign-off. They
   gather over the slices' `in_hdr` pin fields (2,109 and 1,066 markers over the fields of slices 1 and 0), whose
@@ -192,10 +194,13 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Flat timing across both levels: setup -167.0 ps at SS over 513 endpoints (top-route-12); hold is met.
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
   netlist.
-- The ECO stage on the routed database (`make top-eco-route`) is part of `top-final`. Its first run on the top
-  stopped in detailed route on a pin of an untouched net (DRT-1231), so the stage now routes every net again on its
-  kept guides (top-eco-1). On the slice its route stopped at 1,814 M1 and M2 spacing markers
-  (`runs/eco-route-2.rst`).
+- The ECO stage on the routed top (`make top-eco-route`, with `flow/ppb_top/eco_clocks.tcl`) adds the clock
+  branches above and repairs hold, setup and slew, then routes every net again on its kept guides. Its first run
+  stopped in detailed route on a pin of an untouched net (DRT-1231). Its second run reached 5,567 router markers
+  after six passes (7,501 on top-route-12) and then stopped unwritten, because its script was edited while it ran
+  (top-eco-1). `top-final` does not take the stage, so it still rebuilds top-route-12. The supply drop, the slew
+  pins and setup after the ECO were never measured. On the slice the stage's route stopped at 1,814 M1 and M2
+  spacing markers (`runs/eco-route-2.rst`).
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
