@@ -121,8 +121,8 @@ Fill was placed, and the stage then stopped at its marker test without writing t
    in expression "...ter > $markers_lim_db _@_$::env(RESULTS_DIR)/5_..."
 
 The stage's script had been edited while it ran, to correct a comment that shortened the file by 13 bytes.
-OpenROAD reads a script in pieces, so the rest of the file was read at the old offsets, 13 bytes late, and the
-test came out mangled. The router's report held 5,567 markers, under the limit of 8,227, so the test would have
+The mangled text is the edited file read at the old offsets, 13 bytes late, so OpenROAD had not read the
+whole script when it started. The router's report held 5,567 markers, under the limit of 8,227, so the test would have
 passed. No routed database, sign-off or own check of this ECO exists. The timing after the ECO, the clock figures,
 the slew count and the supply drop with the new buffers were never measured.
 
