@@ -204,7 +204,6 @@ top-route: top-grt
 # The ECO on the routed top (flow/common/eco_route.tcl with flow/ppb_top/eco_clocks.tcl): clock
 # branches, hold, setup and slew repair, rerouted in place, once for each detailed route. A routed
 # top is taken as it stands, and only a missing one is routed by the stages named in top-route.
-# No run of it has yet written a database (top-eco-1), so top-final does not take it.
 TOP_ECO_HOLD_MARGIN ?= 2
 TOP_ECO_ROUTE_RUN = $(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
@@ -217,7 +216,7 @@ top-eco-route: $(TOP_RESULTS)/5_route.odb
 	  $(TOP_ECO_ROUTE_RUN); \
 	fi
 
-top-final: top-route
+top-final: top-eco-route
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 
 top-picture: top-final

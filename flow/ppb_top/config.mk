@@ -162,14 +162,13 @@ export GND_NETS_VOLTAGES =
 # congested top; sign-off and the own scripts report the routed top instead.
 export SKIP_REPORT_METRICS ?= 1
 
-# ECO on the routed top (make top-eco-route), not yet part of top-final
-# The SRAM clock pins and the long leaves of the tree get branches of their own
+# ECO on the routed top (make top-eco-route, part of top-final)
+# The SRAMs and the long leaves of the tree get branches of their own
 # (eco_clocks.tcl), and slew is repaired after hold and setup. Its detailed route
-# may end with at most top-route-11's router markers, the count this top had
-# already reached, or the stage writes nothing.
+# may end with at most the routed database's own router markers, or the stage
+# writes nothing.
 export ECO_EDIT_TCL = $(TOP_FLOW)/eco_clocks.tcl
 export ECO_REPAIR_DESIGN = 1
-export ECO_ROUTE_MARKER_LIMIT = 8227
 # The first run of this stage stopped in its second repair pass on a pin of
 # an untouched scan-enable net (DRT-1231), so every net is routed again.
 export ECO_ROUTE_ALL_WIRES = 1

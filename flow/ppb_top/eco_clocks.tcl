@@ -1,15 +1,19 @@
 # Clock branches of the routed top, sourced by the ECO stage (flow/common/eco_route.tcl)
 # with the extracted parasitics loaded.
 #
-# An SRAM clock pin loads its net with 25 fF, so four of them on one tree net that also
-# drives leaf buffers slowed that net to 148 ps of slew at SS and made every register
-# below it late (signoff-top-9). Such SRAM pins get a buffer of their own, fed from the
-# net above. A leaf net whose sinks are spread too far for its driver is split in two at
-# the middle of its longer side, and the far half gets a buffer fed from the same net as
-# the driver. Every new buffer carries the same clock as the one it stands beside.
+# An SRAM not clocked ahead of the register mean gets a buffer of its own beside it, fed
+# from the tree net that brings it ahead (sram_clocks_buffer_early in sram_clocks_early.tcl).
+# A leaf net with a sink over eco_clock_slew_ps at SS is spread too far for its driver:
+# it is split in two at the middle of its longer side, and the far half gets a buffer fed
+# from the same net as the driver. Every new buffer carries the same clock as the net it
+# is fed from.
 
 set eco_clock_master BUFx12_ASAP7_75t_L
 set eco_clock_slew_ps 55.0
+# an SRAM clocked less than eco_sram_ahead_ps ahead of the register mean at SS
+# is joined again, aiming at eco_sram_early_ps ahead
+set eco_sram_ahead_ps 10.0
+set eco_sram_early_ps 40.0
 if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
   set eco_clock_slew_ps $::env(ECO_CLOCK_SLEW_PS)
 }
@@ -31,10 +35,6 @@ proc eco_clock_sinks {net} {
     }
   }
   return $sinks
-}
-
-proc eco_clock_is_sram {iterm} {
-  regexp {^(fakeram|fakeregfile)} [[[$iterm getInst] getMaster] getName]
 }
 
 # a buffer beside the sinks, fed from the driver's input net
@@ -96,35 +96,42 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set slow_nets [$net getName] $net
 }
 
-# SRAM pins on a net shared with other clock sinks
-set sram_nets [dict create]
+# SRAMs not clocked ahead of the registers: their clock pins come off their
+# nets, and each SRAM gets a buffer of its own fed early in the tree
+# (sram_clocks_buffer_early). The nets that they leave are not split.
+source $::env(PROJECT_ROOT)/flow/ppb_top/sram_clocks_early.tcl
+set register_mean [sram_clocks_register_mean]
+set late_srams {}
 foreach inst [$block getInsts] {
   if {![regexp {^(fakeram|fakeregfile)} [[$inst getMaster] getName]]} {
     continue
   }
+  set pins {}
+  set late 0
   foreach pin_name {clk rclk wclk} {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set net [$iterm getNet]
-    dict set sram_nets [$net getName] $net
+    lappend pins [list [$inst getName] $pin_name]
+    set arrival [sram_clocks_arrival [sta::find_pin "[$inst getName]/$pin_name"]]
+    if {$arrival eq "" || $arrival > $register_mean - $eco_sram_ahead_ps} {
+      set late 1
+    }
+    utl::report [format "eco clocks: %s %s at %s ps on %s, register mean %.1f ps" [$inst getName] $pin_name \
+      $arrival [[$iterm getNet] getName] $register_mean]
   }
-}
-dict for {name net} $sram_nets {
-  set srams {}
-  set others 0
-  foreach sink [eco_clock_sinks $net] {
-    if {[eco_clock_is_sram $sink]} {
-      lappend srams $sink
-    } else {
-      incr others
+  if {$late} {
+    foreach pin $pins {
+      set iterm [$inst findITerm [lindex $pin 1]]
+      dict unset slow_nets [[$iterm getNet] getName]
+      $iterm disconnect
+      lappend late_srams $pin
     }
   }
-  if {$others > 0} {
-    eco_clock_branch $net $srams "SRAM clock pins"
-  }
-  dict unset slow_nets $name
+}
+if {[llength $late_srams]} {
+  sram_clocks_buffer_early $late_srams $eco_sram_early_ps $eco_clock_master 0.25 40.0
 }
 
 # long leaves: the half away from the driver
