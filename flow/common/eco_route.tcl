@@ -30,6 +30,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $routed_db
 set block [ord::get_db_block]
 
+# The flow's stages set the cells that repair must not use, but this session
+# loads no stage script. Without it repair_design buffered a long wire with a
+# hold cell (HB1xp67, 1.66 ns of slew) and setup fell to -889 ps (top-eco-2).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # constraints and wire layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -173,6 +180,53 @@ dict for {name record} $cells_before {
     }
   }
 }
+# Nets on the cells beside a changed one are routed again too. An untouched
+# scan-enable net whose pin lost its access point beside a new cell stopped
+# detailed route (DRT-1231).
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set gap [expr {[$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bin}]
+  set row [expr {[$box yMin] / $bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach other [dict get $bins $key] {
+        set near [$other getBBox]
+        if {[$near xMin] > [$box xMax] + $gap || [$near xMax] < [$box xMin] - $gap
+            || [$near yMin] > [$box yMax] + $gap || [$near yMax] < [$box yMin] - $gap} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] 1
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+utl::report "eco route: $neighbours nets of neighbouring cells added"
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
