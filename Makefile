@@ -204,6 +204,8 @@ top-route: top-grt
 # The ECO on the routed top (flow/common/eco_route.tcl with flow/ppb_top/eco_clocks.tcl): clock
 # branches, hold, setup and slew repair, rerouted in place, once for each detailed route. A routed
 # top is taken as it stands, and only a missing one is routed by the stages named in top-route.
+# top-final does not take it: both of its runs that wrote a database missed setup and hold by more
+# than top-route-12 does (top-eco-2).
 TOP_ECO_HOLD_MARGIN ?= 2
 TOP_ECO_ROUTE_RUN = $(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
@@ -216,7 +218,7 @@ top-eco-route: $(TOP_RESULTS)/5_route.odb
 	  $(TOP_ECO_ROUTE_RUN); \
 	fi
 
-top-final: top-eco-route
+top-final: top-route
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 
 top-picture: top-final

@@ -162,7 +162,7 @@ export GND_NETS_VOLTAGES =
 # congested top; sign-off and the own scripts report the routed top instead.
 export SKIP_REPORT_METRICS ?= 1
 
-# ECO on the routed top (make top-eco-route, part of top-final)
+# ECO on the routed top (make top-eco-route), not taken by top-final
 # The SRAMs and the long leaves of the tree get branches of their own
 # (eco_clocks.tcl), and slew is repaired after hold and setup. Its detailed route
 # may end with at most the routed database's own router markers, or the stage
