@@ -65,7 +65,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-12, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-9) | 6ab4703 |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-12, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-9) | 6ab4703 |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 11 of 11 steps on clean clones of 4773362 and e531a69 (the ECO stage) and of 4458370 (the last flow change), each in about 15 minutes | `bash .ci/run` | 4773362, e531a69, 4458370 |
+| landing checks (CI) | about 20 minutes | 11 of 11 steps on clean clones of 75b40b6 (the ECO stage) and of dee9453 (the last flow change), each in about 20 minutes while a route ran beside them | `bash .ci/run` | 75b40b6, dee9453 |
 
 ## Build and test
 
@@ -123,8 +123,9 @@ stands in `signoff/pending` with its figures and cause; the rows were rewritten 
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
 flow changes that the run records give, up to top-route-12. The figures above come from the commits that
-each row names, up to 4458370 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5). The trace of
-top-route-12's clock misses and both ECO runs (top-eco-1) come from commits 4773362 and e531a69.
+each row names, up to dee9453 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5). The trace of
+top-route-12's clock misses and the first two ECO runs (top-eco-1) come from commits 4773362 and e531a69, and
+the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6.
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the six changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -178,8 +179,8 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Clocks: port register skew 60.7 ps at SS against 45.5 ps on 2 port registers (`u_ingress.skid_count[0]`), and
   clock slew 70.9 ps at TT against 60 ps on 5 clock pins (top-route-12). Both passed on top-route-11. Both are traced (`runs/top-eco-1.rst`): the head and tail
   tables' four clock pins load one upper tree net that also drives nine leaf buffers, and ten gated leaves of the
-  flow table are spread over up to 38 um. The ECO stage that gives them branches of their own ran twice on top-route-12 and wrote no
-  database either time, so no layout with the repair exists.
+  flow table are spread over up to 38 um. No layout with a repair of either has been kept (see the ECO stage below). On
+  the set-aside ECO layout of top-eco-2b the port register skew passes, which confirms its cause.
 - Slew: 367 pins over 320 ps at SS (worst 541.6 ps), 191 at TT and 188 at FF (top-route-12).
 - Routing: 7,501 router markers after six passes on top-route-12 and 7,505 violations traced by sign-off. They
   gather over the slices' `in_hdr` pin fields (2,109 and 1,066 markers over the fields of slices 1 and 0), whose
@@ -194,12 +195,13 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Flat timing across both levels: setup -167.0 ps at SS over 513 endpoints (top-route-12); hold is met.
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
   netlist.
-- The ECO stage on the routed top (`make top-eco-route`, with `flow/ppb_top/eco_clocks.tcl`) adds the clock
-  branches above and repairs hold, setup and slew, then routes every net again on its kept guides. Its first run
-  stopped in detailed route on a pin of an untouched net (DRT-1231). Its second run reached 5,567 router markers
-  after six passes (7,501 on top-route-12) and then stopped unwritten, because its script was edited while it ran
-  (top-eco-1). `top-final` does not take the stage, so it still rebuilds top-route-12. The supply drop, the slew
-  pins and setup after the ECO were never measured. On the slice the stage's route stopped at 1,814 M1 and M2
+- The ECO stage on the routed top (`make top-eco-route`, with `flow/ppb_top/eco_clocks.tcl`) gives each SRAM that
+  is not ahead of the register mean a clock buffer fed early in the tree, splits the long leaves, repairs hold,
+  setup and slew, and reroutes. Of its four runs on top-route-12, two wrote a database, and both are set aside:
+  the stage's own extraction read setup -889.2 and -395.2 ps and hold -85.8 and -66.6 ps (top-eco-2), where
+  top-route-12 reads -167.0 ps and meets hold. Clock nets rerouted in the flow table's rows took long detours, and a slew
+  buffer placed over slice 2 was legalised 152 um away into the row channel. `top-final` does not take the stage,
+  so the committed flow rebuilds top-route-12. On the slice the stage's route stopped at 1,814 M1 and M2
   spacing markers (`runs/eco-route-2.rst`).
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
