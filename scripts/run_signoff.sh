@@ -39,7 +39,7 @@ verdict() {
 slice=build/ppb_slice/results/asap7/ppb_slice/base
 top=build/ppb_top/results/asap7/ppb_top/base
 
-for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim clamp-list capture flat-timing targets ir-stackup}; do
+for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-final final-sim clamp-list capture flat-timing targets ir-stackup metal-gaps-slice metal-gaps}; do
   case $target in
     slice)
       step signoff-slice verdict signoff/ppb_slice.toml
@@ -73,6 +73,14 @@ for target in ${SIGNOFF_STEPS:-slice top scan-slice scan-top reset-rtl reset-fin
       ;;
     targets)
       step targets python3 scripts/check_targets.py --out build/sta/targets
+      ;;
+    metal-gaps-slice)
+      step metal-gaps-slice python3 scripts/metal_gaps.py $slice/6_final.gds --top ppb_slice --threads 4 --work build/drc/metal_gaps \
+        --report build/drc/metal_gaps/ppb_slice.txt
+      ;;
+    metal-gaps)
+      step metal-gaps python3 scripts/metal_gaps.py $top/6_final.gds --top ppb_top --threads 4 --work build/drc/metal_gaps \
+        --report build/drc/metal_gaps/ppb_top.txt
       ;;
     ir-stackup)
       step ir-stackup python3 scripts/ir_stackup.py --report build/sta/ir_stackup.csv

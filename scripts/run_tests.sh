@@ -6,7 +6,7 @@ mkdir -p build/tests
 results=build/tests/results
 : >"$results"
 
-all_steps="tools lock-design-bench-top lock-design-bench-slice mutants-top coverage-top coverage-slice slice-place floorplan-slice early-slice top-synth early-top"
+all_steps="tools metal-gaps lock-design-bench-top lock-design-bench-slice mutants-top coverage-top coverage-slice slice-place floorplan-slice early-slice top-synth early-top"
 selected=" ${TEST_STEPS:-$all_steps} "
 
 # Steps end in both lanes at once, so each result is printed and recorded under a lock.
@@ -42,6 +42,9 @@ run_step() {
   case $1 in
     tools)
       step tools bash -c 'for tool in signoff verilator yosys openroad python3 flock; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; test -n "${FLOW_HOME:-}" && test -d "$FLOW_HOME/platforms/asap7"'
+      ;;
+    metal-gaps)
+      step metal-gaps python3 scripts/metal_gaps.py --self-test-only --work build/drc/metal_gaps
       ;;
     lock-design-bench-top)
       signoff_step lock-design-bench-top run signoff/ppb_top.toml --only lock,design,bench --out build/signoff/ppb_top.rtl
@@ -93,7 +96,7 @@ for name in $selected; do
   fi
 done
 
-lane tools
+lane tools metal-gaps
 
 # Each lane runs in its own process group, so that an interrupt can stop the lanes
 # with everything they started.
