@@ -59,6 +59,21 @@ def block_boxes(layout, top):
     return boxes
 
 
+def point_to_edge(point, edge):
+    ax, ay, bx, by = edge.p1.x, edge.p1.y, edge.p2.x, edge.p2.y
+    dx, dy = bx - ax, by - ay
+    length = dx * dx + dy * dy
+    share = 0.0 if length == 0 else max(0.0, min(1.0, ((point.x - ax) * dx + (point.y - ay) * dy) / length))
+    return ((point.x - ax - share * dx) ** 2 + (point.y - ay - share * dy) ** 2) ** 0.5
+
+
+# the pair's own distance reads 0 where an edge has shrunk to a point
+def gap(pair):
+    first, second = pair.first, pair.second
+    return min(point_to_edge(first.p1, second), point_to_edge(first.p2, second),
+               point_to_edge(second.p1, first), point_to_edge(second.p2, first))
+
+
 def measure(layout, top, threads):
     store = db.DeepShapeStore()
     store.threads = threads
@@ -92,7 +107,7 @@ def measure(layout, top, threads):
                 "layer": name,
                 "x": center.x * dbu,
                 "y": center.y * dbu,
-                "gap_nm": pair.distance() * dbu * 1000.0,
+                "gap_nm": gap(pair) * dbu * 1000.0,
                 "edges": "short" if near_short else "long",
                 "place": BLOCK_CELL if inside else "top",
             })
