@@ -52,6 +52,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | top hold WNS, SS and FF | not negative | top-route-12: met in every mode and corner (flat timing +1.5 ps at FF); top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
 | top slew | 320 ps | top-route-12: 367 pins over at SS, worst 541.6 ps, 191 at TT and 188 at FF; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
 | top routing and DRC | no overflow, no marker | top-route-12: 0 overflow, 7,501 router markers after six passes, 7,505 traced by sign-off, `drc` 3 of 19 rule items; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
+| M1 to M3 spacing over the whole die, short edges included | no two edges closer than 18 nm | slice: none, on the slice of signoff-slice-5 rebuilt from synthesis; top: not measured, and the GDS of top-route-12 breaks M1.S.1 at 2 places, M2.S.1 at 1 and M3.S.1 at 5 over slice 0's `in_hdr` field and the flow table's rows, which sign-off's deck and windows do not report | `scripts/metal_gaps.py` (metal-gaps-1) | 66a5f19 |
 | top layout against netlist | no short or open | 134 shorts, no open (top-route-12); 170 on top-route-11; 67 on top-route-8 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
@@ -70,12 +71,12 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 ## Build and test
 
 Required tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD
-flow scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Python 3, and rumur
+flow scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Python 3 with the `klayout` module, and rumur
 for the Murphi models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, in two lanes: lock, design and bench at both levels, mutants at the top and coverage at both levels in one; the slice flow to placement, floorplan check, early sign-off at both levels in the other |
+| `make test` | the landing checks: the self-test of the metal-gap check (`scripts/metal_gaps.py`), then two lanes: lock, design and bench at both levels, mutants at the top and coverage at both levels in one; the slice flow to placement, floorplan check, early sign-off at both levels in the other |
 | `make sim` | every bench run on the RTL with Verilator, without the sign-off command |
 | `make model` | the Murphi models of the search protocol and the ordering pipeline (outside CI) |
 | `make vectors` | the rewrite vectors from the reference model |
@@ -86,7 +87,7 @@ for the Murphi models.
 | `make top-final`, `make top-views` | top global and detailed route (six passes) and GDS against the routed slice's views, and the top's hand-off views |
 | `make handoff` | the hand-off files of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF) in `build/handoff/`, from the routed databases as they stand |
 | `make` | every level to GDS and the hand-off views |
-| `make signoff` | `make`, then the whole `signoff run` of both levels, the scan shift and four-state reset simulations (`scripts/run_signoff.sh`); it takes hours and runs outside CI |
+| `make signoff` | `make`, then the whole `signoff run` of both levels, the scan shift and four-state reset simulations and the project's other checks, the metal-gap check on both GDS files among them (`scripts/run_signoff.sh`); it takes hours and runs outside CI |
 
 The test command is `make test`. Build output goes to `build/`, which should be a link to a folder outside the
 checkout.
@@ -123,7 +124,8 @@ stands in `signoff/pending` with its figures and cause; the rows were rewritten 
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
 flow changes that the run records give, up to top-route-12. The figures above come from the commits that
-each row names, up to dee9453 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5). The trace of
+each row names, up to dee9453 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5), and the metal-gap figures
+(metal-gaps-1) from 66a5f19. The trace of
 top-route-12's clock misses and the first two ECO runs (top-eco-1) come from commits 4773362 and e531a69, and
 the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6.
 
@@ -187,6 +189,15 @@ Open (the misses stand in `signoff/pending` with their figures):
   first rows in the band are packed with the drivers of 262 pins in 55 um, and in the flow table's rows, where M3
   meets the supply via stacks (1,197 shorts). A placement that holds those rows below full density was not run.
 - LVS: 134 shorts, no open (top-route-12). `drc`: 3 of 19 rule items pass, with the markers in the same places.
+- M1 to M3 spacing: the GDS of top-route-12 has gaps under the kit's 18 nm at M1.S.1 (2 places), M2.S.1 (1) and
+  M3.S.1 (5) in the band's rows over slice 0's `in_hdr` field, four of them under the M7 supply straps' via stacks.
+  Sign-off does not report them (a tool item, below). `scripts/metal_gaps.py`, which stands in, finds no such gap in
+  the slice and has not run on the top's GDS, whose rebuild did not end within the run (metal-gaps-1). The gaps lie
+  where the router's markers remain, so they are taken to close with the routing miss; this was not checked
+  against the router's report.
+- Tool item: sign-off's `drc` runs the flow's KLayout deck, whose M1.S.1, M2.S.1 and M3.S.1 rules drop every
+  marker that touches an edge of 36 nm or less, and reads a sample of the die's 10 um windows. The pending row
+  `metal_gaps` starts with `tool:`, and `scripts/metal_gaps.py` measures every gap on the whole GDS in its place.
 - IR over the sustained window: `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33% against 2.1% on top-route-12, peaking
   in the band's south rows over slice 0's `in_hdr` pins. The stack-up of both levels: 4.12%, 2.81% and 3.33%
   against 2.4%. `func_half`: `VDD` 2.55% and `VSS` 2.81% at 223.6 mW; the worst case is `VDD` in `func`.
