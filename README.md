@@ -66,7 +66,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-12, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-9) | 6ab4703 |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-12, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-9) | 6ab4703 |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 11 of 11 steps on clean clones of 75b40b6 (the ECO stage) and of dee9453 (the last flow change), each in about 20 minutes while a route ran beside them | `bash .ci/run` | 75b40b6, dee9453 |
+| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of f834c30 (the metal-gap self-test added) in 30 minutes, beside the top's rebuild; 11 of 11 on clean clones of 75b40b6 (the ECO stage) and dee9453 (the last flow change) | `bash .ci/run` | f834c30, 75b40b6, dee9453 |
 
 ## Build and test
 
@@ -124,7 +124,7 @@ stands in `signoff/pending` with its figures and cause; the rows were rewritten 
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
 flow changes that the run records give, up to top-route-12. The figures above come from the commits that
-each row names, up to dee9453 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5), and the metal-gap figures
+each row names, up to f834c30 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5), and the metal-gap figures
 (metal-gaps-1) from 66a5f19. The trace of
 top-route-12's clock misses and the first two ECO runs (top-eco-1) come from commits 4773362 and e531a69, and
 the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6.
