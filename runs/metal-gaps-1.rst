@@ -57,8 +57,15 @@ that it reads every shape.
 
 The top's GDS was not measured. This machine's build folder started empty, and the top's rebuild from synthesis
 (2 h 41 min in top-route-12, twice that at this machine's routing speed, where the slice's detailed route took
-2 h against 61 min) did not end in the time of this run. The faults at the places above stand as a miss in
-``signoff/pending``, with no count.
+2 h against 61 min) did not end in the time of this run. Up to global route it repeats top-route-12 exactly, so
+the places above belong to the layout that the committed flow builds:
+
+.. code-block:: none
+
+   after the tree     worst slack max -80.22, worst slack min -21.56   (top-route-12: -80.2 ps, -21.6 ps)
+   global route       total overflow 0, worst slack max -79.12         (top-route-12: 0, -79.1 ps)
+
+The faults at the places above stand as a miss in ``signoff/pending``, with no count.
 
 Cause
 -----
