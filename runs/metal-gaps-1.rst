@@ -5,8 +5,8 @@ The kit allows no two M1, M2 or M3 edges closer than 18 nm, whatever their lengt
 of 36 nm or less ask for 25 to 31 nm. The flow's KLayout deck, which sign-off's ``drc`` check runs at both levels,
 writes each of M1.S.1, M2.S.1 and M3.S.1 as a space check at 18 nm followed by
 ``not_interacting(edges.with_length(0..36.nm))``, so every marker that touches a short edge is dropped, and the
-rules for short edges drop the markers that touch a long one. A gap under 18 nm beside a line end, a via's pad or
-a jog is therefore reported by none of them. Sign-off also reads the deck on a sample of the die's 10 um windows
+rules for short edges drop the markers that touch a long one. A gap under 18 nm between a short edge and a long
+one, as beside a line end, a via's pad or a jog, is therefore reported by none of them. Sign-off also reads the deck on a sample of the die's 10 um windows
 (a fifth of them at the top), which ``--seed`` draws anew.
 
 The GDS of top-route-12 breaks these rules outside sign-off's default windows: M1.S.1 at (78.215, 329.597) and
