@@ -187,8 +187,9 @@ top-place: top-synth
 top-cts: top-place
 	$(TOP_FLOW_FRONT) cts
 
-# ECO on the tree database, in place (flow/ppb_top/eco_tree.tcl): on a tree
-# built from the current RTL and scripts it only builds the grid again
+# ECO on the tree database, in place (flow/ppb_top/eco_tree.tcl): the grid built
+# again, each SRAM that the tree left late on a clock buffer of its own, spread
+# clock leaves split, and the cells of crowded windows spread
 top-eco: top-cts slice-views-final
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/eco_tree.tcl RUN_LOG_NAME_STEM=4_2_eco
 

@@ -111,6 +111,14 @@ export TOP_SETUP_REPAIR ?= 0
 # nets (flow/ppb_top/register_clocks.tcl): on rtl8's tree it cost 9 ps of
 # setup and 6 ps of hold, so it is off.
 export TOP_PORT_CLOCKS ?= 0
+# The tree ECO splits a leaf net with a sink slewing over this at SS with placement parasitics
+# (flow/ppb_top/eco_tree.tcl): the flow table's gated leaves read 46 to 50 ps there and up to
+# 76.8 ps at SS once routed (signoff-top-9), against 60 ps at TT.
+export TOP_TREE_LEAF_SLEW_PS ?= 40
+# The tree ECO spreads the cells of 5 um windows over this cell area by padding them on each
+# side for its legalisation (flow/ppb_top/eco_tree.tcl).
+export TOP_TREE_SPREAD_DENSITY ?= 0.7
+export TOP_TREE_SPREAD_SITES ?= 1
 # After the tree, repair over every one of about 3,000 failing endpoints (most
 # of them clock-gate enables) moved 10 ps in ten minutes, so repair works on
 # the worst 5% and leaves the rest to the ECO on the routed top.

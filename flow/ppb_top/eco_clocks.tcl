@@ -1,5 +1,6 @@
-# Clock branches of the routed top, sourced by the ECO stage (flow/common/eco_route.tcl)
-# with the extracted parasitics loaded.
+# Clock branches of the top, sourced by the tree ECO (flow/ppb_top/eco_tree.tcl) with
+# placement parasitics before global route, and by the ECO stage on the routed top
+# (flow/common/eco_route.tcl) with the extracted parasitics loaded.
 #
 # An SRAM not clocked ahead of the register mean gets a buffer of its own beside it, fed
 # from the tree net that brings it ahead (sram_clocks_buffer_early in sram_clocks_early.tcl).
@@ -60,6 +61,9 @@ proc eco_clock_branch {net sinks reason} {
   set y [expr {round($sum_y / double([llength $sinks]))}]
 
   set index [incr ::eco_clock_count]
+  while {[$block findInst eco_clock_buffer_$index] ne "NULL" || [$block findNet eco_clock_net_$index] ne "NULL"} {
+    set index [incr ::eco_clock_count]
+  }
   set master [[ord::get_db] findMaster $eco_clock_master]
   set buffer [odb::dbInst_create $block $master eco_clock_buffer_$index]
   $buffer setLocation $x $y
@@ -72,6 +76,7 @@ proc eco_clock_branch {net sinks reason} {
     $sink disconnect
     $sink connect $branch
   }
+  incr ::eco_clock_branches
   utl::report [format "eco clocks: %s, %d of %d sinks of %s onto eco_clock_buffer_%d at (%.1f, %.1f) from %s" \
     $reason [llength $sinks] [expr {[llength [eco_clock_sinks $net]] + [llength $sinks]}] [$net getName] \
     $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$source getName]]
@@ -79,6 +84,7 @@ proc eco_clock_branch {net sinks reason} {
 }
 
 set ::eco_clock_count 0
+set ::eco_clock_branches 0
 set block [ord::get_db_block]
 
 # leaf nets with a slow sink, found before any edit
@@ -168,4 +174,4 @@ dict for {name net} $slow_nets {
   }
   eco_clock_branch $net $far "long leaf"
 }
-utl::report "eco clocks: $::eco_clock_count buffers added"
+utl::report "eco clocks: $::eco_clock_branches leaf buffers added"

@@ -1,6 +1,8 @@
-# A tree database built before the changes below is brought up to them here,
-# since building the tree again takes about two hours. Each step stops if it
-# finds nothing to change and nothing already changed.
+# The tree ECO, in place on the tree stage's database. Its first steps bring a
+# tree database built before a change up to it, since building the tree again
+# takes about two hours; each of them stops if it finds nothing to change and
+# nothing already changed. The clock branches and the spreading of crowded
+# windows follow, once each, marked by a property of the block.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # in place, unless ECO_SOURCE_DIR names another variant's results
@@ -199,6 +201,72 @@ if {[odb::dbBoolProperty_find $block reset_tree_rebuilt] eq "NULL"} {
     source $::env(LAYER_PARASITICS_FILE)
   }
   reset_tree_rebuffer
+}
+
+# clock branches (eco_clocks.tcl), once, with placement parasitics and the
+# tree stage's repairs done: an SRAM that the tree stage joined less than
+# 10 ps ahead of the register mean gets a buffer of its own, fed early in the
+# tree, and a leaf net with a sink over TOP_TREE_LEAF_SLEW_PS at SS is split
+# in two, the half away from its driver on a buffer of its own. Placement
+# parasitics read a spread leaf of the flow table at 46.1 ps where its routed
+# slew was 76.8 ps, so the limit stands well below the 60 ps that the clock
+# pins must meet at TT.
+if {[odb::dbBoolProperty_find $block tree_branches_done] ne "NULL"} {
+  utl::report "eco: the clock branches are already in"
+} else {
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(LAYER_PARASITICS_FILE)
+  }
+  estimate_parasitics -placement
+  set ::env(ECO_CLOCK_SLEW_PS) $::env(TOP_TREE_LEAF_SLEW_PS)
+  source $::env(PROJECT_ROOT)/flow/ppb_top/eco_clocks.tcl
+  odb::dbBoolProperty_create $block tree_branches_done 1
+}
+
+# crowded windows, once: cell area is counted in 5 um windows by cell centre,
+# and the cells of every window over TOP_TREE_SPREAD_DENSITY get
+# TOP_TREE_SPREAD_SITES sites of padding on each side for the legalisation
+# below, which moves some of them into the windows around. The placer's target
+# is 55%, while timing repair and the tree's buffers fill windows over the
+# slices' in_hdr pin fields and the flow table to 80 to 100%, and those are
+# the windows where the router leaves its markers.
+proc eco_crowded_cells {limit} {
+  set block [ord::get_db_block]
+  set window [expr {5 * [$block getDbUnitsPerMicron]}]
+  set area [dict create]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $window}] [expr {([$box yMin] + [$box yMax]) / 2 / $window}]]
+    dict incr area $key [expr {[$master getWidth] * [$master getHeight]}]
+    dict lappend members $key $inst
+  }
+  set crowded {}
+  set windows 0
+  dict for {key total} $area {
+    if {$total > $limit * $window * $window} {
+      incr windows
+      lappend crowded {*}[dict get $members $key]
+    }
+  }
+  utl::report [format "eco: %d windows of 5 um over %.0f%% cell area, %d cells" $windows [expr {100 * $limit}] [llength $crowded]]
+  return $crowded
+}
+if {[odb::dbBoolProperty_find $block crowded_windows_spread] ne "NULL"} {
+  utl::report "eco: the crowded windows are already spread"
+} else {
+  set crowded [eco_crowded_cells $::env(TOP_TREE_SPREAD_DENSITY)]
+  foreach inst $crowded {
+    dpl::set_padding_inst $inst $::env(TOP_TREE_SPREAD_SITES) $::env(TOP_TREE_SPREAD_SITES)
+  }
+  odb::dbBoolProperty_create $block crowded_windows_spread 1
 }
 
 # legal placement for the new cells

@@ -302,6 +302,9 @@ proc sram_clocks_buffer_early {held early_ps master ps_per_um max_slew_ps} {
     }
 
     set index [incr ::sram_clocks_buffer_count]
+    while {[$block findInst sram_clock_buffer_$index] ne "NULL" || [$block findNet sram_clock_net_$index] ne "NULL"} {
+      set index [incr ::sram_clocks_buffer_count]
+    }
     set buffer [odb::dbInst_create $block $cell sram_clock_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
