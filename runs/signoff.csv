@@ -19,16 +19,16 @@ ppb_top,bench_head_advance_cycles,4
 ppb_top,bench_headers_per_kcycle,1000
 ppb_top,bench_workload_end_ns,3929
 ppb_top,bench_workload_start_ns,2111
-ppb_top,cell_area_um2,12060.8
+ppb_top,cell_area_um2,12083.5
 ppb_top,core_area_um2,126613
 ppb_top,die_area_um2,126613
 ppb_top,excepted_endpoints,2114
 ppb_top,exceptions,10
-ppb_top,hold_slack_ns,0.001472
+ppb_top,hold_slack_ns,-0.000204
 ppb_top,max_delays_ns,0.909
 ppb_top,period_ns,0.909
-ppb_top,power_mw,233.004
-ppb_top,setup_slack_ns,-0.167022
+ppb_top,power_mw,77.6597
+ppb_top,setup_slack_ns,-0.12595
 ppb_top,synth_cells,59721
 ppb_top,timed_endpoints,107790
-ppb_top,wire_length_um,1.13203e+06
+ppb_top,wire_length_um,1.14562e+06

@@ -16,7 +16,7 @@ shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of top-route-12 (RTL change 6, from synthesis), on the signed-off slice: the band with the top's logic and SRAMs across
+*The routed top of top-route-13 (RTL change 6, from synthesis with the tree ECO's clock branches and spread windows), on the signed-off slice: the band with the top's logic and SRAMs across
 the north, the four slices below it, the row channel between the slice pairs and the column channel between the
 east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and 1.*
 
@@ -25,8 +25,8 @@ east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
 `runs/`), at the commit given. The slice is signed off on main: its whole sign-off on slice-route-5 ends SIGNOFF PASS
 (28 passed), and so does the slice rebuilt from an empty build folder at 6ab4703 (signoff-slice-5), with the same
-figures. The top is not signed off. Its latest layout is top-route-12 (signoff-top-9), built from synthesis with the
-committed flow at 6ab4703. Release 1.0 (commit dfa88fc) was run through
+figures. The top is not signed off. Its latest layout is top-route-13 (signoff-top-10), which `make top-final` builds from
+synthesis with the committed flow at e81888b. Release 1.0 (commit dfa88fc) was run through
 `signoff run --release` at both levels, and both runs fail (signoff-slice-4, signoff-top-5). The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
 (top-route-8) misses setup by 328.0 ps at SS in the ordering unit, hold by 43.8 ps at FF, the slew limit at
 1,450 pins and the IR share on every rail (`VDD` 4.09%), and keeps 5,002 router violations and 67 LVS shorts.
@@ -48,25 +48,25 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open, also when rebuilt | slice-route-5, signoff-slice-5 (sign-off) | f1146b8, 6ab4703 |
 | SLVT share of cells | at most 28% | 6.7% in the routed slice, 10.5% in the routed top of top-route-12, 8.2% over the block | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
-| top setup WNS, SS, `func` | not negative | top-route-12 (RTL change 6, from synthesis): -167.0 ps at SS over 514 endpoints, the ready FIFO's read pointer into the advance unit, -78.2 ps after the repair at global route; top-route-11: -166.1 ps over 1,280; top-route-10: -200.5 ps; release 1.0 (top-route-8): -328.0 ps | signoff-top-9, signoff-top-8, signoff-top-6, signoff-top-5 | 6ab4703, 96c8263, 8faa99d, dfa88fc |
-| top hold WNS, SS and FF | not negative | top-route-12: met in every mode and corner (flat timing +1.5 ps at FF); top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
-| top slew | 320 ps | top-route-12: 367 pins over at SS, worst 541.6 ps, 191 at TT and 188 at FF; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
-| top routing and DRC | no overflow, no marker | top-route-12: 0 overflow, 7,501 router markers after six passes, 7,505 traced by sign-off, `drc` 3 of 19 rule items; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
-| M1 to M3 spacing over the whole die, short edges included | no two edges closer than 18 nm | slice: none, on the slice of signoff-slice-5 rebuilt from synthesis; top: not measured, and the GDS of top-route-12 breaks M1.S.1 at 2 places, M2.S.1 at 1 and M3.S.1 at 5 over slice 0's `in_hdr` field and the flow table's rows, which sign-off's deck and windows do not report | `scripts/metal_gaps.py` (metal-gaps-1) | 66a5f19 |
-| top layout against netlist | no short or open | 134 shorts, no open (top-route-12); 170 on top-route-11; 67 on top-route-8 | signoff-top-9, signoff-top-8, signoff-top-5 | 6ab4703, 96c8263, dfa88fc |
+| top setup WNS, SS, `func` | not negative | top-route-13 (RTL change 6, tree ECO): -126.0 ps at SS over 721 endpoints, the ready FIFO's read pointer into the advance unit, -59.0 ps after the repair at global route; top-route-12: -167.0 ps over 514; top-route-11: -166.1 ps over 1,280; release 1.0 (top-route-8): -328.0 ps | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
+| top hold WNS, SS and FF | not negative | top-route-13: met at SS and TT, -0.2 ps at FF on 1 endpoint in every mode (a flow-table register on a split leaf); top-route-12: met in every mode and corner; top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
+| top slew | 320 ps | top-route-13: 363 pins over at SS, worst 556.7 ps, 148 at TT and 139 at FF; top-route-12: 367, 191 and 188; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
+| top routing and DRC | no overflow, no marker | top-route-13: 0 overflow, 6,287 router markers after six passes, 6,317 traced by sign-off, `drc` 3 of 18 rule items; top-route-12: 7,501 markers, `drc` 3 of 19; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
+| M1 to M3 spacing over the whole die, short edges included | no two edges closer than 18 nm | top: 383 gaps on the GDS of top-route-13 (3 on M1, 125 on M2, 255 on M3), each inside one of the router's spacing markers, which sign-off's deck and windows do not report; slice: none, on the slice of signoff-slice-5 rebuilt from synthesis | `scripts/metal_gaps.py` (top-route-13, metal-gaps-1) | e81888b, 66a5f19 |
+| top layout against netlist | no short or open | 120 shorts, no open (top-route-13); 134 on top-route-12; 170 on top-route-11; 67 on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | top-route-12, sustained window: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; `func_half` VDD 2.55%, VSS 2.81% at 223.6 mW; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | 6ab4703, 96c8263, dfa88fc |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-12 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-9) | 6ab4703 |
-| no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-12, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-9) | 6ab4703 |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-12 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-9) | 6ab4703 |
+| static IR, top share, per rail | 2.1% at the workload's power | top-route-13, sustained window, with the slices' own power left out (no slice run in its build folder): VDD 4.01%, VSS 3.02%, VDD_SW 0.00%; top-route-12 with it: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; `func_half` VDD 2.55%, VSS 2.81% at 223.6 mW; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | e81888b, 6ab4703, 96c8263, dfa88fc |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-13 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-10) | e81888b |
+| no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-13, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-10) | e81888b |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-13 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-10) | e81888b |
 | flat timing across both levels | not negative | on the routed top of top-route-12 and the routed slice with their extracted parasitics: func setup -167.0 ps at SS over 513 endpoints, hold met (+1.5 ps at FF) | `scripts/flat_timing.py` (signoff-top-9) | 6ab4703 |
 | slice clocks against the top's registers | within 30 ps | -19.3 to -6.8 ps at SS and -18.1 to +1.2 ps at FF on the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
-| every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-12, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-9) | 6ab4703 |
-| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-12, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-9) | 6ab4703 |
+| every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-13, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-10) | e81888b |
+| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-13, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-10) | e81888b |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of f834c30 (the metal-gap self-test added) in 30 minutes, beside the top's rebuild; 11 of 11 on clean clones of 75b40b6 (the ECO stage) and dee9453 (the last flow change) | `bash .ci/run` | f834c30, 75b40b6, dee9453 |
+| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of e81888b (the tree ECO's clock branches and spread windows) in 28 minutes, beside the top's layout; 12 of 12 on f834c30 (the metal-gap self-test added) in 30 minutes | `bash .ci/run` | e81888b, f834c30 |
 
 ## Build and test
 
@@ -110,11 +110,14 @@ checkout.
 
 ## Status
 
-The latest routed top is top-route-12: RTL change 6 laid out from synthesis with the committed flow of 6ab4703, on
-the slice rebuilt in the same build folder (signoff-slice-5). Its sign-off (signoff-top-9) gives setup -167.0 ps at
-SS over 514 endpoints, hold met, 367 slew pins at SS, 7,501 router markers, 134 LVS shorts, VDD 4.12%, VDD_SW 2.61%
-and VSS 3.33%, and ends SIGNOFF FAIL on `clocks`, which had passed on top-route-11 and now misses on two port
-registers and five clock pins. The levels item is closed. Where the rows below give older
+The latest routed top is top-route-13: RTL change 6 laid out from synthesis with the committed flow of e81888b, on
+the slice rebuilt in the same build folder (signoff-slice-5). Its tree ECO gives the head and tail tables clock
+buffers of their own, splits the clock leaves that slew over 40 ps at SS with placement parasitics, and spreads the
+cells of 5 um windows over 70% cell area. Its sign-off (signoff-top-10) gives setup -126.0 ps at SS over 721
+endpoints, hold -0.2 ps at FF on one endpoint, 363 slew pins at SS, 6,287 router markers, 120 LVS shorts, VDD 4.01%
+and VSS 3.02%. Its `clocks` check passes every item of its own; it failed only because its pending row, now
+removed, had nothing left to cover. Its `levels` check, which passed on top-route-12, fails because the build folder
+held no sign-off run of the slice; the same gap leaves the slices' power out of its IR figures. Where the rows below give older
 figures, `signoff/pending` and the run records carry the newer ones.
 
 Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
@@ -123,9 +126,9 @@ the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, sla
 stands in `signoff/pending` with its figures and cause; the rows were rewritten with the figures of these runs
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
-flow changes that the run records give, up to top-route-12. The figures above come from the commits that
-each row names, up to f834c30 (CI) and 6ab4703 (top-route-12, signoff-top-9, signoff-slice-5), and the metal-gap figures
-(metal-gaps-1) from 66a5f19. The trace of
+flow changes that the run records give, up to top-route-13. The figures above come from the commits that
+each row names, up to e81888b (CI, top-route-13, signoff-top-10) and 6ab4703 (top-route-12, signoff-top-9,
+signoff-slice-5), and the slice's metal-gap figure (metal-gaps-1) from 66a5f19. The trace of
 top-route-12's clock misses and the first two ECO runs (top-eco-1) come from commits 4773362 and e531a69, and
 the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6.
 
@@ -158,62 +161,65 @@ Closed:
   (slice-route-4), and repair keeps every buffered net at or under 32 loads (slice-route-5). Rebuilt from committed
   files in an empty build folder, it signs off again with the same figures (signoff-slice-5).
 - The corrected top floorplan with global route free of overflow on every placement since top-place-8. The top
-  is built from synthesis to GDS by `make top-final` with the committed flow in 2 h 41 min (top-route-12).
+  is built from synthesis to GDS by `make top-final` with the committed flow: 2 h 41 min for top-route-12 on a
+  faster machine; for top-route-13, 1 h 1 min from synthesis to the tree and 4 h 15 min from the tree ECO to GDS.
 - The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
-  buffered branches from the clock port, the SRAMs 60 ps ahead of the registers on the ungated tree.
+  buffered branches from the clock port, the SRAMs ahead of the registers on the ungated tree, the head and tail
+  tables each on a buffer of its own, and no leaf spread beyond what its driver reaches at 40 ps with placement
+  parasitics. Sign-off's `clocks` check passes on top-route-13: port register skew and clock-pin slew at every
+  corner (signoff-top-10).
 - The bench fails below one header a cycle in the workload run and above four cycles of head advance in the
   single_flow run, and each limit was seen to fail on a bad input (bench-limits-1).
 - `SLICE_STATUS` bits [7:0] come from the counter snapshot; the clamps of slices 2 and 3 close as soon as `rst_n`
   is low, before `clk` runs; the UPF names the 18 enable nets of the clamps, which the flow keeps unbuffered
   (RTL change 6). Sign-off's crossing check passes the new entries.
-- On the routed top of top-route-12 with the routed slice: sign-off's equiv, rtl and gatesim (24 of 24) checks
+- On the routed top of top-route-13 with the routed slice: sign-off's equiv, rtl and gatesim (24 of 24) checks
   pass, and so do the final-netlist simulation with `VDD_SW` on and off at power-up, the scan shift, the four-state
-  reset, the at-speed capture and the clamp list against the UPF. Hold is met in every mode.
+  reset, the at-speed capture and the clamp list against the UPF.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
   levels, with the UPF, from the routed databases as they stand; the integration notes list the files.
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not signed off. Its latest route is top-route-12 (signoff-top-9), on the signed-off slice.
+- The top is not signed off. Its latest route is top-route-13 (signoff-top-10), on the signed-off slice.
   Release 1.0 holds slice-route-3, so its release runs fail at both levels.
-- Top setup: -167.0 ps at SS over 514 endpoints on top-route-12, from the ready FIFO's read pointer to the advance
-  unit's pending tag. The bounded setup repair at global route left -78.2 ps with global-route parasitics.
-- Clocks: port register skew 60.7 ps at SS against 45.5 ps on 2 port registers (`u_ingress.skid_count[0]`), and
-  clock slew 70.9 ps at TT against 60 ps on 5 clock pins (top-route-12). Both passed on top-route-11. Both are traced (`runs/top-eco-1.rst`): the head and tail
-  tables' four clock pins load one upper tree net that also drives nine leaf buffers, and ten gated leaves of the
-  flow table are spread over up to 38 um. No layout with a repair of either has been kept (see the ECO stage below). On
-  the set-aside ECO layout of top-eco-2b the port register skew passes, which confirms its cause.
-- Slew: 367 pins over 320 ps at SS (worst 541.6 ps), 191 at TT and 188 at FF (top-route-12).
-- Routing: 7,501 router markers after six passes on top-route-12 and 7,505 violations traced by sign-off. They
-  gather over the slices' `in_hdr` pin fields (2,109 and 1,066 markers over the fields of slices 1 and 0), whose
-  first rows in the band are packed with the drivers of 262 pins in 55 um, and in the flow table's rows, where M3
-  meets the supply via stacks (1,197 shorts). A placement that holds those rows below full density was not run.
-- LVS: 134 shorts, no open (top-route-12). `drc`: 3 of 19 rule items pass, with the markers in the same places.
-- M1 to M3 spacing: the GDS of top-route-12 has gaps under the kit's 18 nm at M1.S.1 (2 places), M2.S.1 (1) and
-  M3.S.1 (5) in the band's rows over slice 0's `in_hdr` field, four of them under the M7 supply straps' via stacks.
-  Sign-off does not report them (a tool item, below). `scripts/metal_gaps.py`, which stands in, finds no such gap in
-  the slice and has not run on the top's GDS, whose rebuild did not end within the run (metal-gaps-1). The gaps lie
-  where the router's markers remain, so they are taken to close with the routing miss; this was not checked
-  against the router's report.
+- Top setup: -126.0 ps at SS over 721 endpoints on top-route-13, from the ready FIFO's read pointer to the advance
+  unit's pending length. The bounded setup repair at global route left -59.0 ps with global-route parasitics.
+- Top hold: -0.2 ps at FF on one endpoint in every mode (`u_order.u_enqueue.e2_len[1]` to
+  `u_order.u_flows.g_head[110].word[11]`, whose leaf the tree ECO split); met at SS and TT (top-route-13).
+- Slew: 363 pins over 320 ps at SS (worst 556.7 ps), 148 at TT and 139 at FF (top-route-13), more than
+  top-route-11's 283, 115 and 119.
+- Routing: 6,287 router markers after six passes on top-route-13. They gather over the slices' `in_hdr` pin fields
+  (2,395 and 839 markers over the fields of slices 1 and 0), whose first rows in the band are packed with the
+  drivers of 262 pins in 55 um, and in the band's rows under the M7 supply straps, where M3 meets the rails' via
+  stacks (1,102 shorts with the supply). The tree ECO's spread of windows over 70% cell area did not clear them.
+- LVS: 120 shorts, no open (top-route-13). `drc`: 3 of 18 rule items pass, with the markers in the same places.
+- M1 to M3 spacing: the GDS of top-route-13 has 383 gaps under the kit's 18 nm, 3 on M1, 125 on M2 and 255 on M3,
+  each touching an edge of 36 nm or less and none inside a slice. Each lies inside one of the router's spacing
+  markers on its layer, so they close with the routing miss; 213 lie under the band's M7 supply straps, 104 over
+  slice 1's `in_hdr` field and 56 over slice 0's. Their places are in `runs/top-route-13-gaps.txt`. Sign-off does
+  not report them (a tool item, below); `scripts/metal_gaps.py` stands in.
 - Tool item: sign-off's `drc` runs the flow's KLayout deck, whose M1.S.1, M2.S.1 and M3.S.1 rules drop every
   marker that touches an edge of 36 nm or less, and reads a sample of the die's 10 um windows. The pending row
   `metal_gaps` starts with `tool:`, and `scripts/metal_gaps.py` measures every gap on the whole GDS in its place.
-- IR over the sustained window: `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33% against 2.1% on top-route-12, peaking
-  in the band's south rows over slice 0's `in_hdr` pins. The stack-up of both levels: 4.12%, 2.81% and 3.33%
-  against 2.4%. `func_half`: `VDD` 2.55% and `VSS` 2.81% at 223.6 mW; the worst case is `VDD` in `func`.
-- Physical targets: the head and tail tables' clock pins stand 14.4 and 25.0 ps after the register mean at SS,
-  where the SRAMs must be early; every other target passes (top-route-12).
-- Flat timing across both levels: setup -167.0 ps at SS over 513 endpoints (top-route-12); hold is met.
+- IR over the sustained window: on top-route-13 `VDD` 4.01% and `VSS` 3.02% against 2.1%, peaking in the band's
+  south rows over slice 0's `in_hdr` pins, but with the slices' own power left out (77.7 mW in all against 233.0 mW
+  on top-route-12): sign-off takes each slice copy's power from the slice's own sign-off run, and the build folder of
+  signoff-top-10 held none. `VDD_SW`, which feeds only slices 2 and 3, reads 0.00% for that reason. With the
+  slices' power, top-route-12 read `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33%, the stack-up of both levels 4.12%,
+  2.81% and 3.33% against 2.4%, and `func_half` `VDD` 2.55% and `VSS` 2.81% at 223.6 mW. The same run's `levels`
+  check fails for the same missing slice run.
+- Physical targets and flat timing have not been read on top-route-13. On top-route-12 the head and tail tables'
+  clock pins stood 14.4 and 25.0 ps after the register mean at SS, where the SRAMs must be early (sign-off's timing
+  of top-route-13 has them ahead, since its port register skew item passes), and flat timing read setup -167.0 ps
+  at SS over 513 endpoints with hold met.
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
   netlist.
-- The ECO stage on the routed top (`make top-eco-route`, with `flow/ppb_top/eco_clocks.tcl`) gives each SRAM that
-  is not ahead of the register mean a clock buffer fed early in the tree, splits the long leaves, repairs hold,
-  setup and slew, and reroutes. Of its four runs on top-route-12, two wrote a database, and both are set aside:
-  the stage's own extraction read setup -889.2 and -395.2 ps and hold -85.8 and -66.6 ps (top-eco-2), where
-  top-route-12 reads -167.0 ps and meets hold. Clock nets rerouted in the flow table's rows took long detours, and a slew
-  buffer placed over slice 2 was legalised 152 um away into the row channel. `top-final` does not take the stage,
-  so the committed flow rebuilds top-route-12. On the slice the stage's route stopped at 1,814 M1 and M2
-  spacing markers (`runs/eco-route-2.rst`).
+- The ECO stage on the routed top (`make top-eco-route`, `flow/common/eco_route.tcl` with
+  `flow/ppb_top/eco_clocks.tcl`) stays outside `top-final` and CI. It last ran at 75b40b6, on top-route-12, and both
+  databases that it wrote were set aside for setup and hold worse than that route's (top-eco-2). The tree ECO now
+  makes the same clock branches before global route, so top-route-13 needs no routed ECO for them. On the slice the
+  stage's route stopped at 1,814 M1 and M2 spacing markers (`runs/eco-route-2.rst`).
 - One mutant of RTL change 3 survives (the ready FIFO's `room_two` stuck at 1); no port stimulus can show it
   (rtl-change-3). Two mutants survive sign-off's bench and are caught by the own RTL simulation's probes
   (`runs/mutants-2.rst`). One branch of the ready FIFO is not reached from the ports.
