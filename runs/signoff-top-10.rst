@@ -82,12 +82,17 @@ Own checks
    * - at-speed capture (``scripts/capture_sim.py``)
      - pass (2,411 s)
    * - flat timing (``scripts/flat_timing.py``)
-     - running, not read at this commit
+     - fail, func setup -125.9 ps at SS over 721 endpoints, func_half over 485; hold -0.2 ps at FF on 1 endpoint in
+       func and func_half (1,331 s)
    * - physical targets (``scripts/check_targets.py``)
-     - not run at this commit
+     - pass, 0 misses: head table -29.1 and -29.7 ps, tail table -27.5 ps against the register mean at SS (-20.4,
+       -21.0 ps at FF), context SRAMs -29.0 to -32.6 ps, slices -27.0 to -7.1 ps at SS and -25.7 to +1.5 ps at FF
+       from the top's registers, SLVT 10.4% of the top's cells, channels 9.996 and 9.990 um, keep-out empty (260 s)
    * - IR stack-up (``scripts/ir_stackup.py``)
-     - not run at this commit
+     - fail, VDD 4.01% and VSS 3.02% against 2.4%, from this run's top figures, which leave out the slices' power
 
 The ``func_half`` IR run (``signoff run signoff/ppb_top_half.toml --only power,ir``) was started after the main run
 and stopped, since without the slice's own run it would leave out the slices' power too. A sign-off run of the
-slice (``signoff run signoff/ppb_slice.toml``) was started in the same build folder after the main run.
+slice (``signoff run signoff/ppb_slice.toml``, not recorded) then ran in the same build folder and ended SIGNOFF PASS
+(29 passed), and the top's ``levels``, ``power`` and ``ir`` checks and the ``func_half`` run were started again after
+it, each with an ``--out`` of its own.

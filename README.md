@@ -47,22 +47,22 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice hold WNS, FF | not negative | +8.3 ps, the same when rebuilt | slice-route-5, signoff-slice-5 (sign-off, recorded) | f1146b8, 6ab4703 |
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open, also when rebuilt | slice-route-5, signoff-slice-5 (sign-off) | f1146b8, 6ab4703 |
-| SLVT share of cells | at most 28% | 6.7% in the routed slice, 10.5% in the routed top of top-route-12, 8.2% over the block | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
+| SLVT share of cells | at most 28% | 6.7% in the routed slice, 10.4% in the routed top of top-route-13, 8.2% over the block | `scripts/check_targets.py` (signoff-top-10) | e81888b |
 | top setup WNS, SS, `func` | not negative | top-route-13 (RTL change 6, tree ECO): -126.0 ps at SS over 721 endpoints, the ready FIFO's read pointer into the advance unit, -59.0 ps after the repair at global route; top-route-12: -167.0 ps over 514; top-route-11: -166.1 ps over 1,280; release 1.0 (top-route-8): -328.0 ps | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
 | top hold WNS, SS and FF | not negative | top-route-13: met at SS and TT, -0.2 ps at FF on 1 endpoint in every mode (a flow-table register on a split leaf); top-route-12: met in every mode and corner; top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
 | top slew | 320 ps | top-route-13: 363 pins over at SS, worst 556.7 ps, 148 at TT and 139 at FF; top-route-12: 367, 191 and 188; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
 | top routing and DRC | no overflow, no marker | top-route-13: 0 overflow, 6,287 router markers after six passes, 6,317 traced by sign-off, `drc` 3 of 18 rule items; top-route-12: 7,501 markers, `drc` 3 of 19; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
 | M1 to M3 spacing over the whole die, short edges included | no two edges closer than 18 nm | top: 383 gaps on the GDS of top-route-13 (3 on M1, 125 on M2, 255 on M3), each inside one of the router's spacing markers, which sign-off's deck and windows do not report; slice: none, on the slice of signoff-slice-5 rebuilt from synthesis | `scripts/metal_gaps.py` (top-route-13, metal-gaps-1) | e81888b, 66a5f19 |
 | top layout against netlist | no short or open | 120 shorts, no open (top-route-13); 134 on top-route-12; 170 on top-route-11; 67 on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
-| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
-| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
+| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
+| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
 | static IR, top share, per rail | 2.1% at the workload's power | top-route-13, sustained window, with the slices' own power left out (no slice run in its build folder): VDD 4.01%, VSS 3.02%, VDD_SW 0.00%; top-route-12 with it: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; `func_half` VDD 2.55%, VSS 2.81% at 223.6 mW; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | e81888b, 6ab4703, 96c8263, dfa88fc |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-13 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-10) | e81888b |
 | no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-13, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-10) | e81888b |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-13 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-10) | e81888b |
-| flat timing across both levels | not negative | on the routed top of top-route-12 and the routed slice with their extracted parasitics: func setup -167.0 ps at SS over 513 endpoints, hold met (+1.5 ps at FF) | `scripts/flat_timing.py` (signoff-top-9) | 6ab4703 |
-| slice clocks against the top's registers | within 30 ps | -19.3 to -6.8 ps at SS and -18.1 to +1.2 ps at FF on the routed top of top-route-12 | `scripts/check_targets.py` (signoff-top-9) | 6ab4703 |
+| flat timing across both levels | not negative | on the routed top of top-route-13 and the routed slice with their extracted parasitics: func setup -125.9 ps at SS over 721 endpoints, hold -0.2 ps at FF on 1 endpoint (top-route-12: -167.0 ps, hold met) | `scripts/flat_timing.py` (signoff-top-10, signoff-top-9) | e81888b, 6ab4703 |
+| slice clocks against the top's registers | within 30 ps | -27.0 to -7.1 ps at SS and -25.7 to +1.5 ps at FF on the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
 | every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-13, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-10) | e81888b |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-13, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-10) | e81888b |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
@@ -167,7 +167,8 @@ Closed:
   buffered branches from the clock port, the SRAMs ahead of the registers on the ungated tree, the head and tail
   tables each on a buffer of its own, and no leaf spread beyond what its driver reaches at 40 ps with placement
   parasitics. Sign-off's `clocks` check passes on top-route-13: port register skew and clock-pin slew at every
-  corner (signoff-top-10).
+  corner (signoff-top-10). Every physical target passes there too, the head and tail tables' clock pins 29.1 to
+  29.7 and 27.5 ps ahead of the register mean at SS among them (`scripts/check_targets.py`, signoff-top-10).
 - The bench fails below one header a cycle in the workload run and above four cycles of head advance in the
   single_flow run, and each limit was seen to fail on a bad input (bench-limits-1).
 - `SLICE_STATUS` bits [7:0] come from the counter snapshot; the clamps of slices 2 and 3 close as soon as `rst_n`
@@ -209,10 +210,8 @@ Open (the misses stand in `signoff/pending` with their figures):
   slices' power, top-route-12 read `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33%, the stack-up of both levels 4.12%,
   2.81% and 3.33% against 2.4%, and `func_half` `VDD` 2.55% and `VSS` 2.81% at 223.6 mW. The same run's `levels`
   check fails for the same missing slice run.
-- Physical targets and flat timing have not been read on top-route-13. On top-route-12 the head and tail tables'
-  clock pins stood 14.4 and 25.0 ps after the register mean at SS, where the SRAMs must be early (sign-off's timing
-  of top-route-13 has them ahead, since its port register skew item passes), and flat timing read setup -167.0 ps
-  at SS over 513 endpoints with hold met.
+- Flat timing across both levels: setup -125.9 ps at SS over 721 endpoints and hold -0.2 ps at FF on one endpoint
+  (top-route-13).
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
   netlist.
 - The ECO stage on the routed top (`make top-eco-route`, `flow/common/eco_route.tcl` with
