@@ -95,4 +95,8 @@ The ``func_half`` IR run (``signoff run signoff/ppb_top_half.toml --only power,i
 and stopped, since without the slice's own run it would leave out the slices' power too. A sign-off run of the
 slice (``signoff run signoff/ppb_slice.toml``, not recorded) then ran in the same build folder and ended SIGNOFF PASS
 (29 passed), and the top's ``levels``, ``power`` and ``ir`` checks and the ``func_half`` run were started again after
-it, each with an ``--out`` of its own.
+it, each with an ``--out`` of its own. With the slice's run in place the top's power reads 233.2 mW, ``levels``
+passes, and ``ir`` reads ``VDD`` 4.13% (28.9 mV at ``place20742``), ``VDD_SW`` 2.61% (18.3 mV at slice 3's pins) and
+``VSS`` 3.38% (23.7 mV at ``place20519``), against 4.12%, 2.61% and 3.33% on top-route-12. ``func_half`` reads
+``VDD`` 2.55% at slice 1's pins and ``VSS`` 2.81% at the tail table (2.55% and 2.81%; 2.78% on top-route-11). The
+IR stack-up was not run again on these figures.

@@ -57,7 +57,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
 | keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | top-route-13, sustained window, with the slices' own power left out (no slice run in its build folder): VDD 4.01%, VSS 3.02%, VDD_SW 0.00%; top-route-12 with it: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%; stack-up 4.12%, 2.81%, 3.33% against 2.4%; `func_half` VDD 2.55%, VSS 2.81% at 223.6 mW; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | e81888b, 6ab4703, 96c8263, dfa88fc |
+| static IR, top share, per rail | 2.1% at the workload's power | top-route-13, sustained window (233.2 mW): VDD 4.13%, VDD_SW 2.61%, VSS 3.38%; `func_half` VDD 2.55%, VSS 2.81%; top-route-12: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%, stack-up 4.12%, 2.81%, 3.33% against 2.4%, `func_half` VDD 2.55%, VSS 2.81%; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | e81888b, 6ab4703, 96c8263, dfa88fc |
 | scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-13 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-10) | e81888b |
 | no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-13, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-10) | e81888b |
 | final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-13 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-10) | e81888b |
@@ -114,10 +114,10 @@ The latest routed top is top-route-13: RTL change 6 laid out from synthesis with
 the slice rebuilt in the same build folder (signoff-slice-5). Its tree ECO gives the head and tail tables clock
 buffers of their own, splits the clock leaves that slew over 40 ps at SS with placement parasitics, and spreads the
 cells of 5 um windows over 70% cell area. Its sign-off (signoff-top-10) gives setup -126.0 ps at SS over 721
-endpoints, hold -0.2 ps at FF on one endpoint, 363 slew pins at SS, 6,287 router markers, 120 LVS shorts, VDD 4.01%
-and VSS 3.02%. Its `clocks` check passes every item of its own; it failed only because its pending row, now
-removed, had nothing left to cover. Its `levels` check, which passed on top-route-12, fails because the build folder
-held no sign-off run of the slice; the same gap leaves the slices' power out of its IR figures. Where the rows below give older
+endpoints, hold -0.2 ps at FF on one endpoint, 363 slew pins at SS, 6,287 router markers and 120 LVS shorts. Its `clocks` check passes every item of its own; it failed only because its pending row, now
+removed, had nothing left to cover. Its `levels` check failed because the build folder held no sign-off run of the
+slice; with the slice's run added (SIGNOFF PASS), `levels` passes and IR reads `VDD` 4.13%, `VDD_SW` 2.61% and
+`VSS` 3.38%. Where the rows below give older
 figures, `signoff/pending` and the run records carry the newer ones.
 
 Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
@@ -203,13 +203,11 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Tool item: sign-off's `drc` runs the flow's KLayout deck, whose M1.S.1, M2.S.1 and M3.S.1 rules drop every
   marker that touches an edge of 36 nm or less, and reads a sample of the die's 10 um windows. The pending row
   `metal_gaps` starts with `tool:`, and `scripts/metal_gaps.py` measures every gap on the whole GDS in its place.
-- IR over the sustained window: on top-route-13 `VDD` 4.01% and `VSS` 3.02% against 2.1%, peaking in the band's
-  south rows over slice 0's `in_hdr` pins, but with the slices' own power left out (77.7 mW in all against 233.0 mW
-  on top-route-12): sign-off takes each slice copy's power from the slice's own sign-off run, and the build folder of
-  signoff-top-10 held none. `VDD_SW`, which feeds only slices 2 and 3, reads 0.00% for that reason. With the
-  slices' power, top-route-12 read `VDD` 4.12%, `VDD_SW` 2.61% and `VSS` 3.33%, the stack-up of both levels 4.12%,
-  2.81% and 3.33% against 2.4%, and `func_half` `VDD` 2.55% and `VSS` 2.81% at 223.6 mW. The same run's `levels`
-  check fails for the same missing slice run.
+- IR over the sustained window: `VDD` 4.13%, `VDD_SW` 2.61% and `VSS` 3.38% against 2.1% on top-route-13, peaking
+  in the band's south rows over slice 0's `in_hdr` pins; `func_half` `VDD` 2.55% and `VSS` 2.81%. The first run of
+  signoff-top-10 left the slices' power out (the build folder held no sign-off run of the slice, from which sign-off
+  takes each copy's power), so its `levels` check failed; both pass or read as above once the slice's run was in.
+  The stack-up of both levels (`scripts/ir_stackup.py`) was run only on the first figures.
 - Flat timing across both levels: setup -125.9 ps at SS over 721 endpoints and hold -0.2 ps at FF on one endpoint
   (top-route-13).
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
