@@ -14,7 +14,7 @@ BENCH_RUNS := workload single_flow random half core_reset ring_reset headers wak
 
 .PHONY: FORCE all test signoff check-rtl mutants sim model vectors early floorplan-check-slice floorplan-check-top \
         slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-eco-route slice-final slice-views-final slice-picture top-picture \
-        top-synth top-place top-cts top-eco top-grt top-route top-eco-route top-final top-views handoff bump-sources clean
+        top-synth top-place top-cts top-eco top-grt top-route top-eco-route top-eco-split top-eco-vt top-final top-views handoff bump-sources clean
 
 all: top-views handoff
 
@@ -219,7 +219,32 @@ top-eco-route: $(TOP_RESULTS)/5_route.odb
 	  $(TOP_ECO_ROUTE_RUN); \
 	fi
 
+# Net splits on the routed top (flow/common/eco_route.tcl with flow/ppb_top/eco_split.tcl): each
+# signal net with eight or more sinks, four of them over the slew limit, gets a second driver for
+# its far half, rerouted in place; timing repair is left to the threshold-voltage ECO. top-final
+# does not take it: on top-route-13 its detailed route stopped at a pin without access point on an
+# untouched net (DRT-1231, top-eco-3). It writes nothing if its route ends with more router
+# markers than the routed database had.
+TOP_ECO_SPLIT_ITERATIONS ?= 3
+TOP_ECO_SPLIT_RUN = $(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) ECO_EDIT_TCL=$(ROOT)/flow/ppb_top/eco_split.tcl \
+  ECO_REPAIR_DESIGN=0 ECO_SETUP_ITERATIONS=0 ECO_REPAIR_HOLD=0 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_SPLIT_ITERATIONS) \
+  run RUN_SCRIPT=$(ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_split
+
+top-eco-split: $(TOP_RESULTS)/5_route.odb
+	if [ ! -f $(TOP_RESULTS)/5_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_route_pre_eco.odb -ot $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(TOP_ECO_SPLIT_RUN); \
+	fi
+
+# The threshold-voltage ECO on the routed top (flow/ppb_top/eco_vt.tcl): the drivers of nets near
+# the slew limit in SLVT, and one cell of each path near the hold limit one flavour slower. No cell
+# moves and no wire is routed again. It runs once for each detailed route, marked in the database.
+TOP_ECO_VT_RUN = $(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/ppb_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+
+top-eco-vt: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ECO_VT_RUN)
+
 top-final: top-route
+	$(TOP_ECO_VT_RUN)
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 
 top-picture: top-final

@@ -106,12 +106,17 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
   source $::env(ECO_EDIT_TCL)
 }
-repair_timing_helper -hold
+# ECO_REPAIR_HOLD = 0 leaves hold, and ECO_SETUP_ITERATIONS = 0 setup, to a later stage
+if {![env_var_equals ECO_REPAIR_HOLD 0]} {
+  repair_timing_helper -hold
+}
 set setup_iterations 200
 if {[env_var_exists_and_non_empty ECO_SETUP_ITERATIONS]} {
   set setup_iterations $::env(ECO_SETUP_ITERATIONS)
 }
-repair_timing_helper -setup -max_iterations $setup_iterations
+if {$setup_iterations > 0} {
+  repair_timing_helper -setup -max_iterations $setup_iterations
+}
 # Slew and capacitance come last, so that the buffers the timing repair
 # placed are judged too.
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
