@@ -104,3 +104,5 @@ top-eco-2a,ppb_top,f1ce041,ECO on the routed top (set aside),-889.2,-329219,-85.
 top-eco-2b,ppb_top,75b40b6,ECO on the routed top and sign-off (set aside),-395.2,not read,-55.1,not read,4838,not read,not read,"ECO stage on top-route-12's routed database (fourteen threads) with the dont-use list set, the same 13 clock buffers, 13 hold buffers, 60 iterations of setup repair (-87.8 ps in its own reading), 152 slew buffers, 24,385 touched and neighbouring nets rerouted, 1 h 41 min; 4,838 router markers; sign-off (stopped after clocks, not recorded): port register skew passes, clock slew 197.4 ps at TT on 21 pins, setup -395.2 ps at SS over 394 endpoints (a slew buffer legalised 152 um into the row channel), hold -55.1 ps at SS and -66.6 ps at FF on a flow-table leaf whose parent net was rerouted with 40.8 fF, 336, 204 and 193 slew pins, 130 LVS shorts, VDD 4.12%, VSS 3.31%; set aside, top-final does not take the stage (top-eco-2)"
 metal-gaps-1,ppb_slice,66a5f19,GDS check,not read,not read,not read,not read,0,not read,not read,"scripts/metal_gaps.py on the GDS of the slice of signoff-slice-5 rebuilt from synthesis in an empty build folder (THREADS=4 ROUTE_THREADS=8, 0 router markers): no gap under 18 nm on M1 to M3 over the whole die, 53 s; the top's GDS was not measured, since its rebuild did not end within the run (metal-gaps-1)"
 top-route-13,ppb_top,e81888b,tree ECO to GDS and sign-off (recorded),-126.0,-19130,-0.2,0,6287,not read,not read,"the tree of the rebuild from synthesis in metal-gaps-1 (RTL change 6), then make top-final (THREADS=8, ROUTE_THREADS=14) from the tree ECO on, 4 h 15 min: the head and tail tables on BUFx12s of their own, 56 leaf nets over 40 ps at SS split, 10,597 cells of 103 windows over 70% cell area padded by a site a side; setup -90.1 ps at global route and -59.0 ps after its repair; 68,217 to 6,287 router markers over six passes (3 h 5 min); sign-off: setup -126.0 ps at SS over 721 endpoints, hold -0.2 ps at FF on 1, clocks passes, 363, 148 and 139 slew pins, 120 LVS shorts, VDD 4.13%, VDD_SW 2.61%, VSS 3.38% (IR run again once the slice's own sign-off run was in the build folder); 383 gaps under 18 nm on M1 to M3, each on a router spacing marker (top-route-13, signoff-top-10)"
+top-eco-3a,ppb_top,20707cf,ECO on the routed top (stopped),not read,not read,not read,not read,not read,not read,not read,"net-split ECO (make top-eco-split, fourteen threads) on top-route-13's routed database: 9 nets of 37 to 72 sinks with 7 to 39 over the slew limit each got a BUFx12f for their far half, 1,323 nets rerouted; detailed route stopped 12 minutes into its first pass at a pin without access point on an untouched scan-enable net (DRT-1231, u_order.u_tags.done[2][131] SE), writing nothing (top-eco-3)"
+top-eco-3b,ppb_top,20707cf,flavour ECO on the routed top and sign-off (recorded),-126.0,-18980,+2.8,0,6287,not read,72833,"make top-eco-vt (eight threads) on top-route-13's routed database, then the finish stage: 424 drivers of nets within 20 ps of the slew limit to SLVT, 10 flops of paths under 4 ps of hold slack from LVT to RVT, no cell moved and no wire changed, 5.3 min; sign-off SIGNOFF OPEN (23 passed, none failed): setup -126.0 ps at SS over 716 endpoints, hold met (+2.8 ps at FF), 194, 137 and 134 slew pins, clocks passes, 120 LVS shorts, VDD 4.15%, VDD_SW 2.61%, VSS 3.39%; 383 gaps under 18 nm as on top-route-13 (top-eco-3, signoff-top-11)"

@@ -24,10 +24,10 @@ ppb_top,core_area_um2,126613
 ppb_top,die_area_um2,126613
 ppb_top,excepted_endpoints,2114
 ppb_top,exceptions,10
-ppb_top,hold_slack_ns,-0.000204
+ppb_top,hold_slack_ns,0.002839
 ppb_top,max_delays_ns,0.909
 ppb_top,period_ns,0.909
-ppb_top,power_mw,77.6597
+ppb_top,power_mw,233.276
 ppb_top,setup_slack_ns,-0.12595
 ppb_top,synth_cells,59721
 ppb_top,timed_endpoints,107790

@@ -231,6 +231,17 @@ foreach name [dict keys $changed] {
   }
 }
 utl::report "eco route: $neighbours nets of neighbouring cells added"
+# ECO_ROUTE_EXTRA_NETS names nets routed again as well, such as one whose pin
+# had no access point when an earlier run of the stage rerouted it (DRT-1231)
+if {[env_var_exists_and_non_empty ECO_ROUTE_EXTRA_NETS]} {
+  foreach name $::env(ECO_ROUTE_EXTRA_NETS) {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco route: no net $name"
+    }
+    dict set touched $name 1
+  }
+  utl::report "eco route: [llength $::env(ECO_ROUTE_EXTRA_NETS)] named nets added"
+}
 
 set rerouted 0
 foreach name [dict keys $touched] {

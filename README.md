@@ -16,7 +16,7 @@ shows a placed top by unit (top-place-9).*
 
 ![routed top](runs/ppb_top_routed.png)
 
-*The routed top of top-route-13 (RTL change 6, from synthesis with the tree ECO's clock branches and spread windows), on the signed-off slice: the band with the top's logic and SRAMs across
+*The routed top of top-route-13 (RTL change 6, from synthesis with the tree ECO's clock branches and spread windows), on the signed-off slice; the flavour ECO of top-eco-3b changed no shape of it: the band with the top's logic and SRAMs across
 the north, the four slices below it, the row channel between the slice pairs and the column channel between the
 east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and 1.*
 
@@ -25,8 +25,8 @@ east and west slices. The M7 crossings from slices 2 and 3 run over slices 0 and
 Every figure below was measured by the run named beside it (see `runs/runs.csv` and the run records under
 `runs/`), at the commit given. The slice is signed off on main: its whole sign-off on slice-route-5 ends SIGNOFF PASS
 (28 passed), and so does the slice rebuilt from an empty build folder at 6ab4703 (signoff-slice-5), with the same
-figures. The top is not signed off. Its latest layout is top-route-13 (signoff-top-10), which `make top-final` builds from
-synthesis with the committed flow at e81888b. Release 1.0 (commit dfa88fc) was run through
+figures. The top is not signed off. Its latest layout is top-eco-3b (signoff-top-11): top-route-13 with the flavour ECO on its
+routed database, which `make top-final` builds from synthesis with the committed flow at 20707cf. Release 1.0 (commit dfa88fc) was run through
 `signoff run --release` at both levels, and both runs fail (signoff-slice-4, signoff-top-5). The slice fails only on its `VDD` drop over the workload's sustained window, 0.314% against its 0.3% share. The top's routed layout
 (top-route-8) misses setup by 328.0 ps at SS in the ordering unit, hold by 43.8 ps at FF, the slew limit at
 1,450 pins and the IR share on every rail (`VDD` 4.09%), and keeps 5,002 router violations and 67 LVS shorts.
@@ -47,26 +47,26 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | slice hold WNS, FF | not negative | +8.3 ps, the same when rebuilt | slice-route-5, signoff-slice-5 (sign-off, recorded) | f1146b8, 6ab4703 |
 | slice slew | 320 ps | worst 293.9 ps at SS and 203.1 ps at FF (322.0 ps at FF on slice-route-4, one net of fanout 92) | slice-route-5, slice-route-4 | f1146b8, f449214 |
 | slice routing and DRC | no marker | 0 router markers, no DRC marker beyond the stock classes, no LVS short or open, also when rebuilt | slice-route-5, signoff-slice-5 (sign-off) | f1146b8, 6ab4703 |
-| SLVT share of cells | at most 28% | 6.7% in the routed slice, 10.4% in the routed top of top-route-13, 8.2% over the block | `scripts/check_targets.py` (signoff-top-10) | e81888b |
-| top setup WNS, SS, `func` | not negative | top-route-13 (RTL change 6, tree ECO): -126.0 ps at SS over 721 endpoints, the ready FIFO's read pointer into the advance unit, -59.0 ps after the repair at global route; top-route-12: -167.0 ps over 514; top-route-11: -166.1 ps over 1,280; release 1.0 (top-route-8): -328.0 ps | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
-| top hold WNS, SS and FF | not negative | top-route-13: met at SS and TT, -0.2 ps at FF on 1 endpoint in every mode (a flow-table register on a split leaf); top-route-12: met in every mode and corner; top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
-| top slew | 320 ps | top-route-13: 363 pins over at SS, worst 556.7 ps, 148 at TT and 139 at FF; top-route-12: 367, 191 and 188; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
-| top routing and DRC | no overflow, no marker | top-route-13: 0 overflow, 6,287 router markers after six passes, 6,317 traced by sign-off, `drc` 3 of 18 rule items; top-route-12: 7,501 markers, `drc` 3 of 19; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
-| M1 to M3 spacing over the whole die, short edges included | no two edges closer than 18 nm | top: 383 gaps on the GDS of top-route-13 (3 on M1, 125 on M2, 255 on M3), each inside one of the router's spacing markers, which sign-off's deck and windows do not report; slice: none, on the slice of signoff-slice-5 rebuilt from synthesis | `scripts/metal_gaps.py` (top-route-13, metal-gaps-1) | e81888b, 66a5f19 |
-| top layout against netlist | no short or open | 120 shorts, no open (top-route-13); 134 on top-route-12; 170 on top-route-11; 67 on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
-| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
-| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
+| SLVT share of cells | at most 28% | 6.7% in the routed slice, 11.0% in the routed top of top-eco-3b (10.4% before its flavour ECO), 8.4% over the block | `scripts/check_targets.py` (signoff-top-11) | 20707cf |
+| top setup WNS, SS, `func` | not negative | top-eco-3b: -126.0 ps at SS over 716 endpoints; top-route-13 (RTL change 6, tree ECO): -126.0 ps at SS over 721 endpoints, the ready FIFO's read pointer into the advance unit, -59.0 ps after the repair at global route; top-route-12: -167.0 ps over 514; top-route-11: -166.1 ps over 1,280; release 1.0 (top-route-8): -328.0 ps | signoff-top-11, signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | 20707cf, e81888b, 6ab4703, 96c8263, dfa88fc |
+| top hold WNS, SS and FF | not negative | top-eco-3b: met in every mode and corner, worst +2.8 ps at FF; top-route-13: met at SS and TT, -0.2 ps at FF on 1 endpoint in every mode (a flow-table register on a split leaf); top-route-12: met in every mode and corner; top-route-11: -1.9 ps at FF on 6 endpoints; release 1.0 (top-route-8): -39.0 ps at SS and -43.8 ps at FF | signoff-top-11, signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | 20707cf, e81888b, 6ab4703, 96c8263, dfa88fc |
+| top slew | 320 ps | top-eco-3b: 194 pins over at SS, worst 541.9 ps, 137 at TT and 134 at FF; top-route-13: 363 pins over at SS, worst 556.7 ps, 148 at TT and 139 at FF; top-route-12: 367, 191 and 188; top-route-11: 283, 115 and 119; 1,450 pins at SS on top-route-8 | signoff-top-11, signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | 20707cf, e81888b, 6ab4703, 96c8263, dfa88fc |
+| top routing and DRC | no overflow, no marker | top-eco-3b and top-route-13 (the same metal): 0 overflow, 6,287 router markers after six passes, 6,317 traced by sign-off, `drc` 3 of 18 rule items; top-route-12: 7,501 markers, `drc` 3 of 19; top-route-11: 8,227 markers; top-route-8 (release): 5,002 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
+| M1 to M3 spacing over the whole die, short edges included | no two edges closer than 18 nm | top: 383 gaps on the GDS of top-eco-3b, as on top-route-13 (3 on M1, 125 on M2, 255 on M3), each inside one of the router's spacing markers, which sign-off's deck and windows do not report; slice: none, on the slice of signoff-slice-5 rebuilt from synthesis | `scripts/metal_gaps.py` (signoff-top-11, top-route-13, metal-gaps-1) | 20707cf, e81888b, 66a5f19 |
+| top layout against netlist | no short or open | 120 shorts, no open (top-eco-3b, as on top-route-13); 134 on top-route-12; 170 on top-route-11; 67 on top-route-8 | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5 | e81888b, 6ab4703, 96c8263, dfa88fc |
+| channels between slices | at most 10 um | 9.996 um (columns), 9.990 um (rows) in the routed top of top-eco-3b | `scripts/check_targets.py` (signoff-top-11) | 20707cf |
+| keep-out, 35 x 35 um, no cells or M1 to M7 | held | no cell, pin, signal or supply shape on M1 to M7 in it in the routed top of top-eco-3b | `scripts/check_targets.py` (signoff-top-11) | 20707cf |
 | static IR, slice share | 0.3% at the workload's power | `VDD` 0.199% and `VSS` 0.199% over the workload's sustained window at 38.89 mW (0.314% on `VDD` in release 1.0) | slice-route-5, slice-irw-1 | f1146b8, 343acc7 |
-| static IR, top share, per rail | 2.1% at the workload's power | top-route-13, sustained window (233.2 mW): VDD 4.13%, VDD_SW 2.61%, VSS 3.38%; `func_half` VDD 2.55%, VSS 2.81%; top-route-12: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%, stack-up 4.12%, 2.81%, 3.33% against 2.4%, `func_half` VDD 2.55%, VSS 2.81%; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | e81888b, 6ab4703, 96c8263, dfa88fc |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-route-13 (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-10) | e81888b |
-| no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-route-13, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-10) | e81888b |
-| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-route-13 with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-10) | e81888b |
-| flat timing across both levels | not negative | on the routed top of top-route-13 and the routed slice with their extracted parasitics: func setup -125.9 ps at SS over 721 endpoints, hold -0.2 ps at FF on 1 endpoint (top-route-12: -167.0 ps, hold met) | `scripts/flat_timing.py` (signoff-top-10, signoff-top-9) | e81888b, 6ab4703 |
-| slice clocks against the top's registers | within 30 ps | -27.0 to -7.1 ps at SS and -25.7 to +1.5 ps at FF on the routed top of top-route-13 | `scripts/check_targets.py` (signoff-top-10) | e81888b |
-| every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-route-13, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-10) | e81888b |
-| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-route-13, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-10) | e81888b |
+| static IR, top share, per rail | 2.1% at the workload's power | top-eco-3b, sustained window (233.3 mW): VDD 4.15%, VDD_SW 2.61%, VSS 3.39%, stack-up 4.15%, 2.81%, 3.39% against 2.4%; top-route-13 (233.2 mW): VDD 4.13%, VDD_SW 2.61%, VSS 3.38%; `func_half` VDD 2.55%, VSS 2.81% (the same on top-eco-3b); top-route-12: VDD 4.12%, VDD_SW 2.61%, VSS 3.33%, stack-up 4.12%, 2.81%, 3.33% against 2.4%, `func_half` VDD 2.55%, VSS 2.81%; top-route-11: VDD 3.82%, VSS 3.67%, `func_half` VDD 2.55%, VSS 2.78%; top-route-8: 4.09%, 2.59%, 3.54% | signoff-top-11, signoff-top-10, signoff-top-9, signoff-top-8, signoff-top-5, `scripts/ir_stackup.py` | 20707cf, e81888b, 6ab4703, 96c8263, dfa88fc |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed slice, 49 of 49 of the routed top of top-eco-3b (16,494 of 16,525 flops on chains, 31 excluded, the clamps' 18 isolation registers among them) | `scripts/scan_shift.py` (signoff-top-11) | 20707cf |
+| no control output unknown after reset, no clamp output unknown while `rst_n` is low (four-state) | none | none, on the RTL's synthesis and on the routed top of top-eco-3b, also with `VDD_SW` off and `clk` starting 100 ns after power-up; the same case fails on the RTL before RTL change 6 | `scripts/reset_four_state.py` (rtl-change-6, signoff-top-11) | 20707cf |
+| final-netlist simulation with slices 2 and 3 unknown | slices 0 and 1 match, nothing unknown passes a clamp, slices resume | met on the routed top of top-eco-3b with the routed slice, both trees kept and nothing forced, from random and all-ones starts, each with `VDD_SW` on and off at power-up; scan outputs 16 to 18 and 24 to 26 unchecked while the clamps are open after the power cycle | `scripts/final_netlist_sim.py` (signoff-top-11) | 20707cf |
+| flat timing across both levels | not negative | on the routed top of top-eco-3b and the routed slice with their extracted parasitics: func setup -125.9 ps at SS over 716 endpoints, hold met, worst +2.8 ps at FF (top-route-13: hold -0.2 ps at FF on 1 endpoint; top-route-12: -167.0 ps, hold met) | `scripts/flat_timing.py` (signoff-top-11, signoff-top-10, signoff-top-9) | 20707cf, e81888b, 6ab4703 |
+| slice clocks against the top's registers | within 30 ps | -27.0 to -7.1 ps at SS and -25.7 to +1.5 ps at FF on the routed top of top-eco-3b | `scripts/check_targets.py` (signoff-top-11) | 20707cf |
+| every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-eco-3b, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-11) | 20707cf |
+| at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-eco-3b, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-11) | 20707cf |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of e81888b (the tree ECO's clock branches and spread windows) in 28 minutes, beside the top's layout; 12 of 12 on f834c30 (the metal-gap self-test added) in 30 minutes | `bash .ci/run` | e81888b, f834c30 |
+| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of 20707cf (the flavour ECO and the net-split stage) in 29 minutes, beside the top's sign-off; 12 of 12 on e81888b (the tree ECO's clock branches and spread windows) in 28 minutes, beside the top's layout; 12 of 12 on f834c30 (the metal-gap self-test added) in 30 minutes | `bash .ci/run` | 20707cf, e81888b, f834c30 |
 
 ## Build and test
 
@@ -84,7 +84,8 @@ for the Murphi models.
 | `make top-place`, `make top-cts` | top synthesis, placement and clock tree against the slice's views from global route |
 | `make top-eco` | the ECO stage on the top's tree database: slice reset flops, clock ports, macros on the tracks, power grid, core reset tree |
 | `make top-grt` | global route, then the repair stage with global-route parasitics (`flow/ppb_top/grt_repair.tcl`: slew and capacitance, setup by buffer removal, sizing and pin swaps in at most 500 iterations, scan-input hold and hold) |
-| `make top-final`, `make top-views` | top global and detailed route (six passes) and GDS against the routed slice's views, and the top's hand-off views |
+| `make top-final`, `make top-views` | top global and detailed route (six passes), the flavour ECO on the routed database (`flow/ppb_top/eco_vt.tcl`, also `make top-eco-vt`) and GDS against the routed slice's views, and the top's hand-off views |
+| `make top-eco-split`, `make top-eco-route` | ECO stages on the routed top outside `top-final` and CI: net splits (`flow/ppb_top/eco_split.tcl`, run at 20707cf, top-eco-3) and clock branches with timing repair (`flow/ppb_top/eco_clocks.tcl`, run at 75b40b6, top-eco-2), each rerouted in place by `flow/common/eco_route.tcl` |
 | `make handoff` | the hand-off files of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF) in `build/handoff/`, from the routed databases as they stand |
 | `make` | every level to GDS and the hand-off views |
 | `make signoff` | `make`, then the whole `signoff run` of both levels, the scan shift and four-state reset simulations and the project's other checks, the metal-gap check on both GDS files among them (`scripts/run_signoff.sh`); it takes hours and runs outside CI |
@@ -110,15 +111,13 @@ checkout.
 
 ## Status
 
-The latest routed top is top-route-13: RTL change 6 laid out from synthesis with the committed flow of e81888b, on
-the slice rebuilt in the same build folder (signoff-slice-5). Its tree ECO gives the head and tail tables clock
-buffers of their own, splits the clock leaves that slew over 40 ps at SS with placement parasitics, and spreads the
-cells of 5 um windows over 70% cell area. Its sign-off (signoff-top-10) gives setup -126.0 ps at SS over 721
-endpoints, hold -0.2 ps at FF on one endpoint, 363 slew pins at SS, 6,287 router markers and 120 LVS shorts. Its `clocks` check passes every item of its own; it failed only because its pending row, now
-removed, had nothing left to cover. Its `levels` check failed because the build folder held no sign-off run of the
-slice; with the slice's run added (SIGNOFF PASS), `levels` passes and IR reads `VDD` 4.13%, `VDD_SW` 2.61% and
-`VSS` 3.38%. Where the rows below give older
-figures, `signoff/pending` and the run records carry the newer ones.
+The latest routed top is top-eco-3b: top-route-13 (RTL change 6 laid out from synthesis with the flow of e81888b, on
+the slice rebuilt in the same build folder, signoff-slice-5) with the flavour ECO of 20707cf on its routed database.
+The ECO put the drivers of 424 nets near the slew limit in SLVT and ten flops on short hold paths in RVT, and moved no
+shape. Its sign-off (signoff-top-11) ends SIGNOFF OPEN with no failed check: setup -126.0 ps at SS over 716
+endpoints, hold met at every corner, 194 slew pins at SS, 137 at TT and 134 at FF, 6,287 router markers, 120 LVS
+shorts, and IR `VDD` 4.15%, `VDD_SW` 2.61% and `VSS` 3.39%; `clocks` and `levels` pass. Where the rows below give
+older figures, `signoff/pending` and the run records carry the newer ones.
 
 Release 1.0 is commit dfa88fc, tagged `v1.0`. It is not signed off. Its release runs fail at both levels:
 the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, slack, clocks, electrical and levels
@@ -127,10 +126,11 @@ stands in `signoff/pending` with its figures and cause; the rows were rewritten 
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
 flow changes that the run records give, up to top-route-13. The figures above come from the commits that
-each row names, up to e81888b (CI, top-route-13, signoff-top-10) and 6ab4703 (top-route-12, signoff-top-9,
+each row names, up to 20707cf (CI, top-eco-3, signoff-top-11), e81888b (top-route-13, signoff-top-10) and 6ab4703 (top-route-12, signoff-top-9,
 signoff-slice-5), and the slice's metal-gap figure (metal-gaps-1) from 66a5f19. The trace of
 top-route-12's clock misses and the first two ECO runs (top-eco-1) come from commits 4773362 and e531a69, and
-the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6.
+the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6. The net-split ECO on the routed top (top-eco-3a) ran
+at 20707cf.
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the six changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
@@ -162,19 +162,23 @@ Closed:
   files in an empty build folder, it signs off again with the same figures (signoff-slice-5).
 - The corrected top floorplan with global route free of overflow on every placement since top-place-8. The top
   is built from synthesis to GDS by `make top-final` with the committed flow: 2 h 41 min for top-route-12 on a
-  faster machine; for top-route-13, 1 h 1 min from synthesis to the tree and 4 h 15 min from the tree ECO to GDS.
+  faster machine; for top-route-13, 1 h 1 min from synthesis to the tree and 4 h 15 min from the tree ECO to GDS;
+  the flavour ECO and the finish stage of top-eco-3b add 10 minutes.
 - The top's clock tree: clock gates copied for each group of at most 24 nearby registers, the slices on
   buffered branches from the clock port, the SRAMs ahead of the registers on the ungated tree, the head and tail
   tables each on a buffer of its own, and no leaf spread beyond what its driver reaches at 40 ps with placement
-  parasitics. Sign-off's `clocks` check passes on top-route-13: port register skew and clock-pin slew at every
-  corner (signoff-top-10). Every physical target passes there too, the head and tail tables' clock pins 29.1 to
-  29.7 and 27.5 ps ahead of the register mean at SS among them (`scripts/check_targets.py`, signoff-top-10).
+  parasitics. Sign-off's `clocks` check passes on top-eco-3b: port register skew and clock-pin slew at every
+  corner (signoff-top-11, as on top-route-13 in signoff-top-10). Every physical target passes there too, the head
+  and tail tables' clock pins 29.1 to 29.7 and 27.5 ps ahead of the register mean at SS among them
+  (`scripts/check_targets.py`, signoff-top-11).
+- Top hold: met in every mode and corner on top-eco-3b, worst +2.8 ps at FF (signoff-top-11). The flavour ECO
+  slowed one flop of each path under 4 ps by a flavour, and keeps the synchronizers' flops as they are.
 - The bench fails below one header a cycle in the workload run and above four cycles of head advance in the
   single_flow run, and each limit was seen to fail on a bad input (bench-limits-1).
 - `SLICE_STATUS` bits [7:0] come from the counter snapshot; the clamps of slices 2 and 3 close as soon as `rst_n`
   is low, before `clk` runs; the UPF names the 18 enable nets of the clamps, which the flow keeps unbuffered
   (RTL change 6). Sign-off's crossing check passes the new entries.
-- On the routed top of top-route-13 with the routed slice: sign-off's equiv, rtl and gatesim (24 of 24) checks
+- On the routed top of top-eco-3b with the routed slice: sign-off's equiv, rtl and gatesim (24 of 24) checks
   pass, and so do the final-netlist simulation with `VDD_SW` on and off at power-up, the scan shift, the four-state
   reset, the at-speed capture and the clamp list against the UPF.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
@@ -182,34 +186,36 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures):
 
-- The top is not signed off. Its latest route is top-route-13 (signoff-top-10), on the signed-off slice.
+- The top is not signed off. Its latest layout is top-eco-3b (signoff-top-11, SIGNOFF OPEN), on the signed-off
+  slice.
   Release 1.0 holds slice-route-3, so its release runs fail at both levels.
-- Top setup: -126.0 ps at SS over 721 endpoints on top-route-13, from the ready FIFO's read pointer to the advance
+- Top setup: -126.0 ps at SS over 716 endpoints on top-eco-3b, from the ready FIFO's read pointer to the advance
   unit's pending length. The bounded setup repair at global route left -59.0 ps with global-route parasitics.
-- Top hold: -0.2 ps at FF on one endpoint in every mode (`u_order.u_enqueue.e2_len[1]` to
-  `u_order.u_flows.g_head[110].word[11]`, whose leaf the tree ECO split); met at SS and TT (top-route-13).
-- Slew: 363 pins over 320 ps at SS (worst 556.7 ps), 148 at TT and 139 at FF (top-route-13), more than
-  top-route-11's 283, 115 and 119.
-- Routing: 6,287 router markers after six passes on top-route-13. They gather over the slices' `in_hdr` pin fields
+- Slew: 194 pins over 320 ps at SS (worst 541.9 ps), 137 at TT and 134 at FF on top-eco-3b; at TT and FF more than
+  top-route-11's 115 and 119. The drivers of the nets left are in SLVT already: their wire makes the slew, on
+  about 150 um crossings through the column channel beside slice 0 on M3 or M5, and on nets of 37 to 72 sinks in
+  the band. Splitting the latter (`make top-eco-split`) stopped in detailed route on a pin without access point
+  (DRT-1231) on a net that the ECO had not touched (top-eco-3).
+- Routing: 6,287 router markers after six passes on top-route-13, whose metal top-eco-3b keeps. They gather over the slices' `in_hdr` pin fields
   (2,395 and 839 markers over the fields of slices 1 and 0), whose first rows in the band are packed with the
   drivers of 262 pins in 55 um, and in the band's rows under the M7 supply straps, where M3 meets the rails' via
   stacks (1,102 shorts with the supply). The tree ECO's spread of windows over 70% cell area did not clear them.
-- LVS: 120 shorts, no open (top-route-13). `drc`: 3 of 18 rule items pass, with the markers in the same places.
-- M1 to M3 spacing: the GDS of top-route-13 has 383 gaps under the kit's 18 nm, 3 on M1, 125 on M2 and 255 on M3,
+- LVS: 120 shorts, no open (top-eco-3b, as on top-route-13). `drc`: 3 of 18 rule items pass, with the markers in the same places.
+- M1 to M3 spacing: the GDS of top-eco-3b, like that of top-route-13, has 383 gaps under the kit's 18 nm, 3 on M1, 125 on M2 and 255 on M3,
   each touching an edge of 36 nm or less and none inside a slice. Each lies inside one of the router's spacing
   markers on its layer, so they close with the routing miss; 213 lie under the band's M7 supply straps, 104 over
   slice 1's `in_hdr` field and 56 over slice 0's. Their places are in `runs/top-route-13-gaps.txt`. Sign-off does
-  not report them (a tool item, below); `scripts/metal_gaps.py` stands in.
+  not report them (a tool item, below; its `drc` on this GDS again lists none); `scripts/metal_gaps.py` stands in.
 - Tool item: sign-off's `drc` runs the flow's KLayout deck, whose M1.S.1, M2.S.1 and M3.S.1 rules drop every
   marker that touches an edge of 36 nm or less, and reads a sample of the die's 10 um windows. The pending row
   `metal_gaps` starts with `tool:`, and `scripts/metal_gaps.py` measures every gap on the whole GDS in its place.
-- IR over the sustained window: `VDD` 4.13%, `VDD_SW` 2.61% and `VSS` 3.38% against 2.1% on top-route-13, peaking
-  in the band's south rows over slice 0's `in_hdr` pins; `func_half` `VDD` 2.55% and `VSS` 2.81%. The first run of
-  signoff-top-10 left the slices' power out (the build folder held no sign-off run of the slice, from which sign-off
-  takes each copy's power), so its `levels` check failed; both pass or read as above once the slice's run was in.
-  The stack-up of both levels (`scripts/ir_stackup.py`) was run only on the first figures.
-- Flat timing across both levels: setup -125.9 ps at SS over 721 endpoints and hold -0.2 ps at FF on one endpoint
-  (top-route-13).
+- IR over the sustained window: `VDD` 4.15%, `VDD_SW` 2.61% and `VSS` 3.39% against 2.1% on top-eco-3b (4.13%,
+  2.61% and 3.38% on top-route-13, 3.82% `VDD` on top-route-11), peaking in the band's south rows over slice 0's
+  `in_hdr` pins at the die's west edge, about 60 um from the nearest `VDD` bump column; the stack-up of both levels
+  (`scripts/ir_stackup.py`) reads 4.15%, 2.81% and 3.39% against 2.4%; `func_half` `VDD` 2.55% and `VSS` 2.81%
+  (2.78% on top-route-11). No grid change was tried.
+- Flat timing across both levels: setup -125.9 ps at SS over 716 endpoints, hold met, worst +2.8 ps at FF
+  (top-eco-3b).
 - The UPF has not been read by a power-aware tool; the clamp list checks its isolation signals against the
   netlist.
 - The ECO stage on the routed top (`make top-eco-route`, `flow/common/eco_route.tcl` with
