@@ -106,3 +106,4 @@ metal-gaps-1,ppb_slice,66a5f19,GDS check,not read,not read,not read,not read,0,n
 top-route-13,ppb_top,e81888b,tree ECO to GDS and sign-off (recorded),-126.0,-19130,-0.2,0,6287,not read,not read,"the tree of the rebuild from synthesis in metal-gaps-1 (RTL change 6), then make top-final (THREADS=8, ROUTE_THREADS=14) from the tree ECO on, 4 h 15 min: the head and tail tables on BUFx12s of their own, 56 leaf nets over 40 ps at SS split, 10,597 cells of 103 windows over 70% cell area padded by a site a side; setup -90.1 ps at global route and -59.0 ps after its repair; 68,217 to 6,287 router markers over six passes (3 h 5 min); sign-off: setup -126.0 ps at SS over 721 endpoints, hold -0.2 ps at FF on 1, clocks passes, 363, 148 and 139 slew pins, 120 LVS shorts, VDD 4.13%, VDD_SW 2.61%, VSS 3.38% (IR run again once the slice's own sign-off run was in the build folder); 383 gaps under 18 nm on M1 to M3, each on a router spacing marker (top-route-13, signoff-top-10)"
 top-eco-3a,ppb_top,20707cf,ECO on the routed top (stopped),not read,not read,not read,not read,not read,not read,not read,"net-split ECO (make top-eco-split, fourteen threads) on top-route-13's routed database: 9 nets of 37 to 72 sinks with 7 to 39 over the slew limit each got a BUFx12f for their far half, 1,323 nets rerouted; detailed route stopped 12 minutes into its first pass at a pin without access point on an untouched scan-enable net (DRT-1231, u_order.u_tags.done[2][131] SE), writing nothing (top-eco-3)"
 top-eco-3b,ppb_top,20707cf,flavour ECO on the routed top and sign-off (recorded),-126.0,-18980,+2.8,0,6287,not read,72833,"make top-eco-vt (eight threads) on top-route-13's routed database, then the finish stage: 424 drivers of nets within 20 ps of the slew limit to SLVT, 10 flops of paths under 4 ps of hold slack from LVT to RVT, no cell moved and no wire changed, 5.3 min; sign-off SIGNOFF OPEN (23 passed, none failed): setup -126.0 ps at SS over 716 endpoints, hold met (+2.8 ps at FF), 194, 137 and 134 slew pins, clocks passes, 120 LVS shorts, VDD 4.15%, VDD_SW 2.61%, VSS 3.39%; 383 gaps under 18 nm as on top-route-13 (top-eco-3, signoff-top-11)"
+top-eco-3c,ppb_top,afc7375,ECO on the routed top (stopped),not read,not read,not read,not read,20193,not read,not read,"the net-split ECO of top-eco-3a again (eight threads, a build variant of its own) with the scan-enable net of its stop routed again as well (ECO_ROUTE_EXTRA_NETS=net22755): the first pass ended at 20,193 violations in 40 minutes (the routed database held 6,287 markers); 11 minutes into the second pass it stopped at another untouched scan-enable pin without access point (DRT-1231, u_order.u_flows.g_count[79].word[1] SE), writing nothing (top-eco-3)"

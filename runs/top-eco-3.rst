@@ -5,7 +5,7 @@ Two ECO stages were run on the routed database of top-route-13 (``5_route.odb``)
 (-0.2 ps at FF on one endpoint) and its slew pins (363 at SS, 148 at TT, 139 at FF in signoff-top-10) without a new
 route from the tree. The first (top-eco-3a, net splits, rerouted) stopped in detailed route and wrote nothing. The
 second (top-eco-3b, flavour swaps only) is taken by ``make top-final`` from commit 20707cf, and its layout was
-signed off as signoff-top-11.
+signed off as signoff-top-11. A second run of the first (top-eco-3c) stopped the same way.
 
 Where the slew pins are
 -----------------------
@@ -60,8 +60,15 @@ for each tenth on fourteen threads, 28 GB) and stopped 12 minutes in:
 
 The pin belongs to a scan-enable net of 35 pins that the ECO did not touch, at (163.4, 389.1) um, 59 um from the
 nearest new buffer; pin access had found an access point for every pin (``#stdCellPinNoAp = 0``). The stage wrote
-nothing, and ``top-final`` does not take it. Not tried: destroying that net's wires as well and routing again, since
-each further stop costs at least the 25 minutes to this point and the run had no bound on their number.
+nothing, and ``top-final`` does not take it.
+
+A second run (top-eco-3c) at commit afc7375 named that net to be routed again as well (``ECO_ROUTE_EXTRA_NETS=net22755``, eight
+threads, in a build variant of its own, after signoff-top-11). It passed that point: the first pass swept the die in
+40 minutes and ended at 20,193 violations, against the 6,287 markers that the routed database held, since it rips up
+and routes again every window where a marker stands. Eleven minutes into the second pass it stopped the same way on
+another untouched scan-enable pin, ``u_order.u_flows.g_count[79].word[1]/SE``, and wrote nothing. Detailed route on
+this database thus meets pins without access point wherever it rips up the scan-enable nets in the band; a split
+needs those pins' access mended first, or a route from the tree with the splits made before it.
 
 top-eco-3b: flavour swaps (commit 20707cf, ``make top-eco-vt``)
 ---------------------------------------------------------------

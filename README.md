@@ -66,7 +66,7 @@ Its final netlist proves equal to the synthesised one and passes the bench from 
 | every output of slices 2 and 3 clamped as the UPF names it, nothing else on it | all 556 | 556 of 556 on the routed top of top-eco-3b, each gate enabled by the unbuffered net that its UPF strategy names (top-route-8 would fail the check now: repair had split every group over 2 to 5 nets) | `scripts/clamp_list.py` (signoff-top-11) | 20707cf |
 | at-speed capture of the final netlist | controls of slices 2 and 3 loaded by scan, capture as the netlist computes | the patterns pass on the routed top of top-eco-3b, the clamps' isolation registers off the chains and loading from the isolation synchronizer | `scripts/capture_sim.py` (signoff-top-11) | 20707cf |
 | hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, UPF | `make handoff` writes them from the routed databases (slice-route-3 and top-route-8, neither signed off) in about 9 minutes | `make handoff` | dfa88fc |
-| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of 20707cf (the flavour ECO and the net-split stage) in 29 minutes, beside the top's sign-off; 12 of 12 on e81888b (the tree ECO's clock branches and spread windows) in 28 minutes, beside the top's layout; 12 of 12 on f834c30 (the metal-gap self-test added) in 30 minutes | `bash .ci/run` | 20707cf, e81888b, f834c30 |
+| landing checks (CI) | about 20 minutes | 12 of 12 steps on a clean clone of afc7375 in 26 minutes, and on 20707cf (the flavour ECO and the net-split stage) in 29 minutes, beside the top's sign-off; 12 of 12 on e81888b (the tree ECO's clock branches and spread windows) in 28 minutes, beside the top's layout; 12 of 12 on f834c30 (the metal-gap self-test added) in 30 minutes | `bash .ci/run` | afc7375, 20707cf, e81888b, f834c30 |
 
 ## Build and test
 
@@ -194,8 +194,8 @@ Open (the misses stand in `signoff/pending` with their figures):
 - Slew: 194 pins over 320 ps at SS (worst 541.9 ps), 137 at TT and 134 at FF on top-eco-3b; at TT and FF more than
   top-route-11's 115 and 119. The drivers of the nets left are in SLVT already: their wire makes the slew, on
   about 150 um crossings through the column channel beside slice 0 on M3 or M5, and on nets of 37 to 72 sinks in
-  the band. Splitting the latter (`make top-eco-split`) stopped in detailed route on a pin without access point
-  (DRT-1231) on a net that the ECO had not touched (top-eco-3).
+  the band. Splitting the latter (`make top-eco-split`) stopped twice in detailed route on a pin without access
+  point (DRT-1231), each time on a scan-enable net that the ECO had not touched (top-eco-3).
 - Routing: 6,287 router markers after six passes on top-route-13, whose metal top-eco-3b keeps. They gather over the slices' `in_hdr` pin fields
   (2,395 and 839 markers over the fields of slices 1 and 0), whose first rows in the band are packed with the
   drivers of 262 pins in 55 um, and in the band's rows under the M7 supply straps, where M3 meets the rails' via
