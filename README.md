@@ -125,12 +125,12 @@ the slice on `ir` alone (signoff-slice-4), the top on routing, ir, drc, lvs, sla
 stands in `signoff/pending` with its figures and cause; the rows were rewritten with the figures of these runs
 after the tag. The routed top of the
 release is top-route-8 (RTL change 3, flow of dfa88fc). Main has moved on since by RTL changes 4 to 6 and the
-flow changes that the run records give, up to top-route-13. The figures above come from the commits that
-each row names, up to 20707cf (CI, top-eco-3, signoff-top-11), e81888b (top-route-13, signoff-top-10) and 6ab4703 (top-route-12, signoff-top-9,
+flow changes that the run records give, up to top-eco-3b. The figures above come from the commits that
+each row names, up to afc7375 (CI, top-eco-3c), 20707cf (CI, top-eco-3a and 3b, signoff-top-11), e81888b (top-route-13, signoff-top-10) and 6ab4703 (top-route-12, signoff-top-9,
 signoff-slice-5), and the slice's metal-gap figure (metal-gaps-1) from 66a5f19. The trace of
 top-route-12's clock misses and the first two ECO runs (top-eco-1) come from commits 4773362 and e531a69, and
-the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6. The net-split ECO on the routed top (top-eco-3a) ran
-at 20707cf.
+the two later ECO runs (top-eco-2) from f1ce041 and 75b40b6. The net-split ECO on the routed top ran at 20707cf
+(top-eco-3a) and afc7375 (top-eco-3c).
 
 The RTL was frozen at 521e684 (specification, section RTL freeze); the six changes since have their reasons in
 `runs/rtl-change-1.rst` (the slice reset flops cleared at once by `rst_n`), `runs/rtl-change-2.rst` (no input port
